@@ -1,0 +1,19 @@
+module ahs_reset_sync (
+  input  logic clk,
+  input  logic raw_rst_n,
+  input  logic test_mode,
+  output logic rst_n
+);
+
+  logic first;
+  logic second;
+
+  // assertion reaches the second stage at the next edge, release takes two
+  always_ff @(posedge clk) begin
+    first  <= raw_rst_n;
+    second <= first & raw_rst_n;
+  end
+
+  assign rst_n = test_mode ? raw_rst_n : second;
+
+endmodule
