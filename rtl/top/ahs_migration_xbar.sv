@@ -1,0 +1,138 @@
+module ahs_migration_xbar #(
+  parameter int EW = 5,
+  parameter int QUEUE = 128
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+
+  // requests of the homes
+  input  logic [7:0]            mig_out_valid,
+  input  logic [7:0][2:0]       mig_out_owner,
+  input  logic [7:0][2:0]       mig_out_bank,
+  input  logic [7:0][EW-1:0]    mig_out_entry,
+  input  logic [7:0][95:0]      mig_out_msg,
+  output logic [7:0]            mig_out_grant,
+  output logic [7:0]            mig_out_space,
+
+  // deliveries to the owners' queues
+  output logic [7:0]            mig_in_valid,
+  output logic [7:0][2:0]       mig_in_home,
+  output logic [7:0][2:0]       mig_in_bank,
+  output logic [7:0][EW-1:0]    mig_in_entry,
+  output logic [7:0][95:0]      mig_in_msg,
+  input  logic [7:0]            mig_in_credit,
+
+  output logic                  idle,
+  output logic [7:0]            migrate_event
+);
+
+  localparam int CW = $clog2(QUEUE + 1);
+
+  logic [7:0][CW-1:0]   credit;
+  logic [7:0][2:0]      pointer;
+  logic [7:0][7:0]      request;
+  logic [7:0][7:0]      grant;
+  logic [7:0]           granted;
+  logic [7:0][2:0]      granted_home;
+
+  // requests by output
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      for (int h = 0; h < 8; h++) begin
+        request[o][h] = mig_out_valid[h] & (mig_out_owner[h] == 3'(o));
+      end
+    end
+  end
+
+  // round robin from the pointer, only against a queue credit
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      granted[o] = 1'b0;
+      granted_home[o] = pointer[o];
+      for (int k = 7; k >= 0; k--) begin
+        if (request[o][3'(pointer[o] + 3'(k))]) begin
+          granted[o] = credit[o] != '0;
+          granted_home[o] = 3'(pointer[o] + 3'(k));
+        end
+      end
+      for (int h = 0; h < 8; h++) begin
+        grant[o][h] = granted[o] & (granted_home[o] == 3'(h));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      mig_out_grant[h] = 1'b0;
+      for (int o = 0; o < 8; o++) begin
+        mig_out_grant[h] = mig_out_grant[h] | grant[o][h];
+      end
+      migrate_event[h] = mig_out_grant[h] & (mig_out_owner[h] != 3'(h));
+    end
+  end
+
+  // output multiplexers
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      mig_in_bank[o] = '0;
+      mig_in_entry[o] = '0;
+      mig_in_msg[o] = '0;
+      for (int h = 0; h < 8; h++) begin
+        mig_in_bank[o] = mig_in_bank[o] | (mig_out_bank[h] & {3{grant[o][h]}});
+        mig_in_entry[o] = mig_in_entry[o] | (mig_out_entry[h] & {EW{grant[o][h]}});
+        mig_in_msg[o] = mig_in_msg[o] | (mig_out_msg[h] & {96{grant[o][h]}});
+      end
+    end
+  end
+
+  assign mig_in_valid = granted;
+  assign mig_in_home = granted_home;
+
+  // queue credits and pointers
+  always_ff @(posedge clk) begin
+    for (int o = 0; o < 8; o++) begin
+      if (!rst_n) begin
+        credit[o] <= CW'(QUEUE);
+        pointer[o] <= '0;
+        mig_out_space[o] <= 1'b1;
+      end else begin
+        credit[o] <= credit[o] - CW'(granted[o]) + CW'(mig_in_credit[o]);
+        mig_out_space[o] <= (credit[o] > CW'(1)) | mig_in_credit[o] | ((credit[o] == CW'(1)) & ~granted[o]);
+        if (granted[o]) begin
+          pointer[o] <= 3'(granted_home[o] + 3'd1);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    idle = 1'b1;
+    for (int o = 0; o < 8; o++) begin
+      idle = idle & (credit[o] == CW'(QUEUE));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int o = 0; o < 8; o++) begin
+        assert ($onehot0(grant[o]))
+          else $error("output %0d granted twice", o);
+        assert (credit[o] <= CW'(QUEUE))
+          else $error("output %0d credits above the queue size", o);
+        assert (!(granted[o] & (credit[o] == '0)))
+          else $error("output %0d granted without a credit", o);
+        assert (!(mig_in_credit[o] & ~granted[o] & (credit[o] == CW'(QUEUE))))
+          else $error("output %0d credit returned to a full counter", o);
+      end
+      for (int h = 0; h < 8; h++) begin
+        logic [7:0] column;
+        for (int o = 0; o < 8; o++) begin
+          column[o] = grant[o][h];
+        end
+        assert ($onehot0(column))
+          else $error("home %0d granted twice", h);
+      end
+    end
+  end
+
+endmodule
