@@ -283,7 +283,13 @@ module ahs_bank #(
   always_comb begin
     free_count = '0;
     for (int q = 0; q < 8; q++) begin
-      lane_frees[q] = release_valid[q] & entry_valid[release_entry[q]] & count_one[release_entry[q]];
+      lane_frees[q] = 1'b0;
+      // decoded, because an index past the last entry would read an unknown
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (release_entry[q] == EW'(e)) begin
+          lane_frees[q] = release_valid[q] & entry_valid[e] & count_one[e];
+        end
+      end
       free_count = free_count + {3'b0, lane_frees[q]};
     end
   end
