@@ -1,0 +1,48 @@
+TOOLS_DIR ?= tools
+
+# synthesis, place and route, simulation, equivalence
+SYNTH_EXE ?= gatesyn
+ROUTER_EXE ?= $(shell command -v laypnr)
+SIMULATOR_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB_DIR = $(ASAP7_DIR)/lib/NLDM
+ASAP7_THRESHOLDS = RVT LVT SLVT
+ASAP7_SLOW_LIBS = $(foreach vt,$(ASAP7_THRESHOLDS),$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))
+ASAP7_LEFS = $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,R L SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+SRAM_NAME = fakeregfile_128x64
+
+# Cells without a scan twin are barred, so that every flop can be swapped.
+SYNTH_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
+
+# $(call synthesize,top,output folder,sources,parameters,constraints,threads)
+# The SRAM's Liberty comes last, since the first library sets the units.
+define synthesize
+	mkdir -p $(2)
+	@echo synthesis of $(1) into $(2)
+	@SYNTH_TOP='$(1)' SYNTH_OUT='$(abspath $(2))' SYNTH_FILES='$(abspath $(3))' SYNTH_PARAMETERS='$(4)' \
+	SYNTH_SDC='$(abspath $(5))' SYNTH_SDC_DIR=/opt/signoff SYNTH_THREADS='$(6)' \
+	SYNTH_LIBS='$(ASAP7_SLOW_LIBS) $(ASAP7_LIB_DIR)/$(SRAM_NAME).lib' \
+	SYNTH_LEFS='$(ASAP7_LEFS) $(ASAP7_DIR)/lef/$(SRAM_NAME).lef' SYNTH_WIRES='$(ASAP7_DIR)/setRC.tcl' \
+	SYNTH_DONT_USE='$(SYNTH_DONT_USE)' \
+	$(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl > $(2)/synth.log 2>&1 || (tail -20 $(2)/synth.log; exit 1)
+	@grep -h "FLOW-040\|SDC-00\|ERROR" $(2)/synth.log || true
+endef
+
+# $(call prove_equal,top,netlist,synthesis folder,sources,parameters,work folder,threads,seconds)
+# The prover refuses links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level below. Scan is compared in functional mode:
+# scan_en is held low and the chain outputs, tied low in the RTL, are left out.
+define prove_equal
+	@echo equivalence of $(2) and the RTL in $(6)
+	@rm -rf $(6) && mkdir -p $(6)/in
+	@$(SYNTH_EXE) ref --top $(1) $(foreach lib,$(ASAP7_SLOW_LIBS) $(ASAP7_LIB_DIR)/$(SRAM_NAME).lib,--lib $(lib)) \
+	  $(foreach parameter,$(5),-G $(parameter)) --remove-port scan_out --findings $(6)/in/reference.findings \
+	  -o $(6)/in/reference.v $(4) > $(6)/reference.log 2>&1 || (tail -20 $(6)/reference.log; exit 1)
+	@tclsh $(TOOLS_DIR)/equivalence_inputs.tcl $(2) $(6)/in/netlist.v scan_out
+	@cp -r $(3)/stages $(6)/in/stages
+	@tclsh $(TOOLS_DIR)/equivalence_job.tcl $(1) $(7) $(8) $(6)/in/reference.findings $(ASAP7_SLOW_LIBS) $(ASAP7_LIB_DIR)/$(SRAM_NAME).lib > $(6)/job.yaml
+	@cd "$$(realpath $(6))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
+endef
