@@ -1,0 +1,65 @@
+PART_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(PART_FLOW_DIR)/../..)
+COMMON_FLOW_DIR := $(PROJECT_DIR)/flow/common
+
+export PLATFORM = asap7
+export DESIGN_NAME = ahs_part
+export DESIGN_NICKNAME = ahs_part
+
+# netlist and constraints
+# Synthesis runs ahead of the flow, so its netlist is only copied in.
+export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/ahs_part/synth/ahs_part.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/ahs_part.sdc
+
+# libraries
+# Every flop has a scan twin (SDFH) once DFFHQx4, the flops with asynchronous
+# controls, the negative edge flops and the latches are kept out.
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS += $(SRAM_LEF)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFASRHQN* DFFL* DHL* DLL*
+
+# floorplan
+# The placed cells of the scan netlist (5,490 um2 with the port buffers, at
+# ENTRIES = 24), the two SRAMs (562 um2) and the taps fill 54% of the core at
+# 1.5 to 1: 2402 sites by 320 rows, 129.7 x 86.4 um, within a margin of four rows
+# and twenty sites.
+PART_SITES ?= 2402
+PART_ROWS ?= 320
+PART_MARGIN_X = 1.08
+PART_MARGIN_Y = 1.08
+PART_CORE_WIDTH := $(shell echo "$(PART_SITES) * 0.054" | bc)
+PART_CORE_HEIGHT := $(shell echo "$(PART_ROWS) * 0.27" | bc)
+export CORE_AREA = $(PART_MARGIN_X) $(PART_MARGIN_Y) $(shell echo "$(PART_MARGIN_X) + $(PART_CORE_WIDTH)" | bc) $(shell echo "$(PART_MARGIN_Y) + $(PART_CORE_HEIGHT)" | bc)
+export DIE_AREA = 0 0 $(shell echo "2 * $(PART_MARGIN_X) + $(PART_CORE_WIDTH)" | bc) $(shell echo "2 * $(PART_MARGIN_Y) + $(PART_CORE_HEIGHT)" | bc)
+export PRE_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/dont_use.tcl
+export FOOTPRINT_TCL = $(PART_FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/placement.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(PART_FLOW_DIR)/pdn.tcl
+
+# The SRAM channel is 16.2 um, so that its rows are 14.2 um wide after the
+# row halos and still get taps.
+export SRAM_CHANNEL = 16.2
+
+# routing layers
+# Partitions route on M1 to M6; the top reaches the pins from the spine.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_views.tcl
+export SCAN_CHAINS = 4
+export SCAN_SYNC_FIRST = *.first*
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,114 @@
+ifndef SYNTH_EXE
+include tools/tools.mk
+endif
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+PART_CORES ?= 4
+PART_PARAMETERS ?=
+PART_PROVE_SECONDS ?= 600
+PART_IR_ACTIVITY ?= 0.2
+
+PART_JSON = designs/ahs_part.json
+PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_JSON)"))["files"]))')
+PART_SDC = constraints/ahs_part.sdc constraints/ahs_part_common.sdc
+PART_MODE_SDC = constraints/ahs_part_func.sdc constraints/ahs_part_shift.sdc
+PART_HOOKS = $(wildcard flow/ahs_part/*) $(addprefix flow/common/,dont_use.tcl scan_swap.tcl scan_stitch.tcl write_views.tcl)
+
+PART_BUILD = $(BUILD)/ahs_part
+PART_SYNTH = $(PART_BUILD)/synth
+PART_NETLIST = $(PART_SYNTH)/ahs_part.v
+PART_WORK = $(abspath $(PART_BUILD))/flow
+PART_RESULTS = $(PART_BUILD)/flow/results/asap7/ahs_part/base
+PART_PLACED = $(PART_RESULTS)/3_place.def
+PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_part/config.mk) \
+  WORK_HOME=$(PART_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(PART_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST))
+
+.PHONY: part-synth part-floorplan part-place part-equivalence part-early part-check part-check-fails \
+  part-pictures part-ir part-ci part-clean
+
+# synthesis
+part-synth: $(PART_NETLIST)
+
+$(PART_NETLIST): $(PART_JSON) $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl
+	$(call synthesize,ahs_part,$(PART_SYNTH),$(PART_RTL),$(PART_PARAMETERS),constraints/ahs_part.sdc,$(PART_CORES))
+
+# floorplan, power grid and scan flops
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(PART_HOOKS)
+	mkdir -p $(PART_RESULTS)
+	@echo floorplan of ahs_part in $(PART_RESULTS)
+	cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
+	cp constraints/ahs_part.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	cp constraints/ahs_part_common.sdc $(PART_RESULTS)/
+	@$(PART_FLOW) do-1_synth do-floorplan > $(PART_BUILD)/floorplan.log 2>&1 || (tail -30 $(PART_BUILD)/floorplan.log; exit 1)
+
+# placement and scan chains
+part-place: $(PART_PLACED)
+
+$(PART_PLACED): $(PART_RESULTS)/2_floorplan.odb
+	@echo placement of ahs_part in $(PART_RESULTS)
+	@$(PART_FLOW) do-place > $(PART_BUILD)/place.log 2>&1 || (tail -30 $(PART_BUILD)/place.log; exit 1)
+
+# the placed netlist against the RTL
+part-equivalence: $(PART_PLACED)
+	$(call prove_equal,ahs_part,$(PART_RESULTS)/3_place.v,$(PART_SYNTH),$(PART_RTL),$(PART_PARAMETERS),$(PART_BUILD)/equivalence,$(PART_CORES),$(PART_PROVE_SECONDS))
+
+# constraints and taps of the placed design
+part-early: $(PART_PLACED) $(PART_MODE_SDC)
+	signoff run signoff/ahs_part.toml --early $(PART_PLACED)
+
+# floorplan and scan targets
+# The check reads the flow's own settings, as the flow's makefile prints them.
+PART_SETTINGS = MAX_ROUTING_LAYER MIN_ROUTING_LAYER SCAN_CHAINS SCAN_SYNC_FIRST SRAM_CHANNEL
+PART_CHECK = eval $$($(PART_FLOW) $(addprefix print-,$(PART_SETTINGS)) | sed -n 's/^\([A-Z_]*\): \(.*\)$$/export FLOW_\1="\2";/p'); \
+  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(PART_CORES) scripts/check_floorplan.tcl
+
+part-check: $(PART_PLACED)
+	@export PLACED_DEF=$(PART_PLACED); ($(PART_CHECK)) > $(PART_BUILD)/check.log 2>&1; status=$$?; \
+	  grep "^PASS\|^FAIL\|^floorplan\|ERROR\|Error" $(PART_BUILD)/check.log; exit $$status
+
+part-check-fails:
+	@mkdir -p $(PART_BUILD)
+	@for case in tests/cases/ahs_part_*.def; do \
+	  export PLACED_DEF=$$case; \
+	  if ($(PART_CHECK)) > $(PART_BUILD)/check_case.log 2>&1; then \
+	    echo "$$case: the floorplan check passed a bad layout"; exit 1; \
+	  elif grep -q "^floorplan check: .* missed" $(PART_BUILD)/check_case.log; then \
+	    echo "$$case: rejected as expected"; grep "^FAIL" $(PART_BUILD)/check_case.log; \
+	  else \
+	    echo "$$case: the floorplan check did not run"; tail -5 $(PART_BUILD)/check_case.log; exit 1; \
+	  fi; \
+	done
+
+# pictures of the placed partition and its first IR map
+PART_PICTURES = $(PART_BUILD)/pictures
+
+part-pictures: $(PART_PLACED)
+	mkdir -p $(PART_PICTURES)
+	@PLACED_DEF=$(PART_PLACED) PICTURE=$(PART_PICTURES)/ahs_part_placed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/common/picture.tcl > $(PART_PICTURES)/picture.log 2>&1
+
+ifndef SRAM_POWER_VIEW
+SRAM_POWER_VIEW = $(BUILD)/views/$(SRAM_NAME).lib
+
+$(SRAM_POWER_VIEW): flow/common/sram_view.tcl
+	mkdir -p $(dir $@)
+	tclsh flow/common/sram_view.tcl $(ASAP7_LIB_DIR)/$(SRAM_NAME).lib $@
+endif
+
+part-ir: $(PART_PLACED) $(SRAM_POWER_VIEW)
+	mkdir -p $(PART_PICTURES)
+	@PLACED_DEF=$(PART_PLACED) IR_FOLDER=$(PART_PICTURES) SRAM_LIB=$(SRAM_POWER_VIEW) IR_SDC=constraints/ahs_part_func.sdc IR_ACTIVITY=$(PART_IR_ACTIVITY) \
+	  IR_SOURCE_TRACKS=10 SRAM_POWER_MW=2.0 IR_LIMIT_PCT=0.3 FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(PART_CORES) flow/common/ir_map.tcl > $(PART_PICTURES)/ir.log 2>&1 || (tail -20 $(PART_PICTURES)/ir.log; exit 1)
+	@grep "^IR" $(PART_PICTURES)/ir.log
+	@tclsh flow/common/ir_picture.tcl $(PART_PICTURES)/VDD.voltage.csv 0.7 0.3 $$(awk '/^IR die/ {print $$3, $$4}' $(PART_PICTURES)/ir.log) $(PART_PICTURES)/ahs_part_ir_vdd.png
+	@tclsh flow/common/ir_picture.tcl $(PART_PICTURES)/VSS.voltage.csv 0.0 0.3 $$(awk '/^IR die/ {print $$3, $$4}' $(PART_PICTURES)/ir.log) $(PART_PICTURES)/ahs_part_ir_vss.png
+
+part-ci: part-place part-equivalence part-early part-check part-check-fails
+
+part-clean:
+	rm -rf $(PART_BUILD)
