@@ -70,15 +70,23 @@ module ahs_queue #(
 
   // completion register
   logic                 cpl_held;
+  logic                 cpl_stale;
   logic [6:0]           cpl_index;
+  logic                 handshake;
 
+  assign handshake = issue_valid & issue_ready;
+
+  // A completion taken at the edge that hands its tag to the engine cannot be
+  // for that message, so it is marked stale and dropped as an error.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cpl_ready <= 1'b0;
       cpl_held <= 1'b0;
+      cpl_stale <= 1'b0;
     end else begin
       cpl_ready <= 1'b1;
       cpl_held <= cpl_valid & cpl_ready;
+      cpl_stale <= handshake & (issue_tag == cpl_tag);
     end
   end
 
@@ -101,7 +109,7 @@ module ahs_queue #(
   logic                 wake;
   logic [6:0]           wake_index;
 
-  assign cpl_good = cpl_held & entry_valid[cpl_index] & in_service[cpl_index];
+  assign cpl_good = cpl_held & ~cpl_stale & entry_valid[cpl_index] & in_service[cpl_index];
   assign wake = cpl_good & has_next[cpl_index];
   assign wake_index = next_index[cpl_index];
 
@@ -156,10 +164,6 @@ module ahs_queue #(
   assign sram_write_address = free_index;
   assign sram_write_data[0] = in_msg[63:0];
   assign sram_write_data[1] = {in_home, in_tag, (29 - TW)'(0), in_msg[95:64]};
-
-  // handshake at the engine
-  logic                 handshake;
-  assign handshake = issue_valid & issue_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
