@@ -15,7 +15,14 @@ set parameters {}
 foreach parameter $::env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $parameter
 }
-read_rtl -top $top {*}$parameters {*}$::env(SYNTH_FILES)
+# hardened blocks stay boxes, timed by their own views
+set boxes {}
+if {[info exists ::env(SYNTH_BLACKBOXES)]} {
+  foreach module $::env(SYNTH_BLACKBOXES) {
+    lappend boxes -blackbox $module
+  }
+}
+read_rtl -top $top {*}$parameters {*}$boxes {*}$::env(SYNTH_FILES)
 
 # Registers keep the names and values of the RTL, so that the equivalence and
 # sign-off checks pair them, and scan can swap every one of them.
