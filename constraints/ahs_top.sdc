@@ -1,0 +1,91 @@
+# times in ps, loads in fF
+# The layout is built against this file. It leaves test_mode and scan_en free, so that functional and
+# shift paths are repaired together, and the sign-off modes hold them by case analysis.
+
+# clocks
+create_clock -name core_clk -period 1111 [get_ports core_clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+create_clock -name fabric_clk -period 2000 [get_ports fabric_clk]
+set_clock_uncertainty -setup 60 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
+
+create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_clock_uncertainty -setup 33 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+# scan_clk shares both trees with the functional clocks through muxes that the static test_mode
+# selects, so it never runs beside them.
+set_clock_groups -logically_exclusive -group {core_clk fabric_clk} -group scan_clk
+
+# on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# drivers and loads
+set mesh_inputs [get_ports {mesh?_valid mesh?_msg[*]}]
+set mesh_outputs [get_ports {mesh?_credit}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $mesh_inputs
+set_load 10 $mesh_outputs
+
+set engine_inputs [get_ports {eng?_issue_ready eng?_cpl_valid eng?_cpl_tag[*]}]
+set engine_outputs [get_ports {eng?_issue_valid eng?_issue_msg[*] eng?_issue_tag[*] eng?_cpl_ready}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $engine_inputs
+set_load 4 $engine_outputs
+
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $ahb_inputs
+set_load 10 $ahb_outputs
+
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
+set_load 10 $scan_outputs
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk scan_clk core_rst_n fabric_rst_n test_mode}]
+
+# mesh channels
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max 720 $mesh_inputs
+set_input_delay {*}$core_outside -min 0 $mesh_inputs
+set_output_delay {*}$core_outside -max 720 $mesh_outputs
+set_output_delay {*}$core_outside -min 0 $mesh_outputs
+
+# protocol engines
+set_input_delay {*}$core_outside -max 450 $engine_inputs
+set_input_delay {*}$core_outside -min 0 $engine_inputs
+set_output_delay {*}$core_outside -max 450 $engine_outputs
+set_output_delay {*}$core_outside -min 0 $engine_outputs
+
+# AHB-Lite
+set fabric_outside [at_mean_arrival fabric_clk]
+set_input_delay {*}$fabric_outside -max 1000 $ahb_inputs
+set_input_delay {*}$fabric_outside -min 0 $ahb_inputs
+set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
+set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
+
+# scan chains
+set scan_outside [at_mean_arrival scan_clk]
+set_input_delay {*}$scan_outside -max 3000 $scan_inputs
+set_input_delay {*}$scan_outside -min 0 $scan_inputs
+set_output_delay {*}$scan_outside -max 3000 $scan_outputs
+set_output_delay {*}$scan_outside -min 0 $scan_outputs
+
+# resets
+# Both resets are asserted asynchronously and enter through a two-stage synchronizer in their own
+# domain. The bound keeps the raw reset within one core cycle of both stages, and hold has no meaning
+# for a signal with no clock.
+set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n fabric_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
+
+# core and fabric crossings
+# The clocks are asynchronous, and every crossing carries held data behind a synchronized request or
+# acknowledge. Each path is bounded to one core cycle, well inside the two destination cycles that the
+# synchronizer takes before the data is read, and hold is not checked across the boundary.
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_max_delay -ignore_clock_latency 1111 -from [get_clocks fabric_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks core_clk]

@@ -1,0 +1,103 @@
+ifndef SYNTH_EXE
+include tools/tools.mk
+endif
+
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+TOP_CORES ?= 4
+TOP_LAYOUT_CORES ?= 8
+TOP_PARAMETERS ?=
+TOP_IR_ACTIVITY ?= 0.2
+
+TOP_JSON = designs/ahs_top.json
+TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
+TOP_SDC = constraints/ahs_top.sdc
+TOP_MODE_SDC = constraints/ahs_top_func.sdc constraints/ahs_top_shift.sdc
+TOP_HOOKS = $(addprefix flow/ahs_top/,config.mk plan.tcl macros.tcl pins.tcl pdn.tcl floorplan_def.tcl scan_stitch.tcl) \
+  flow/common/scan_swap.tcl flow/common/write_views.tcl
+
+# partition views
+# The top reads the partition's abstract and timing views where the partition flow leaves them.
+PART_VIEWS ?= $(BUILD)/ahs_part/views
+PART_LEF ?= $(PART_VIEWS)/ahs_part.lef
+# Every corner needs the partition's view, so the views are read only once both exist.
+PART_VIEWS_FOUND = $(and $(wildcard $(PART_VIEWS)/ahs_part_slow.lib),$(wildcard $(PART_VIEWS)/ahs_part_fast.lib))
+PART_LIB_SLOW ?= $(if $(PART_VIEWS_FOUND),$(PART_VIEWS)/ahs_part_slow.lib)
+PART_LIB_FAST ?= $(if $(PART_VIEWS_FOUND),$(PART_VIEWS)/ahs_part_fast.lib)
+PART_PLACED_DEF ?= $(BUILD)/ahs_part/flow/results/asap7/ahs_part/base/3_place.def
+
+TOP_BUILD = $(BUILD)/ahs_top
+TOP_SYNTH = $(TOP_BUILD)/synth
+TOP_NETLIST = $(TOP_SYNTH)/ahs_top.v
+TOP_WORK = $(abspath $(TOP_BUILD))/flow
+TOP_RESULTS = $(TOP_BUILD)/flow/results/asap7/ahs_top/base
+TOP_REPORTS = $(TOP_BUILD)/flow/reports/asap7/ahs_top/base
+TOP_FLOORPLAN = $(TOP_RESULTS)/2_floorplan.def
+TOP_PLACED = $(TOP_RESULTS)/3_place.def
+TOP_PICTURES = $(TOP_BUILD)/pictures
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_top/config.mk) \
+  WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOP_LAYOUT_CORES) \
+  SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) PART_LEF=$(abspath $(PART_LEF)) \
+  PART_LIB_SLOW="$(abspath $(PART_LIB_SLOW))" PART_LIB_FAST="$(abspath $(PART_LIB_FAST))"
+
+.PHONY: top-synth top-floorplan top-place top-early top-ir top-clean
+
+# synthesis
+# The partitions stay black boxes, timed by their slow view once it exists.
+top-synth: $(TOP_NETLIST)
+
+$(TOP_NETLIST): ASAP7_SLOW_LIBS += $(PART_LIB_SLOW)
+$(TOP_NETLIST): ASAP7_LEFS += $(PART_LEF)
+$(TOP_NETLIST): export SYNTH_BLACKBOXES = ahs_part
+$(TOP_NETLIST): $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(PART_LIB_SLOW)
+	$(call synthesize,ahs_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_SDC),$(TOP_CORES))
+
+# floorplan, power grid and scan flops
+top-floorplan: $(TOP_FLOORPLAN)
+
+$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(PART_LEF)
+	mkdir -p $(TOP_RESULTS)
+	@echo floorplan of ahs_top in $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	@$(TOP_FLOW) do-1_synth do-floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || (tail -30 $(TOP_BUILD)/floorplan.log; exit 1)
+	@grep "^\[INFO FLW\|^Error\|ERROR" $(TOP_BUILD)/floorplan.log || true
+
+# placement and scan chains
+top-place: $(TOP_PLACED) $(TOP_PICTURES)/ahs_top_placed.png
+
+$(TOP_PLACED): $(TOP_FLOORPLAN)
+	@echo placement of ahs_top in $(TOP_RESULTS)
+	@$(TOP_FLOW) do-place > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
+	@grep "^\[INFO FLW-0933" $(TOP_BUILD)/place.log || true
+	@cat $(TOP_REPORTS)/3_place_summary.rpt
+
+$(TOP_PICTURES)/ahs_top_placed.png: $(TOP_PLACED) flow/ahs_top/picture.tcl
+	mkdir -p $(TOP_PICTURES)
+	@PLACED_DEF=$(TOP_PLACED) PART_LEF=$(PART_LEF) PICTURE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/ahs_top/picture.tcl > $(TOP_PICTURES)/picture.log 2>&1
+
+# constraints and taps of the placed design
+top-early: $(TOP_PLACED) $(TOP_MODE_SDC)
+	signoff run signoff/ahs_top.toml --early $(TOP_PLACED)
+
+# static IR map of the floorplan at the estimated virus power
+# The partitions' power is their placed netlist's at the same activity, with 2.0 mW for each SRAM.
+$(TOP_PICTURES)/part_power.log: $(PART_PLACED_DEF) flow/ahs_top/part_power.tcl
+	mkdir -p $(TOP_PICTURES)
+	@PART_DEF=$(PART_PLACED_DEF) IR_ACTIVITY=$(TOP_IR_ACTIVITY) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/ahs_top/part_power.tcl > $@.tmp 2>&1 \
+	  || (tail -20 $@.tmp; exit 1)
+	@mv $@.tmp $@
+
+top-ir: $(TOP_FLOORPLAN) $(TOP_PICTURES)/part_power.log
+	@grep "^POWER" $(TOP_PICTURES)/part_power.log
+	@FLOORPLAN_DEF=$(TOP_FLOORPLAN) PART_LEF=$(PART_LEF) TOP_FLOW_DIR=flow/ahs_top IR_FOLDER=$(TOP_PICTURES) \
+	  IR_SDC=constraints/ahs_top_func.sdc IR_ACTIVITY=$(TOP_IR_ACTIVITY) IR_LIMIT_PCT=2.1 FLOW_HOME=$(FLOW_HOME) \
+	  PART_POWER_MW=$$(awk '/^POWER partition/ {print $$3}' $(TOP_PICTURES)/part_power.log) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -threads $(TOP_CORES) flow/ahs_top/ir_map.tcl > $(TOP_PICTURES)/ir.log 2>&1 \
+	  || (tail -20 $(TOP_PICTURES)/ir.log; exit 1)
+	@grep "^IR\|^POWER" $(TOP_PICTURES)/ir.log
+
+top-clean:
+	rm -rf $(TOP_BUILD)
