@@ -1,0 +1,84 @@
+{
+  "top": "ahs_part",
+  "files": [
+    "rtl/common/ahs_clock_gate.sv",
+    "rtl/common/ahs_sram_128x64.sv",
+    "rtl/part/ahs_find_first.sv",
+    "rtl/part/ahs_bank.sv",
+    "rtl/part/ahs_staging.sv",
+    "rtl/part/ahs_queue.sv",
+    "rtl/part/ahs_bist.sv",
+    "rtl/part/ahs_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ahs_tb",
+    "files": [
+      "rtl/common/ahs_clock_mux.sv",
+      "rtl/common/ahs_sync.sv",
+      "rtl/common/ahs_reset_sync.sv",
+      "rtl/top/ahs_mesh_receive.sv",
+      "rtl/top/ahs_dispatcher.sv",
+      "rtl/top/ahs_lookup_xbar.sv",
+      "rtl/top/ahs_migration_xbar.sv",
+      "rtl/top/ahs_counters.sv",
+      "rtl/top/ahs_core_regs.sv",
+      "rtl/top/ahs_ahb_regs.sv",
+      "rtl/top/ahs_top.sv",
+      "tb/ahs_tb_pkg.sv",
+      "tb/ahs_tb_model_pkg.sv",
+      "tb/ahs_tb_ahb.sv",
+      "tb/ahs_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "instance": "dut.u_part0",
+    "plusargs": [
+      "+test=smoke",
+      "+test=virus",
+      "+test=latency",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=hazard",
+      "+test=hotbank",
+      "+test=full",
+      "+test=badcpl",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=registers"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/ahs_tb_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/ahs_part/config.mk",
+    "sdc": [
+      "constraints/ahs_part.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,94 @@
+include = "signoff/ahs_part.limits.toml"
+design = "designs/ahs_part.json"
+
+[files]
+synth = "build/ahs_part/synth/ahs_part.v"
+def = "build/ahs_part/flow/results/asap7/ahs_part/base/6_final.def"
+gds = "build/ahs_part/flow/results/asap7/ahs_part/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ahs_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ahs_part_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
+
+[[timing.port]]
+name = ["disp_valid*", "disp_slot*", "disp_msg*", "lkq_valid*", "lkq_line*", "lkq_home*", "lkq_slot*", "bist_start"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["lkh_*", "rel_in_*"]
+input_ns = [0.0, 0.72]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["mig_out_grant"]
+input_ns = [0.0, 0.77]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["mig_in_valid", "mig_in_home*", "mig_in_bank*", "mig_in_entry*", "mig_in_msg*"]
+input_ns = [0.0, 0.82]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["mig_out_space*", "core_rst_n", "scan_en", "test_mode", "scan_in*"]
+input_ns = [0.0, 0.27]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["issue_ready", "cpl_valid", "cpl_tag*"]
+input_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx8_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["issue_valid", "issue_msg*", "issue_tag*", "cpl_ready", "bist_busy", "bist_done", "bist_fail", "evt_cpl_error"]
+output_ns = [0.0, 0.45]
+load_ff = 2.5
+
+[[timing.port]]
+name = ["lkr_*", "rel_out_*"]
+output_ns = [0.0, 0.72]
+load_ff = 2.5
+
+[[timing.port]]
+name = ["mig_out_valid", "mig_out_owner*", "mig_out_bank*", "mig_out_entry*", "mig_out_msg*"]
+output_ns = [0.0, 0.82]
+load_ff = 2.5
+
+[[timing.port]]
+name = ["disp_free_*"]
+output_ns = [0.0, 0.4]
+load_ff = 2.5
+
+[[timing.port]]
+name = ["lkq_pop", "lkq_entry_credit*"]
+output_ns = [0.0, 0.47]
+load_ff = 2.5
+
+[[timing.port]]
+name = ["mig_in_credit"]
+output_ns = [0.0, 0.32]
+load_ff = 2.5
+
+[[timing.port]]
+name = ["scan_out*"]
+output_ns = [0.0, 0.27]
+load_ff = 2.5
