@@ -1,0 +1,176 @@
+==========================
+Donnerel-AHS design review
+==========================
+
+The plan was reviewed from the requirements and the plan alone, before any
+design work. Every finding below was shown with a failing case and the plan
+was changed as stated. Findings DR-1 to
+DR-16 come from that review. D-1 to D-4 are faults that the project found
+itself while fixing the microarchitecture, recorded in the same form. Serious
+findings break function, throughput or a limit of the specification, and minor
+ones cost margin or robustness.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 8 32 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Channels 0 and 1 carry messages with one home and different banks.
+       Both lookup results reach the home in one cycle over one response
+       path, and one is lost. Serializing such pairs caps the rate at 1.875
+       per cycle.
+     - serious
+     - one response lane per channel into every home and two staging writes
+       per cycle, since widened to one lane per bank by D-1
+     - hazard, virus (rate figure)
+   * - DR-2
+     - An entry with count 1 gets a hit and a release in one cycle. If the
+       release wins, the entry frees while the hit's message travels and the
+       line gets a second owner. If the hit wins, the count leaks.
+     - serious
+     - one update per entry per cycle, count plus hit minus release, freeing
+       the entry and returning its credit only at zero
+     - pipeline model, hazard
+   * - DR-3
+     - Channel 0 streams to one bank. With a fixed priority channel 1's head
+       for that bank loses every cycle and its whole channel waits without
+       bound.
+     - serious
+     - the loser of a conflict wins the next one
+     - hotbank (bound on channel 1's wait)
+   * - DR-4
+     - Clearing an engine's enable in traffic leaves lines owned by that
+       engine that never end.
+     - minor
+     - enable changes take the same drain as the seed (DR-8)
+     - registers (enable change in traffic)
+   * - DR-5
+     - A repeated or stale completion frees a free queue entry and releases
+       a count that no message holds. Two messages later share an index and
+       a line gets two owners.
+     - serious
+     - an in-service bit per entry. Such a completion is dropped without a
+       release and sets a sticky error bit and a count. Engines and mesh stop
+       share the core reset.
+     - badcpl
+   * - DR-6
+     - After a core reset alone the core's seed and enables are reset values
+       while AHB reads the old ones, and a counter read pending at the reset
+       hangs the fabric.
+     - serious
+     - the domain not reset is the source of the image. The core fetches it
+       before returning credits, the fabric reloads from the core after its
+       own reset, and a core access pending at a core reset ends in ERROR.
+     - core_reset, fabric_reset (each with an access in the first cycle after
+       the reset)
+   * - DR-7
+     - A queue with one free entry gets a local write and a crossbar
+       delivery in one cycle. One message is lost and its line never frees.
+     - serious
+     - every message passes the crossbar, the diagonal for a local one, and
+       each output holds the credits of its queue's free entries
+     - full
+   * - DR-8
+     - A lookup dispatched under the old seed allocates after the switch, and
+       the line then lives in two banks.
+     - serious
+     - stop, wait until every credit is home and every bank is empty, and
+       apply seed and mask together. A mask of all zeros gets ERROR and is
+       not written.
+     - registers (seed and mask writes in traffic), pipeline model
+   * - DR-9
+     - A core reset with no traffic leaves gated entry registers unreset, so
+       a table keeps stale lines that the dispatcher's credits do not count.
+     - serious
+     - every clock gate is held open while its domain's reset is asserted
+     - core_reset from a loaded state, four-state reset simulation
+   * - DR-10
+     - Chains that cross between the core and fabric trees in shift, and
+       ``scan_en`` held at 1 in the flow's SDC, leave shift hold unrepaired.
+     - minor
+     - each top chain in one domain, ``scan_en`` free in the flow's SDC, no
+       chain ending on a synchronizer's first stage
+     - scan shift simulation, shift-mode hold at sign-off
+   * - DR-11
+     - At 0.12 um2 per instance the partition had no room for its scan flops
+       at 0.36 um2 and sat near 66% utilization.
+     - serious
+     - the partition is sized from flops at 0.365 um2 and other cells at
+       0.085 um2, with 10 to 20% for the tree and repair
+     - utilization at first placement (floorplan check in CI)
+   * - DR-12
+     - One lookup per bank per cycle with a stalling head gives 1.875
+       messages per cycle with random lines.
+     - serious
+     - a lookup FIFO with credits in front of each bank. The rate run draws
+       each cycle's two lines from different banks.
+     - virus (rate figure), random seeds 1 and 2 (reported rate)
+   * - DR-13
+     - With VDD and VSS bumps alternating on a 50 um pitch each bump feeds
+       twice the area assumed, and the top grid alone drops 2.0 to 4.6%
+       against a 1.8% share.
+     - serious
+     - 2.1% for the top and 0.3% for a partition, dense M8 and M9 straps,
+       each bump feeding over its pad, M8 and M9 resistance set in the flow,
+       a first IR map at the floorplan
+     - IR map at the floorplan, sign-off IR at both levels
+   * - DR-14
+     - The SRAM's Liberty charges 1.345 pJ per clock edge on two clocks,
+       about 5 mW each, and the 2.0 mW setting adds to it.
+     - serious
+     - power and IR runs use a run-time copy of the Liberty without power
+       tables, and count 2.0 mW per SRAM
+     - power report's macro figure at sign-off
+   * - DR-15
+     - A clock root at the west end adds about 270 ps of insertion to every
+       sink, and the derate on it.
+     - minor
+     - clock pins on the south edge between ``u_part1`` and ``u_part2``,
+       mux at the middle of the spine
+     - insertion and skew at the clock tree stage
+   * - DR-16
+     - A narrow channel between the two SRAMs gets no taps and no room for
+       about 50 ps of hold buffering on each input.
+     - minor
+     - the channel is at least 14 um wide, and the wrapper ties the write
+       mask
+     - placement check in CI, hold at FF at sign-off
+   * - D-1
+     - With a FIFO ahead of each bank the lookup latency varies. Channel 0
+       sends a line of a busy bank and, three cycles later, a line of an idle
+       bank, both with home 1. Both results reach home 1 on channel 0's lane
+       in one cycle, and one is lost.
+     - serious
+     - every bank's result goes to every home on its own lane, eight lanes
+       per home, and a home marks up to eight slots ready per cycle
+     - random seeds 1 and 2, hotbank, pipeline model
+   * - D-2
+     - A home that moves to another owner whenever its request loses can be
+       absent each time the owner's round-robin pointer reaches it, so its
+       message waits without bound.
+     - serious
+     - one request per home per cycle, held until granted while its owner
+       has space (a wait of seven cycles at most). Only an owner without
+       space makes the home pick another slot.
+     - full, hotbank
+   * - D-3
+     - With the ready order taken from arrival, a ready message waits behind
+       an earlier one whose line's predecessor is still at the engine, so
+       independent messages do not pass it.
+     - serious
+     - the ready list is ordered by the time an entry became ready, which is
+       its arrival, or the completion of its predecessor
+     - hazard, random seeds 1 and 2
+   * - D-4
+     - With the home choosing the slot on dispatch, the lookup that left in
+       the same cycle cannot name it, and results that return out of order
+       from different banks cannot be matched.
+     - serious
+     - the dispatcher chooses the slot from its free-slot map, and the slot
+       index travels with the lookup and returns with the result
+     - random seeds 1 and 2, hotbank

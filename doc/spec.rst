@@ -1,0 +1,916 @@
+==========================
+Donnerel-AHS specification
+==========================
+
+Donnerel-AHS is the address hazard scoreboard of one DDR5 channel's
+coherence controller. It takes two message streams from the mesh stop, finds
+for each message the protocol engine that owns its line, and holds the message
+in that engine's wait queue until the line's previous message has completed.
+At most one message of a line is at its engine at a time, and every message is
+issued exactly once. The block runs on the channel's DFI clock at 900 MHz and
+is built in ASAP7 as a top level (``ahs_top``) with eight identical hardened
+partitions (``ahs_part``, instances ``u_part0`` to ``u_part7``), one for each
+protocol engine, and 16 SRAM macros.
+
+Every partition serves one engine and contains three things. The first is a
+table bank that tracks the lines in flight of one eighth of the address space.
+The second is a home stage that holds the messages the dispatcher sent to this
+engine while their lookups are in progress. The third is the engine's wait
+queue. Partition ``p`` is bank ``p``, home ``p`` and owner ``p`` at once, and
+engine ``p`` connects to it. The top level holds the mesh receivers, the
+dispatcher, the lookup crossbar, the migration crossbar, the counters and the
+AHB-Lite registers.
+
+The ports, registers, hashes and all outcomes that can be seen from outside are
+specified in *Donnerel-AHS interface*. The chip-level requirements are in
+*Donnerel-AHS integration notes*.
+
+
+Messages and tags
+=================
+
+A message has 96 bits and passes the block unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - field
+     - bits
+     - use
+   * - line
+     - [39:0]
+     - line address, hashed to the bank
+   * - source
+     - [47:40]
+     - hashed with the transaction ID to the home
+   * - transaction
+     - [59:48]
+     - hashed with the source to the home
+   * - opcode
+     - [63:60]
+     - not interpreted
+   * - payload
+     - [95:64]
+     - not interpreted
+
+A line in flight is named by its table tag, which is the bank number and the
+entry index in that bank. A message in a wait queue is named by its queue
+index (7 bits). The queue index leaves the block with the message as
+``issue_tag`` and returns on the completion port.
+
+
+Parameters
+==========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - name
+     - value
+     - meaning
+   * - ``ENTRIES``
+     - 32
+     - table entries per bank. This is the sizing parameter. It may be set
+       from 24 to 48 once the first synthesis has been counted.
+   * - ``EW``
+     - 5
+     - entry index width, ``$clog2(ENTRIES)``
+   * - ``SLOTS``
+     - 16
+     - staging slots per home, shared by both channels (4-bit index)
+   * - ``LKQ_DEPTH``
+     - 8
+     - lookup FIFO places per bank
+   * - ``MESH_DEPTH``
+     - 8
+     - mesh input buffer places per channel, and the initial credits
+   * - ``QUEUE``
+     - 128
+     - wait-queue entries per engine (7-bit index)
+   * - ``COUNT_W``
+     - 11
+     - width of the per-entry message count
+
+The section Sizes and margins derives each value from the loop or the contents
+that it must cover.
+
+
+Operation
+=========
+
+Edges are rising edges of ``core_clk``. E0 is the edge at which a message is
+captured in its channel's input register, and cycle ``n`` is the cycle that
+ends at edge E\ *n*.
+
+1. The mesh input register captures every valid message at E0, with nothing
+   decoded ahead of it, because the mesh inputs arrive late in the cycle.
+2. In cycle 1 the dispatcher takes the head of each channel. The head is the
+   input register when the channel's buffer is empty, and the buffer head
+   otherwise. A captured message that is not dispatched in cycle 1 is pushed
+   into the buffer. The dispatcher hashes the line to a bank and the source
+   and transaction ID to a home, checks the credits and arbitrates between
+   the channels. A dispatched message leaves its buffer place and returns one
+   credit to the mesh stop.
+3. The dispatch and the lookup are registered at E1 and broadcast along the
+   spine. At E2 the home writes the message into the staging slot that the
+   dispatcher chose, and the bank writes the lookup into its FIFO. When both
+   lanes write one FIFO in the same cycle, lane 0 is written first.
+4. In cycle 3 the bank compares the FIFO head with all valid entries and
+   updates the table in the same cycle, so the next lookup sees the result. A
+   miss allocates the lowest free entry with the home as owner. A hit on a
+   line owned by another engine counts a conflict. The result is registered at
+   E3.
+5. The top broadcasts every bank's result to every home on its own lane
+   (lane ``b`` is bank ``b``). The home registers its lanes at E4, marks the
+   matching slots ready in cycle 5 and registers one crossbar request at E5.
+6. In cycle 6 the migration crossbar grants at most one request for each
+   owner, only against a free entry of that owner's queue, and the granted
+   message is registered at the owner's input at E6. A message whose owner is
+   its home takes the crossbar's diagonal like any other.
+7. At E7 the owner's queue writes the message and its state into both SRAMs at
+   the lowest free index and appends the entry to its line's chain. An entry
+   with no earlier message of its line in the queue is ready at once.
+8. Ready entries issue in the order in which they became ready, one per cycle.
+   The queue reads the SRAMs for the ready head at E8 and loads the issue
+   register at E9. The entry is marked in service on the handshake.
+9. A completion frees the queue entry, makes the next entry of the chain
+   ready, returns the queue credit to the crossbar and sends a release to the
+   bank. The bank decrements the entry's count and frees the entry when the
+   count reaches zero.
+
+Each table entry counts the messages that hold it. Every cycle every entry is
+updated once, as count plus hit minus release, and it is freed and its credit
+returned only when that sum is zero. A lookup and a release on one entry in one
+cycle therefore need no priority rule.
+
+The dispatcher holds a credit for every staging slot, FIFO place and table
+entry, and the migration crossbar one for every queue entry, so nothing stalls
+after dispatch except a crossbar request that waits for its turn.
+
+
+Pipeline
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - edge
+     - place
+     - registered
+   * - E0
+     - top, west end
+     - mesh input register
+   * - E1
+     - top, west end
+     - dispatch lane and lookup lane of each channel, credit pulse
+   * - E2
+     - home and bank
+     - staging slot (waiting), bank FIFO
+   * - E3
+     - bank
+     - table entries, result (``lkr_*``)
+   * - E4
+     - home
+     - result lanes (``lkh_*``)
+   * - E5
+     - home
+     - slot ready, crossbar request (``mig_out_*``)
+   * - E6
+     - owner
+     - crossbar output (``mig_in_*``), request choice at the home
+   * - E7
+     - owner
+     - queue entry in both SRAMs, chain and ready list
+   * - E8
+     - owner
+     - SRAM read of the ready head
+   * - E9
+     - owner
+     - issue register
+
+A message therefore reaches its owner's queue at E7, two cycles inside the
+bound given in *Donnerel-AHS interface*, section Latency and throughput, which
+also says how the testbench measures it at the ports. The two spare cycles
+are kept for spine registers that placed timing may ask for. Such a register
+moves E7 and every later edge by one and lengthens the loops in the section
+Credits and buffer depths by one cycle each. Their depths still cover one
+message per cycle into every home and bank.
+
+The cycles that limit the clock are cycle 1 (the head mux, the two hashes, the
+remap lookup, the credit checks and the channel arbitration), cycle 3 (the line
+fans out to all comparators of the bank, and the hit, allocate, count update
+and credit sum follow in the same cycle) and cycle 6 (request wires to the
+middle of the spine, arbitration, the 8:1 data mux and the wires to the
+owner, together with the grant back to the home).
+
+
+Units
+=====
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - unit
+     - place
+     - contents
+   * - mesh receive (two)
+     - west end
+     - input register, buffer of ``MESH_DEPTH`` places, credit return
+   * - dispatcher
+     - west end
+     - hashes, home remap table, applied and pending images, slot maps,
+       FIFO and entry credits, channel priority, drain for image and BIST
+   * - lookup crossbar
+     - along the spine
+     - two request lanes decoded per partition, eight result lanes to every
+       home, eight release lanes to every bank
+   * - migration crossbar
+     - middle of the spine
+     - per owner a round-robin arbiter over the eight homes, a queue-credit
+       counter and an 8:1 mux of 108 bits
+   * - counters
+     - east end
+     - per-bank conflicts, per-home migrations, per-engine dropped
+       completions, 32 bits, wrapping
+   * - registers
+     - east end, ``fabric_clk``
+     - AHB-Lite slave, SEED and ENABLE copies, request and acknowledge
+       channel to the core
+
+The dispatcher keeps a free-slot map for each home, and FIFO credits and
+entry credits for each bank. A lookup needs one FIFO credit and one entry
+credit, so the allocated entries and the queued lookups of a bank never exceed
+``ENTRIES`` and a miss always finds a free entry. A hit returns its entry
+credit with the result. Channel 0 takes the lowest free slot of its home and
+channel 1 the lowest other free slot. The slot index travels with the lookup
+and comes back with the result, so the home never matches results to slots by
+order. This is decision D-4 of *Donnerel-AHS design review*, taken because
+results from different banks return out of order.
+
+When both channels could go alone but not together (one home with one free
+slot, or one bank with one FIFO or entry credit left), the channel that lost
+the previous such conflict wins, and the priority passes to the loser. Each
+channel keeps its own order, because its head waits until it can go.
+
+The home hash indexes a remap table that names, for each raw home, the first
+enabled engine at or after it. The table is computed when an image is applied,
+so cycle 1 only reads it.
+
+Every bank's result goes to every home on a lane of its own. Two lanes per
+home, one for each channel, are not enough, because with a FIFO in front of
+every bank the lookup latency varies, and two banks can answer one home for
+lookups of one channel in the same cycle (decision D-1). A home can therefore
+mark up to eight slots ready in one cycle.
+
+The migration crossbar sits at the middle of the spine, so that both the
+request wires and the combinational grant back to the home are at most half
+the die long. Each output holds a credit for every free entry of its queue and
+grants only against one, so its arbiter is the only writer of that queue.
+Every message passes the crossbar, including one whose owner is its home, so a
+queue never takes two writes in one cycle. The arbiter's pointer moves to the
+granted home plus one. The output's credit state (not zero) is registered and
+broadcast to every home as a hint.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - contents
+   * - table bank
+     - lookup FIFO (two writes, one read per cycle), ``ENTRIES`` entries of
+       valid, line, owner and count, one-cycle compare and allocate,
+       per-entry count update, result register
+   * - staging
+     - ``SLOTS`` slots of state (free, waiting, ready), message, owner and
+       table tag, an age matrix, the crossbar request register
+   * - wait queue
+     - input register, per-entry flops (valid, table tag, next index,
+       has-next, is-tail, in-service, issuing), ready list of 128 places,
+       two SRAMs of 128 x 64
+   * - issue and completion
+     - SRAM read, issue register and skid register, completion input register
+   * - BIST
+     - March C- sequencer over both SRAMs
+
+A home offers one crossbar request per cycle. It picks the oldest ready slot
+whose owner has queue space, older meaning earlier ready and, within a cycle,
+lower bank. A request that loses arbitration is held unchanged while its owner
+has space, which bounds its wait to seven cycles under the round-robin. Only an
+owner without space makes the home choose another slot (decision D-2). A home
+that withdrew a losing request could be absent each time the pointer reached
+it and wait without bound. Same-line messages reach a home from one bank, one
+per cycle, so the age order keeps their lookup order through the home.
+
+The queue appends a new entry behind the tail of its line, found by comparing
+the table tag of every valid tail. Ready entries join a ready list of 128
+places that takes up to two pushes per cycle, a completion's wake-up first and
+then an arrival. The list is ordered by the time an entry became ready, which is
+its arrival when the line had no earlier message in the queue and the
+completion of its predecessor otherwise (decision D-3). Ordering by arrival
+alone would hold a ready message behind one whose predecessor is still at the
+engine, so independent messages would not pass it.
+
+SRAM 0 holds message bits [63:0]. SRAM 1 holds bits [95:64] and 32 bits of
+state (home, bank and entry of the table tag, zero-padded). The SRAMs are
+``fakeregfile_128x64`` macros behind the ``ahs_sram_128x64`` wrapper, which
+ties the write mask. Read data is registered in the macro and reaches the issue
+register without logic. The macro's Liberty is one typical view, so its access
+time (218 ps), its setup and hold, and every margin derived from them are
+estimates.
+
+A completion is captured in an input register and processed in the next
+cycle. When its entry is valid and in service, the entry is freed, the next
+entry of the chain is woken, the release goes to the bank and the queue credit
+to the crossbar. Otherwise the completion is dropped with an error event and
+neither a release nor a credit. An append and a completion of the same line in
+one cycle see each other, and an index freed by a completion becomes free only
+from the next cycle.
+
+Wrappers
+--------
+
+SRAMs, clock gates, the clock mux and the synchronizers are instantiated only
+through ``ahs_sram_128x64``, ``ahs_clock_gate``, ``ahs_clock_mux``,
+``ahs_sync`` and ``ahs_reset_sync``. ``ahs_clock_gate`` holds its gate open
+while its domain's reset is asserted, so every gated register sees its
+synchronous reset, and takes ``scan_en`` as test enable. ``ahs_reset_sync``
+leaves reset through two flops and is bypassed when ``test_mode`` is high.
+
+
+Ordering and shared resources
+=============================
+
+Each channel keeps its own order. Same-line messages from one home keep their
+lookup order up to the engine. Across homes the order on one line is free.
+Every case in which two requests meet on one address or resource is listed,
+with its outcome, in *Donnerel-AHS interface*, section Shared addresses and
+resources.
+
+The message protocol and the pipeline are model-checked at the smallest sizes
+at which requests collide. The models, what they leave out and the
+counterexamples that became testbench runs are described in *Donnerel-AHS
+protocol models*.
+
+
+Sizes and margins
+=================
+
+Credits and buffer depths
+-------------------------
+
+A credit loop runs from the dispatch decision that takes a credit to the first
+dispatch decision that can use it again. Returns from the partitions are
+registered once more at the west end, because the farthest partition is
+about 430 um away, and the credit registers take them one edge later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 12 28
+
+   * - credit
+     - loop
+     - cycles
+     - depth and what it covers
+   * - mesh, per channel
+     - credit pulse at E1, mesh stop captures it, sends at its next edge,
+       input register, dispatch
+     - 4
+     - 8 places. Full rate needs 4. The other 4 cover a mesh stop that takes
+       up to 4 more cycles to turn a credit into a message.
+   * - staging slot, per home
+     - decision, grant in cycle 6, slot return registered at the home, at the
+       west end, in the slot map
+     - 8
+     - 16 slots. Both channels into one home for a whole loop take 16. One
+       message per cycle into one home with a seven-cycle crossbar wait takes
+       15.
+   * - FIFO place, per bank
+     - decision, FIFO write, head consumed in cycle 3, pop registered at the
+       bank, at the west end, in the credit
+     - 5
+     - 8 places. One lookup per cycle needs 5. The other 3 absorb pairs that
+       land on one bank with random lines.
+   * - table entry on a hit
+     - as the FIFO place
+     - 5
+     - covered by the entries below
+   * - table entry on a miss
+     - decision to the last release of the line plus 4 cycles of return,
+       which is 13 cycles plus the engine's service time ``S`` for a line of
+       one message
+     - 13 + S
+     - 32 entries. New lines reach a bank at 0.25 per cycle when two
+       messages per cycle spread over eight banks, so 32 entries hold full
+       rate while S is at most 115 cycles (83 at 24 entries, 179 at 48).
+   * - queue entry, per owner
+     - grant in cycle 6 to the completion's credit at the crossbar, 6 cycles
+       plus S
+     - 6 + S
+     - 128 entries. One message per cycle into one owner is held while S is
+       at most 122 cycles.
+
+The engine's service time ``S`` is the number of cycles from the issue
+handshake to the completion handshake. It is not known to the block, so the
+entry loop is the reason why ``ENTRIES`` is the parameter that the first
+synthesis may move.
+
+Count width
+-----------
+
+An entry's count must never saturate, so it is sized for every message that
+the block can hold at once. Those are 8 x 128 queue entries, 8 x 16 staging
+slots, the 8 crossbar output registers and the 8 release registers, which
+hold a message that has left its queue but not yet been released. That is
+1,168 messages, so 11 bits (2,047) suffice. The lookup FIFO holds no counted
+message, because the count rises only at the lookup.
+
+Partition area
+--------------
+
+The partition is sized from its flops, counted from the units above at
+``ENTRIES`` = 32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - unit
+     - registers
+     - flops
+   * - table bank
+     - 32 entries of valid, line 40, owner 3, count 11
+     - 1,760
+   * -
+     - FIFO, 8 places of line 40, home 3, slot 4, and pointers
+     - 386
+   * -
+     - result and credit outputs
+     - 22
+   * - staging
+     - 16 slots of state 2, message 96, owner 3, bank 3, entry 5
+     - 1,744
+   * -
+     - age matrix (16 x 15 / 2)
+     - 120
+   * -
+     - result lanes, 8 x 13
+     - 104
+   * -
+     - crossbar request and held slot, slot return
+     - 117
+   * - wait queue
+     - input register
+     - 108
+   * -
+     - 128 entries of valid, tag 8, next 7, has-next, is-tail, in-service,
+       issuing
+     - 2,560
+   * -
+     - ready list, 128 x 7, and pointers
+     - 918
+   * -
+     - SRAM read stage, issue register, skid register
+     - 216
+   * -
+     - completion input, release and credit outputs
+     - 20
+   * - BIST
+     - sequencer and status
+     - 25
+   * - total
+     -
+     - 8,100
+
+At 24 entries the total is about 7,660 flops and at 48 about 9,100. The
+logic around them is estimated at about 13,900 cells: about 3,000 for the
+compare, allocate and count update, 4,000 for the slot writes and the
+request selection, 5,000 for the tail search, free list and ready list, and
+the rest for clock gates, BIST and the hold buffers on the SRAM inputs. The
+partition therefore stays near the planned 22,000 instances, with more of
+them scan flops than a first estimate of 5,300 assumed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - item
+     - basis
+     - area (um2)
+   * - scan flops, 8,100
+     - 0.365 um2 (``SDFHx1``)
+     - 2,957
+   * - other cells, 13,900
+     - 0.085 um2 average
+     - 1,182
+   * - two SRAMs
+     - 8.36 x 33.6 um
+     - 562
+   * - cells and SRAMs at synthesis
+     -
+     - 4,701
+   * - partition at 54% utilization
+     -
+     - 8,705
+
+Utilization here counts standard cells and SRAMs over the partition's area.
+At 1.5:1 with the long side on the spine the partition is planned at 114 x
+76 um (8,664 um2, 54.3%), rounded to the placement grid by the floorplan. The
+clock tree, hold buffers and repair add 10 to 20% to the cell area, which
+takes the routed partition to about 59 to 64%. These are planned values. The
+counted cells, utilization and area come from the first synthesis and
+placement runs, and ``ENTRIES`` is set from them.
+
+
+Floorplan
+=========
+
+The die is a rectangle with two rows of four partitions along a central
+spine that runs west to east. ``u_part0`` to ``u_part3`` form the south row,
+west to east, in R0. ``u_part4`` to ``u_part7`` form the north row in MX, so
+that every partition has its engine edge outward and its spine edge inward
+and all eight are one layout. Engine ``e`` connects to ``u_part<e>``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - region
+     - x (um)
+     - y (um)
+   * - die
+     - 0 to 490
+     - 0 to 218
+   * - south engine strip
+     - 0 to 490
+     - 0 to 5
+   * - south row (``u_part0`` to ``u_part3``)
+     - 5, 127, 249, 371, each 114 wide
+     - 5 to 81
+   * - spine
+     - 0 to 490
+     - 81 to 137
+   * - north row (``u_part4`` to ``u_part7``)
+     - as the south row
+     - 137 to 213
+   * - north engine strip
+     - 0 to 490
+     - 213 to 218
+   * - channels between partitions
+     - 119 to 127, 241 to 249, 363 to 371
+     - in each row
+
+The channels are 8 um wide (the limit is 12 um). The strips hold the buffers
+of the engine ports. The mesh ports are on the west edge at the spine and the
+AHB-Lite port on the east edge at the spine. Each engine's ports are on the
+die edge beside its partition's engine edge.
+
+Spine width
+-----------
+
+Over the partitions the top routes only on M7, which runs north-south, so
+every east-west top wire runs in the spine on M2, M4 and M6. The spine is
+sized by the wires that cross its middle, just east of the migration
+crossbar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - group
+     - basis
+     - wires
+   * - dispatch lanes
+     - 2 x (valid, home 3, slot 4, message 96)
+     - 208
+   * - lookup lanes
+     - 2 x (valid, bank 3, line 40, home 3, slot 4)
+     - 102
+   * - result lanes
+     - 8 x (valid, home 3, slot 4, owner 3, entry 5, conflict)
+     - 136
+   * - crossbar requests from the east homes
+     - 4 x (valid, owner 3, bank 3, entry 5, message 96)
+     - 432
+   * - crossbar outputs to the east owners
+     - 4 x (valid, home 3, bank 3, entry 5, message 96)
+     - 432
+   * - grants, space hints, queue credits
+     - 4 + 8 + 4 for the east partitions
+     - 16
+   * - release lanes
+     - 8 x (valid, bank 3, entry 5)
+     - 72
+   * - credit returns from the east partitions
+     - 4 x (slot return 5, pop 1, entry credits 4)
+     - 40
+   * - events and BIST
+     - migrations 8, dropped completions from the west 4, BIST start 1,
+       BIST status from the west 12
+     - 25
+   * - register image and handshake
+     - seed 32, mask 8, request, acknowledge, status
+     - 45
+   * - reset, scan and test
+     -
+     - 10
+   * - total
+     -
+     - 1,518
+
+M2, M4 and M6 have 27.8, 20.8 and 15.6 tracks per um. In a region that also
+holds cells, about 30% of M2 and 70% of M4 and M6 are left for long wires,
+which is about 34 tracks per um, or about 30 once the top's power straps are
+taken out. 1,518 wires then need 51 um. The spine is planned at 56 um, which
+leaves 10% for the clock trunk, the crossbar's local wiring and detours. The top's own cells (about 16,000 instances, of which
+about 3,600 are flops) take less than a fifth of the spine's area, so the
+spine is set by routing, not by cells.
+
+The die is then 4 x 114 + 3 x 8 + 2 x 5 = 490 um wide and 2 x 76 + 56 + 2 x 5 =
+218 um high.
+
+Top placement
+-------------
+
+The mesh input registers sit within about 20 um of the west edge, and the
+dispatcher, the mesh buffers and the dispatch and lookup registers fill the
+spine's west end. The migration crossbar and the core clock mux sit at the
+middle of the spine, where the grid is thickened (section Power). The
+registers, the clock-domain crossing, the counters and the fabric clock mux
+sit at the east end. The lookup-lane decode and the release decode for each
+partition are placed beside that partition's spine-edge pins, and the
+partition's core reset register beside its clock pin.
+
+Inside a partition
+------------------
+
+The table bank lies at the centre of the spine edge, next to the lookup pins,
+with the staging slots beside it. The queue flops lie between them and the
+SRAMs. The two SRAMs stand upright near the engine edge and flush with it, the
+left one mirrored (MY) so that the pin edges face each other across the queue
+datapath. The channel between them is 14 um wide, so that its rows get taps
+and there is room for the hold buffers on the SRAM inputs, about 50 ps on each
+at every corner. The SRAMs are planned at x = 41.6 to 50.0 um and 64.0 to 72.4
+um in the partition's own frame, with a 1 um placement halo on the three
+edges that face cells. The issue path runs from the channel to the engine pins.
+
+Partition pins
+--------------
+
+All eight copies are one layout, so a partition holds no copy number. The top
+routes by destination, and a partition never needs its own number. The spine
+edge carries about 720 pins on M5, in groups beside the unit that uses them,
+and the clock pin at the centre of that edge. The engine edge carries the 114 engine pins and the 8 scan pins on
+M5. The supply pins are on M6.
+
+
+Clocking and reset
+==================
+
+``core_clk`` and ``scan_clk`` enter on the south edge in the channel between
+``u_part1`` and ``u_part2`` (x near 245 um) and run north in that channel to
+the clock mux at the middle of the spine. The run from the pins to the mux is
+therefore common to every core sink. From the mux a trunk runs west and east
+along the spine, with branches to the eight partition clock pins and to the
+top's sink groups at the west end, the middle and the east end. The mesh
+port registers at the west end take the earliest branch, because the credit
+output must leave the block early in the cycle. Each partition builds its own
+tree from its clock pin, and the top tree balances the partitions using the
+insertion delay in their timing views.
+
+``fabric_clk`` enters on the east edge at the spine and meets ``scan_clk`` in
+a second mux at the east end. ``scan_clk`` runs along the spine from the
+middle to that mux. Both muxes are selected by ``test_mode`` and are plain
+muxes, not glitch-free ones, so ``test_mode`` changes only while the clocks
+are stopped or the resets are asserted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - planned figure
+     - value
+   * - core insertion, pin to any sink
+     - 350 ps or less at the slow corner
+   * - core insertion to the mesh port registers
+     - 200 ps or less
+   * - skew within a launch and capture pair
+     - 30 ps or less
+   * - fabric insertion
+     - 150 ps or less
+
+These are planned values that the clock tree stage measures. With 350 ps of
+insertion, of which the run to the mux is common, the 5% OCV costs about 30
+ps on a path between partitions.
+
+Clock gates are ``ICGx1`` cells behind ``ahs_clock_gate``, placed per staging
+slot, per table entry, per group of queue entries and per buffer place. Every
+register has a synchronous reset, or is a data register behind a valid bit
+that has one, because the kit's scan flops have no reset.
+
+``core_rst_n`` and ``fabric_rst_n`` pass an ``ahs_reset_sync`` in their own
+domain, at the spine middle and at the east end. The core reset then reaches
+every partition through a register beside its clock pin, as ``core_rst_n`` on
+the partition port. Crossings between ``fabric_clk`` and ``core_clk`` carry
+held data qualified by a four-phase request and acknowledge, each passed
+through an ``ahs_sync``, in both directions. The core also passes two levels
+to the fabric through ``ahs_sync``, ``core_ready`` (out of reset with the
+image loaded) and ``need_image``.
+
+
+Timing budgets
+==============
+
+The clock targets, corners and uncertainties are the limits of the
+specification and stand in the sign-off limit files. The port budgets at the
+top are given in *Donnerel-AHS interface*, section Port timing.
+
+The mesh credit output is the tightest port path. It must leave the block
+within 391 ps of the edge at the pin, less 33 ps of uncertainty. With 200 ps of
+insertion to the credit register, about 60 ps from clock to output and 30 ps to
+the pin, about 65 ps remain. The mesh inputs gain from the same insertion, but
+every input whose register clock arrives late needs as much delay for hold,
+because its minimum input delay is zero. Hold repair therefore adds about 200
+ps on each mesh input and about 300 ps on each engine input. Both figures are
+planned and are checked at the slow and fast corners.
+
+Every spine path runs from a register to a register and is shared out between
+the partition and the top as below. Shares are in ps of the 1,078 ps that the
+1,111 ps cycle leaves after the setup uncertainty. The partition's SDC states
+its own share as input or output delay. Engine ports get the top's 450 ps plus
+40 ps for the strip buffer and the wire.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 14 14 16
+
+   * - path
+     - ports
+     - source
+     - top
+     - destination
+   * - dispatch and lookup lanes
+     - ``disp_*``, ``lkq_*``
+     - top register
+     - 600
+     - 478
+   * - bank result to home
+     - ``lkr_*``, ``lkh_*``
+     - 150
+     - 650
+     - 278
+   * - crossbar request and grant
+     - ``mig_out_*``, ``mig_out_grant``
+     - 130
+     - 530
+     - 418
+   * - crossbar request to owner
+     - ``mig_out_*``, ``mig_in_*``
+     - 130
+     - 750
+     - 198
+   * - space hint
+     - ``mig_out_space``
+     - top register
+     - 400
+     - 678
+   * - release to bank
+     - ``rel_out_*``, ``rel_in_*``
+     - 130
+     - 550
+     - 398
+   * - credit returns, queue credit, events, BIST status
+     - ``disp_free_*``, ``lkq_pop``, ``lkq_entry_credit``,
+       ``mig_in_credit``, ``evt_*``, ``bist_*`` out
+     - 130
+     - 948
+     - top register
+   * - BIST start, core reset
+     - ``bist_start``, ``core_rst_n``
+     - top register
+     - 200
+     - 878
+   * - engine ports, outputs (inputs the other way round)
+     - ``issue_*``, ``cpl_*``
+     - 588
+     - 40
+     - engine 450
+
+``scan_en`` and ``test_mode`` are timed in the shift mode only. The flow's SDC
+leaves them free, so that shift paths get hold repair, and the sign-off SDC of
+each mode holds them by case analysis.
+
+Threshold voltages
+------------------
+
+Cells are mapped to the RVT, LVT and SLVT libraries. SLVT may take at most 35%
+of the instances at each level and is planned well below that, spent first on
+the compare and allocate of cycle 3 and on the grant path of cycle 6. The
+measured share comes from the synthesis and repair runs.
+
+
+Power
+=====
+
+Each partition has M1 rails and M5 and M6 straps, with its supply pins on M6.
+The top adds M7 straps over the whole die, and M8 and M9 as dense straps fed
+from bumps on a 50 um pitch, VDD and VSS alternating. Each bump feeds the grid
+over its pad's footprint. The resistance of M8 and M9 is set in the flow, so
+that its own drop analysis agrees with sign-off. There is one supply, with no
+power domains.
+
+The static drop limit is 3% of each rail at 1.25 times the virus power, so
+2.4% at the virus power itself. The drops of the two levels add, so the limit
+is shared as 2.1% on the top grid and 0.3% inside a partition. The top takes
+the larger share. VDD and VSS bumps alternate, so each bump feeds twice the
+area of its 50 um pitch, and its current spreads up to about 50 um in M9 and
+M8 before it reaches M7. Inside a
+partition the current rises through M7 to M6 vias that repeat every few
+microns, so its lateral path is short. A first IR map on the floorplan checks
+the split before the layout goes further.
+
+The first grid is uniform. The virus run's activity then gives the hot spots,
+which are expected over the migration crossbar and the clock mux at the
+spine's middle and over the spine's clock buffers. The second grid adds
+straps and vias there and spreads those clock buffers. Both IR maps are kept.
+
+Each SRAM counts 2.0 mW. The macro's Liberty charges about 5 mW at 900 MHz on
+its two clock pins, so power and IR runs use a copy of the Liberty made at run
+time without its power tables. Power and IR figures that include the SRAMs
+rest on a typical-only model and are estimates.
+
+
+Scan
+====
+
+Scan is full scan with muxed-D flops, swapped in after the floorplan and
+stitched by placement. Each partition has four chains of about 2,030 flops.
+The top has three core chains of about 1,140 flops and one fabric chain of
+about 200, and every top chain stays in one functional domain. The longest
+chain sets the shift time, so the shorter top chains cost nothing. No chain
+ends on a synchronizer's first stage. ``scan_en`` drives the test enable of
+every clock gate and gets its own buffer tree. The chain ports are listed in
+*Donnerel-AHS integration notes*, section Scan.
+
+
+Verification
+============
+
+The reference model and this specification come before the RTL. The
+self-checking testbench at the top level is written from *Donnerel-AHS
+interface* by an author other than the RTL's, and checks every issued message
+against the model. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - workload
+   * - smoke
+     - a few messages on both channels, misses and hits
+   * - virus
+     - two messages per cycle over all banks, every message migrating and
+       waiting, address and data bits toggling. It measures the throughput
+       and gives the activity for power.
+   * - latency
+     - single messages on an empty block, measures the queue latency
+   * - random (seeds 1 and 2)
+     - random lines, sources and engine timing, reports its rate
+   * - hazard
+     - same-line messages from both channels and from one and two homes,
+       lookup and release on one entry, append and completion on one line
+   * - hotbank
+     - one bank and one home loaded from both channels, bounds channel 1's
+       wait
+   * - full
+     - full tables, slots and queues, local and migrating messages together
+   * - badcpl
+     - completions whose tag is not in service
+   * - core_reset
+     - core reset alone in mid-traffic, and an access in the first cycle
+       after it
+   * - fabric_reset
+     - fabric reset alone in mid-traffic, and an access in the first cycle
+       after it
+   * - registers
+     - every register and ERROR case, seed and enable changes in traffic,
+       BIST
+
+The project's own scripts add a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, and
+flat timing across the hierarchy. BIST is also run on the final netlist.
+
+The planned values in this document (cell counts, utilization, insertion,
+slack, SLVT share and IR) are replaced by measured ones only in the run
+records, each of which names its run.
