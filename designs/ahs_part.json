@@ -31,6 +31,7 @@
       "rtl/common/ahs_reset_sync.sv",
       "rtl/top/ahs_mesh_receive.sv",
       "rtl/top/ahs_dispatcher.sv",
+      "rtl/top/ahs_spine_stage.sv",
       "rtl/top/ahs_lookup_xbar.sv",
       "rtl/top/ahs_migration_xbar.sv",
       "rtl/top/ahs_counters.sv",

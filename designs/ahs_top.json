@@ -14,6 +14,7 @@
     "rtl/part/ahs_part.sv",
     "rtl/top/ahs_mesh_receive.sv",
     "rtl/top/ahs_dispatcher.sv",
+    "rtl/top/ahs_spine_stage.sv",
     "rtl/top/ahs_lookup_xbar.sv",
     "rtl/top/ahs_migration_xbar.sv",
     "rtl/top/ahs_counters.sv",
@@ -80,7 +81,8 @@
   "spec": "doc/spec.rst",
   "model": "tb/ahs_tb_model_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ahs_part"
   ],
   "platform": "asap7",
   "flow": {

@@ -55,6 +55,7 @@ module ahs_dispatcher #(
 
   // credits
   logic [7:0][15:0]     free_map;
+  logic [7:0][4:0]      free_count;
   logic [7:0][FW-1:0]   fifo_credit;
   logic [7:0][NW-1:0]   entry_credit;
   logic [7:0][1:0]      taken_q;
@@ -142,8 +143,12 @@ module ahs_dispatcher #(
   end
 
   // per home and per bank, ahead of the hashes
+  // home_one and home_two are registers, kept beside the slot map from its free count,
+  // so that no priority search over the map lies ahead of the dispatch decision.
   logic [7:0]           home_one;
   logic [7:0]           home_two;
+  logic [7:0]           take_first;
+  logic [7:0]           take_second;
   logic [7:0][3:0]      first_slot;
   logic [7:0][3:0]      second_slot;
   logic [7:0]           bank_one;
@@ -162,8 +167,6 @@ module ahs_dispatcher #(
       for (int s = 0; s < 16; s++) begin
         second_free[h][s] = rest[s] & ~|(rest & 16'((32'd1 << s) - 1));
       end
-      home_one[h] = |free_map[h];
-      home_two[h] = |rest;
       first_slot[h] = '0;
       second_slot[h] = '0;
       for (int s = 0; s < 16; s++) begin
@@ -283,17 +286,49 @@ module ahs_dispatcher #(
   end
 
   // slot maps: a home taken by both channels loses its two lowest free slots
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      take_first[h] = (go[0] & (home[0] == 3'(h))) | (go[1] & (home[1] == 3'(h)));
+      take_second[h] = go[0] & (home[0] == 3'(h)) & go[1] & (home[1] == 3'(h));
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int h = 0; h < 8; h++) begin
-      logic first_taken;
-      logic second_taken;
-      first_taken = go[0] & (home[0] == 3'(h));
-      second_taken = go[1] & (home[1] == 3'(h));
       if (!rst_n) begin
         free_map[h] <= '1;
       end else begin
-        free_map[h] <= (free_map[h] & ~(first_free[h] & {16{first_taken | second_taken}}) & ~(second_free[h] & {16{first_taken & second_taken}}))
+        free_map[h] <= (free_map[h] & ~(first_free[h] & {16{take_first[h]}}) & ~(second_free[h] & {16{take_second[h]}}))
                        | ((16'd1 << free_slot_q[h]) & {16{free_valid_q[h]}});
+      end
+    end
+  end
+
+  // free counts and their flags; every sum is formed ahead of the takes, which only select
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 8; h++) begin
+      logic [4:0] returned;
+      logic [4:1] at_least;
+      returned = free_count[h] + 5'(free_valid_q[h]);
+      for (int n = 1; n < 5; n++) begin
+        at_least[n] = returned >= 5'(n);
+      end
+      if (!rst_n) begin
+        free_count[h] <= 5'd16;
+        home_one[h] <= 1'b1;
+        home_two[h] <= 1'b1;
+      end else if (take_second[h]) begin
+        free_count[h] <= returned - 5'd2;
+        home_one[h] <= at_least[3];
+        home_two[h] <= at_least[4];
+      end else if (take_first[h]) begin
+        free_count[h] <= returned - 5'd1;
+        home_one[h] <= at_least[2];
+        home_two[h] <= at_least[3];
+      end else begin
+        free_count[h] <= returned;
+        home_one[h] <= at_least[1];
+        home_two[h] <= at_least[2];
       end
     end
   end
@@ -385,6 +420,10 @@ module ahs_dispatcher #(
       for (int h = 0; h < 8; h++) begin
         assert (!(free_valid_q[h] & free_map[h][free_slot_q[h]]))
           else $error("home %0d returned a free slot", h);
+        assert (free_count[h] == 5'($countones(free_map[h])))
+          else $error("home %0d free count disagrees with its slot map", h);
+        assert ((home_one[h] == (free_map[h] != '0)) & (home_two[h] == ($countones(free_map[h]) > 1)))
+          else $error("home %0d slot flags disagree with its slot map", h);
       end
       assert (!(go[0] & go[1] & same_home & (slot[0] == slot[1])))
         else $error("two dispatches to one slot");

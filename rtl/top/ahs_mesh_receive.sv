@@ -30,9 +30,8 @@ module ahs_mesh_receive #(
   logic [PW-1:0]     write_pointer;
   logic [CW-1:0]     count;
   logic [CW-1:0]     owed;
+  logic [CW-1:0]     count_kept;
   logic              empty;
-  logic              push;
-  logic              pop;
   logic [DEPTH-1:0]  entry_clock;
 
   // input register, right at the pins
@@ -78,10 +77,11 @@ module ahs_mesh_receive #(
   assign head_msg = empty ? in_msg : buffer_head;
   assign head_fold = empty ? in_fold : buffer_head_fold;
 
-  assign push = in_valid & ~(empty & head_taken);
-  assign pop = ~empty & head_taken;
+  // Every captured message is written into the buffer, even when it is dispatched at
+  // once, so the write side never waits for the dispatch decision. A dispatch only moves
+  // the read side past it.
+  assign count_kept = count + CW'(in_valid);
 
-  // buffer places; the write does not wait for the dispatch decision, only the pointer does
   for (genvar i = 0; i < DEPTH; i++) begin : g_place
     ahs_clock_gate u_gate (
       .clk         (clk),
@@ -105,20 +105,22 @@ module ahs_mesh_receive #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_select <= DEPTH'(1);
       write_pointer <= '0;
+    end else if (in_valid) begin
+      write_pointer <= (write_pointer == PW'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= DEPTH'(1);
       count <= '0;
     end else begin
-      if (push) begin
-        write_pointer <= (write_pointer == PW'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
-      end
-      if (pop) begin
+      if (head_taken) begin
         read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
-      end
-      if (push & ~pop) begin
-        count <= count + 1'b1;
-      end else if (pop & ~push) begin
-        count <= count - 1'b1;
+        count <= count_kept - 1'b1;
+      end else begin
+        count <= count_kept;
       end
     end
   end
@@ -140,8 +142,10 @@ module ahs_mesh_receive #(
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(in_valid & (count == CW'(DEPTH)) & ~head_taken))
+      assert (!(in_valid & (count == CW'(DEPTH))))
         else $error("mesh message arrived without a credit");
+      assert (read_select == DEPTH'(1) << ((int'(write_pointer) + DEPTH - int'(count)) % DEPTH))
+        else $error("mesh buffer read place does not trail the write place by the count");
       assert (count <= CW'(DEPTH))
         else $error("mesh buffer count above its depth");
       assert (!(head_taken & ~head_valid))

@@ -29,34 +29,43 @@ module ahs_migration_xbar #(
   localparam int CW = $clog2(QUEUE + 1);
 
   logic [7:0][CW-1:0]   credit;
-  logic [7:0][2:0]      pointer;
+  logic [7:0][7:0]      above;
   logic [7:0][7:0]      request;
   logic [7:0][7:0]      grant;
   logic [7:0]           granted;
   logic [7:0][2:0]      granted_home;
 
-  // requests by output
+  // requests by output, only against a queue credit
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 8; h++) begin
-        request[o][h] = mig_out_valid[h] & (mig_out_owner[h] == 3'(o));
+        request[o][h] = mig_out_valid[h] & (mig_out_owner[h] == 3'(o)) & mig_out_space[o];
       end
     end
   end
 
-  // round robin from the pointer, only against a queue credit
+  // round robin as a priority matrix
+  // The homes above the last grant come first, in order, then the rest in order. Which
+  // of two homes goes first depends only on the registered mask, so every grant is the
+  // request ANDed with a flat OR of the requests that beat it.
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      granted[o] = 1'b0;
-      granted_home[o] = pointer[o];
-      for (int k = 7; k >= 0; k--) begin
-        if (request[o][3'(pointer[o] + 3'(k))]) begin
-          granted[o] = credit[o] != '0;
-          granted_home[o] = 3'(pointer[o] + 3'(k));
-        end
-      end
       for (int h = 0; h < 8; h++) begin
-        grant[o][h] = granted[o] & (granted_home[o] == 3'(h));
+        logic beaten;
+        beaten = 1'b0;
+        for (int j = 0; j < 8; j++) begin
+          if (j < h) begin
+            beaten = beaten | (request[o][j] & (above[o][j] | ~above[o][h]));
+          end else if (j > h) begin
+            beaten = beaten | (request[o][j] & above[o][j] & ~above[o][h]);
+          end
+        end
+        grant[o][h] = request[o][h] & ~beaten;
+      end
+      granted[o] = |request[o];
+      granted_home[o] = '0;
+      for (int h = 0; h < 8; h++) begin
+        granted_home[o] = granted_home[o] | (3'(h) & {3{grant[o][h]}});
       end
     end
   end
@@ -88,18 +97,22 @@ module ahs_migration_xbar #(
   assign mig_in_valid = granted;
   assign mig_in_home = granted_home;
 
-  // queue credits and pointers
+  // queue credits and the round-robin masks
+  // A mask holds the homes above the last grant, so a grant to home 7 leaves it empty
+  // and the next search starts at home 0, as after reset.
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       if (!rst_n) begin
         credit[o] <= CW'(QUEUE);
-        pointer[o] <= '0;
+        above[o] <= '0;
         mig_out_space[o] <= 1'b1;
       end else begin
         credit[o] <= credit[o] - CW'(granted[o]) + CW'(mig_in_credit[o]);
         mig_out_space[o] <= (credit[o] > CW'(1)) | mig_in_credit[o] | ((credit[o] == CW'(1)) & ~granted[o]);
         if (granted[o]) begin
-          pointer[o] <= 3'(granted_home[o] + 3'd1);
+          for (int h = 0; h < 8; h++) begin
+            above[o][h] <= |(grant[o] & 8'((9'd1 << h) - 9'd1));
+          end
         end
       end
     end
@@ -115,8 +128,10 @@ module ahs_migration_xbar #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int o = 0; o < 8; o++) begin
-        assert ($onehot0(grant[o]))
-          else $error("output %0d granted twice", o);
+        assert ($onehot0(grant[o]) & ((|grant[o]) == (|request[o])))
+          else $error("output %0d granted other than one request", o);
+        assert (mig_out_space[o] == (credit[o] != '0))
+          else $error("output %0d space bit disagrees with its credits", o);
         assert (credit[o] <= CW'(QUEUE))
           else $error("output %0d credits above the queue size", o);
         assert (!(granted[o] & (credit[o] == '0)))

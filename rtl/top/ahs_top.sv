@@ -156,6 +156,11 @@ module ahs_top (
   logic [1:0][3:0]           lane_slot;
   logic [1:0][2:0]           lane_bank;
   logic [1:0][95:0]          lane_msg;
+  logic [1:0]                spine_valid;
+  logic [1:0][2:0]           spine_home;
+  logic [1:0][3:0]           spine_slot;
+  logic [1:0][2:0]           spine_bank;
+  logic [1:0][95:0]          spine_msg;
 
   ahs_mesh_receive u_mesh_receive0 (
     .clk         (core_clock),
@@ -303,14 +308,31 @@ module ahs_top (
     .bist_fail     (bist_fail)
   );
 
+  // one register stage at the middle of the spine, halfway to the far partitions
+  ahs_spine_stage u_spine_stage (
+    .clk         (core_clock),
+    .rst_n       (core_reset_n),
+    .scan_en     (scan_en),
+    .lane_valid  (lane_valid),
+    .lane_home   (lane_home),
+    .lane_slot   (lane_slot),
+    .lane_bank   (lane_bank),
+    .lane_msg    (lane_msg),
+    .spine_valid (spine_valid),
+    .spine_home  (spine_home),
+    .spine_slot  (spine_slot),
+    .spine_bank  (spine_bank),
+    .spine_msg   (spine_msg)
+  );
+
   ahs_lookup_xbar #(
     .EW (EW)
   ) u_lookup_xbar (
-    .lane_valid     (lane_valid),
-    .lane_home      (lane_home),
-    .lane_slot      (lane_slot),
-    .lane_bank      (lane_bank),
-    .lane_msg       (lane_msg),
+    .lane_valid     (spine_valid),
+    .lane_home      (spine_home),
+    .lane_slot      (spine_slot),
+    .lane_bank      (spine_bank),
+    .lane_msg       (spine_msg),
     .disp_valid     (disp_valid),
     .disp_slot      (disp_slot),
     .disp_msg       (disp_msg),
