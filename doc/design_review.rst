@@ -4,11 +4,12 @@ Donnerel-AHS design review
 
 The plan was reviewed from the requirements and the plan alone, before any
 design work. Every finding below was shown with a failing case and the plan
-was changed as stated. Findings DR-1 to
-DR-16 come from that review. D-1 to D-4 are faults that the project found
-itself while fixing the microarchitecture, recorded in the same form. Serious
-findings break function, throughput or a limit of the specification, and minor
-ones cost margin or robustness.
+was changed as stated. Findings DR-1 to DR-16 come from that review. D-1 to
+D-6 are faults that the project found itself, recorded in the same form: D-1
+to D-4 while fixing the microarchitecture, D-5 in the placed timing of the
+first layout and D-6 in the pipeline model. Serious findings break function,
+throughput or a limit of the specification, and minor ones cost margin or
+robustness.
 
 .. list-table::
    :header-rows: 1
@@ -102,14 +103,15 @@ ones cost margin or robustness.
      - serious
      - the partition is sized from flops at 0.365 um2 and other cells at
        0.085 um2, with 10 to 20% for the tree and repair
-     - utilization at first placement (floorplan check in CI)
+     - utilization at first placement (floorplan check in CI,
+       ``runs/ahs_part_floorplan.rst``)
    * - DR-12
      - One lookup per bank per cycle with a stalling head gives 1.875
        messages per cycle with random lines.
      - serious
      - a lookup FIFO with credits in front of each bank. The rate run draws
        each cycle's two lines from different banks.
-     - virus (rate figure), random seeds 1 and 2 (reported rate)
+     - virus (rate figure), random (seeds 1 and 2, reported rate)
    * - DR-13
      - With VDD and VSS bumps alternating on a 50 um pitch each bump feeds
        twice the area assumed, and the top grid alone drops 2.0 to 4.6%
@@ -148,7 +150,7 @@ ones cost margin or robustness.
      - serious
      - every bank's result goes to every home on its own lane, eight lanes
        per home, and a home marks up to eight slots ready per cycle
-     - random seeds 1 and 2, hotbank, pipeline model
+     - random (seeds 1 and 2), hotbank, pipeline model
    * - D-2
      - A home that moves to another owner whenever its request loses can be
        absent each time the owner's round-robin pointer reaches it, so its
@@ -165,7 +167,7 @@ ones cost margin or robustness.
      - serious
      - the ready list is ordered by the time an entry became ready, which is
        its arrival, or the completion of its predecessor
-     - hazard, random seeds 1 and 2
+     - hazard, random (seeds 1 and 2)
    * - D-4
      - With the home choosing the slot on dispatch, the lookup that left in
        the same cycle cannot name it, and results that return out of order
@@ -173,4 +175,25 @@ ones cost margin or robustness.
      - serious
      - the dispatcher chooses the slot from its free-slot map, and the slot
        index travels with the lookup and returns with the result
-     - random seeds 1 and 2, hotbank
+     - random (seeds 1 and 2), hotbank
+   * - D-5
+     - In placed timing of the first layout the dispatch and lookup lanes
+       took about 890 ps from the dispatcher at the west end to the far
+       partitions, against about 280 ps of budget
+       (``runs/ahs_top_floorplan.rst``, run 3).
+     - serious
+     - a spine register stage (``u_spine_stage``) on the dispatch and lookup
+       lanes spends one of the two spare cycles. The queue latency is 8 of
+       the 9 cycles allowed, and the slot and FIFO credit loops grow by one
+       cycle, still covered by 16 slots and 8 places.
+     - latency, placed timing of the top
+   * - D-6
+     - The pipeline model presents a stale completion in the cycle in which
+       its tag is handed to the engine with a new message. The in-service
+       bit is set at that edge, so the completion passes one cycle later and
+       frees the message at the engine, and the line's next message issues
+       while the first is still there.
+     - serious
+     - the completion is marked stale at capture and dropped, with the
+       error bit and count, like any completion whose tag is not in service
+     - badcpl (replays the model's counterexample), both protocol models

@@ -4,7 +4,7 @@ Donnerel-AHS integration notes
 
 Each DDR5 channel of the processor has one Donnerel-AHS block, placed as one
 hard macro, ``ahs_top``, between the channel's mesh stop and its eight
-protocol engines. The block is planned at 490 x 218 um. It routes signals on
+protocol engines. The block is 562.1 x 236.5 um. It routes signals on
 M1 to M7 and carries its own power grid on M8 and M9, fed from bumps over its
 whole area. Its ports, registers and behaviour are specified in *Donnerel-AHS
 interface*, and its design in *Donnerel-AHS specification*.
@@ -26,17 +26,16 @@ outside the block.
    * - edge
      - pins
    * - west
-     - ``mesh0_*`` and ``mesh1_*``, at the spine (y from 81 to 137 um)
+     - ``mesh0_*`` and ``mesh1_*``, at the spine (y from 93.7 to 142.8 um)
    * - south
-     - engines 0 to 3 and their scan chains ``scan_in`` and ``scan_out``
-       [15:0], each beside its partition. ``core_clk``, ``scan_clk``,
-       ``core_rst_n``, ``test_mode``, ``scan_en`` and the top core chains
-       [34:32] at x near 245 um.
+     - engines 0 to 3, each beside its partition. ``core_clk``,
+       ``scan_clk``, ``core_rst_n`` and ``test_mode`` in the channel between
+       the second and third partitions, at x near 281 um.
    * - north
-     - engines 4 to 7 and their scan chains [31:16], each beside its partition
+     - engines 4 to 7, each beside its partition
    * - east
-     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n`` and the top fabric chain
-       [35], at the spine
+     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, and
+       ``scan_in`` and ``scan_out`` [35:0], at the spine
 
 The block obstructs M1 to M9 over its whole area. The chip must not route
 over it.
@@ -144,20 +143,20 @@ shift clock and is not timed as a mode of its own.
      - pins
    * - ``[4p+k]``, p 0 to 7, k 0 to 3
      - partition ``p``, chain ``k``
-     - about 2,030 flops
-     - beside engine ``p``'s pins
+     - about 1,920 flops
+     - east edge
    * - ``[34:32]``
      - top level, core domain
      - about 1,140 flops
-     - south edge, middle
+     - east edge
    * - ``[35]``
      - top level, fabric domain
      - about 200 flops
      - east edge
 
-The chain lengths are planned values. The stitched lengths come from the scan
-run. No chain ends on a synchronizer's first stage, and every top chain stays
-in one functional domain.
+The chain lengths are planned values, and the stitched lengths are kept in
+the run records. No chain ends on a synchronizer's first stage, and every top
+chain stays in one functional domain.
 
 ``test_mode`` must be static. It is set before the clocks start and changed
 only while both clocks are stopped or both resets are asserted, because the
@@ -191,7 +190,7 @@ Partition abstract
 ------------------
 
 The top is built on an abstract of ``ahs_part``, which all eight instances
-share. Its LEF has the planned 114 x 76 um outline, the spine-edge and
+share. Its LEF has the 131.9 x 88.6 um outline, the spine-edge and
 engine-edge pins on M5, the clock pin at the centre of the spine edge, the
 supply pins on M6 and obstructions on M1 to M6, so the top routes over a
 partition only on M7. The north row uses the same abstract in MX. The
@@ -207,10 +206,11 @@ Power
 The block has one supply, ``VDD`` and ``VSS``, at the kit's nominal voltage,
 with no power domains and no switches. Its grid runs from M1 rails in the
 partitions to dense M8 and M9 straps at the top. The chip places bumps on a
-50 um pitch over the whole block, VDD and VSS alternating. The planned sites
-are 10 columns at x = 20 + 50i um and 5 rows at y = 9 + 50j um, with VDD
-where i + j is even and VSS elsewhere. Each bump lands on the block's M9
-straps over its whole pad.
+50 um pitch over the whole block, VDD and VSS alternating. The sites are
+centred on the block in 11 columns at x = 31.07 + 50i um and 5 rows at
+y = 18.26 + 50j um, with VDD where i + j is even and VSS elsewhere (28 VDD
+and 27 VSS bumps). Each bump lands on the block's M9 straps over its whole
+pad.
 
 The block's static drop, from its bumps to its cells, is at most 3% of each
 rail at 1.25 times the virus power, shared as stated in *Donnerel-AHS

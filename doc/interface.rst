@@ -67,14 +67,15 @@ edge and engines 4 to 7 on the north edge, each beside its own partition.
      - in
      - 1
      - ``scan_clk``
-     - south, middle
+     - east
      - scan shift enable
    * - ``scan_in[35:0]``
      - in
      - 36
      - ``scan_clk``
-     - see Scan in *Donnerel-AHS integration notes*
-     - chain inputs
+     - east
+     - chain inputs, listed in *Donnerel-AHS integration notes*, section
+       Scan
    * - ``scan_out[35:0]``
      - out
      - 36
@@ -726,11 +727,11 @@ Latency and throughput
      - limit
      - measured at the ports
    * - queue latency
-     - 9 cycles at most, 7 by design
-     - the first edge at which the message is on ``eng<e>_issue_valid``,
-       less its acceptance edge E0, less 2 for the SRAM read and the issue
-       register. The message is alone in the block, its credits are free
-       and its line has no earlier message. The latency run prints it as
+     - 9 cycles at most, 8 by design
+     - the first edge at which the message is on ``eng<e>_issue_valid``
+       (E10 by design), less its acceptance edge E0, less 2 for the SRAM
+       read and the issue register. The message is alone in the block, its
+       credits are free and its line has no earlier message. The latency run prints it as
        ``FIGURE queue_latency_cycles``.
    * - sustained rate
      - 200 messages per 100 cycles at least

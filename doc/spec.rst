@@ -18,8 +18,8 @@ The second is a home stage that holds the messages the dispatcher sent to this
 engine while their lookups are in progress. The third is the engine's wait
 queue. Partition ``p`` is bank ``p``, home ``p`` and owner ``p`` at once, and
 engine ``p`` connects to it. The top level holds the mesh receivers, the
-dispatcher, the lookup crossbar, the migration crossbar, the counters and the
-AHB-Lite registers.
+dispatcher, a register stage on the spine, the lookup crossbar, the migration
+crossbar, the counters and the AHB-Lite registers.
 
 The ports, registers, hashes and all outcomes that can be seen from outside are
 specified in *Donnerel-AHS interface*. The chip-level requirements are in
@@ -71,9 +71,10 @@ Parameters
      - value
      - meaning
    * - ``ENTRIES``
-     - 32
-     - table entries per bank. This is the sizing parameter. It may be set
-       from 24 to 48 once the first synthesis has been counted.
+     - 24
+     - table entries per bank. This is the sizing parameter, set from the
+       first synthesis within the accepted range of 24 to 48 (section
+       Partition area).
    * - ``EW``
      - 5
      - entry index width, ``$clog2(ENTRIES)``
@@ -108,33 +109,36 @@ ends at edge E\ *n*.
    decoded ahead of it, because the mesh inputs arrive late in the cycle.
 2. In cycle 1 the dispatcher takes the head of each channel. The head is the
    input register when the channel's buffer is empty, and the buffer head
-   otherwise. A captured message that is not dispatched in cycle 1 is pushed
-   into the buffer. The dispatcher hashes the line to a bank and the source
+   otherwise. Every captured message is also written into the buffer at E1,
+   so that the write does not wait for the dispatch decision, and a dispatch
+   in cycle 1 only moves the read side past it. The dispatcher hashes the line to a bank and the source
    and transaction ID to a home, checks the credits and arbitrates between
    the channels. A dispatched message leaves its buffer place and returns one
    credit to the mesh stop.
-3. The dispatch and the lookup are registered at E1 and broadcast along the
-   spine. At E2 the home writes the message into the staging slot that the
-   dispatcher chose, and the bank writes the lookup into its FIFO. When both
-   lanes write one FIFO in the same cycle, lane 0 is written first.
-4. In cycle 3 the bank compares the FIFO head with all valid entries and
+3. The dispatch and the lookup are registered at E1, and again at E2 in the
+   spine register stage (``u_spine_stage``), which drives them along the
+   spine to the partitions. At E3 the home writes the message into the
+   staging slot that the dispatcher chose, and the bank writes the lookup into
+   its FIFO. When both lanes write one FIFO in the same cycle, lane 0 is
+   written first.
+4. In cycle 4 the bank compares the FIFO head with all valid entries and
    updates the table in the same cycle, so the next lookup sees the result. A
    miss allocates the lowest free entry with the home as owner. A hit on a
    line owned by another engine counts a conflict. The result is registered at
-   E3.
+   E4.
 5. The top broadcasts every bank's result to every home on its own lane
-   (lane ``b`` is bank ``b``). The home registers its lanes at E4, marks the
-   matching slots ready in cycle 5 and registers one crossbar request at E5.
-6. In cycle 6 the migration crossbar grants at most one request for each
+   (lane ``b`` is bank ``b``). The home registers its lanes at E5, marks the
+   matching slots ready in cycle 6 and registers one crossbar request at E6.
+6. In cycle 7 the migration crossbar grants at most one request for each
    owner, only against a free entry of that owner's queue, and the granted
-   message is registered at the owner's input at E6. A message whose owner is
+   message is registered at the owner's input at E7. A message whose owner is
    its home takes the crossbar's diagonal like any other.
-7. At E7 the owner's queue writes the message and its state into both SRAMs at
+7. At E8 the owner's queue writes the message and its state into both SRAMs at
    the lowest free index and appends the entry to its line's chain. An entry
    with no earlier message of its line in the queue is ready at once.
 8. Ready entries issue in the order in which they became ready, one per cycle.
-   The queue reads the SRAMs for the ready head at E8 and loads the issue
-   register at E9. The entry is marked in service on the handshake.
+   The queue reads the SRAMs for the ready head at E9 and loads the issue
+   register at E10. The entry is marked in service on the handshake.
 9. A completion frees the queue entry, makes the next entry of the chain
    ready, returns the queue credit to the crossbar and sends a release to the
    bank. The bank decrements the entry's count and frees the entry when the
@@ -167,43 +171,53 @@ Pipeline
      - top, west end
      - dispatch lane and lookup lane of each channel, credit pulse
    * - E2
+     - top, spine
+     - spine register stage, dispatch and lookup lanes
+   * - E3
      - home and bank
      - staging slot (waiting), bank FIFO
-   * - E3
+   * - E4
      - bank
      - table entries, result (``lkr_*``)
-   * - E4
-     - home
-     - result lanes (``lkh_*``)
    * - E5
      - home
-     - slot ready, crossbar request (``mig_out_*``)
+     - result lanes (``lkh_*``)
    * - E6
-     - owner
-     - crossbar output (``mig_in_*``), request choice at the home
+     - home
+     - slot ready, crossbar request (``mig_out_*``)
    * - E7
      - owner
-     - queue entry in both SRAMs, chain and ready list
+     - crossbar output (``mig_in_*``), request choice at the home
    * - E8
      - owner
-     - SRAM read of the ready head
+     - queue entry in both SRAMs, chain and ready list
    * - E9
+     - owner
+     - SRAM read of the ready head
+   * - E10
      - owner
      - issue register
 
-A message therefore reaches its owner's queue at E7, two cycles inside the
-bound given in *Donnerel-AHS interface*, section Latency and throughput, which
-also says how the testbench measures it at the ports. The two spare cycles
-are kept for spine registers that placed timing may ask for. Such a register
-moves E7 and every later edge by one and lengthens the loops in the section
-Credits and buffer depths by one cycle each. Their depths still cover one
-message per cycle into every home and bank.
+A message therefore reaches its owner's queue at E8, one cycle inside the
+bound of nine given in *Donnerel-AHS interface*, section Latency and
+throughput, which also says how the testbench measures it at the ports.
+
+The plan kept two spare cycles for spine registers that placed timing might
+ask for. In the first placed top the dispatch and lookup lanes took about
+890 ps from the dispatcher at the west end to the far partitions, against
+about 280 ps of budget (``runs/ahs_top_floorplan.rst``, run 3, and finding D-5
+of *Donnerel-AHS design review*). A spine register stage (instance
+``u_spine_stage``, module ``ahs_spine_stage``) therefore sits between the
+dispatcher and the partitions on the dispatch and lookup lanes and spends one
+spare cycle. It moves the slot and FIFO writes and every later step by one
+edge, and lengthens every credit loop through a staging slot or a bank FIFO by
+one cycle (section Credits and buffer depths). One spare cycle remains.
 
 The cycles that limit the clock are cycle 1 (the head mux, the two hashes, the
-remap lookup, the credit checks and the channel arbitration), cycle 3 (the line
+remap lookup, the credit checks and the channel arbitration), cycle 4 (the line
 fans out to all comparators of the bank, and the hit, allocate, count update
-and credit sum follow in the same cycle) and cycle 6 (request wires to the
-middle of the spine, arbitration, the 8:1 data mux and the wires to the
+and credit sum follow in the same cycle) and cycle 7 (request wires to the
+middle of the spine, arbitration, the data multiplexer and the wires to the
 owner, together with the grant back to the home).
 
 
@@ -227,6 +241,10 @@ Top level
      - west end
      - hashes, home remap table, applied and pending images, slot maps,
        FIFO and entry credits, channel priority, drain for image and BIST
+   * - spine stage
+     - along the spine
+     - one register on each dispatch and lookup lane, between the dispatcher
+       and the partitions
    * - lookup crossbar
      - along the spine
      - two request lanes decoded per partition, eight result lanes to every
@@ -234,7 +252,7 @@ Top level
    * - migration crossbar
      - middle of the spine
      - per owner a round-robin arbiter over the eight homes, a queue-credit
-       counter and an 8:1 mux of 108 bits
+       counter and a one-hot AND-OR multiplexer of 108 bits
    * - counters
      - east end
      - per-bank conflicts, per-home migrations, per-engine dropped
@@ -274,9 +292,18 @@ request wires and the combinational grant back to the home are at most half
 the die long. Each output holds a credit for every free entry of its queue and
 grants only against one, so its arbiter is the only writer of that queue.
 Every message passes the crossbar, including one whose owner is its home, so a
-queue never takes two writes in one cycle. The arbiter's pointer moves to the
-granted home plus one. The output's credit state (not zero) is registered and
-broadcast to every home as a hint.
+queue never takes two writes in one cycle. The output's credit state (not
+zero) is registered and broadcast to every home as a hint.
+
+Each arbiter grants round-robin, and the search starts at the granted home
+plus one. It is built as a priority matrix over a registered mask of the homes
+above the last grant. A requesting home in the mask beats every home outside
+it, and within each group the lower home wins. The queue credit is folded into
+the request, and the grant, which is one-hot, selects the message in an AND-OR
+multiplexer. Every grant is then a request gated by a flat OR of the requests
+that beat it. A search that starts from a pointer was built as a chain of ten
+gates, about 730 ps, and with it the first placed top missed cycle 7 by about
+360 ps (``runs/ahs_top_floorplan.rst``, run 3).
 
 Partition
 ---------
@@ -333,9 +360,13 @@ A completion is captured in an input register and processed in the next
 cycle. When its entry is valid and in service, the entry is freed, the next
 entry of the chain is woken, the release goes to the bank and the queue credit
 to the crossbar. Otherwise the completion is dropped with an error event and
-neither a release nor a credit. An append and a completion of the same line in
-one cycle see each other, and an index freed by a completion becomes free only
-from the next cycle.
+neither a release nor a credit. A tag is in service from the edge after its
+issue handshake, so a completion taken at the edge of its own tag's handshake
+is stale. The in-service bit alone would pass it one cycle later, so the
+completion register marks it stale at capture, and it is dropped like any
+other (finding D-6 of *Donnerel-AHS design review*). An append and a
+completion of the same line in one cycle see each other, and an index freed by
+a completion becomes free only from the next cycle.
 
 Wrappers
 --------
@@ -359,8 +390,9 @@ resources.
 
 The message protocol and the pipeline are model-checked at the smallest sizes
 at which requests collide. The models, what they leave out and the
-counterexamples that became testbench runs are described in *Donnerel-AHS
-protocol models*.
+counterexamples that became testbench runs are described in *Protocol
+models*. The pipeline model has no spine register stage, which delays the
+dispatch and lookup lanes by one cycle and holds no protocol state.
 
 
 Sizes and margins
@@ -372,7 +404,7 @@ Credits and buffer depths
 A credit loop runs from the dispatch decision that takes a credit to the first
 dispatch decision that can use it again. Returns from the partitions are
 registered once more at the west end, because the farthest partition is
-about 430 um away, and the credit registers take them one edge later.
+about 490 um away, and the credit registers take them one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -389,41 +421,41 @@ about 430 um away, and the credit registers take them one edge later.
      - 8 places. Full rate needs 4. The other 4 cover a mesh stop that takes
        up to 4 more cycles to turn a credit into a message.
    * - staging slot, per home
-     - decision, grant in cycle 6, slot return registered at the home, at the
-       west end, in the slot map
-     - 8
-     - 16 slots. Both channels into one home for a whole loop take 16. One
-       message per cycle into one home with a seven-cycle crossbar wait takes
-       15.
+     - decision, spine stage, slot write, grant in cycle 7, slot return
+       registered at the home, at the west end, in the slot map
+     - 9
+     - 16 slots. One message per cycle into one home needs 9, and 16 with a
+       seven-cycle crossbar wait. Both channels into one home fill the slots
+       after 8 cycles, and the rate needs no more than one message per cycle
+       into a home on average.
    * - FIFO place, per bank
-     - decision, FIFO write, head consumed in cycle 3, pop registered at the
-       bank, at the west end, in the credit
-     - 5
-     - 8 places. One lookup per cycle needs 5. The other 3 absorb pairs that
+     - decision, spine stage, FIFO write, head consumed in cycle 4, pop
+       registered at the bank, at the west end, in the credit
+     - 6
+     - 8 places. One lookup per cycle needs 6. The other 2 absorb pairs that
        land on one bank with random lines.
    * - table entry on a hit
      - as the FIFO place
-     - 5
+     - 6
      - covered by the entries below
    * - table entry on a miss
      - decision to the last release of the line plus 4 cycles of return,
-       which is 13 cycles plus the engine's service time ``S`` for a line of
+       which is 14 cycles plus the engine's service time ``S`` for a line of
        one message
-     - 13 + S
-     - 32 entries. New lines reach a bank at 0.25 per cycle when two
-       messages per cycle spread over eight banks, so 32 entries hold full
-       rate while S is at most 115 cycles (83 at 24 entries, 179 at 48).
+     - 14 + S
+     - 24 entries. New lines reach a bank at 0.25 per cycle when two
+       messages per cycle spread over eight banks, so 24 entries hold full
+       rate while S is at most 82 cycles.
    * - queue entry, per owner
-     - grant in cycle 6 to the completion's credit at the crossbar, 6 cycles
+     - grant in cycle 7 to the completion's credit at the crossbar, 6 cycles
        plus S
      - 6 + S
      - 128 entries. One message per cycle into one owner is held while S is
        at most 122 cycles.
 
 The engine's service time ``S`` is the number of cycles from the issue
-handshake to the completion handshake. It is not known to the block, so the
-entry loop is the reason why ``ENTRIES`` is the parameter that the first
-synthesis may move.
+handshake to the completion handshake. It is not known to the block, and the
+entry loop is why ``ENTRIES`` was left for the first synthesis to set.
 
 Count width
 -----------
@@ -438,8 +470,8 @@ message, because the count rises only at the lookup.
 Partition area
 --------------
 
-The partition is sized from its flops, counted from the units above at
-``ENTRIES`` = 32.
+The first estimate of the partition counted its flops from the units above
+at ``ENTRIES`` = 32.
 
 .. list-table::
    :header-rows: 1
@@ -493,12 +525,16 @@ The partition is sized from its flops, counted from the units above at
      - 8,100
 
 At 24 entries the total is about 7,660 flops and at 48 about 9,100. The
-logic around them is estimated at about 13,900 cells: about 3,000 for the
+logic around them was estimated at about 13,900 cells: about 3,000 for the
 compare, allocate and count update, 4,000 for the slot writes and the
 request selection, 5,000 for the tail search, free list and ready list, and
-the rest for clock gates, BIST and the hold buffers on the SRAM inputs. The
-partition therefore stays near the planned 22,000 instances, with more of
-them scan flops than a first estimate of 5,300 assumed.
+the rest for clock gates, BIST and the hold buffers on the SRAM inputs. That
+kept the partition near the planned 22,000 instances. The first synthesis
+counted 30,943 cells at 32 entries and 29,152 at 24, both above the plan, so
+``ENTRIES`` is 24, the value in the accepted range that comes nearest.
+Synthesis at 24 entries gives 7,671 flops (``runs/ahs_part_floorplan.rst``).
+
+The first estimate of the area, at 32 entries, was as follows.
 
 .. list-table::
    :header-rows: 1
@@ -523,13 +559,15 @@ them scan flops than a first estimate of 5,300 assumed.
      -
      - 8,705
 
-Utilization here counts standard cells and SRAMs over the partition's area.
-At 1.5:1 with the long side on the spine the partition is planned at 114 x
-76 um (8,664 um2, 54.3%), rounded to the placement grid by the floorplan. The
-clock tree, hold buffers and repair add 10 to 20% to the cell area, which
-takes the routed partition to about 59 to 64%. These are planned values. The
-counted cells, utilization and area come from the first synthesis and
-placement runs, and ``ENTRIES`` is set from them.
+At 1.5:1 this gave about 114 x 76 um, which cannot hold the netlist at 24
+entries. The partition is therefore sized from its placed cells, 6,059 um2
+with taps, port buffers and both SRAMs, at 54% utilization.
+Utilization counts standard cells, taps and SRAMs over the core area. The
+core is 2,402 sites by 320 rows (129.7 x 86.4 um), and the partition is
+131.9 x 88.6 um (1.49:1) with the long side on the spine. Placed, it holds
+33,816 cells and 1,769 taps at 54.0% (``runs/ahs_part_floorplan.rst``, run
+6). The clock tree, hold buffers and repair are expected to add 10 to 20% to
+the cell area, which would take the routed partition to about 59 to 64%.
 
 
 Floorplan
@@ -541,6 +579,9 @@ west to east, in R0. ``u_part4`` to ``u_part7`` form the north row in MX, so
 that every partition has its engine edge outward and its spine edge inward
 and all eight are one layout. Engine ``e`` connects to ``u_part<e>``.
 
+The sizes are those of the floorplan in ``runs/ahs_top_floorplan.rst`` and
+are derived in the section Spine width.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -549,39 +590,38 @@ and all eight are one layout. Engine ``e`` connects to ``u_part<e>``.
      - x (um)
      - y (um)
    * - die
-     - 0 to 490
-     - 0 to 218
+     - 0 to 562.140
+     - 0 to 236.520
    * - south engine strip
-     - 0 to 490
-     - 0 to 5
+     - 0 to 562.140
+     - 0 to 5.130
    * - south row (``u_part0`` to ``u_part3``)
-     - 5, 127, 249, 371, each 114 wide
-     - 5 to 81
+     - from 5.184, 145.152, 285.120 and 425.088, each 131.868 wide
+     - 5.130 to 93.690
    * - spine
-     - 0 to 490
-     - 81 to 137
+     - 0 to 562.140
+     - 93.690 to 142.830
    * - north row (``u_part4`` to ``u_part7``)
      - as the south row
-     - 137 to 213
+     - 142.830 to 231.390
    * - north engine strip
-     - 0 to 490
-     - 213 to 218
+     - 0 to 562.140
+     - 231.390 to 236.520
    * - channels between partitions
-     - 119 to 127, 241 to 249, 363 to 371
+     - 137.052 to 145.152, 277.020 to 285.120, 416.988 to 425.088
      - in each row
 
-The channels are 8 um wide (the limit is 12 um). The strips hold the buffers
-of the engine ports. The mesh ports are on the west edge at the spine and the
-AHB-Lite port on the east edge at the spine. Each engine's ports are on the
-die edge beside its partition's engine edge.
+The mesh ports are on the west edge at the spine and the AHB-Lite port on the
+east edge at the spine. Each engine's ports are on the die edge beside its
+partition's engine edge, and the strips hold their buffers.
 
 Spine width
 -----------
 
 Over the partitions the top routes only on M7, which runs north-south, so
 every east-west top wire runs in the spine on M2, M4 and M6. The spine is
-sized by the wires that cross its middle, just east of the migration
-crossbar.
+sized by the wires that cross its middle, beside the migration crossbar. The
+floorplan script counts them from the pins of the partition's abstract.
 
 .. list-table::
    :header-rows: 1
@@ -590,61 +630,50 @@ crossbar.
    * - group
      - basis
      - wires
-   * - dispatch lanes
-     - 2 x (valid, home 3, slot 4, message 96)
+   * - dispatch and lookup lanes
+     - shared by all partitions, ``disp_valid``, ``disp_slot``,
+       ``disp_msg``, ``lkq_valid``, ``lkq_line``, ``lkq_home`` and
+       ``lkq_slot``
+     - 298
+   * - bank results and releases
+     - broadcast, 8 x (``lkr_*`` 17, ``rel_out_*`` 9)
      - 208
-   * - lookup lanes
-     - 2 x (valid, bank 3, line 40, home 3, slot 4)
-     - 102
-   * - result lanes
-     - 8 x (valid, home 3, slot 4, owner 3, entry 5, conflict)
-     - 136
-   * - crossbar requests from the east homes
-     - 4 x (valid, owner 3, bank 3, entry 5, message 96)
-     - 432
-   * - crossbar outputs to the east owners
-     - 4 x (valid, home 3, bank 3, entry 5, message 96)
-     - 432
-   * - grants, space hints, queue credits
-     - 4 + 8 + 4 for the east partitions
-     - 16
-   * - release lanes
-     - 8 x (valid, bank 3, entry 5)
-     - 72
-   * - credit returns from the east partitions
-     - 4 x (slot return 5, pop 1, entry credits 4)
-     - 40
-   * - events and BIST
-     - migrations 8, dropped completions from the west 4, BIST start 1,
-       BIST status from the west 12
-     - 25
-   * - register image and handshake
-     - seed 32, mask 8, request, acknowledge, status
-     - 45
-   * - reset, scan and test
-     -
-     - 10
+   * - migration crossbar
+     - requests of the four far homes and deliveries to the four far
+       owners, 4 x 108 + 4 x 108
+     - 864
+   * - credits, grants, space hints, BIST and events
+     - 4 x 25 for the four far partitions
+     - 100
    * - total
      -
-     - 1,518
+     - 1,470
 
-M2, M4 and M6 have 27.8, 20.8 and 15.6 tracks per um. In a region that also
-holds cells, about 30% of M2 and 70% of M4 and M6 are left for long wires,
-which is about 34 tracks per um, or about 30 once the top's power straps are
-taken out. 1,518 wires then need 51 um. The spine is planned at 56 um, which
-leaves 10% for the clock trunk, the crossbar's local wiring and detours. The top's own cells (about 16,000 instances, of which
-about 3,600 are flops) take less than a fifth of the spine's area, so the
-spine is set by routing, not by cells.
+M2 has 7 tracks per 0.27 um row, and M4 and M6 have 20.8 and 15.6 tracks per
+um, about 62 tracks per um in all. About 48% of them are left for long wires
+once the spine's own cells, the top's power straps and detours have theirs,
+which is about 30 tracks per um. 1,470 wires then need 49.1 um, and the spine
+is 49.14 um, rounded up to whole rows. The top's own cells (about 16,000
+instances, of which about 3,600 are flops) take less than a fifth of the
+spine's area, so the spine is set by routing, not by cells. Whether 49 um
+suffice once the crossbars are routed has not yet been checked.
 
-The die is then 4 x 114 + 3 x 8 + 2 x 5 = 490 um wide and 2 x 76 + 56 + 2 x 5 =
-218 um high.
+The channels are 8.1 um wide (the limit is 12 um), 8 um rounded up so that
+the partition pitch of 139.968 um is a multiple of 1.728 um, the common grid
+of the site and the M3, M5 and M7 pitches. The strips are 5.13 um (19 rows),
+and the partition rows start 5.184 um from the west and east edges. The die
+is then
+2 x 5.184 + 4 x 131.868 + 3 x 8.100 = 562.14 um wide and
+2 x 5.130 + 2 x 88.560 + 49.140 = 236.52 um high.
 
 Top placement
 -------------
 
 The mesh input registers sit within about 20 um of the west edge, and the
 dispatcher, the mesh buffers and the dispatch and lookup registers fill the
-spine's west end. The migration crossbar and the core clock mux sit at the
+spine's west end. The spine register stage splits the run of the dispatch and
+lookup lanes near the middle of the spine, about halfway from the dispatcher
+to the far partitions. The migration crossbar and the core clock mux sit at the
 middle of the spine, where the grid is thickened (section Power). The
 registers, the clock-domain crossing, the counters and the fabric clock mux
 sit at the east end. The lookup-lane decode and the release decode for each
@@ -658,27 +687,29 @@ The table bank lies at the centre of the spine edge, next to the lookup pins,
 with the staging slots beside it. The queue flops lie between them and the
 SRAMs. The two SRAMs stand upright near the engine edge and flush with it, the
 left one mirrored (MY) so that the pin edges face each other across the queue
-datapath. The channel between them is 14 um wide, so that its rows get taps
-and there is room for the hold buffers on the SRAM inputs, about 50 ps on each
-at every corner. The SRAMs are planned at x = 41.6 to 50.0 um and 64.0 to 72.4
-um in the partition's own frame, with a 1 um placement halo on the three
-edges that face cells. The issue path runs from the channel to the engine pins.
+datapath. They stand on either side of the partition's middle with a 1 um
+placement halo. The channel between them is 16.2 um wide, so that its rows are
+14.2 um wide inside the halos, get taps and leave room for the hold buffers on
+the SRAM inputs, about 50 ps on each at every corner. The issue path runs from
+the channel to the engine pins.
 
 Partition pins
 --------------
 
 All eight copies are one layout, so a partition holds no copy number. The top
-routes by destination, and a partition never needs its own number. The spine
-edge carries about 720 pins on M5, in groups beside the unit that uses them,
-and the clock pin at the centre of that edge. The engine edge carries the 114 engine pins and the 8 scan pins on
-M5. The supply pins are on M6.
+routes by destination, and a partition never needs its own number. Signal
+pins are on M5. The spine edge carries about 730 pins in groups beside the
+unit that uses them: the home's to the west, the table bank's with the clock,
+reset, test and scan pins in the middle, and the queue's to the east. The
+engine edge carries the 114 engine pins, centred on the SRAM channel. The
+supply pins are on M6.
 
 
 Clocking and reset
 ==================
 
 ``core_clk`` and ``scan_clk`` enter on the south edge in the channel between
-``u_part1`` and ``u_part2`` (x near 245 um) and run north in that channel to
+``u_part1`` and ``u_part2`` (x near 281 um) and run north in that channel to
 the clock mux at the middle of the spine. The run from the pins to the mux is
 therefore common to every core sink. From the mux a trunk runs west and east
 along the spine, with branches to the eight partition clock pins and to the
@@ -761,7 +792,7 @@ its own share as input or output delay. Engine ports get the top's 450 ps plus
      - destination
    * - dispatch and lookup lanes
      - ``disp_*``, ``lkq_*``
-     - top register
+     - spine stage register
      - 600
      - 478
    * - bank result to home
@@ -815,7 +846,7 @@ Threshold voltages
 
 Cells are mapped to the RVT, LVT and SLVT libraries. SLVT may take at most 35%
 of the instances at each level and is planned well below that, spent first on
-the compare and allocate of cycle 3 and on the grant path of cycle 6. The
+the compare and allocate of cycle 4 and on the grant path of cycle 7. The
 measured share comes from the synthesis and repair runs.
 
 
@@ -854,7 +885,7 @@ Scan
 ====
 
 Scan is full scan with muxed-D flops, swapped in after the floorplan and
-stitched by placement. Each partition has four chains of about 2,030 flops.
+stitched by placement. Each partition has four chains of about 1,920 flops.
 The top has three core chains of about 1,140 flops and one fabric chain of
 about 200, and every top chain stays in one functional domain. The longest
 chain sets the shift time, so the shorter top chains cost nothing. No chain
@@ -911,6 +942,7 @@ The project's own scripts add a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, and
 flat timing across the hierarchy. BIST is also run on the final netlist.
 
-The planned values in this document (cell counts, utilization, insertion,
-slack, SLVT share and IR) are replaced by measured ones only in the run
-records, each of which names its run.
+Figures in this document that come from a run name its record under
+``runs/``. Insertion, skew, slack, SLVT share, chain lengths of the top and
+IR drop are still planned values here, and their measured figures are kept
+in the run records.
