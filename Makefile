@@ -1,0 +1,26 @@
+SHELL := /bin/bash
+BUILD ?= build
+FLOW_HOME ?= /opt/orfs/flow
+export BUILD FLOW_HOME
+
+include tools/tools.mk
+include mk/part.mk
+include mk/top.mk
+include model/model.mk
+
+.PHONY: ci function bench signoff clean
+
+# landing checks, as .ci/run calls them
+ci:
+	scripts/ci.sh
+
+# the testbench and mutants at both levels
+function:
+	signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/function_ahs_part
+	signoff run signoff/ahs_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/function_ahs_top
+
+bench:
+	signoff run signoff/ahs_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_ahs_top
+
+clean:
+	rm -rf $(BUILD)/ahs_part $(BUILD)/ahs_top $(BUILD)/signoff $(BUILD)/ci

@@ -1,0 +1,66 @@
+#!/usr/bin/env bash
+# Runs the landing checks in two streams side by side and closes with a
+# count line. Every step's output goes to a log under the build folder.
+set -uo pipefail
+
+build="${BUILD:-build}"
+logs="$build/ci"
+rm -rf "$logs"
+mkdir -p "$logs"
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name="$1"
+  shift
+  local start=$SECONDS
+  if "$@" > "$logs/$name.log" 2>&1; then
+    echo "PASS $name ($((SECONDS - start)) s)"
+    echo pass > "$logs/$name.result"
+  else
+    echo "FAIL $name ($((SECONDS - start)) s)"
+    tail -25 "$logs/$name.log" | sed 's/^/    /'
+    echo fail > "$logs/$name.result"
+  fi
+}
+
+# function: lock, design, bench and mutants at each level
+function_stream() {
+  step function_ahs_part signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,mutants --out "$build/signoff/ci_ahs_part"
+  step function_ahs_top signoff run signoff/ahs_top.toml -j 4 --only lock,design,bench,mutants --out "$build/signoff/ci_ahs_top"
+}
+
+# layout: the partition to global placement, its proof and checks, the top's constraints
+layout_stream() {
+  step part_place make --no-print-directory part-place
+  step part_equivalence make --no-print-directory part-equivalence
+  step part_early make --no-print-directory part-early
+  step part_check make --no-print-directory part-check
+  step part_check_fails make --no-print-directory part-check-fails
+  step top_early make --no-print-directory top-early
+}
+
+function_stream > "$logs/function.out" 2>&1 &
+function_pid=$!
+layout_stream > "$logs/layout.out" 2>&1 &
+layout_pid=$!
+wait "$function_pid" "$layout_pid"
+
+cat "$logs/function.out" "$logs/layout.out"
+
+for result in "$logs"/*.result; do
+  if [ "$(cat "$result")" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures+=("$(basename "$result" .result)")
+  fi
+done
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ] && [ "$passed" -gt 0 ]
