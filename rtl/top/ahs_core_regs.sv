@@ -18,6 +18,7 @@ module ahs_core_regs (
   output logic [31:0]           image_seed,
   output logic [7:0]            image_enable,
   output logic                  image_pending,
+  output logic                  image_written,
   input  logic                  apply,
 
   // memory test and status
@@ -59,6 +60,7 @@ module ahs_core_regs (
   // register accesses wait for the first image after reset and are dropped until then
   assign serve = request & ~chan_ack & ((chan_kind == IMAGE_WRITE) | has_image);
   assign control_write = serve & (chan_kind == REG_WRITE);
+  assign image_written = serve & (chan_kind == IMAGE_WRITE);
   assign bist_begin = control_write & chan_wdata[0] & ~bist_request & ~bist_active;
   assign clear_errors = control_write & chan_wdata[1];
   assign clear_bist = bist_begin | clear_errors;

@@ -17,6 +17,7 @@ module ahs_dispatcher #(
   input  logic [31:0]           image_seed,
   input  logic [7:0]            image_enable,
   input  logic                  image_pending,
+  input  logic                  image_written,
   output logic                  apply,
   input  logic                  bist_request,
   output logic                  bist_accept,
@@ -107,6 +108,36 @@ module ahs_dispatcher #(
   endfunction
 
   // image apply
+  // The folds and the remap search of a new image take two registered steps,
+  // so an image is applied only once it has been held for two cycles.
+  logic [2:0]           seed_bank_fold;
+  logic [2:0]           seed_home_fold;
+  logic [7:0]           enable_copy;
+  logic [7:0][2:0]      table_next;
+  logic [1:0]           image_age;
+  logic                 image_settled;
+
+  always_ff @(posedge clk) begin
+    seed_bank_fold <= fold3_40({image_seed[7:0], image_seed});
+    seed_home_fold <= fold3_20(image_seed[31:12]);
+    enable_copy <= image_enable;
+    for (int h = 0; h < 8; h++) begin
+      table_next[h] <= first_enabled(enable_copy, 3'(h) ^ seed_home_fold);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      image_age <= '0;
+    end else if (image_written) begin
+      image_age <= '0;
+    end else if (!image_settled) begin
+      image_age <= image_age + 2'd1;
+    end
+  end
+
+  assign image_settled = image_age[1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bank_seed <= '0;
@@ -115,11 +146,9 @@ module ahs_dispatcher #(
         home_table[h] <= 3'(h);
       end
     end else if (apply) begin
-      bank_seed <= fold3_40({image_seed[7:0], image_seed});
+      bank_seed <= seed_bank_fold;
       applied <= 1'b1;
-      for (int h = 0; h < 8; h++) begin
-        home_table[h] <= first_enabled(image_enable, 3'(h) ^ fold3_20(image_seed[31:12]));
-      end
+      home_table <= table_next;
     end
   end
 
@@ -364,7 +393,7 @@ module ahs_dispatcher #(
   end
 
   // apply first, then memory test
-  assign apply = drained & image_pending & ~bist_active;
+  assign apply = drained & image_pending & image_settled & ~bist_active;
   assign bist_accept = drained & applied & bist_request & ~image_pending & ~bist_active;
 
   always_ff @(posedge clk) begin

@@ -250,6 +250,7 @@ module ahs_top (
   logic [31:0]               image_seed;
   logic [7:0]                image_enable;
   logic                      image_pending;
+  logic                      image_written;
   logic                      apply;
   logic                      clear_errors;
   logic                      clear_bist;
@@ -286,6 +287,7 @@ module ahs_top (
     .image_seed    (image_seed),
     .image_enable  (image_enable),
     .image_pending (image_pending),
+    .image_written (image_written),
     .apply         (apply),
     .bist_request  (bist_request),
     .bist_accept   (bist_accept),
@@ -415,6 +417,7 @@ module ahs_top (
     .image_seed       (image_seed),
     .image_enable     (image_enable),
     .image_pending    (image_pending),
+    .image_written    (image_written),
     .apply            (apply),
     .bist_request     (bist_request),
     .bist_accept      (bist_accept),
