@@ -43,6 +43,6 @@ define prove_equal
 	  -o $(6)/in/reference.v $(4) > $(6)/reference.log 2>&1 || (tail -20 $(6)/reference.log; exit 1)
 	@tclsh $(TOOLS_DIR)/equivalence_inputs.tcl $(2) $(6)/in/netlist.v scan_out
 	@cp -r $(3)/stages $(6)/in/stages
-	@tclsh $(TOOLS_DIR)/equivalence_job.tcl $(1) $(7) $(8) $(6)/in/reference.findings $(ASAP7_SLOW_LIBS) $(ASAP7_LIB_DIR)/$(SRAM_NAME).lib > $(6)/job.yaml
+	@tclsh $(TOOLS_DIR)/equivalence_job.tcl $(1) $(7) $(8) $(ASAP7_SLOW_LIBS) $(ASAP7_LIB_DIR)/$(SRAM_NAME).lib > $(6)/job.yaml
 	@cd "$$(realpath $(6))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
