@@ -6,7 +6,7 @@ BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
 PART_CORES ?= 4
 PART_PARAMETERS ?=
-PART_PROVE_SECONDS ?= 600
+PART_PROVE_SECONDS ?= 120
 PART_IR_ACTIVITY ?= 0.2
 
 PART_JSON = designs/ahs_part.json
@@ -25,7 +25,7 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(PART_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST))
 
-.PHONY: part-synth part-floorplan part-place part-equivalence part-early part-check part-check-fails \
+.PHONY: part-synth part-floorplan part-place part-views part-equivalence part-early part-check part-check-fails \
   part-pictures part-ir part-ci part-clean
 
 # synthesis
@@ -52,13 +52,51 @@ $(PART_PLACED): $(PART_RESULTS)/2_floorplan.odb
 	@echo placement of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-place > $(PART_BUILD)/place.log 2>&1 || (tail -30 $(PART_BUILD)/place.log; exit 1)
 
+# views for the top
+# The top reads the partition's abstract and one timing view for each corner, all
+# written from the latest stage of the partition's layout. Each corner has a
+# session of its own, since with several corners loaded the fast view takes the
+# slow clock to output. Their constraints are a copy of the flow's without the
+# driving cells, because the clock port's driver would be counted into every arc.
+PART_VIEWS = $(PART_BUILD)/views
+PART_VIEW_CORNERS = slow fast typical
+PART_VIEW_LIBS_slow = SLOW_LIB_FILES
+PART_VIEW_LIBS_fast = FAST_LIB_FILES
+# The SRAM's view comes last, since the first library sets the units.
+PART_VIEW_LIBS_typical = TC_NLDM_LIB_FILES SRAM_LIB
+PART_VIEW_FILES = $(PART_VIEWS)/ahs_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/ahs_part_$(corner).lib)
+PART_VIEW_STAGE ?= $(lastword 3_place $(basename $(notdir $(wildcard $(addprefix $(PART_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb)))))
+PART_VIEW_DB = $(abspath $(PART_RESULTS)/$(PART_VIEW_STAGE).odb)
+
+part-views: $(PART_VIEW_FILES)
+
+$(PART_VIEW_FILES) &: $(PART_PLACED) $(wildcard $(PART_VIEW_DB)) $(PART_SDC) flow/common/block_abstract.tcl flow/common/block_timing.tcl
+	@echo views of ahs_part from $(PART_VIEW_STAGE) in $(PART_VIEWS)
+	@rm -f $(PART_VIEW_FILES) && mkdir -p $(PART_VIEWS)
+	@sed '/^\s*set_driving_cell/d' constraints/ahs_part.sdc > $(PART_VIEWS)/ahs_part.sdc
+	@sed '/^\s*set_driving_cell/d' constraints/ahs_part_common.sdc > $(PART_VIEWS)/ahs_part_common.sdc
+	@$(PART_FLOW) $(addprefix print-,PLATFORM_DIR $(sort $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEW_LIBS_$(corner))))) \
+	  > $(PART_VIEWS)/libraries.txt
+	@cd $(PART_VIEWS) && export VIEW_DB=$(PART_VIEW_DB) PLATFORM_DIR=$$(sed -n 's/^PLATFORM_DIR: //p' libraries.txt); \
+	  VIEW_OUT=ahs_part.lef $(ROUTER_EXE) -exit -no_init $(abspath flow/common/block_abstract.tcl) > abstract.log 2>&1 & \
+	  pids=$$!; \
+	  $(foreach corner,$(PART_VIEW_CORNERS), \
+	    VIEW_LIBS="$(foreach list,$(PART_VIEW_LIBS_$(corner)),$$(sed -n 's/^$(list): //p' libraries.txt))" \
+	    VIEW_SDC=ahs_part.sdc VIEW_LIBRARY=ahs_part_$(corner) VIEW_OUT=ahs_part_$(corner).lib \
+	    $(ROUTER_EXE) -exit -no_init $(abspath flow/common/block_timing.tcl) > $(corner).log 2>&1 & \
+	    pids="$$pids $$!";) \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  for file in $(notdir $(PART_VIEW_FILES)); do test -s $$file || { echo "$$file was not written"; status=1; }; done; \
+	  [ $$status -eq 0 ] || { tail -5 abstract.log $(addsuffix .log,$(PART_VIEW_CORNERS)); rm -f $(notdir $(PART_VIEW_FILES)); }; \
+	  exit $$status
+
 # the placed netlist against the RTL
 part-equivalence: $(PART_PLACED)
 	$(call prove_equal,ahs_part,$(PART_RESULTS)/3_place.v,$(PART_SYNTH),$(PART_RTL),$(PART_PARAMETERS),$(PART_BUILD)/equivalence,$(PART_CORES),$(PART_PROVE_SECONDS))
 
 # constraints and taps of the placed design
 part-early: $(PART_PLACED) $(PART_MODE_SDC)
-	signoff run signoff/ahs_part.toml --early $(PART_PLACED)
+	signoff run signoff/ahs_part.toml --early $(PART_PLACED) --out $(BUILD)/signoff/ahs_part.early
 
 # floorplan and scan targets
 # The check reads the flow's own settings, as the flow's makefile prints them.

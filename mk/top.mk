@@ -17,13 +17,12 @@ TOP_HOOKS = $(addprefix flow/ahs_top/,config.mk plan.tcl macros.tcl pins.tcl pdn
   flow/common/scan_swap.tcl flow/common/write_views.tcl
 
 # partition views
-# The top reads the partition's abstract and timing views where the partition flow leaves them.
+# The top reads the partition's abstract and timing views where the partition's views target writes
+# them, so a clean build lays out the partition first.
 PART_VIEWS ?= $(BUILD)/ahs_part/views
 PART_LEF ?= $(PART_VIEWS)/ahs_part.lef
-# Every corner needs the partition's view, so the views are read only once both exist.
-PART_VIEWS_FOUND = $(and $(wildcard $(PART_VIEWS)/ahs_part_slow.lib),$(wildcard $(PART_VIEWS)/ahs_part_fast.lib))
-PART_LIB_SLOW ?= $(if $(PART_VIEWS_FOUND),$(PART_VIEWS)/ahs_part_slow.lib)
-PART_LIB_FAST ?= $(if $(PART_VIEWS_FOUND),$(PART_VIEWS)/ahs_part_fast.lib)
+PART_LIB_SLOW ?= $(PART_VIEWS)/ahs_part_slow.lib
+PART_LIB_FAST ?= $(PART_VIEWS)/ahs_part_fast.lib
 PART_PLACED_DEF ?= $(BUILD)/ahs_part/flow/results/asap7/ahs_part/base/3_place.def
 
 TOP_BUILD = $(BUILD)/ahs_top
@@ -43,19 +42,20 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
 .PHONY: top-synth top-floorplan top-place top-early top-ir top-clean
 
 # synthesis
-# The partitions stay black boxes, timed by their slow view once it exists.
+# The partitions stay black boxes, timed by their slow view.
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): ASAP7_SLOW_LIBS += $(PART_LIB_SLOW)
-$(TOP_NETLIST): ASAP7_LEFS += $(PART_LEF)
-$(TOP_NETLIST): export SYNTH_BLACKBOXES = ahs_part
-$(TOP_NETLIST): $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(PART_LIB_SLOW)
+# The settings are private, or the partition's own synthesis, built as a prerequisite, would take them.
+$(TOP_NETLIST): private ASAP7_SLOW_LIBS += $(PART_LIB_SLOW)
+$(TOP_NETLIST): private ASAP7_LEFS += $(PART_LEF)
+$(TOP_NETLIST): private export SYNTH_BLACKBOXES = ahs_part
+$(TOP_NETLIST): $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(PART_LEF) $(PART_LIB_SLOW)
 	$(call synthesize,ahs_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_SDC),$(TOP_CORES))
 
 # floorplan, power grid and scan flops
 top-floorplan: $(TOP_FLOORPLAN)
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(PART_LEF)
+$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST)
 	mkdir -p $(TOP_RESULTS)
 	@echo floorplan of ahs_top in $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -79,7 +79,7 @@ $(TOP_PICTURES)/ahs_top_placed.png: $(TOP_PLACED) flow/ahs_top/picture.tcl
 
 # constraints and taps of the placed design
 top-early: $(TOP_PLACED) $(TOP_MODE_SDC)
-	signoff run signoff/ahs_top.toml --early $(TOP_PLACED)
+	signoff run signoff/ahs_top.toml --early $(TOP_PLACED) --out $(BUILD)/signoff/ahs_top.early
 
 # static IR map of the floorplan at the estimated virus power
 # The partitions' power is their placed netlist's at the same activity, with 2.0 mW for each SRAM.

@@ -25,3 +25,24 @@ Not checked: the proof holds with scan enable low only; shift through the
 chains is for the scan simulation. The out-of-range release index is not shown
 to be unreachable. A power-of-two entry count or a guarded read would remove the
 unknown value from the RTL.
+
+Without the don't-care
+----------------------
+
+Since the table bank decodes the release index against each entry, the
+reference's findings no longer name the indexed reads. They still name one x,
+the unselected default of the multiplexer that advances the lookup FIFO's
+one-hot write pointer, which only a push count of three could select. The same
+placed netlist was proved equal with that x left free, so that the netlist must
+agree whatever value it takes. The job now always leaves an x free, and its
+budget is 120 s. A copy of the netlist with one AND2 gate turned into an OR2 was
+refused under the same job, so the proof does not pass regardless of its input.
+The messages are kept with the tools.
+
+========================  ========================  =============================
+Job                       Verdict                   Time
+========================  ========================  =============================
+x as don't care           equivalent (exit 0)       16 s with the reference
+x free                    equivalent (exit 0)       15 s, 18 s with the reference
+x free, one gate changed  not equivalent (exit 1)   66 s
+========================  ========================  =============================

@@ -1,5 +1,5 @@
 Partition floorplan: size, table bank and SRAM channel
-=====================================================
+======================================================
 
 These runs took the partition from synthesis through global and detailed
 placement (``make part-place``) and held the result to the floorplan targets

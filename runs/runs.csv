@@ -8,3 +8,8 @@ ahs_part_place_6,ahs_part,placement,7.0,0.0,8.6,,,6050,ahs_part_floorplan.rst
 ahs_top_place_1,ahs_top,placement,-94.4,-142.0,9.2,,,,ahs_top_floorplan.rst
 ahs_top_place_2,ahs_top,placement,-8.7,-17.6,7.0,,,3108,ahs_top_floorplan.rst
 ahs_top_place_3,ahs_top,placement,-360.5,-178738.6,6.2,,,,ahs_top_floorplan.rst
+ahs_part_place_7,ahs_part,placement,-11.9,-20.5,8.5,,,6043,ahs_part_views.rst
+ahs_top_place_4,ahs_top,placement,-234.7,-71820.5,4.9,,,4138,ahs_top_spine_stage.rst
+ahs_top_place_5,ahs_top,placement,-239.3,-25447.8,6.5,,,4195,ahs_top_spine_stage.rst
+ahs_top_place_6,ahs_top,placement,-294.1,-87084.5,7.2,,,4197,ahs_top_spine_stage.rst
+ahs_top_place_7,ahs_top,placement,-197.7,-44879.8,4.8,,,4214,ahs_top_spine_stage.rst

@@ -14,7 +14,7 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/ahs_top.sdc
 
 # libraries
 # The partitions are hardened blocks. Their abstract gives the floorplan, and their timing views join
-# each corner once the partition flow has written them.
+# the slow and fast corners.
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export CORNERS = slow fast

@@ -14,24 +14,54 @@ foreach inst [$block getInsts] {
   $inst setPlacementStatus FIRM
 }
 
-# port registers
-# The mesh ports leave the block a third of the cycle, so the mesh receivers (input registers, buffers
-# and credit registers) keep to the west end of the spine next to their pins, and the AHB-Lite
-# registers to the east end next to theirs. Their logic follows them.
-proc port_region {name pattern x0 x1} {
+# regions along the spine
+proc spine_region {name insts x0 x1} {
   set block [ord::get_db_block]
   set region [odb::dbRegion_create $block $name]
   odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $::plan_spine_y0] \
     [ord::microns_to_dbu $x1] [ord::microns_to_dbu $::plan_spine_y1]
   set group [odb::dbGroup_create $region $name]
-  set members 0
-  foreach inst [$block getInsts] {
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  utl::info FLW 940 "region $name holds [llength $insts] cells between x = $x0 and $x1 um"
+}
+
+proc named_cells {pattern} {
+  set insts {}
+  foreach inst [[ord::get_db_block] getInsts] {
     if {[string match $pattern [$inst getName]]} {
-      $group addInst $inst
-      incr members
+      lappend insts $inst
     }
   }
-  utl::info FLW 940 "region $name holds $members cells between x = $x0 and $x1 um"
+  return $insts
 }
-port_region mesh_receive u_mesh_receive* 0 60
-port_region ahb_registers u_ahb_regs* [expr {$::plan_die_w - 40}] $::plan_die_w
+
+proc registers_of {pattern} {
+  set insts {}
+  foreach cell [all_registers -cells] {
+    if {[string match $pattern [get_full_name $cell]]} {
+      lappend insts [sta::sta_to_db_inst $cell]
+    }
+  }
+  if {[llength $insts] == 0} {
+    utl::error FLW 941 "the netlist has no registers that match $pattern"
+  }
+  return $insts
+}
+
+# port registers
+# The mesh ports leave the block a third of the cycle, so the mesh receivers (input registers, buffers
+# and credit registers) keep to the west end of the spine next to their pins, and the AHB-Lite
+# registers to the east end next to theirs. Their logic follows them. The dispatcher's lane registers
+# close the cycle that starts at the mesh input registers, so they stay beside them. Left free, they
+# follow the spine stage east.
+set west_registers [concat [named_cells u_mesh_receive*] [registers_of u_dispatcher.g_lane*]]
+spine_region west_end $west_registers 0 60
+spine_region ahb_registers [named_cells u_ahb_regs*] [expr {$::plan_die_w - 40}] $::plan_die_w
+
+# spine stage
+# The registers of the dispatch and lookup lanes stand at the middle of the spine, so that the lanes
+# run about half the die on either side of them.
+set middle [expr {$::plan_die_w / 2}]
+spine_region spine_stage [registers_of u_spine_stage.*] [expr {$middle - 10}] [expr {$middle + 10}]

@@ -1,0 +1,81 @@
+Landing check: layout steps and their time
+==========================================
+
+The landing check's layout stream runs ``make part-place part-equivalence
+part-early part-check part-check-fails top-early`` from a clean build folder.
+Before the partition's views target existed, ``top-early`` could not pass on a
+clean clone, since the top's floorplan needs the partition's abstract and no
+rule made it. It now builds the views, then the top's synthesis, floorplan and
+placement, and runs the early sign-off on the placed top.
+
+Times
+-----
+
+The sequence was timed on a copy of the committed tree with this flow's files,
+from an empty ``build``, with the default thread counts (4 for the partition
+and for the equivalence check, 8 for the top's layout). Other jobs ran on the
+machine at the same time, so the figures vary by some tens of seconds.
+
+=====================  =========  =================================================
+Step                   Time (s)   Contents
+=====================  =========  =================================================
+``part-place``         98         synthesis 15, floorplan 32, placement 51
+``part-equivalence``   15         reference and proof
+``part-early``         197        early sign-off of the partition
+``part-check``         12         floorplan and scan targets
+``part-check-fails``   7          the bad layouts of ``tests/cases``
+``top-early``          284        views 25, synthesis 9, floorplan 20, placement
+                                  47, early sign-off 183
+total                  613        10.2 minutes, every step passed
+=====================  =========  =================================================
+
+The two early sign-off runs take 380 s, more than half of the total, and every
+step after ``part-place`` needs only the placed partition. Run side by side in
+three streams after ``part-place`` (the proof and both checks in one, each
+early run with its own), the same steps on a second clean copy ended after
+417 s, all passing:
+
+=====================  =========  ==========
+Step                   Time (s)   Ends at (s)
+=====================  =========  ==========
+``part-place``         115        115
+``part-equivalence``   22         137
+``part-check``         15         152
+``part-check-fails``   10         162
+``part-early``         205        320
+``top-early``          302        417
+=====================  =========  ==========
+
+Changes
+-------
+
+The four sessions of the partition's views run side by side and take 25 s
+with the flow's list of libraries. A single corner's session took 18 to 25 s
+alone, so one after the other they would take about a minute more. The proof's budget is 120 s instead of
+600 s, so a proof that stops converging fails the landing within two minutes
+rather than ten. Both early runs write under the build folder, so that builds
+in other folders do not overwrite each other's reports. An early run with four
+cores (``-j 4``) took 255 s against 203 s with the default, so it was left as it
+is.
+
+No check was removed. Running the top's early sign-off on its synthesized
+netlist would save the top's floorplan and placement (about 70 s) but would no
+longer judge the taps of the top, so the top is still placed.
+
+Not checked
+-----------
+
+The sequence was not timed beside the landing check's function stream, which
+runs the testbench and mutants at the same time and competes for the same
+cores. The top's early run judged the partition by its abstract alone, since the
+top's sign-off configuration does not yet name the partition's Liberty. With the
+views named in a run-time copy of the configuration, the early run on the same
+placed top passed in 178 s, with 19 of 19 items of ``constrained`` against 12 of
+12 without the Liberty, and 26,933 timed endpoints::
+
+    PASS  constrained  19 of 19 items passed, 174 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n, fabric_rst_n
+
+When the configuration's path to the abstract does not exist, as with a build
+folder other than ``build``, the early run does not fail: it places a 10 um
+stand-in for each partition and judges the rest.
