@@ -27,28 +27,42 @@ step() {
 }
 
 # function: lock, design, bench and mutants at each level
-function_stream() {
+function_part() {
   step function_ahs_part signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,mutants --out "$build/signoff/ci_ahs_part"
+}
+
+function_top() {
   step function_ahs_top signoff run signoff/ahs_top.toml -j 4 --only lock,design,bench,mutants --out "$build/signoff/ci_ahs_top"
 }
 
-# layout: the partition to global placement, its proof and checks, the top's constraints
-layout_stream() {
-  step part_place make --no-print-directory part-place
+# layout: the partition to global placement, then its proof and checks and
+# the top's placement and constraints side by side
+partition_checks() {
   step part_equivalence make --no-print-directory part-equivalence
-  step part_early make --no-print-directory part-early
   step part_check make --no-print-directory part-check
   step part_check_fails make --no-print-directory part-check-fails
-  step top_early make --no-print-directory top-early
 }
 
-function_stream > "$logs/function.out" 2>&1 &
-function_pid=$!
+layout_stream() {
+  step part_place make --no-print-directory part-place
+  partition_checks > "$logs/partition_checks.out" 2>&1 &
+  local checks=$!
+  step part_early make --no-print-directory part-early > "$logs/part_early.out" 2>&1 &
+  local early=$!
+  step top_early make --no-print-directory top-early
+  wait "$checks" "$early"
+  cat "$logs/partition_checks.out" "$logs/part_early.out"
+}
+
+function_part > "$logs/function_part.out" 2>&1 &
+part_pid=$!
+function_top > "$logs/function_top.out" 2>&1 &
+top_pid=$!
 layout_stream > "$logs/layout.out" 2>&1 &
 layout_pid=$!
-wait "$function_pid" "$layout_pid"
+wait "$part_pid" "$top_pid" "$layout_pid"
 
-cat "$logs/function.out" "$logs/layout.out"
+cat "$logs/function_part.out" "$logs/function_top.out" "$logs/layout.out"
 
 for result in "$logs"/*.result; do
   if [ "$(cat "$result")" = pass ]; then

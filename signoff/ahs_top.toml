@@ -13,6 +13,7 @@ model = ["models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "ahs_part"
 lef = "build/ahs_part/views/ahs_part.lef"
+lib = { slow = "build/ahs_part/views/ahs_part_slow.lib", typical = "build/ahs_part/views/ahs_part_typical.lib", fast = "build/ahs_part/views/ahs_part_fast.lib" }
 
 [[mode]]
 name = "func"
