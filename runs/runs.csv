@@ -13,3 +13,7 @@ ahs_top_place_4,ahs_top,placement,-234.7,-71820.5,4.9,,,4138,ahs_top_spine_stage
 ahs_top_place_5,ahs_top,placement,-239.3,-25447.8,6.5,,,4195,ahs_top_spine_stage.rst
 ahs_top_place_6,ahs_top,placement,-294.1,-87084.5,7.2,,,4197,ahs_top_spine_stage.rst
 ahs_top_place_7,ahs_top,placement,-197.7,-44879.8,4.8,,,4214,ahs_top_spine_stage.rst
+ahs_top_place_8,ahs_top,placement,-195.2,-32458.5,3.3,,,,ahs_top_wire_estimate.rst
+ahs_top_place_9,ahs_top,placement,-100.5,-5402.1,3.0,,,,ahs_top_wire_estimate.rst
+ahs_top_place_10,ahs_top,placement,-136.3,-8539.7,6.7,,,,ahs_top_wire_estimate.rst
+ahs_top_place_11,ahs_top,placement,-100.5,-5402.1,3.0,,,,ahs_top_wire_estimate.rst

@@ -46,6 +46,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
+# wire estimate
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
+
 # placement and scan chains
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl

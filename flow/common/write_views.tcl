@@ -1,3 +1,9 @@
+# detailed placement sources the platform's wire estimate again, so the
+# design's own estimate is restored before anything is reported
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+}
+
 # views of the placed design for the pictures, the checks and the equivalence check
 write_def $::env(RESULTS_DIR)/3_place.def
 write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/3_place.v
