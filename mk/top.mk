@@ -39,7 +39,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) PART_LEF=$(abspath $(PART_LEF)) \
   PART_LIB_SLOW="$(abspath $(PART_LIB_SLOW))" PART_LIB_FAST="$(abspath $(PART_LIB_FAST))"
 
-.PHONY: top-synth top-floorplan top-place top-early top-ir top-clean
+.PHONY: top-synth top-floorplan top-place top-early top-ir top-readme-picture top-clean
 
 # synthesis
 # The partitions stay black boxes, timed by their slow view.
@@ -76,6 +76,13 @@ $(TOP_PICTURES)/ahs_top_placed.png: $(TOP_PLACED) flow/ahs_top/picture.tcl
 	mkdir -p $(TOP_PICTURES)
 	@PLACED_DEF=$(TOP_PLACED) PART_LEF=$(PART_LEF) PICTURE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/ahs_top/picture.tcl > $(TOP_PICTURES)/picture.log 2>&1
+
+# the small picture at the head of the README
+top-readme-picture: $(TOP_PLACED) flow/ahs_top/picture.tcl
+	mkdir -p $(TOP_PICTURES)
+	@PLACED_DEF=$(TOP_PLACED) PART_LEF=$(PART_LEF) PICTURE=$(TOP_PICTURES)/ahs_top_layout.png PICTURE_WIDTH=640 \
+	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/ahs_top/picture.tcl > $(TOP_PICTURES)/readme_picture.log 2>&1
 
 # constraints and taps of the placed design
 top-early: $(TOP_PLACED) $(TOP_MODE_SDC)

@@ -8,6 +8,11 @@ foreach tag {R L SL} {
 read_lef $::env(PART_LEF)
 read_def $::env(PLACED_DEF)
 
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -19,5 +24,5 @@ gui::show {
   gui::set_display_controls "Heat Maps/Placement Density" visible true
   gui::set_heatmap Placement ShowLegend 1
   gui::set_heatmap Placement rebuild
-  save_image -width 1600 $::env(PICTURE)
+  save_image -width $width $::env(PICTURE)
 } false
