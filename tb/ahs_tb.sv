@@ -157,7 +157,7 @@ module ahs_tb;
   bit started = 1'b0;
   longint cycle = 0;
   int bench_failures = 0;
-  longint watchdog_cycles = 20000;
+  longint watchdog_cycles = 40000;
 
   // mesh stop
   int mesh_ids [CHANNELS][$];
@@ -904,6 +904,34 @@ module ahs_tb;
       fail($sformatf("queue latency %0d cycles, the limit is %0d", worst, QUEUE_LATENCY_LIMIT));
     end
     $display("FIGURE queue_latency_cycles %0d", worst);
+
+    // both channels in one cycle into one bank, then into one home, with room for both
+    for (int k = 0; k < 2 * ENGINES; k++) begin
+      int pair [CHANNELS];
+      int bank;
+      int home;
+      bank = k % ENGINES;
+      home = (k + 1 + $urandom_range(ENGINES - 2)) % ENGINES;
+      if (k < ENGINES) begin
+        pair[0] = new_message(new_line(bank), home);
+        pair[1] = new_message(new_line(bank), (home + 1 + $urandom_range(ENGINES - 2)) % ENGINES);
+      end else begin
+        pair[0] = new_message(new_line(bank), home);
+        pair[1] = new_message(new_line((bank + 1 + $urandom_range(ENGINES - 2)) % ENGINES), home);
+      end
+      send(0, pair[0], cycle + 2);
+      send(1, pair[1], cycle + 2);
+      wait_done(200, "latency pair");
+      wait_cycles(12);
+      foreach (pair[c]) begin
+        ahs_tb_message m;
+        m = model.messages[pair[c]];
+        if (m.accept_edge != model.messages[pair[0]].accept_edge || m.credit_edge != m.accept_edge + 1) begin
+          fail($sformatf("channel %0d: a message %s, accepted at edge %0d with room in an empty block, got its credit at edge %0d",
+                         c, k < ENGINES ? "sharing its bank" : "sharing its home", m.accept_edge, m.credit_edge));
+        end
+      end
+    end
   endtask
 
   // every line is owned by the home of its first message, and later messages come
@@ -1072,6 +1100,21 @@ module ahs_tb;
     end
     wait_done(400, "sweep probes");
     check_counters("release sweep");
+
+    // one home at a time, at twice the rate its crossbar output takes
+    for (int h = 0; h < ENGINES; h++) begin
+      wait_done(400, "before age order");
+      wait_cycles(10);
+      age_order(h, 96, 100);
+      wait_cycles(10);
+      age_order(h, 200, 25);
+      for (int k = 0; k < 4; k++) begin
+        wait_cycles(10);
+        age_fill(h, k[0], k[1]);
+      end
+    end
+    engines_set(100, 1, 3);
+    check_counters("age order");
   endtask
 
   task automatic hot_phase(string what, int bank, int home);
@@ -1158,6 +1201,353 @@ module ahs_tb;
     check_counters("hot bank and home");
   endtask
 
+  // waits until every message given to the mesh stop has been dispatched
+  task automatic wait_dispatched(int limit, string what);
+    int count;
+    count = 0;
+    while (queued() > 0 || model.undispatched[0].size() > 0 || model.undispatched[1].size() > 0) begin
+      @(negedge core_clk);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("%s: %0d messages queued at the mesh and %0d and %0d not dispatched after %0d cycles",
+                       what, queued(), model.undispatched[0].size(), model.undispatched[1].size(), limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_bad_completions(int limit);
+    int count;
+    bit busy;
+    count = 0;
+    busy = 1;
+    while (busy) begin
+      busy = 0;
+      for (int e = 0; e < ENGINES; e++) begin
+        busy |= bad_tags[e].size() > 0 || cpl_holding[e];
+      end
+      @(negedge core_clk);
+      count++;
+      if (count > limit) begin
+        fail($sformatf("bad completions still waiting after %0d cycles", limit));
+        return;
+      end
+    end
+    wait_cycles(4);
+  endtask
+
+  // A home sends its ready slots to the crossbar oldest first, and slots that
+  // became ready in one cycle lower bank first. Each bank looks up one message
+  // per cycle, in dispatch order with channel 0 first, so the bench knows every
+  // lookup cycle from the credit pulses. On fresh lines the home is the owner,
+  // and its engine must issue them in that order.
+  function automatic void check_age(int home, int ids [$]);
+    int expected [$];
+    int actual [$];
+    longint lookup [int];
+    longint bank_next [ENGINES];
+
+    expected = ids;
+    expected.sort() with (model.messages[item].credit_edge * 2 + model.messages[item].channel);
+    bank_next = '{default: 0};
+    foreach (expected[k]) begin
+      ahs_tb_message m;
+      int bank;
+      longint edge_number;
+      m = model.messages[expected[k]];
+      if (!m.dispatch_exact) begin
+        fail($sformatf("age order: id %0d was dispatched before the initial credits were back", m.id));
+      end
+      bank = bank_of(line_of(m.msg), gen_seed);
+      edge_number = m.credit_edge + 3;
+      if (bank_next[bank] > edge_number) begin
+        edge_number = bank_next[bank];
+      end
+      bank_next[bank] = edge_number + 1;
+      lookup[m.id] = edge_number * ENGINES + bank;
+    end
+    expected.sort() with (lookup[item]);
+    actual = ids;
+    actual.sort() with (model.messages[item].issue_edge);
+    foreach (actual[k]) begin
+      if (model.messages[actual[k]].engine != home) begin
+        fail($sformatf("age order: id %0d on a fresh line of home %0d was issued at engine %0d", actual[k], home, model.messages[actual[k]].engine));
+        return;
+      end
+      if (actual[k] != expected[k]) begin
+        fail($sformatf("age order at home %0d: message %0d issued was id %0d (bank %0d, lookup edge %0d), expected id %0d (bank %0d, lookup edge %0d)",
+                       home, k, actual[k], lookup[actual[k]] % ENGINES, lookup[actual[k]] / ENGINES,
+                       expected[k], lookup[expected[k]] % ENGINES, lookup[expected[k]] / ENGINES));
+        return;
+      end
+    end
+  endfunction
+
+  // Bursts on both channels and gaps leave the home's slots free in varied
+  // patterns, so that many pairs of slots become ready in one cycle. A slow
+  // engine fills its queue, and the home's slots then wait for queue space and
+  // come free one or two at a time.
+  task automatic age_order(int home, int count, int percent);
+    int ids [$];
+    longint start;
+    int burst;
+    engines_set(100, 1, 3);
+    ready_percent[home] = percent;
+    delay_max[home] = percent < 100 ? 12 : 3;
+    start = cycle + 2;
+    burst = 0;
+    while (ids.size() < count) begin
+      if (burst == 0) begin
+        start += $urandom_range(12);
+        burst = 1 + $urandom_range(10);
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if ($urandom_range(99) < 80) begin
+          ids.push_back(new_message(new_line(-1), home));
+          send(c, ids[$], start);
+        end
+      end
+      start++;
+      burst--;
+    end
+    wait_done(8000, "age order");
+    check_age(home, ids);
+  endtask
+
+  // The home's own queue is filled first, so that pairs sent together wait in
+  // neighbouring slots, and leave them oldest first when the engine resumes.
+  // One message ahead of the pairs moves them by one slot, and channel 0 takes
+  // the lower or the higher bank of each pair.
+  task automatic age_fill(int home, bit shift, bit low_first);
+    logic [39:0] lines [16];
+    int ids [$];
+    longint start;
+    engines_set(100, 1, 3);
+    ready_hold[home] = 1;
+    for (int k = 0; k < 16; k++) begin
+      lines[k] = new_line(k % ENGINES);
+    end
+    for (int k = 0; k < QUEUE; k++) begin
+      send(k % 2, new_message(lines[k % 16], home), 0);
+    end
+    wait_dispatched(2000, "age fill");
+    wait_cycles(20);
+    if (shift) begin
+      ids.push_back(new_message(new_line(-1), home));
+      send(0, ids[$], 0);
+      wait_dispatched(100, "age fill");
+    end
+    start = cycle + 2;
+    while (ids.size() + 2 <= SLOTS) begin
+      int low;
+      int high;
+      low = $urandom_range(ENGINES - 2);
+      high = low + 1 + $urandom_range(ENGINES - 2 - low);
+      ids.push_back(new_message(new_line(low_first ? low : high), home));
+      send(0, ids[$], start);
+      ids.push_back(new_message(new_line(low_first ? high : low), home));
+      send(1, ids[$], start);
+      start += 2;
+    end
+    wait_dispatched(200, "age fill");
+    wait_cycles(20);
+    ready_hold[home] = 0;
+    wait_done(2000, "age fill");
+    check_age(home, ids);
+  endtask
+
+  // Every bank is filled to its last entry with lines held at their engines. A
+  // second message of each line, from another home, must hit its entry and wait
+  // behind the first at the owner. Once the lines have drained, a third message
+  // finds each line free and allocates it at its own home.
+  task automatic table_fill();
+    logic [39:0] line [ENGINES][ENTRIES];
+    int owner [ENGINES][ENTRIES];
+    int first_id [ENGINES][ENTRIES];
+    int second_id [ENGINES][ENTRIES];
+    int early;
+    engines_set(100, 1, 3);
+    for (int e = 0; e < ENGINES; e++) begin
+      hold_completions[e] = 1;
+    end
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int b = 0; b < ENGINES; b++) begin
+        line[b][k] = new_line(b);
+        owner[b][k] = $urandom_range(ENGINES - 1);
+        first_id[b][k] = new_message(line[b][k], owner[b][k]);
+        send((k * ENGINES + b) % 2, first_id[b][k], 0);
+      end
+    end
+    wait_issued(3000, "table fill");
+
+    // one entry per bank comes free, and every other line is looked up again
+    for (int b = 0; b < ENGINES; b++) begin
+      complete_at(first_id[b][0], cycle + 1);
+    end
+    wait_cycles(20);
+    for (int k = 1; k < ENTRIES; k++) begin
+      for (int b = 0; b < ENGINES; b++) begin
+        second_id[b][k] = new_message(line[b][k], other_home(owner[b][k]));
+        send((k + b) % 2, second_id[b][k], 0);
+      end
+    end
+    wait_dispatched(4000, "table hits");
+    wait_cycles(60);
+    early = 0;
+    for (int k = 1; k < ENTRIES; k++) begin
+      for (int b = 0; b < ENGINES; b++) begin
+        early += model.messages[second_id[b][k]].issued;
+      end
+    end
+    if (early != 0) begin
+      fail($sformatf("table fill: %0d messages issued while an earlier message of their line was held", early));
+    end
+    release_held(1, 4);
+    wait_done(6000, "table hits drain");
+
+    // every line is free again
+    wait_cycles(RELEASE_AFTER_CPL + 4);
+    for (int k = 0; k < ENTRIES; k++) begin
+      for (int b = 0; b < ENGINES; b++) begin
+        send((k + b + 1) % 2, new_message(line[b][k], other_home(owner[b][k])), 0);
+      end
+    end
+    wait_done(4000, "table refill");
+    check_counters("table fill");
+  endtask
+
+  // An owner whose queue is full holds most of each home's slots, and the
+  // homes' messages for other owners must still pass.
+  task automatic full_owner();
+    localparam int O = 7;
+    localparam int HELD = 12;
+    logic [39:0] line;
+    int ids [$];
+    int worst;
+    engines_set(100, 1, 3);
+    ready_hold[O] = 1;
+    line = new_line(-1);
+    for (int k = 0; k < QUEUE; k++) begin
+      send(k % 2, new_message(line, O), 0);
+    end
+    wait_dispatched(2000, "full owner");
+    wait_cycles(30);
+    for (int h = 0; h < ENGINES; h++) begin
+      if (h != O) begin
+        for (int k = 0; k < HELD; k++) begin
+          send((h + k) % 2, new_message(line, h), 0);
+        end
+      end
+    end
+    wait_dispatched(2000, "full owner slots");
+    wait_cycles(30);
+    for (int h = 0; h < ENGINES; h++) begin
+      if (h != O) begin
+        for (int k = 0; k < SLOTS - HELD; k++) begin
+          ids.push_back(new_message(new_line(-1), h));
+          send((h + k) % 2, ids[$], 0);
+        end
+      end
+    end
+    wait_cycles(200);
+    worst = 0;
+    foreach (ids[k]) begin
+      ahs_tb_message m;
+      m = model.messages[ids[k]];
+      if (!m.offered) begin
+        fail($sformatf("full owner: id %0d of home %0d for a free owner not offered while engine %0d was full", m.id, home_of(m.msg, gen_seed, gen_mask), O));
+      end else if (m.offer_edge - m.accept_edge > worst) begin
+        worst = int'(m.offer_edge - m.accept_edge);
+      end
+    end
+    $display("full owner: longest wait from acceptance to offer %0d cycles beside a full queue", worst);
+    if (worst > FREE_OWNER_WAIT) begin
+      fail($sformatf("full owner: a message for a free owner waited %0d cycles beside a full queue, the bound is %0d", worst, FREE_OWNER_WAIT));
+    end
+    ready_hold[O] = 0;
+    wait_done(6000, "full owner drain");
+    check_counters("full owner");
+  endtask
+
+  // Every engine holds its issue port while 129 messages of one line fill its
+  // queue, so all 128 tags are valid and none is in service, and a completion
+  // on each tag is dropped. The chain then issues one message at a time, and
+  // once the queue is empty a second completion on each tag is dropped too.
+  task automatic queue_chains();
+    logic [39:0] line [ENGINES];
+    int ids [ENGINES][$];
+    bit [QUEUE-1:0] tags;
+    engines_set(100, 1, 5);
+    for (int e = 0; e < ENGINES; e++) begin
+      ready_hold[e] = 1;
+      line[e] = new_line(e);
+    end
+    for (int k = 0; k <= QUEUE; k++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        ids[e].push_back(new_message(line[e], e));
+        send((k + e) % 2, ids[e][$], 0);
+      end
+    end
+    wait_dispatched(4000, "queue chains");
+    wait_cycles(40);
+    for (int e = 0; e < ENGINES; e++) begin
+      if (issue_valid[e] !== 1'b1) begin
+        fail($sformatf("queue chains: engine %0d has no offer with a full queue", e));
+      end
+      for (int t = 0; t < QUEUE; t++) begin
+        bad_tags[e].push_back(t);
+      end
+    end
+    wait_bad_completions(400);
+
+    for (int e = 0; e < ENGINES; e++) begin
+      ready_hold[e] = 0;
+    end
+    wait_done(20000, "queue chains");
+    for (int e = 0; e < ENGINES; e++) begin
+      tags = '0;
+      foreach (ids[e][k]) begin
+        tags[model.messages[ids[e][k]].tag] = 1'b1;
+      end
+      if ($countones(tags) != QUEUE) begin
+        fail($sformatf("queue chains: engine %0d used %0d different tags for %0d messages with a full queue", e, $countones(tags), ids[e].size()));
+      end
+      for (int t = 0; t < QUEUE; t++) begin
+        bad_tags[e].push_back(t);
+      end
+    end
+    wait_bad_completions(400);
+    check_counters("queue chains");
+
+    // refilled with sixteen lines of eight messages, so that every entry is taken again
+    for (int e = 0; e < ENGINES; e++) begin
+      logic [39:0] lines [16];
+      ready_hold[e] = 1;
+      ids[e].delete();
+      for (int k = 0; k < 16; k++) begin
+        lines[k] = new_line(k % ENGINES);
+      end
+      for (int k = 0; k < QUEUE; k++) begin
+        ids[e].push_back(new_message(lines[$urandom_range(15)], e));
+        send((k + e) % 2, ids[e][$], 0);
+      end
+    end
+    wait_dispatched(4000, "queue refill");
+    wait_cycles(40);
+    engines_set(100, 1, 8);
+    wait_done(20000, "queue refill");
+    for (int e = 0; e < ENGINES; e++) begin
+      tags = '0;
+      foreach (ids[e][k]) begin
+        tags[model.messages[ids[e][k]].tag] = 1'b1;
+      end
+      if ($countones(tags) != QUEUE) begin
+        fail($sformatf("queue refill: engine %0d used %0d different tags for %0d messages with a full queue", e, $countones(tags), ids[e].size()));
+      end
+    end
+    check_counters("queue refill");
+  endtask
+
   task automatic test_full();
     localparam int F = 2;
     logic [39:0] held [$];
@@ -1218,6 +1608,9 @@ module ahs_tb;
     end
     wait_done(20000, "full drain");
     check_counters("full");
+
+    table_fill();
+    full_owner();
   endtask
 
   task automatic test_bad_completion();
@@ -1290,6 +1683,8 @@ module ahs_tb;
     // a stale completion presented in the cycle its tag is handed over
     stale_completion(E);
     check_counters("stale completion");
+
+    queue_chains();
   endtask
 
   task automatic stale_completion(int e);

@@ -289,7 +289,11 @@ package ahs_tb_model_pkg;
     function void offer(int engine, logic [95:0] msg, longint edge_number);
       int id;
       id = id_of(msg);
-      if (id >= 0 && id < messages.size() && !messages[id].offered) begin
+      if (id < 0 || id >= messages.size()) begin
+        fail($sformatf("engine %0d offered message %h, which was never sent", engine, msg));
+        return;
+      end
+      if (!messages[id].offered) begin
         messages[id].offered = 1;
         messages[id].offer_edge = edge_number;
       end

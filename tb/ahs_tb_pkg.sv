@@ -4,12 +4,15 @@ package ahs_tb_pkg;
   localparam int CHANNELS = 2;
   localparam int MESH_DEPTH = 8;
   localparam int QUEUE = 128;
-  localparam int QUEUE_LATENCY = 7;
+  localparam int ENTRIES = 24;
+  localparam int SLOTS = 16;
+  localparam int QUEUE_LATENCY = 8;
   localparam int QUEUE_LATENCY_LIMIT = 9;
 
   // port-level timing bounds used by the checks, in core edges
   localparam int LOOKUP_TO_ISSUE = 7;
   localparam int RELEASE_AFTER_CPL = 6;
+  localparam int FREE_OWNER_WAIT = 40;
 
   // register offsets
   localparam logic [11:0] REG_SEED = 12'h000;
