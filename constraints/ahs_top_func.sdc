@@ -13,6 +13,8 @@ set_clock_uncertainty -hold 8 [get_clocks fabric_clk]
 # both clock muxes pass their functional clock and every scan flop takes its data input
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
+# the scan clock is held low outside shift, so the mux's unselected input carries no edge or data
+set_case_analysis 0 [get_ports scan_clk]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -40,13 +42,13 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $ahb_inputs
 set_load 10 $ahb_outputs
 
 # The test ports reach the chip's test multiplexers over a repeated wire like the mesh's.
-set test_inputs [get_ports {scan_clk scan_in[*]}]
+set test_inputs [get_ports {scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $test_inputs
 set_load 10 $test_outputs
 
 # clocks and resets come from the chip's own buffer trees
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk core_rst_n fabric_rst_n}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk scan_clk core_rst_n fabric_rst_n}]
 
 # mesh channels
 source /opt/signoff/sdc.tcl
@@ -70,7 +72,7 @@ set_output_delay {*}$fabric_outside -max 1000 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # test ports
-# scan_clk stops at its mux and the chains carry no data in this mode. The ports keep a small budget
+# The chains carry no data in this mode. The ports keep a small budget
 # against the core clock, so that every path through them stays timed.
 set_input_delay {*}$core_outside -max 200 $test_inputs
 set_input_delay {*}$core_outside -min 0 $test_inputs

@@ -13,6 +13,8 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # the tester holds both resets inactive for the whole shift
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
+# the functional clocks are held low in shift, so the muxes' unselected inputs carry no edge or data
+set_case_analysis 0 [get_ports {core_clk fabric_clk}]
 
 # on-chip variation
 set_timing_derate -early 0.95
@@ -27,7 +29,8 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
 set_load 10 $scan_outputs
 
 # the tester also drives and loads the functional ports in shift
-set functional_inputs [get_ports {core_clk fabric_clk mesh?_valid mesh?_msg[*] eng?_issue_ready eng?_cpl_valid eng?_cpl_tag[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk}]
+set functional_inputs [get_ports {mesh?_valid mesh?_msg[*] eng?_issue_ready eng?_cpl_valid eng?_cpl_tag[*] ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
 set functional_outputs [get_ports {mesh?_credit eng?_issue_valid eng?_issue_msg[*] eng?_issue_tag[*] eng?_cpl_ready ahb_hreadyout ahb_hrdata[*] ahb_hresp}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $functional_inputs
 set_load 10 $functional_outputs
@@ -41,7 +44,7 @@ set_output_delay {*}$scan_outside -max 3000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
 # functional ports
-# The tester holds these steady while it shifts, and both functional clocks stop at their muxes. They
+# The tester holds these steady while it shifts. They
 # are timed against scan_clk with the scan ports' share of the period, so that every register input
 # keeps a check.
 set_input_delay {*}$scan_outside -max 3000 $functional_inputs
