@@ -25,7 +25,7 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(PART_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST))
 
-.PHONY: part-synth part-floorplan part-place part-views part-equivalence part-early part-check part-check-fails \
+.PHONY: part-synth part-floorplan part-place part-views part-equivalence part-early part-check part-check-fails part-mode-timing \
   part-pictures part-ir part-ci part-clean
 
 # synthesis
@@ -96,7 +96,7 @@ part-equivalence: $(PART_PLACED)
 
 # constraints and taps of the placed design
 part-early: $(PART_PLACED) $(PART_MODE_SDC)
-	signoff run signoff/ahs_part.toml --early $(PART_PLACED) --out $(BUILD)/signoff/ahs_part.early
+	signoff run signoff/ahs_part.toml -D build=$(BUILD) --early $(PART_PLACED) --out $(BUILD)/signoff/ahs_part.early
 
 # floorplan and scan targets
 # The check reads the flow's own settings, as the flow's makefile prints them.
@@ -150,3 +150,19 @@ part-ci: part-place part-equivalence part-early part-check part-check-fails
 
 part-clean:
 	rm -rf $(PART_BUILD)
+
+# placed slack of each sign-off mode at both corners
+PART_MODE_DB = $(abspath $(PART_RESULTS)/3_place.odb)
+
+part-mode-timing: $(PART_PLACED) $(PART_MODE_SDC) flow/common/mode_timing.tcl
+	@$(PART_FLOW) print-PLATFORM_DIR print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(PART_BUILD)/mode_libraries.txt
+	@export PLATFORM_DIR=$$(sed -n 's/^PLATFORM_DIR: //p' $(PART_BUILD)/mode_libraries.txt); pids=; \
+	  $(foreach mode,func shift,$(foreach corner,slow fast, \
+	    MODE_NAME=$(mode) MODE_CORNER=$(corner) MODE_DB=$(PART_MODE_DB) MODE_SDC=constraints/ahs_part_$(mode).sdc \
+	    MODE_WIRES=$$PLATFORM_DIR/setRC.tcl \
+	    MODE_LIBS="$$(sed -n 's/^$(if $(filter slow,$(corner)),SLOW,FAST)_LIB_FILES: //p' $(PART_BUILD)/mode_libraries.txt)" \
+	    $(ROUTER_EXE) -exit -no_init flow/common/mode_timing.tcl > $(PART_BUILD)/mode_$(mode)_$(corner).log 2>&1 & \
+	    pids="$$pids $$!";)) \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -h "^MODE" $(PART_BUILD)/mode_*_*.log | tee $(PART_BUILD)/mode_timing.txt; \
+	  test $$(wc -l < $(PART_BUILD)/mode_timing.txt) -eq 4 && exit $$status

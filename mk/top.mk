@@ -39,7 +39,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) PART_LEF=$(abspath $(PART_LEF)) \
   PART_LIB_SLOW="$(abspath $(PART_LIB_SLOW))" PART_LIB_FAST="$(abspath $(PART_LIB_FAST))"
 
-.PHONY: top-synth top-floorplan top-place top-early top-ir top-readme-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-early top-ir top-readme-picture top-mode-timing top-clean
 
 # synthesis
 # The partitions stay black boxes, timed by their slow view.
@@ -86,7 +86,7 @@ top-readme-picture: $(TOP_PLACED) flow/ahs_top/picture.tcl
 
 # constraints and taps of the placed design
 top-early: $(TOP_PLACED) $(TOP_MODE_SDC)
-	signoff run signoff/ahs_top.toml --early $(TOP_PLACED) --out $(BUILD)/signoff/ahs_top.early
+	signoff run signoff/ahs_top.toml -D build=$(BUILD) --early $(TOP_PLACED) --out $(BUILD)/signoff/ahs_top.early
 
 # static IR map of the floorplan at the estimated virus power
 # The partitions' power is their placed netlist's at the same activity, with 2.0 mW for each SRAM.
@@ -108,3 +108,19 @@ top-ir: $(TOP_FLOORPLAN) $(TOP_PICTURES)/part_power.log
 
 top-clean:
 	rm -rf $(TOP_BUILD)
+
+# placed slack of each sign-off mode at both corners
+TOP_MODE_DB = $(abspath $(TOP_RESULTS)/3_place.odb)
+
+top-mode-timing: $(TOP_PLACED) $(TOP_MODE_SDC) flow/common/mode_timing.tcl
+	@$(TOP_FLOW) print-PLATFORM_DIR print-SLOW_LIB_FILES print-FAST_LIB_FILES > $(TOP_BUILD)/mode_libraries.txt
+	@export PLATFORM_DIR=$$(sed -n 's/^PLATFORM_DIR: //p' $(TOP_BUILD)/mode_libraries.txt); pids=; \
+	  $(foreach mode,func shift,$(foreach corner,slow fast, \
+	    MODE_NAME=$(mode) MODE_CORNER=$(corner) MODE_DB=$(TOP_MODE_DB) MODE_SDC=constraints/ahs_top_$(mode).sdc \
+	    MODE_WIRES=flow/ahs_top/wire_rc.tcl \
+	    MODE_LIBS="$$(sed -n 's/^$(if $(filter slow,$(corner)),SLOW,FAST)_LIB_FILES: //p' $(TOP_BUILD)/mode_libraries.txt)" \
+	    $(ROUTER_EXE) -exit -no_init flow/common/mode_timing.tcl > $(TOP_BUILD)/mode_$(mode)_$(corner).log 2>&1 & \
+	    pids="$$pids $$!";)) \
+	  status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	  grep -h "^MODE" $(TOP_BUILD)/mode_*_*.log | tee $(TOP_BUILD)/mode_timing.txt; \
+	  test $$(wc -l < $(TOP_BUILD)/mode_timing.txt) -eq 4 && exit $$status

@@ -1,10 +1,14 @@
 include = "signoff/ahs_part.limits.toml"
 design = "designs/ahs_part.json"
 
+# the build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/ahs_part/synth/ahs_part.v"
-def = "build/ahs_part/flow/results/asap7/ahs_part/base/6_final.def"
-gds = "build/ahs_part/flow/results/asap7/ahs_part/base/6_final.gds"
+synth = "$build/ahs_part/synth/ahs_part.v"
+def = "$build/ahs_part/flow/results/asap7/ahs_part/base/6_final.def"
+gds = "$build/ahs_part/flow/results/asap7/ahs_part/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -1,10 +1,14 @@
 include = ["signoff/ahs_top.limits.toml", "signoff/ahs_top_bumps.toml"]
 design = "designs/ahs_top.json"
 
+# the build folder, which make passes as -D build=$(BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/ahs_top/synth/ahs_top.v"
-def = "build/ahs_top/flow/results/asap7/ahs_top/base/6_final.def"
-gds = "build/ahs_top/flow/results/asap7/ahs_top/base/6_final.gds"
+synth = "$build/ahs_top/synth/ahs_top.v"
+def = "$build/ahs_top/flow/results/asap7/ahs_top/base/6_final.def"
+gds = "$build/ahs_top/flow/results/asap7/ahs_top/base/6_final.gds"
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -12,8 +16,8 @@ model = ["models/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "ahs_part"
-lef = "build/ahs_part/views/ahs_part.lef"
-lib = { slow = "build/ahs_part/views/ahs_part_slow.lib", typical = "build/ahs_part/views/ahs_part_typical.lib", fast = "build/ahs_part/views/ahs_part_fast.lib" }
+lef = "$build/ahs_part/views/ahs_part.lef"
+lib = { slow = "$build/ahs_part/views/ahs_part_slow.lib", typical = "$build/ahs_part/views/ahs_part_typical.lib", fast = "$build/ahs_part/views/ahs_part_fast.lib" }
 
 [[mode]]
 name = "func"
