@@ -17,3 +17,7 @@ ahs_top_place_8,ahs_top,placement,-195.2,-32458.5,3.3,,,,ahs_top_wire_estimate.r
 ahs_top_place_9,ahs_top,placement,-100.5,-5402.1,3.0,,,,ahs_top_wire_estimate.rst
 ahs_top_place_10,ahs_top,placement,-136.3,-8539.7,6.7,,,,ahs_top_wire_estimate.rst
 ahs_top_place_11,ahs_top,placement,-100.5,-5402.1,3.0,,,,ahs_top_wire_estimate.rst
+ahs_part_synth_1,ahs_part,synthesis,,,,,,4813.3,first_synthesis.rst
+ahs_part_synth_2,ahs_part,synthesis,,,,,,4557.0,first_synthesis.rst
+ahs_part_synth_3,ahs_part,synthesis,,,,,,5194,first_synthesis.rst
+ahs_top_synth_1,ahs_top,synthesis,,,,,,2572,first_synthesis.rst
