@@ -330,6 +330,39 @@ foreach inst $clock_gates {
 verdict [expr {$missed_flops + $missed_gates == 0 && [llength $flops] > 0}] "scan enable" \
   "scan_en reaches SE of [dict size $reached] cells; $missed_flops of [llength $flops] scan flops and $missed_gates of [llength $clock_gates] clock gates miss it"
 
+# supply connections of every cell and macro
+set unpowered 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unpowered
+    }
+  }
+}
+verdict [expr {$unpowered == 0}] "supply connections" "$unpowered supply pins of cells and macros are on no net"
+
+# macros fixed inside the core, on the manufacturing grid, apart from each other
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set illegal {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  set inside [expr {[$box xMin] >= [$core xMin] && [$box yMin] >= [$core yMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}]
+  set on_grid [expr {[$box xMin] % $grid == 0 && [$box yMin] % $grid == 0}]
+  set fixed [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
+  set apart 1
+  foreach other $macros {
+    set near [$other getBBox]
+    if {$other ne $inst && [$box xMin] < [$near xMax] && [$near xMin] < [$box xMax] && [$box yMin] < [$near yMax] && [$near yMin] < [$box yMax]} {
+      set apart 0
+    }
+  }
+  if {!($inside && $on_grid && $fixed && $apart)} {
+    lappend illegal [$inst getName]
+  }
+}
+verdict [expr {[llength $illegal] == 0 && [llength $macros] > 0}] "macro placement" \
+  "[llength $illegal] of [llength $macros] macros outside the core, off the grid, not fixed or overlapping"
+
 if {$failures > 0} {
   puts "floorplan check: $failures targets missed"
   exit 1
