@@ -938,9 +938,10 @@ against the model. Its runs are listed below.
      - every register and ERROR case, seed and enable changes in traffic,
        BIST
 
-The project's own scripts add a scan shift simulation through every chain, a
-four-state simulation in which no control output is unknown after reset, and
-flat timing across the hierarchy. BIST is also run on the final netlist.
+Three of the project's own checks are not written yet: a scan shift
+simulation through every chain, a four-state simulation in which no control
+output is unknown after reset, and flat timing across the hierarchy. BIST has
+been run on the RTL only, not yet on a final netlist.
 
 Figures in this document that come from a run name its record under
 ``runs/``. Insertion, skew, slack, SLVT share, chain lengths of the top and
