@@ -79,3 +79,30 @@ placed top passed in 178 s, with 19 of 19 items of ``constrained`` against 12 of
 When the configuration's path to the abstract does not exist, as with a build
 folder other than ``build``, the early run does not fail: it places a 10 um
 stand-in for each partition and judges the rest.
+
+A whole landing check
+---------------------
+
+``bash .ci/run`` on a fresh clone of commit 83ad32f, with a copy of the
+testbench then in progress, a copy of the locked limits beside it and an empty
+home, passed every step in 25.5 minutes of wall time::
+
+    PASS function_ahs_part (634 s)
+    PASS function_ahs_top (1509 s)
+    PASS part_place (122 s)
+    PASS top_early (466 s)
+    PASS part_equivalence (26 s)
+    PASS part_check (26 s)
+    PASS part_check_fails (19 s)
+    PASS part_early (347 s)
+    8 passed, 0 failed
+
+The top's mutant check takes most of it (1,506 s of the 1,509), so the three
+streams end when it does. Its draw caught 27 of 30 mutants over all modules and
+17 of 20 in control logic. The survivors change no port that the testbench can
+reach in a short run (the seeded bank map's bit 0 when the seed's fold is zero,
+the image-written strobe decoding a register write as an image, a clock gate
+not held open in reset for registers that have no reset, an age relation of
+two responses that never arrive together in the runs, a drain condition that
+the table credits already imply, and a credit owed during the initial credit
+return); each is listed in the record of that run's report.
