@@ -99,10 +99,11 @@ home, passed every step in 25.5 minutes of wall time::
 
 The top's mutant check takes most of it (1,506 s of the 1,509), so the three
 streams end when it does. Its draw caught 27 of 30 mutants over all modules and
-17 of 20 in control logic. The survivors change no port that the testbench can
-reach in a short run (the seeded bank map's bit 0 when the seed's fold is zero,
-the image-written strobe decoding a register write as an image, a clock gate
-not held open in reset for registers that have no reset, an age relation of
-two responses that never arrive together in the runs, a drain condition that
-the table credits already imply, and a credit owed during the initial credit
-return); each is listed in the record of that run's report.
+17 of 20 in control logic. Of the six survivors, three were argued, not proved,
+to change no port: a clock gate not held open in reset for registers that have
+no reset and are read only behind a valid bit, a drain condition that the table
+credits already imply, and the image-written strobe also decoding a register
+write, which only delays an apply by two cycles. Three are not reached by the
+testbench: bit 0 of the seeded bank map, an age relation of two responses that
+never reach home 6 in one cycle in the runs, and a credit owed during the
+initial credit return. They need better tests.
