@@ -46,3 +46,12 @@ define prove_equal
 	@tclsh $(TOOLS_DIR)/equivalence_job.tcl $(1) $(7) $(8) $(ASAP7_SLOW_LIBS) $(ASAP7_LIB_DIR)/$(SRAM_NAME).lib > $(6)/job.yaml
 	@cd "$$(realpath $(6))" && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; exit $$status
 endef
+
+# $(call simulate,file list,top,plusargs,log)
+# The simulator runs in four states and exits non-zero on an error or a failed
+# assertion; the run must also end with the bench's pass line.
+define simulate
+	@$(SIMULATOR_EXE) sim -f $(1) --top $(2) $(3) > $(4) 2>&1; status=$$?; \
+	  last=$$(grep -v '^poppy: warning' $(4) | tail -1); echo "$(3): $$last"; \
+	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
+endef
