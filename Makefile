@@ -7,6 +7,7 @@ include tools/tools.mk
 include mk/part.mk
 include mk/top.mk
 include model/model.mk
+include mk/bench.mk
 
 .PHONY: ci function bench signoff clean
 

@@ -29,6 +29,7 @@ step() {
 # function: lock, design, bench and mutants at each level
 function_part() {
   step function_ahs_part signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,mutants --out "$build/signoff/ci_ahs_part"
+  step bench_four_state make --no-print-directory bench-four-state
 }
 
 function_top() {
