@@ -70,12 +70,13 @@ Open, each with its cause in the named record and in
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command's lock, design, bench and mutant checks at both levels, the partition's
 flow through global placement, the equivalence proof of its placed netlist,
-the early sign-off of both levels, and the floorplan check with its bad-input
-case. Other targets:
+the early sign-off of both levels, the floorplan check with its bad-input
+cases, and the testbench's runs in the four-state simulator. Other targets:
 
 | target | does |
 |---|---|
 | `make bench` | the testbench's twelve runs through the sign-off command |
+| `make bench-four-state` | the same runs in the four-state simulator |
 | `make part-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement |
 | `make part-views` | the partition's abstract and per-corner timing views |
 | `make part-ir`, `make top-ir` | the first static IR maps |
