@@ -21,3 +21,5 @@ ahs_part_synth_1,ahs_part,synthesis,,,,,,4813.3,first_synthesis.rst
 ahs_part_synth_2,ahs_part,synthesis,,,,,,4557.0,first_synthesis.rst
 ahs_part_synth_3,ahs_part,synthesis,,,,,,5194,first_synthesis.rst
 ahs_top_synth_1,ahs_top,synthesis,,,,,,2572,first_synthesis.rst
+ahs_top_place_12,ahs_top,placement,-102.2,-2710,6.5,,,,ahs_top_registered_grant.rst
+ahs_top_place_13,ahs_top,placement,-294.7,,,,,,ahs_top_registered_grant.rst
