@@ -2,6 +2,7 @@
 # design's own estimate is restored before anything is reported
 if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
   source $::env(LAYER_PARASITICS_FILE)
+  estimate_parasitics -placement
 }
 
 # views of the placed design for the pictures, the checks and the equivalence check
