@@ -27,9 +27,12 @@ worst path to the crossbar's grant::
 
 Run 10 synthesized the top for speed instead of balance, with the same
 estimate, and came out worse (-136.3 ps), so synthesis stays balanced. Run 11
-repeated run 9 with the report taking the design's estimate again after
+repeated run 9 with the report sourcing the design's estimate again after
 detailed placement, which sources the platform's file, and gave the same
-figures to the picosecond.
+figures to the picosecond, because the wires were not estimated again: runs 9
+and 11 report the platform's estimate on a placement made under M4's. Run 14
+estimates the wires again before the report (commit after d986a64) and reports
+the same placement with M4's values.
 
 =====  =========================================  ========  ========  =========  ======
 Run    Change                                     WNS (ps)  TNS (ps)  Hold (ps)  Cells
@@ -38,10 +41,18 @@ Run    Change                                     WNS (ps)  TNS (ps)  Hold (ps) 
 8      remap table in two steps                   -195.2    -32,459   3.3        29,963
 9      M4 wire estimate                           -100.5    -5,402    3.0        31,629
 10     as 9, synthesis for speed                  -136.3    -8,540    6.7        31,678
-11     as 9, estimate restored for the report     -100.5    -5,402    3.0        31,629
+11     as 9, estimate sourced for the report      -100.5    -5,402    3.0        31,629
+14     as 9, wires estimated for the report       -88.6     -2,042    3.1        31,629
 =====  =========================================  ========  ========  =========  ======
 
-Hold is the fast corner's. The SLVT share of run 9 is 9.8%.
+Hold is the fast corner's. The SLVT share of runs 9 to 14 is 9.8%. Run 14's
+worst endpoints are a dispatch lane from the spine stage to the far end of
+``u_part4`` and the crossbar's grant, and its worst slack agrees with the
+sign-off constraints' timing of the same layout in the mode record::
+
+    u_part4/disp_msg[57] (ahs_part)       752.13  840.78  -88.65 (VIOLATED)
+    u_part5/mig_out_grant (ahs_part)      798.35  875.10  -76.76 (VIOLATED)
+    u_part3/mig_out_grant (ahs_part)      794.11  864.36  -70.25 (VIOLATED)
 
 The crossbar's grant still returns to the home in the cycle of its request:
 from the home's request register to the arbiter in the middle of the spine and

@@ -5,7 +5,7 @@ Placed slack by sign-off mode
 of each level with the sign-off constraints of each mode (``constraints/*_func.sdc``
 and ``*_shift.sdc``), at SS and FF, with estimated wires and ideal clocks. The
 partition is run 7 of the views record, the top run 11 of the wire estimate
-record. The top counts the partitions by their views.
+record, whose run 14 reports the same placement. The top counts the partitions by their views.
 
 =========  =====  ======  ==============  ==============
 Level      Mode   Corner  Setup WNS, TNS  Hold WNS, TNS

@@ -29,16 +29,16 @@ Figures come from commit 9ff8e51 and the runs named beside them.
 | sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | testbench virus run, `make bench` |
 | acceptance to the owner's queue | 9 cycles or fewer | 8 | testbench latency run |
 | partition setup at SS after placement | about -55 ps or better | -11.9 ps (TNS -20.5 ps) | partition run 7, [runs/ahs_part_views.rst](runs/ahs_part_views.rst) |
-| top setup at SS after placement | about -55 ps or better | -88.6 ps (TNS -2,175 ps) with the sign-off constraints, -100.5 ps with the flow's; open | top run 11, [runs/placed_modes.rst](runs/placed_modes.rst), [runs/ahs_top_wire_estimate.rst](runs/ahs_top_wire_estimate.rst) |
+| top setup at SS after placement | about -55 ps or better | -88.6 ps (TNS -2,175 ps) with the sign-off constraints, -88.6 ps (TNS -2,042 ps) with the flow's; open | top run 14, [runs/placed_modes.rst](runs/placed_modes.rst), [runs/ahs_top_wire_estimate.rst](runs/ahs_top_wire_estimate.rst) |
 | hold at SS and FF after placement, both modes | met | met at both levels (3.1 ps worst, FF, top) | [runs/placed_modes.rst](runs/placed_modes.rst) |
 | shift mode setup after placement | met | met at both levels | [runs/placed_modes.rst](runs/placed_modes.rst) |
 | partition utilization | 54% | 54.0% | partition run 6, [runs/ahs_part_floorplan.rst](runs/ahs_part_floorplan.rst) |
 | channels between partitions | 12 um or less | 8.1 um | [runs/ahs_top_floorplan.rst](runs/ahs_top_floorplan.rst) |
-| SLVT share | 35% or less | 4.4% partition, 9.8% top | partition run 6, top run 11 |
+| SLVT share | 35% or less | 4.4% partition, 9.8% top | partition run 6, top run 14 |
 | static IR drop, partition share | 0.3% | 0.17% (estimate, floorplan map) | [runs/ahs_part_ir.rst](runs/ahs_part_ir.rst) |
 | static IR drop, top share | 2.1% | 1.09% VDD, 1.29% VSS (estimate, placed) | [runs/ahs_top_ir.rst](runs/ahs_top_ir.rst) |
 | placed instances, partition | 22,000 planned, 44,000 limit | 33,809 and 1,769 taps | partition run 7 |
-| placed instances, top | 16,000 planned, 32,000 limit | 31,629 and 9,338 taps | top run 11 |
+| placed instances, top | 16,000 planned, 32,000 limit | 31,629 and 9,338 taps | top run 14 |
 | die | about 460 x 200 um planned | 562.1 x 236.5 um | [runs/ahs_top_floorplan.rst](runs/ahs_top_floorplan.rst) |
 
 Placed timing rests on placement estimates with ideal clocks, the IR figures
@@ -56,10 +56,11 @@ equivalence proof of the placed partition.
 Open, each with its cause in the named record and in
 [signoff/pending](signoff/pending):
 
-- The top misses placed setup by 88.6 ps on the migration crossbar's grant,
-  which returns to the home in the cycle of its request. The fix (a register
-  at the crossbar, on the last spare pipeline cycle) changes how a home holds
-  its request and goes through the design review and the models first.
+- The top misses placed setup by 88.6 ps on a dispatch lane from the spine
+  stage to the far end of `u_part4` and on the migration crossbar's grant,
+  which returns to the home in the cycle of its request. A registered grant
+  was tried and cleared the grant but not the worst slack
+  ([runs/ahs_top_registered_grant.rst](runs/ahs_top_registered_grant.rst)).
 - Both levels hold more cells than planned (the flops of the specified tables
   and queues), within the limits.
 - Clock trees, routing, GDS, the partition's final abstract and the whole
