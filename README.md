@@ -22,7 +22,7 @@ in the spine.
 
 The design is not signed off. It has been taken through placement at both
 levels; clock trees, routing and the whole sign-off run are not done yet.
-Figures come from commit 9ff8e51 and the runs named beside them.
+Figures come from commit 904fc6d and the runs named beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
