@@ -184,6 +184,7 @@ module ahs_tb;
   logic [95:0] offer_msg [ENGINES];
   logic [6:0] offer_tag [ENGINES];
   int issue_count [ENGINES];
+  bit hold_lines [logic [39:0]];
 
   // reset observation
   bit in_core_reset = 1'b1;
@@ -371,7 +372,8 @@ module ahs_tb;
         end
         due_tag[e].push_back(issue_tag[e]);
         due_id[e].push_back(id_of(issue_msg[e]));
-        due_edge[e].push_back(hold_completions[e] ? NEVER : next_edge + $urandom_range(delay_max[e], delay_min[e]));
+        due_edge[e].push_back(hold_completions[e] || hold_lines.exists(line_of(issue_msg[e])) ? NEVER
+                              : next_edge + $urandom_range(delay_max[e], delay_min[e]));
         offer_open[e] = 0;
         offer_waiting[e] = 0;
       end else if (issue_valid[e] === 1'b1) begin
@@ -742,6 +744,18 @@ module ahs_tb;
     end
   endtask
 
+  // with the block empty the mesh stop holds exactly its initial credits again
+  task automatic check_credits(string what);
+    wait_done(4000, what);
+    wait_cycles(30);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (credits[c] != MESH_DEPTH || model.undispatched[c].size() != 0) begin
+        fail($sformatf("%s: channel %0d holds %0d credits with the block empty, expected %0d (%0d messages without a credit pulse)",
+                       what, c, credits[c], MESH_DEPTH, model.undispatched[c].size()));
+      end
+    end
+  endtask
+
   // closing
 
   task automatic finish_run();
@@ -904,8 +918,24 @@ module ahs_tb;
       fail($sformatf("queue latency %0d cycles, the limit is %0d", worst, QUEUE_LATENCY_LIMIT));
     end
     $display("FIGURE queue_latency_cycles %0d", worst);
+    latency_pairs("reset seed");
 
-    // both channels in one cycle into one bank, then into one home, with room for both
+    // the bank term of the seed takes every value, so that each bank in turn is bank 0 before the seed
+    for (int s = 1; s < ENGINES; s++) begin
+      logic [31:0] value;
+      value = {20'(32'h9E3B5 * s), 12'h000};
+      value[11:9] = 3'(s) ^ bank_of(40'h0, value);
+      if (bank_of(40'h0, value) != 3'(s)) begin
+        fail($sformatf("seed %h has bank term %0d, not %0d", value, bank_of(40'h0, value), s));
+      end
+      write_seed(value);
+      wait_applied(50);
+      latency_pairs($sformatf("seed %h", value));
+    end
+  endtask
+
+  // both channels in one cycle into one bank, then into one home, with room for both
+  task automatic latency_pairs(string what);
     for (int k = 0; k < 2 * ENGINES; k++) begin
       int pair [CHANNELS];
       int bank;
@@ -927,8 +957,8 @@ module ahs_tb;
         ahs_tb_message m;
         m = model.messages[pair[c]];
         if (m.accept_edge != model.messages[pair[0]].accept_edge || m.credit_edge != m.accept_edge + 1) begin
-          fail($sformatf("channel %0d: a message %s, accepted at edge %0d with room in an empty block, got its credit at edge %0d",
-                         c, k < ENGINES ? "sharing its bank" : "sharing its home", m.accept_edge, m.credit_edge));
+          fail($sformatf("%s, channel %0d: a message %s (%0d), accepted at edge %0d with room in an empty block, got its credit at edge %0d",
+                         what, c, k < ENGINES ? "sharing its bank" : "sharing its home", k % ENGINES, m.accept_edge, m.credit_edge));
         end
       end
     end
@@ -1199,6 +1229,121 @@ module ahs_tb;
     hot_phase("hot bank", 3, -1);
     hot_phase("hot home", -1, 5);
     check_counters("hot bank and home");
+    for (int h = 0; h < ENGINES / 2; h++) begin
+      age_sweep(h);
+    end
+    check_counters("age sweep");
+  endtask
+
+  // ids of the messages that an engine holds without completing them
+  function automatic void held_ids(int e, ref int ids [$]);
+    ids.delete();
+    foreach (due_edge[e][k]) begin
+      if (due_edge[e][k] == NEVER) begin
+        ids.push_back(due_id[e][k]);
+      end
+    end
+  endfunction
+
+  // one completion of a held message, which returns one entry of the engine's queue
+  task automatic release_one(int e);
+    int ids [$];
+    held_ids(e, ids);
+    if (ids.size() == 0) begin
+      fail($sformatf("age sweep: engine %0d holds no message", e));
+      return;
+    end
+    complete_at(ids[0], cycle + 1);
+  endtask
+
+  // Every pair of slots i < j of one home becomes ready in one cycle, the lower
+  // slot with the lower bank, while the home's own queue is full, and the pair
+  // must then leave in bank order. The queues of the home and of a second owner
+  // are kept full by held chains. Messages for the second owner fill the slots
+  // below j, and the oldest of them leaves for each pair, so that the two
+  // lowest free slots are i and j when the pair is dispatched.
+  task automatic age_sweep(int home);
+    localparam int CHAINS = 4;
+    logic [39:0] own_lines [CHAINS];
+    logic [39:0] other_lines [CHAINS];
+    int other;
+    int step;
+    int checked;
+    int ids [$];
+    other = (home + ENGINES / 2) % ENGINES;
+    watchdog_cycles = cycle + 30000;
+    engines_set(100, 1, 2);
+    hold_lines.delete();
+    for (int k = 0; k < CHAINS; k++) begin
+      own_lines[k] = new_line(k);
+      other_lines[k] = new_line(k + CHAINS);
+      hold_lines[own_lines[k]] = 1;
+      hold_lines[other_lines[k]] = 1;
+    end
+    for (int k = 0; k < QUEUE; k++) begin
+      send(0, new_message(own_lines[k % CHAINS], home), 0);
+      send(1, new_message(other_lines[k % CHAINS], other), 0);
+    end
+    wait_dispatched(2000, "age sweep fill");
+    wait_cycles(30);
+
+    step = 0;
+    checked = 0;
+    send(0, new_message(other_lines[step % CHAINS], home), 0);
+    wait_cycles(6);
+    for (int j = 1; j < SLOTS; j++) begin
+      for (int i = 0; i < j; i++) begin
+        int low;
+        int high;
+        int a;
+        int b;
+        release_one(other);
+        wait_cycles(20);
+        low = $urandom_range(ENGINES - 2);
+        high = low + 1 + $urandom_range(ENGINES - 2 - low);
+        a = new_message(new_line(low), home);
+        b = new_message(new_line(high), home);
+        send(0, a, cycle + 2);
+        send(1, b, cycle + 2);
+        wait_cycles(14);
+        held_ids(home, ids);
+        if (ids.size() < 2) begin
+          fail($sformatf("age sweep: engine %0d holds %0d messages", home, ids.size()));
+        end else begin
+          complete_at(ids[0], cycle + 1);
+          complete_at(ids[1], cycle + 2);
+        end
+        wait_issue_of(a, 80);
+        wait_issue_of(b, 80);
+        if (model.messages[a].credit_edge != model.messages[b].credit_edge) begin
+          fail($sformatf("age sweep: the pair of home %0d was dispatched at edges %0d and %0d", home,
+                         model.messages[a].credit_edge, model.messages[b].credit_edge));
+        end else if (model.messages[a].engine != home || model.messages[b].engine != home
+                     || model.messages[a].issue_edge >= model.messages[b].issue_edge) begin
+          fail($sformatf("age sweep, home %0d, pair %0d: id %0d (bank %0d) issued at engine %0d edge %0d, id %0d (bank %0d) at engine %0d edge %0d, expected the lower bank first",
+                         home, step, a, low, model.messages[a].engine, model.messages[a].issue_edge,
+                         b, high, model.messages[b].engine, model.messages[b].issue_edge));
+        end else begin
+          checked++;
+        end
+        step++;
+        wait_cycles(4);
+
+        // slot i for the second owner again, and the home's queue full again
+        send(0, new_message(other_lines[step % CHAINS], home), 0);
+        send(1, new_message(own_lines[step % CHAINS], home), 0);
+        send(0, new_message(own_lines[(step + 1) % CHAINS], home), 0);
+        wait_cycles(j == SLOTS - 1 ? 20 : 4);
+      end
+      wait_cycles(16);
+      send(0, new_message(other_lines[(step + j) % CHAINS], home), 0);
+      wait_cycles(6);
+    end
+    $display("age sweep, home %0d: %0d slot pairs issued in bank order", home, checked);
+
+    hold_lines.delete();
+    release_held(1, 2);
+    wait_done(4000, "age sweep drain");
   endtask
 
   // waits until every message given to the mesh stop has been dispatched
@@ -1611,6 +1756,10 @@ module ahs_tb;
 
     table_fill();
     full_owner();
+    for (int h = ENGINES / 2; h < ENGINES; h++) begin
+      age_sweep(h);
+    end
+    check_counters("age sweep");
   endtask
 
   task automatic test_bad_completion();
@@ -1772,6 +1921,7 @@ module ahs_tb;
     end
     wait_issued(4000, "after core reset");
     check_counters("after core reset");
+    check_credits("traffic from the first cycle after the core reset");
     reg_expect(REG_SEED, 32'h5A3C_9E17, '1, "SEED after core reset");
     reg_expect(REG_ENABLE, 32'h0000_00DB, '1, "ENABLE after core reset");
 
@@ -1784,6 +1934,17 @@ module ahs_tb;
     push_random(200, 100, 0, pool.size());
     wait_issued(4000, "after idle core reset");
     check_counters("after idle core reset");
+    check_credits("after idle core reset");
+
+    // a third reset with both channels sending from the first credit on
+    core_reset_assert();
+    wait_cycles(12);
+    for (int k = 0; k < 3 * MESH_DEPTH; k++) begin
+      send(0, new_message(new_line(k % ENGINES), -1), 0);
+      send(1, new_message(new_line((k + 3) % ENGINES), -1), 0);
+    end
+    core_reset_release();
+    check_credits("sending during the initial credits");
   endtask
 
   task automatic test_fabric_reset();
