@@ -107,3 +107,39 @@ write, which only delays an apply by two cycles. Three are not reached by the
 testbench: bit 0 of the seeded bank map, an age relation of two responses that
 never reach home 6 in one cycle in the runs, and a credit owed during the
 initial credit return. They need better tests.
+
+The landing check of commit e237233
+-----------------------------------
+
+``bash .ci/run`` on a fresh clone of commit e237233, with the testbench's new
+checks and the four-state runs, passed every step in 21.4 minutes::
+
+    PASS function_ahs_part (546 s)
+    PASS bench_four_state (38 s)
+    PASS function_ahs_top (1283 s)
+    PASS part_place (101 s)
+    PASS top_early (322 s)
+    PASS part_equivalence (19 s)
+    PASS part_check (21 s)
+    PASS part_check_fails (18 s)
+    PASS part_early (205 s)
+    9 passed, 0 failed
+
+The top's mutant draw caught 93.3% over all modules and 95% in control logic,
+the partition's 90% and 90%. Survivors and what is known of them:
+
+=====================================================  ========================================================
+Survivor                                               Status
+=====================================================  ========================================================
+top 8, image-written strobe decodes a register write   argued to change no port: it delays an apply by two cycles
+top 9, clock gate of ``u_part7``'s queue input open    argued to change no port: the gated registers have no
+only outside reset                                     reset and are read only behind a valid bit
+top 99, drain ignores crossbar and slot returns        argued to change no port: table credits return last
+part 4 and 95, BIST read and start conditions          reach no port with a healthy memory model
+part 23, FIFO write with two pushes into a full body   the credit loop keeps the body at 4 of 7 places or fewer
+part 27, ready count's bit 7 after reset               the count reaches 125 at most, 128 is needed
+part 90, entry valid never set for one entry           its other branches cannot fire for a free entry
+=====================================================  ========================================================
+
+None of these was proved; the bench cannot reach the BIST's fail path with the
+project's memory model, which has no fault injection.
