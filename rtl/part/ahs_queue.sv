@@ -44,7 +44,6 @@ module ahs_queue #(
   logic [2:0]           in_home;
   tag_t                 in_tag;
   logic [95:0]          in_msg;
-  logic                 in_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,15 +53,10 @@ module ahs_queue #(
     end
   end
 
-  ahs_clock_gate u_in_gate (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .enable      (mig_in_valid),
-    .test_enable (scan_en),
-    .gated_clk   (in_clk)
-  );
-
-  always_ff @(posedge in_clk) begin
+  // The message is taken at every edge, valid or not. A clock gate here would
+  // need mig_in_valid at its enable, and that arrives too late in the cycle
+  // for the gate's setup time.
+  always_ff @(posedge clk) begin
     in_home <= mig_in_home;
     in_tag <= {mig_in_bank, mig_in_entry};
     in_msg <= mig_in_msg;
