@@ -6,7 +6,6 @@ set_clock_uncertainty -hold 8 [get_clocks $clock]
 
 # shift mode: test mode selects the scan clock and bypasses the reset register
 set_case_analysis 1 [get_ports test_mode]
-# shift mode: every scan flop takes its chain input and every clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that the capture cycles between shifts are timed on the scan clock as well
 
 source [file join [file dirname [info script]] ahs_part_common.sdc]

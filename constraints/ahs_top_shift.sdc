@@ -9,8 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks scan_clk]
 # mode
 # test_mode selects scan_clk at both muxes and bypasses the reset synchronizers
 set_case_analysis 1 [get_ports test_mode]
-# scan_en selects every scan flop's scan input and holds the clock gates open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free. In a capture cycle it is low and registers of the core tree take data from
+# the fabric tree's on the same scan_clk edge, so those paths need their hold check here, since the
+# functional mode treats the two clocks as asynchronous.
 # the tester holds both resets inactive for the whole shift
 set_case_analysis 1 [get_ports {core_rst_n fabric_rst_n}]
 # the functional clocks are held low in shift, so the muxes' unselected inputs carry no edge or data
@@ -22,7 +23,7 @@ set_timing_derate -late 1.05
 
 # drivers and loads
 # The tester reaches the block through the chip's test multiplexers over a repeated wire like the mesh's.
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_in[*] scan_en}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports scan_clk]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $scan_inputs
