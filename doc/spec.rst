@@ -688,9 +688,11 @@ with the staging slots beside it. The queue flops lie between them and the
 SRAMs. The two SRAMs stand upright near the engine edge and flush with it, the
 left one mirrored (MY) so that the pin edges face each other across the queue
 datapath. They stand on either side of the partition's middle with a 1 um
-placement halo. The channel between them is 16.2 um wide, so that its rows are
-14.2 um wide inside the halos, get taps and leave room for the hold buffers on
-the SRAM inputs, about 50 ps on each at every corner. The issue path runs from
+placement halo. The channel between them is 16.272 um wide, so that its rows
+are 14.3 um wide inside the halos, get taps and leave room for the hold buffers
+on the SRAM inputs, about 50 ps on each at every corner. The width is a whole
+number of 0.144 um, the common pitch of the M3 and M5 tracks, so that both
+SRAMs' pin edges stand alike on the tracks that reach their pins. The issue path runs from
 the channel to the engine pins.
 
 Partition pins

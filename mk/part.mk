@@ -13,7 +13,7 @@ PART_JSON = designs/ahs_part.json
 PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_JSON)"))["files"]))')
 PART_SDC = constraints/ahs_part.sdc constraints/ahs_part_common.sdc
 PART_MODE_SDC = constraints/ahs_part_func.sdc constraints/ahs_part_shift.sdc
-PART_HOOKS = $(wildcard flow/ahs_part/*) $(addprefix flow/common/,dont_use.tcl scan_swap.tcl scan_stitch.tcl write_views.tcl)
+PART_HOOKS = $(addprefix flow/ahs_part/,config.mk pins.tcl placement.tcl pdn.tcl wire_rc.tcl) $(addprefix flow/common/,dont_use.tcl scan_swap.tcl scan_stitch.tcl write_views.tcl)
 
 PART_BUILD = $(BUILD)/ahs_part
 PART_SYNTH = $(PART_BUILD)/synth
@@ -25,7 +25,7 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(PART_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST))
 
-.PHONY: part-synth part-floorplan part-place part-views part-equivalence part-early part-check part-check-fails part-mode-timing \
+.PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-views part-equivalence part-early part-check part-check-fails part-mode-timing \
   part-pictures part-ir part-ci part-clean
 
 # synthesis
@@ -51,6 +51,31 @@ part-place: $(PART_PLACED)
 $(PART_PLACED): $(PART_RESULTS)/2_floorplan.odb
 	@echo placement of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-place > $(PART_BUILD)/place.log 2>&1 || (tail -30 $(PART_BUILD)/place.log; exit 1)
+
+# clock tree, routing and the final layout
+# Each stage starts from the database that the one before saved.
+PART_CTS = $(PART_RESULTS)/4_cts.odb
+PART_ROUTED = $(PART_RESULTS)/5_route.odb
+PART_FINAL = $(PART_RESULTS)/6_final.gds
+
+part-cts: $(PART_CTS)
+
+$(PART_CTS): $(PART_PLACED) $(addprefix flow/ahs_part/,config.mk cts_before.tcl cts_after.tcl)
+	@echo clock tree of ahs_part in $(PART_RESULTS)
+	@$(PART_FLOW) do-cts > $(PART_BUILD)/cts.log 2>&1 || (tail -30 $(PART_BUILD)/cts.log; exit 1)
+	@grep "FLW-091\|^worst slack\|Latency\|Skew" $(PART_BUILD)/cts.log || true
+
+part-route: $(PART_ROUTED)
+
+$(PART_ROUTED): $(PART_CTS)
+	@echo routing of ahs_part in $(PART_RESULTS)
+	@$(PART_FLOW) do-route > $(PART_BUILD)/route.log 2>&1 || (tail -30 $(PART_BUILD)/route.log; exit 1)
+
+part-final: $(PART_FINAL)
+
+$(PART_FINAL): $(PART_ROUTED)
+	@echo final report and GDS of ahs_part in $(PART_RESULTS)
+	@$(PART_FLOW) do-finish do-gds > $(PART_BUILD)/final.log 2>&1 || (tail -30 $(PART_BUILD)/final.log; exit 1)
 
 # views for the top
 # The top reads the partition's abstract and one timing view for each corner, all

@@ -46,9 +46,12 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PART_FLOW_DIR)/pdn.tcl
 
-# The SRAM channel is 16.2 um, so that its rows are 14.2 um wide after the
-# row halos and still get taps.
-export SRAM_CHANNEL = 16.2
+# The SRAM channel is 16.272 um, so that its rows are 14.3 um wide after the
+# row halos and still get taps. It is a whole number of 0.144 um, the common
+# pitch of the M3 and M5 tracks, so that both SRAMs' pin edges stand alike on
+# the tracks that reach their M4 pins. At 16.2 um the east SRAM's edge sat half
+# an M5 pitch off, and the router left 267 violations at its pins.
+export SRAM_CHANNEL = 16.272
 
 # routing layers
 # Partitions route on M1 to M6; the top reaches the pins from the spine.
@@ -63,3 +66,27 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_views.tcl
 export SCAN_CHAINS = 4
 export SCAN_SYNC_FIRST = *.first*
 export SKIP_REPORT_METRICS = 1
+
+# wire estimate
+export LAYER_PARASITICS_FILE = $(PART_FLOW_DIR)/wire_rc.tcl
+
+# clock tree
+# Timing is repaired after the tree in POST_CTS_TCL, against constraints read
+# again with the tree built. Hold keeps 15 ps in hand, since flat timing at the
+# top reads hold inside a partition a few picoseconds worse than alone.
+# A first tree without a skew limit spread its 7,672 registers over 87 ps and
+# its clock pins' slew reached 130 ps at SS; repair then added 2,655 hold
+# buffers, most of them on scan paths between neighbouring flops. The limits
+# keep skew at 25 ps and the pins' slew at SS to 70 ps, which is about 50 ps
+# at the typical corner, where the kit's clock slew limit is 60 ps.
+export CTS_ARGS = -max_skew 25 -max_sink_slew 70
+export PRE_CTS_TCL = $(PART_FLOW_DIR)/cts_before.tcl
+export POST_CTS_TCL = $(PART_FLOW_DIR)/cts_after.tcl
+export PART_FLOW_SDC = $(PROJECT_DIR)/constraints/ahs_part.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# GDS
+# The SRAM has a LEF and no layout of its own.
+export GDS_ALLOW_EMPTY = fakeregfile.*
