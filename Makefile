@@ -17,8 +17,8 @@ ci:
 
 # the testbench and mutants at both levels
 function:
-	signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/function_ahs_part
-	signoff run signoff/ahs_top.toml -j 4 --only lock,design,bench,mutants --out $(BUILD)/signoff/function_ahs_top
+	signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_ahs_part
+	signoff run signoff/ahs_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_ahs_top
 
 bench:
 	signoff run signoff/ahs_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_ahs_top

@@ -28,12 +28,12 @@ step() {
 
 # function: lock, design, bench and mutants at each level
 function_part() {
-  step function_ahs_part signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,mutants --out "$build/signoff/ci_ahs_part"
+  step function_ahs_part signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_ahs_part"
   step bench_four_state make --no-print-directory bench-four-state
 }
 
 function_top() {
-  step function_ahs_top signoff run signoff/ahs_top.toml -j 4 --only lock,design,bench,mutants --out "$build/signoff/ci_ahs_top"
+  step function_ahs_top signoff run signoff/ahs_top.toml -j 4 --only lock,design,bench,coverage,mutants --out "$build/signoff/ci_ahs_top"
 }
 
 # layout: the partition to global placement, then its proof and checks and
