@@ -55,3 +55,10 @@ define simulate
 	  last=$$(grep -v '^poppy: warning' $(4) | tail -1); echo "$(3): $$last"; \
 	  [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ]
 endef
+
+# $(call simulate_netlist,file list,top,include folder,log,threads)
+# A netlist runs in four states from unknown with zero delays, so the kit
+# models' specify blocks are left out. The line ends with the simulator's status.
+define simulate_netlist
+$(SIMULATOR_EXE) sim -nospecify --threads $(5) -I $(3) -f $(1) --top $(2) > $(4) 2>&1
+endef
