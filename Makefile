@@ -8,6 +8,7 @@ include mk/part.mk
 include mk/top.mk
 include model/model.mk
 include mk/bench.mk
+include mk/checks_sim.mk
 
 .PHONY: ci function bench signoff clean
 
