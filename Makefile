@@ -6,6 +6,7 @@ export BUILD FLOW_HOME
 include tools/tools.mk
 include mk/part.mk
 include mk/top.mk
+include mk/checks_layout.mk
 include model/model.mk
 include mk/bench.mk
 include mk/checks_sim.mk

@@ -1,0 +1,104 @@
+# flat timing and layout targets of the final layouts
+# Include this file after mk/part.mk and mk/top.mk, whose folders and partition flow it uses.
+
+CHECKS_BUILD = $(BUILD)/checks
+CHECKS_LEFS = $(ASAP7_LEFS) $(ASAP7_DIR)/lef/$(SRAM_NAME).lef
+CHECKS_THREADS ?= 1
+
+# The partition's flow lists the libraries of each corner (every threshold at SS or FF, and the
+# SRAM's typical view at both) and the partition's die.
+$(CHECKS_BUILD)/flow_settings.txt: flow/ahs_part/config.mk
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PART_FLOW) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-DIE_AREA > $@.tmp && mv $@.tmp $@
+
+.PHONY: flat-timing layout-targets checks-layout-fails
+
+# flat timing
+# Each mode and corner is a session of its own, so make -j 2 runs two side by side.
+FLAT_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+FLAT_PART_NETLIST ?= $(PART_RESULTS)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_RESULTS)/6_final.spef
+FLAT_PART_SPEF ?= $(PART_RESULTS)/6_final.spef
+FLAT_MODES = func shift
+FLAT_CORNERS = slow fast
+FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+# Extraction gives every routed net its parasitics, so a loaded net without them means a name that
+# the netlist and the SPEF do not share or a copy of the partition that was not read. Tie cells and
+# drivers without load are left out of the count, since nothing is timed through them.
+FLAT_UNANNOTATED_LIMIT ?= 0
+
+# $(call flat_run,mode,corner,top netlist,partition netlist,top SPEF,partition SPEF,SDC,log)
+flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_TOP=ahs_top FLAT_PART=ahs_part FLAT_LEFS="$(CHECKS_LEFS)" \
+  FLAT_LIBS="$$(sed -n 's/^$(if $(filter slow,$(2)),SLOW,FAST)_LIB_FILES: //p' $(CHECKS_BUILD)/flow_settings.txt)" \
+  FLAT_TOP_NETLIST=$(3) FLAT_PART_NETLIST=$(4) FLAT_TOP_SPEF=$(5) FLAT_PART_SPEF=$(6) FLAT_SDC=$(7) \
+  FLAT_UNANNOTATED_LIMIT=$(FLAT_UNANNOTATED_LIMIT) \
+  $(ROUTER_EXE) -threads $(CHECKS_THREADS) -exit -no_init scripts/flat_timing.tcl > $(8) 2>&1
+
+# Each mode and corner prints its figures and findings, and flat-timing passes only when every one of
+# them ends on the script's pass line.
+flat-timing: $(FLAT_SESSIONS)
+	@status=0; for session in $(FLAT_SESSIONS); do \
+	  grep -h "^flat timing" $(CHECKS_BUILD)/$$session.log || { echo "$$session: no verdict"; status=1; }; \
+	  grep -q "^flat timing .*: PASS$$" $(CHECKS_BUILD)/$$session.log || status=1; \
+	done; exit $$status
+
+$(FLAT_SESSIONS): flat-timing-%: $(CHECKS_BUILD)/flow_settings.txt
+	@$(call flat_run,$(firstword $(subst -, ,$*)),$(lastword $(subst -, ,$*)),$(FLAT_TOP_NETLIST),$(FLAT_PART_NETLIST),$(FLAT_TOP_SPEF),$(FLAT_PART_SPEF),constraints/ahs_top_$(firstword $(subst -, ,$*)).sdc,$(CHECKS_BUILD)/$@.log); \
+	  grep "^FLAT .* setup\|^FLAT .* parasitics\|^FAIL\|^flat timing" $(CHECKS_BUILD)/$@.log || tail -5 $(CHECKS_BUILD)/$@.log
+
+.PHONY: $(FLAT_SESSIONS)
+
+# layout targets
+# The partition runs first and leaves its counts and outline for the top. Each die is held to the
+# one that the committed floorplan gives, the partition's from its flow and the top's from the plan
+# script on the partition's abstract.
+LAYOUT_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+LAYOUT_PART_DEF ?= $(PART_RESULTS)/6_final.def
+LAYOUT_SETTINGS = LAYOUT_PART=ahs_part LAYOUT_SLVT_LIMIT=35 LAYOUT_CHANNEL_LIMIT=12 LAYOUT_ASPECT_RANGE="1.4 1.6" \
+  LAYOUT_UTILIZATION_RANGE="$(LAYOUT_UTILIZATION_RANGE)"
+
+# The floorplan sizes the core for 54% with the placed netlist. The tree, hold buffers and repair are
+# expected to add 10 to 20% of cell area, so the final layout is held between the placed figure, less
+# the half point to which the specification rounds it, and 1.2 times it.
+LAYOUT_UTILIZATION_RANGE = 53.5 64.8
+
+# $(call layout_run,level,DEF,extra LEFs,planned die,figures,log)
+define layout_run
+	@$(LAYOUT_SETTINGS) LAYOUT_LEVEL=$(1) LAYOUT_DEF=$(2) LAYOUT_LEFS="$(CHECKS_LEFS) $(3)" LAYOUT_PLANNED_DIE="$(4)" \
+	  LAYOUT_FIGURES=$(5) LAYOUT_PART_FIGURES=$(5) \
+	  $(ROUTER_EXE) -threads $(CHECKS_THREADS) -exit -no_init scripts/layout_targets.tcl > $(6) 2>&1; status=$$?; \
+	  grep "^PASS\|^FAIL\|^layout targets" $(6); \
+	  grep -q "^layout targets $(1): all met$$" $(6) && [ $$status -eq 0 ] || \
+	  { grep -q "^layout targets $(1): " $(6) || tail -5 $(6); exit 1; }
+endef
+
+layout-targets: $(CHECKS_BUILD)/flow_settings.txt
+	$(call layout_run,part,$(LAYOUT_PART_DEF),,$$(sed -n 's/^DIE_AREA: //p' $(CHECKS_BUILD)/flow_settings.txt),$(CHECKS_BUILD)/part_figures.tcl,$(CHECKS_BUILD)/layout_part.log)
+	$(call layout_run,top,$(LAYOUT_TOP_DEF),$(PART_LEF),$$(PART_LEF=$(PART_LEF) tclsh flow/ahs_top/plan.tcl | sed -n 's/^DIE_AREA=//p'),$(CHECKS_BUILD)/part_figures.tcl,$(CHECKS_BUILD)/layout_top.log)
+
+# each check on its bad input
+# A case passes only when the script fails and names the expected target among its findings.
+CHECKS_CASES = tests/cases
+CHECKS_CASES_BUILD = $(CHECKS_BUILD)/cases
+
+# $(call expect_failure,log,pattern,case)
+expect_failure = if grep -q "$(2)" $(1); then echo "$(3): rejected as expected"; grep "$(2)" $(1); \
+  else echo "$(3): the check did not report '$(2)'"; grep "^FAIL\|^PASS\|^FLAT" $(1); tail -3 $(1); exit 1; fi
+
+checks-layout-fails: $(CHECKS_BUILD)/flow_settings.txt
+	@rm -rf $(CHECKS_CASES_BUILD) && mkdir -p $(CHECKS_CASES_BUILD)
+	@$(LAYOUT_SETTINGS) LAYOUT_LEVEL=part LAYOUT_DEF=$(CHECKS_CASES)/ahs_part_slvt_heavy.def LAYOUT_LEFS="$(CHECKS_LEFS)" \
+	  LAYOUT_PLANNED_DIE="$$(sed -n 's/^DIE_AREA: //p' $(CHECKS_BUILD)/flow_settings.txt)" LAYOUT_FIGURES=$(CHECKS_CASES_BUILD)/part_figures.tcl \
+	  $(ROUTER_EXE) -threads 1 -exit -no_init scripts/layout_targets.tcl > $(CHECKS_CASES_BUILD)/slvt.log 2>&1 \
+	  && { echo "ahs_part_slvt_heavy.def: the layout check passed a bad layout"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/slvt.log,^FAIL SLVT share (part): 4 of 10 cells,ahs_part_slvt_heavy.def); \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/slvt.log,^FAIL partition utilization: 5.0%,ahs_part_slvt_heavy.def)
+	@$(LAYOUT_SETTINGS) LAYOUT_LEVEL=top LAYOUT_DEF=$(CHECKS_CASES)/ahs_top_channel_wide.def \
+	  LAYOUT_LEFS="$(CHECKS_LEFS) $(CHECKS_CASES)/ahs_part_outline.lef" LAYOUT_PART_FIGURES=$(CHECKS_CASES_BUILD)/part_figures.tcl \
+	  $(ROUTER_EXE) -threads 1 -exit -no_init scripts/layout_targets.tcl > $(CHECKS_CASES_BUILD)/channel.log 2>&1 \
+	  && { echo "ahs_top_channel_wide.def: the layout check passed a bad layout"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/channel.log,^FAIL channel u_part1 u_part2: 14.148 um,ahs_top_channel_wide.def)
+	@$(call flat_run,func,slow,$(CHECKS_CASES)/flat_heavy_wire_top.v,$(CHECKS_CASES)/flat_heavy_wire_part.v,$(CHECKS_CASES)/flat_heavy_wire_top.spef,$(CHECKS_CASES)/flat_heavy_wire_part.spef,$(CHECKS_CASES)/flat_heavy_wire.sdc,$(CHECKS_CASES_BUILD)/flat.log) \
+	  && { echo "flat_heavy_wire: flat timing passed a late path"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/flat.log,^FAIL flat timing func slow: setup slack,flat_heavy_wire)
