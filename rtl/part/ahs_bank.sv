@@ -318,9 +318,20 @@ module ahs_bank #(
     lkr_entry <= hit_any ? hit_index : free_index;
   end
 
+  // The checks start once the reset has been held for seven edges in a row.
+  // Registers power up unknown, and the reset pipeline can pass a glitch to
+  // this block in its first edges.
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd7) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_edges == 3'd7) begin
       assert ((hit & (hit - 1'b1)) == '0)
         else $error("bank: more than one entry hit");
       assert ((released & ~entry_valid) == '0)

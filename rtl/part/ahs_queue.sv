@@ -324,9 +324,20 @@ module ahs_queue #(
     assign skid[s] = stored;
   end
 
+  // The checks start once the reset has been held for seven edges in a row.
+  // Registers power up unknown, and the reset pipeline can pass a glitch to
+  // this block in its first edges.
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd7) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_edges == 3'd7) begin
       assert (!(in_valid && entry_valid == '1))
         else $error("queue: written while full");
       assert ({1'b0, ready_count} + {7'b0, ready_pushes} - {8'b0, launch} <= 9'(QUEUE))

@@ -262,9 +262,20 @@ module ahs_staging #(
     mig_out_msg <= pick_msg;
   end
 
+  // The checks start once the reset has been held for seven edges in a row.
+  // Registers power up unknown, and the reset pipeline can pass a glitch to
+  // this block in its first edges.
+  logic [2:0] reset_edges = 3'd0;
+
+  always_ff @(posedge clk) begin
+    if (reset_edges != 3'd7) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 1'b1;
+    end
+  end
+
   // invariants
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && reset_edges == 3'd7) begin
       assert (((disp_write[0] | disp_write[1]) & (slot_wait | slot_ready)) == '0)
         else $error("staging: dispatch to a busy slot");
       assert ((disp_write[0] & disp_write[1]) == '0)

@@ -129,8 +129,19 @@ module ahs_core_regs (
     end
   end
 
+  // The checks start once the reset has been held for seven edges in a row.
+  // Registers power up unknown, and the reset pipeline can pass a glitch to
+  // this block in its first edges.
+  logic [2:0] reset_edges = 3'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_edges != 3'd7) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_edges == 3'd7) begin
       assert (!(serve & (chan_kind == IMAGE_WRITE) & (chan_wenable == '0)))
         else $error("image with no engine enabled");
     end

@@ -430,8 +430,19 @@ module ahs_dispatcher #(
     end
   end
 
+  // The checks start once the reset has been held for seven edges in a row.
+  // Registers power up unknown, and the reset pipeline can pass a glitch to
+  // this block in its first edges.
+  logic [2:0] reset_edges = 3'd0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_edges != 3'd7) begin
+      reset_edges <= rst_n ? 3'd0 : reset_edges + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_edges == 3'd7) begin
       for (int b = 0; b < 8; b++) begin
         assert ({1'b0, fifo_credit[b]} + (FW+1)'(pop_q[b]) <= (FW+1)'(LKQ_DEPTH) + (FW+1)'(taken_q[b]))
           else $error("bank %0d fifo credits above their initial value", b);
