@@ -22,6 +22,10 @@ function:
 	signoff run signoff/ahs_part.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_ahs_part
 	signoff run signoff/ahs_top.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_ahs_top
 
+# both levels from this checkout to GDS, the sign-off command on each, and the project's own checks
+signoff:
+	scripts/signoff.sh
+
 bench:
 	signoff run signoff/ahs_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_ahs_top
 

@@ -53,6 +53,12 @@ layout_stream() {
   step top_early make --no-print-directory top-early
   wait "$checks" "$early"
   cat "$logs/partition_checks.out" "$logs/part_early.out"
+  step checks_layout_fails make --no-print-directory checks-layout-fails
+  # scan and reset runs of the placed netlists, and of their broken copies
+  local placed="GATE_PART_NETLIST=$build/ahs_part/flow/results/asap7/ahs_part/base/3_place.v"
+  placed="$placed GATE_TOP_NETLIST=$build/ahs_top/flow/results/asap7/ahs_top/base/3_place.v"
+  step gate_checks make --no-print-directory gate-checks $placed
+  step gate_checks_fail make --no-print-directory gate-checks-fail $placed
 }
 
 function_part > "$logs/function_part.out" 2>&1 &
