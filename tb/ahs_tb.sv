@@ -184,6 +184,7 @@ module ahs_tb;
   logic [95:0] offer_msg [ENGINES];
   logic [6:0] offer_tag [ENGINES];
   int issue_count [ENGINES];
+  int cpl_width [ENGINES + 1];
   bit hold_lines [logic [39:0]];
 
   // reset observation
@@ -264,6 +265,7 @@ module ahs_tb;
 
   function automatic void core_tick();
     longint next_edge;
+    int taken;
     next_edge = cycle + 1;
 
     if (!core_rst_n) begin
@@ -341,6 +343,7 @@ module ahs_tb;
     end
 
     // engines
+    taken = 0;
     for (int e = 0; e < ENGINES; e++) begin
       bit ready;
 
@@ -407,6 +410,7 @@ module ahs_tb;
       end
       if (cpl_valid[e] && cpl_ready[e] === 1'b1) begin
         bit good;
+        taken++;
         good = model.complete(e, cpl_tag[e], next_edge);
         foreach (due_tag[e][k]) begin
           if (good && due_tag[e][k] == int'(cpl_tag[e])) begin
@@ -421,6 +425,7 @@ module ahs_tb;
         cpl_holding[e] = cpl_valid[e];
       end
     end
+    cpl_width[taken]++;
   endfunction
 
   // the fabric port during its own reset
@@ -1145,6 +1150,144 @@ module ahs_tb;
     end
     engines_set(100, 1, 3);
     check_counters("age order");
+
+    result_lanes(30);
+    check_counters("result lanes");
+  endtask
+
+  // A bank that still holds lookups from the cycle before delays a message by
+  // one or two cycles, and the next messages of the same home, each sent a
+  // cycle later to an idle bank, are looked up in that same cycle. Two or
+  // three banks then answer one home in one cycle, each on its own lane.
+  task automatic result_lanes(int count);
+    int ids [$];
+    int members [$];
+    int sizes [$];
+    int used [$];
+    longint lookup [int];
+    longint start;
+    int first;
+    int checked;
+    engines_set(100, 1, 3);
+    wait_done(400, "before result lanes");
+    wait_cycles(10);
+    start = cycle + 2;
+    for (int k = 0; k < count; k++) begin
+      int banks [3];
+      int home;
+      int picked;
+      picked = 0;
+      while (picked < 3) begin
+        int bank;
+        bit taken;
+        bank = $urandom_range(ENGINES - 1);
+        taken = 0;
+        foreach (used[j]) begin
+          taken |= used[j] == bank;
+        end
+        for (int j = 0; j < picked; j++) begin
+          taken |= banks[j] == bank;
+        end
+        if (!taken) begin
+          banks[picked] = bank;
+          picked++;
+        end
+      end
+      used = '{banks[0], banks[1], banks[2]};
+      home = $urandom_range(ENGINES - 1);
+      case (k % 3)
+        // channel 0 waits behind a pair in its bank
+        0: begin
+          void'(result_send(ids, 0, new_line(banks[0]), -1, start));
+          void'(result_send(ids, 1, new_line(banks[0]), -1, start));
+          members.push_back(result_send(ids, 0, new_line(banks[0]), home, start + 1));
+          members.push_back(result_send(ids, 0, new_line(banks[1]), home, start + 2));
+          sizes.push_back(2);
+          start += 3;
+        end
+        // channel 1 is looked up after channel 0 in one bank
+        1: begin
+          void'(result_send(ids, 0, new_line(banks[0]), -1, start));
+          members.push_back(result_send(ids, 1, new_line(banks[0]), home, start));
+          members.push_back(result_send(ids, 1, new_line(banks[1]), home, start + 1));
+          sizes.push_back(2);
+          start += 3;
+        end
+        // three banks answer in one cycle
+        default: begin
+          void'(result_send(ids, 0, new_line(banks[0]), -1, start));
+          void'(result_send(ids, 1, new_line(banks[0]), -1, start));
+          void'(result_send(ids, 0, new_line(banks[0]), -1, start + 1));
+          members.push_back(result_send(ids, 1, new_line(banks[0]), home, start + 1));
+          void'(result_send(ids, 0, new_line(banks[1]), -1, start + 2));
+          members.push_back(result_send(ids, 1, new_line(banks[1]), home, start + 2));
+          members.push_back(result_send(ids, 1, new_line(banks[2]), home, start + 3));
+          sizes.push_back(3);
+          start += 4;
+        end
+      endcase
+    end
+    wait_done(2000, "result lanes");
+
+    // every group was dispatched at once and looked up in one cycle
+    lookup_edges(ids, lookup);
+    foreach (ids[k]) begin
+      ahs_tb_message m;
+      m = model.messages[ids[k]];
+      if (m.credit_edge != m.accept_edge + 1) begin
+        fail($sformatf("result lanes: id %0d accepted at edge %0d in a block with room was dispatched at edge %0d",
+                       m.id, m.accept_edge, m.credit_edge));
+      end
+    end
+    first = 0;
+    checked = 0;
+    foreach (sizes[g]) begin
+      for (int j = 1; j < sizes[g]; j++) begin
+        if (lookup[members[first + j]] / ENGINES != lookup[members[first]] / ENGINES) begin
+          fail($sformatf("result lanes: group %0d was not looked up in one cycle (ids %0d and %0d at edges %0d and %0d)", g,
+                         members[first], members[first + j], lookup[members[first]] / ENGINES, lookup[members[first + j]] / ENGINES));
+        end
+      end
+      checked += sizes[g];
+      first += sizes[g];
+    end
+    for (int h = 0; h < ENGINES; h++) begin
+      int own [$];
+      foreach (ids[k]) begin
+        if (home_of(model.messages[ids[k]].msg, gen_seed, gen_mask) == 3'(h)) begin
+          own.push_back(ids[k]);
+        end
+      end
+      check_home_order(h, own, lookup);
+    end
+    $display("result lanes: %0d groups, %0d results that shared a cycle at one home", sizes.size(), checked);
+    check_drain("result lanes", 200);
+  endtask
+
+  function automatic int result_send(ref int ids [$], input int channel, input logic [39:0] line, input int home, input longint edge_number);
+    ids.push_back(new_message(line, home));
+    send(channel, ids[$], edge_number);
+    return ids[$];
+  endfunction
+
+  // a seed write waits until every credit is home, so its end shows that the block is empty
+  task automatic check_drain(string what, int limit);
+    logic [31:0] status;
+    longint start;
+    write_seed(gen_seed);
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[0]) begin
+        break;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: the drain after a seed write had not ended after %0d cycles", what, cycle - start));
+        return;
+      end
+      wait_cycles(10);
+    end
+    model.image_applied(cycle);
   endtask
 
   task automatic hot_phase(string what, int bank, int home);
@@ -1225,10 +1368,104 @@ module ahs_tb;
     end
   endfunction
 
+  // Every engine holds its issue port while its queue fills with chains on
+  // two lines of one bank, and then all engines take and complete messages at
+  // full rate from the same cycle on, so that up to eight releases and eight
+  // freed entries reach the bank in one cycle. Two more lines per engine
+  // follow. Once they have taken the bank's last entries no credit is left
+  // for any lookup of that bank, so the rest wait at the input for the burst.
+  task automatic release_burst(int bank, int depth, int late_depth);
+    localparam int LINES = 4;
+    logic [39:0] lines [ENGINES][LINES];
+    int table_ids [$];
+    int late_ids [$];
+    bit late_lines [logic [39:0]];
+    int count;
+    bit waiting;
+    engines_set(100, 1, 1);
+    for (int e = 0; e < ENGINES; e++) begin
+      ready_hold[e] = 1;
+      for (int k = 0; k < LINES; k++) begin
+        lines[e][k] = new_line(bank);
+      end
+    end
+    for (int j = 0; j < depth; j++) begin
+      for (int e = 0; e < ENGINES; e++) begin
+        for (int k = 0; k < 2; k++) begin
+          table_ids.push_back(new_message(lines[e][k], e));
+          send((e + j + k) % 2, table_ids[$], 0);
+        end
+      end
+    end
+    for (int k = 2; k < LINES; k++) begin
+      for (int j = 0; j < late_depth; j++) begin
+        for (int e = 0; e < ENGINES; e++) begin
+          late_ids.push_back(new_message(lines[e][k], e));
+          send((e + j) % 2, late_ids[$], 0);
+        end
+      end
+    end
+
+    // the table lines pass, and the late ones stop once the entries are gone
+    count = 0;
+    waiting = 1;
+    while (waiting) begin
+      @(negedge core_clk);
+      count++;
+      waiting = 0;
+      foreach (table_ids[k]) begin
+        waiting |= !model.messages[table_ids[k]].dispatched;
+      end
+      if (count > 4 * depth * ENGINES) begin
+        fail($sformatf("release burst: messages on the first %0d lines of bank %0d not dispatched after %0d cycles", 2 * ENGINES, bank, count));
+        break;
+      end
+    end
+    wait_cycles(40);
+    count = 0;
+    foreach (late_ids[k]) begin
+      if (model.messages[late_ids[k]].dispatched) begin
+        late_lines[line_of(model.messages[late_ids[k]].msg)] = 1;
+        count++;
+      end
+    end
+    $display("release burst: %0d messages on %0d further lines were dispatched while the engines held", count, late_lines.num());
+    if (late_lines.num() + 2 * ENGINES > ENTRIES) begin
+      fail($sformatf("release burst: %0d lines of bank %0d are in flight, it has %0d entries", late_lines.num() + 2 * ENGINES, bank, ENTRIES));
+    end
+    if (count == late_ids.size()) begin
+      fail("release burst: no message waited at the input with the bank's entries taken");
+    end
+
+    // every engine from the same cycle on
+    cpl_width = '{default: 0};
+    @(negedge core_clk);
+    for (int e = 0; e < ENGINES; e++) begin
+      ready_hold[e] = 0;
+    end
+    wait_done(16 * (depth + late_depth) * 2, "release burst");
+    $display("release burst: %0d cycles with eight completions, %0d with five to seven", cpl_width[8],
+             cpl_width[5] + cpl_width[6] + cpl_width[7]);
+    if (cpl_width[8] == 0) begin
+      fail("release burst: the engines never completed eight messages in one cycle");
+    end
+    check_drain("release burst", 100);
+
+    // every line is free again and goes to the home of its next message
+    for (int e = 0; e < ENGINES; e++) begin
+      for (int k = 0; k < LINES; k++) begin
+        send((e + k) % 2, new_message(lines[e][k], (e + 1 + k) % ENGINES), 0);
+      end
+    end
+    wait_done(400, "release burst probes");
+  endtask
+
   task automatic test_hotbank();
     hot_phase("hot bank", 3, -1);
     hot_phase("hot home", -1, 5);
     check_counters("hot bank and home");
+    release_burst(0, 56, 6);
+    check_counters("release burst");
     for (int h = 0; h < ENGINES / 2; h++) begin
       age_sweep(h);
     end
@@ -1381,27 +1618,22 @@ module ahs_tb;
     wait_cycles(4);
   endtask
 
-  // A home sends its ready slots to the crossbar oldest first, and slots that
-  // became ready in one cycle lower bank first. Each bank looks up one message
-  // per cycle, in dispatch order with channel 0 first, so the bench knows every
-  // lookup cycle from the credit pulses. On fresh lines the home is the owner,
-  // and its engine must issue them in that order.
-  function automatic void check_age(int home, int ids [$]);
-    int expected [$];
-    int actual [$];
-    longint lookup [int];
+  // Each bank looks up one message per cycle, in dispatch order with channel 0
+  // first, so the bench knows every lookup cycle from the credit pulses. The
+  // edge that registers a result goes into lookup[id] as edge * ENGINES + bank.
+  function automatic void lookup_edges(int ids [$], ref longint lookup [int]);
+    int order [$];
     longint bank_next [ENGINES];
-
-    expected = ids;
-    expected.sort() with (model.messages[item].credit_edge * 2 + model.messages[item].channel);
+    order = ids;
+    order.sort() with (model.messages[item].credit_edge * 2 + model.messages[item].channel);
     bank_next = '{default: 0};
-    foreach (expected[k]) begin
+    foreach (order[k]) begin
       ahs_tb_message m;
       int bank;
       longint edge_number;
-      m = model.messages[expected[k]];
+      m = model.messages[order[k]];
       if (!m.dispatch_exact) begin
-        fail($sformatf("age order: id %0d was dispatched before the initial credits were back", m.id));
+        fail($sformatf("lookup order: id %0d was dispatched before the initial credits were back", m.id));
       end
       bank = bank_of(line_of(m.msg), gen_seed);
       edge_number = m.credit_edge + 3;
@@ -1411,6 +1643,15 @@ module ahs_tb;
       bank_next[bank] = edge_number + 1;
       lookup[m.id] = edge_number * ENGINES + bank;
     end
+  endfunction
+
+  // A home sends its ready slots to the crossbar oldest first, and slots that
+  // became ready in one cycle lower bank first. On fresh lines the home is the
+  // owner, and its engine must issue them in lookup order.
+  function automatic void check_home_order(int home, int ids [$], ref longint lookup [int]);
+    int expected [$];
+    int actual [$];
+    expected = ids;
     expected.sort() with (lookup[item]);
     actual = ids;
     actual.sort() with (model.messages[item].issue_edge);
@@ -1426,6 +1667,12 @@ module ahs_tb;
         return;
       end
     end
+  endfunction
+
+  function automatic void check_age(int home, int ids [$]);
+    longint lookup [int];
+    lookup_edges(ids, lookup);
+    check_home_order(home, ids, lookup);
   endfunction
 
   // Bursts on both channels and gaps leave the home's slots free in varied
@@ -1559,6 +1806,89 @@ module ahs_tb;
     end
     wait_done(4000, "table refill");
     check_counters("table fill");
+  endtask
+
+  // Pairs on one line, where the second message hits the entry of the first,
+  // return the hit's entry credit, so a drain still ends after many of them.
+  // With every entry of one bank held, a message on a new line of that bank
+  // waits at the input, and its channel behind it, until an entry is freed.
+  task automatic entry_credits(int bank);
+    logic [39:0] line;
+    logic [39:0] held [ENTRIES];
+    int first [ENTRIES];
+    int blocked;
+    int behind;
+    int passing;
+    int count;
+    longint start;
+
+    // pairs on both channels in one cycle, back to back on one channel, and a few cycles apart
+    engines_set(100, 1, 6);
+    start = cycle + 2;
+    for (int t = 0; t < 3 * ENTRIES; t++) begin
+      line = new_line(t % 4 == 3 ? -1 : bank);
+      case (t % 3)
+        0: begin
+          send(0, new_message(line, -1), start);
+          send(1, new_message(line, -1), start);
+        end
+        1: begin
+          send(t % 2, new_message(line, -1), start);
+          send(t % 2, new_message(line, -1), start + 1);
+        end
+        default: begin
+          send(0, new_message(line, -1), start);
+          send(1, new_message(line, -1), start + 1 + $urandom_range(4));
+        end
+      endcase
+      start += 1 + $urandom_range(1);
+    end
+    wait_done(2000, "entry credits with hits");
+    check_drain("entry credits with hits", 100);
+
+    // every entry of the bank held at the engines
+    for (int e = 0; e < ENGINES; e++) begin
+      hold_completions[e] = 1;
+    end
+    for (int k = 0; k < ENTRIES; k++) begin
+      held[k] = new_line(bank);
+      first[k] = new_message(held[k], -1);
+      send(k % 2, first[k], 0);
+    end
+    wait_issued(400, "entry credits, full bank");
+
+    // a new line of that bank, a message behind it on its channel and one beside it on the other
+    blocked = new_message(new_line(bank), -1);
+    behind = new_message(new_line((bank + 1) % ENGINES), -1);
+    passing = new_message(new_line((bank + 2) % ENGINES), -1);
+    send(0, blocked, 0);
+    send(0, behind, 0);
+    send(1, passing, cycle + 4);
+    wait_cycles(60);
+    if (!model.messages[blocked].accepted || model.messages[blocked].dispatched || model.messages[behind].dispatched) begin
+      fail($sformatf("entry credits: with all %0d entries of bank %0d held, a message on a new line (accepted %0d, dispatched %0d) and the one behind it (dispatched %0d) did not wait",
+                     ENTRIES, bank, model.messages[blocked].accepted, model.messages[blocked].dispatched, model.messages[behind].dispatched));
+    end
+    if (!model.messages[passing].issued) begin
+      fail("entry credits: a message for another bank on the other channel waited behind the full bank");
+    end
+
+    // one line ends, and the waiting message takes its entry
+    complete_at(first[$urandom_range(ENTRIES - 1)], cycle + 1);
+    count = 0;
+    while (!model.messages[blocked].dispatched && count < 40) begin
+      @(negedge core_clk);
+      count++;
+    end
+    $display("entry credits: the message on a new line was dispatched %0d cycles after an entry of its bank was released", count);
+    if (!model.messages[blocked].dispatched) begin
+      fail("entry credits: the waiting message was not dispatched after an entry was freed");
+    end
+    wait_issue_of(blocked, 40);
+    wait_issue_of(behind, 40);
+    release_held(1, 4);
+    wait_done(400, "entry credits, full bank");
+    check_drain("entry credits, full bank", 100);
   endtask
 
   // An owner whose queue is full holds most of each home's slots, and the
@@ -1755,6 +2085,8 @@ module ahs_tb;
     check_counters("full");
 
     table_fill();
+    entry_credits(5);
+    check_counters("entry credits");
     full_owner();
     for (int h = ENGINES / 2; h < ENGINES; h++) begin
       age_sweep(h);
@@ -1945,6 +2277,11 @@ module ahs_tb;
     end
     core_reset_release();
     check_credits("sending during the initial credits");
+
+    core_read_sweep(16.0, 0.5);
+    check_counters("core read sweep");
+    reload_sweep(32'h5A3C_9E17, 8'hDB, 30.0, 0.75);
+    check_counters("reload sweep");
   endtask
 
   task automatic test_fabric_reset();
@@ -2027,6 +2364,220 @@ module ahs_tb;
     push_random(200, 100, 0, pool.size());
     wait_issued(4000, "after both resets");
     check_counters("after both resets");
+
+    wait_done(4000, "before the crossing sweep");
+    crossing_sweep(20.0, 0.074);
+    check_counters("crossing sweep");
+  endtask
+
+  // probe messages and the engine that each must reach
+  int probe_ids [$];
+  int probe_engines [$];
+
+  // ENABLE goes from 0x0F to 0x07 or back, and a fabric reset lands at a
+  // sweep of delays after the address phase of the write, before, during and
+  // after the crossing of the new image to the core. The fabric reloads the
+  // core's latest image, so ENABLE reads the old or the new mask. A message
+  // whose raw home is engine 3 then goes to engine 3 under 0x0F and to engine
+  // 0 under 0x07, so it shows the mask that the core applied.
+  task automatic crossing_sweep(real span_ns, real step_ns);
+    logic [31:0] data;
+    logic [31:0] unused;
+    logic [7:0] target;
+    bit error;
+    bit aborted;
+    int steps;
+    int seen [2];
+    steps = $rtoi(span_ns / step_ns) + 1;
+    watchdog_cycles = cycle + 60 * steps + 4000;
+    engines_set(100, 1, 2);
+    write_enable(32'h0F);
+    wait_applied(50);
+    seen = '{0, 0};
+    probe_ids.delete();
+    probe_engines.delete();
+    for (int k = 0; k < steps; k++) begin
+      target = gen_mask == 8'h0F ? 8'h07 : 8'h0F;
+      model.image_written(gen_seed, target, cycle);
+      fork
+        u_ahb.transfer(REG_ENABLE, 1, {24'h0, target}, 3'd2, 0, unused, error, aborted);
+        begin
+          @(u_ahb.address_taken);
+          #(real'(k) * step_ns);
+          fabric_rst_n = 1'b0;
+        end
+      join
+      repeat (9) @(posedge fabric_clk);
+      #0.1;
+      fabric_rst_n = 1'b1;
+      @(negedge fabric_clk);
+      u_ahb.transfer(REG_ENABLE, 0, '0, 3'd2, 1, data, error, aborted);
+      if (aborted || error || (data !== {24'h0, gen_mask} && data !== {24'h0, target})) begin
+        fail($sformatf("crossing sweep, fabric reset %0.3f ns after the address phase of ENABLE = %h over %h: ENABLE read %h, %s%s",
+                       real'(k) * step_ns, target, gen_mask, data, response(error), aborted ? ", aborted" : ""));
+        write_enable(32'h0F);
+        wait_applied(50);
+      end else begin
+        seen[data[7:0] == target]++;
+        gen_mask = data[7:0];
+        model.image_written(gen_seed, gen_mask, cycle);
+        crossing_probe(gen_mask[3] ? 3 : 0);
+      end
+      model.image_applied(cycle);
+    end
+    wait_done(400, "crossing sweep");
+    foreach (probe_ids[k]) begin
+      if (model.messages[probe_ids[k]].engine != probe_engines[k]) begin
+        fail($sformatf("crossing sweep: probe %0d with raw home 3 issued at engine %0d, ENABLE read before it gives engine %0d",
+                       k, model.messages[probe_ids[k]].engine, probe_engines[k]));
+      end
+    end
+    $display("crossing sweep: %0d fabric resets, ENABLE kept its old mask after %0d and took the new one after %0d", steps, seen[0], seen[1]);
+    if (seen[0] == 0 || seen[1] == 0) begin
+      fail("crossing sweep: the sweep did not span the crossing of the image");
+    end
+  endtask
+
+  task automatic crossing_probe(int engine);
+    int id;
+    int count;
+    id = raw_home_message(new_line(-1), 3);
+    probe_ids.push_back(id);
+    probe_engines.push_back(engine);
+    send(0, id, 0);
+    count = 0;
+    while (!model.messages[id].dispatched && count < 200) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (!model.messages[id].dispatched) begin
+      fail($sformatf("probe id %0d not dispatched after %0d cycles", id, count));
+    end
+  endtask
+
+  // A core reset lands at a sweep of delays after the address phase of a
+  // counter read. The read ends with ERROR, or OKAY with the count from before
+  // the reset, never with another value.
+  task automatic core_read_sweep(real span_ns, real step_ns);
+    int steps;
+    int okay;
+    int unsigned expected;
+    okay = 0;
+    steps = $rtoi(span_ns / step_ns) + 1;
+    engines_set(100, 1, 2);
+    for (int k = 0; k < steps; k++) begin
+      int e;
+      e = k % ENGINES;
+      for (int j = 0; j <= k % 3; j++) begin
+        bad_tags[e].push_back(QUEUE - 1 - j);
+      end
+      wait_bad_completions(100);
+      expected = model.cpl_errors[e];
+      fork
+        background_read(REG_CPL_ERROR + 12'(4 * e));
+      join_none
+      @(u_ahb.address_taken);
+      #(real'(k) * step_ns);
+      core_rst_n = 1'b0;
+      wait_background(400);
+      if (background_aborted) begin
+        fail("core read sweep: the read was cut");
+      end else if (!background_error && background_data !== expected) begin
+        fail($sformatf("core read sweep, core reset %0.3f ns after the address phase: CPL_ERROR[%0d] read %0d with OKAY, the count was %0d",
+                       real'(k) * step_ns, e, background_data, expected));
+      end
+      okay += !background_error;
+      wait_cycles(10);
+      core_reset_release();
+      wait_credits(400, "core read sweep");
+    end
+    $display("core read sweep: %0d core resets during a counter read, %0d reads ended OKAY and %0d with ERROR", steps, okay, steps - okay);
+    if (okay == 0 || okay == steps) begin
+      fail("core read sweep: the sweep did not span the core's answer");
+    end
+  endtask
+
+  // A core reset lands at a sweep of delays after the end of a fabric reset,
+  // while the fabric reloads its image from the core. The fabric then holds
+  // the core's image or its own reset values, and the core, which fetches the
+  // image after its reset, must hold the same. A message whose home differs
+  // between the two images shows which one the core took.
+  task automatic reload_sweep(logic [31:0] seed_value, logic [7:0] mask_value, real span_ns, real step_ns);
+    logic [31:0] seed_read;
+    logic [31:0] mask_read;
+    bit seed_error;
+    bit mask_error;
+    bit seed_cut;
+    bit mask_cut;
+    int steps;
+    int kept;
+    kept = 0;
+    steps = $rtoi(span_ns / step_ns) + 1;
+    engines_set(100, 1, 2);
+    probe_ids.delete();
+    probe_engines.delete();
+    for (int k = 0; k < steps; k++) begin
+      if (gen_seed != seed_value || gen_mask != mask_value) begin
+        write_seed(seed_value);
+        write_enable({24'h0, mask_value});
+        wait_applied(50);
+      end
+      fabric_rst_n = 1'b0;
+      repeat (9) @(posedge fabric_clk);
+      #0.1;
+      fabric_rst_n = 1'b1;
+      fork
+        begin
+          #(real'(k) * step_ns);
+          core_rst_n = 1'b0;
+        end
+        begin
+          @(negedge fabric_clk);
+          u_ahb.transfer(REG_SEED, 0, '0, 3'd2, 1, seed_read, seed_error, seed_cut);
+          u_ahb.transfer(REG_ENABLE, 0, '0, 3'd2, 1, mask_read, mask_error, mask_cut);
+        end
+      join
+      if (seed_error || mask_error || seed_cut || mask_cut
+          || !((seed_read === seed_value && mask_read === {24'h0, mask_value}) || (seed_read === 32'h0 && mask_read === 32'hFF))) begin
+        fail($sformatf("reload sweep, core reset %0.3f ns after the fabric reset: SEED %h (%s) and ENABLE %h (%s)",
+                       real'(k) * step_ns, seed_read, response(seed_error), mask_read, response(mask_error)));
+        seed_read = 32'h0;
+        mask_read = 32'hFF;
+      end
+      kept += seed_read === 32'h0;
+      gen_seed = seed_read;
+      gen_mask = mask_read[7:0];
+      model.image_written(gen_seed, gen_mask, cycle);
+      wait_cycles(10);
+      core_reset_release();
+      wait_credits(400, "reload sweep");
+      begin
+        logic [95:0] body;
+        int id;
+        for (int tries = 0; tries < 1000; tries++) begin
+          body = {32'd0, 4'($urandom), 12'($urandom), 8'($urandom), new_line(-1)};
+          if (home_of(body, seed_value, mask_value) != home_of(body, 32'h0, 8'hFF)) begin
+            break;
+          end
+        end
+        id = model.create(body);
+        probe_ids.push_back(id);
+        probe_engines.push_back(home_of(body, gen_seed, gen_mask));
+        send(k % 2, id, 0);
+      end
+    end
+    wait_done(400, "reload sweep");
+    foreach (probe_ids[k]) begin
+      if (model.messages[probe_ids[k]].engine != probe_engines[k]) begin
+        fail($sformatf("reload sweep: probe %0d issued at engine %0d, the image read from the fabric gives engine %0d",
+                       k, model.messages[probe_ids[k]].engine, probe_engines[k]));
+      end
+    end
+    $display("reload sweep: %0d core resets during the reload, the fabric kept its reset values after %0d and reloaded after %0d",
+             steps, kept, steps - kept);
+    if (kept == 0 || kept == steps) begin
+      fail("reload sweep: the sweep did not span the reload");
+    end
   endtask
 
   // an engine disabled while it holds a line: the image waits for the drain
