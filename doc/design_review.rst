@@ -4,8 +4,9 @@ Donnerel-AHS design review
 
 The plan was reviewed from the requirements and the plan alone, before any
 design work. Every finding below was shown with a failing case and the plan
-was changed as stated. Findings DR-1 to DR-16 come from that review. D-1 to
-D-6 are faults that the project found itself, recorded in the same form: D-1
+was changed as stated. Findings DR-1 to DR-16 come from that review, and
+DR-17 to DR-21 from a second reading of the plan against the requirements. D-1
+to D-6 are faults that the project found itself, recorded in the same form: D-1
 to D-4 while fixing the microarchitecture, D-5 in the placed timing of the
 first layout and D-6 in the pipeline model. Serious findings break function,
 throughput or a limit of the specification, and minor ones cost margin or
@@ -197,3 +198,52 @@ robustness.
      - the completion is marked stale at capture and dropped, with the
        error bit and count, like any completion whose tag is not in service
      - badcpl (replays the model's counterexample), both protocol models
+   * - DR-17
+     - Two banks answer lookups of one home in the same cycle when a lookup
+       waits a cycle in its bank's FIFO behind another channel's. The plan's
+       two response lanes per home carry only one of them, nothing may stall
+       after dispatch, so the other is lost and its line hangs.
+     - serious
+     - already built by D-1: every bank answers every home on its own lane
+     - hazard (thirty groups in which two or three banks answer one home in
+       one cycle)
+   * - DR-18
+     - All engines complete messages of lines in one bank at once, so up to
+       eight releases a cycle reach a bank that the plan lets take one. The
+       plan bounds neither the backlog nor the buffer, and a lost release
+       never frees its entry.
+     - serious
+     - a bank takes one release lane from every queue and updates every
+       entry in the same cycle, so releases never wait and need no ready
+     - hotbank (eight completions a cycle to bank 0 from all engines)
+   * - DR-19
+     - The plan counts table entries both as dispatcher credits and as
+       credits returned at a free. If each lookup takes one and only a free
+       returns it, a hit leaks a credit and a drain never ends. If none is
+       taken, a miss in a full bank cannot allocate.
+     - serious
+     - every lookup takes an entry credit at dispatch, and a hit returns it
+       at its lookup. A message whose bank has no entry credit waits before
+       dispatch.
+     - full (same-line pairs with drains, and a full bank that holds a new
+       line at the input)
+   * - DR-20
+     - A reset of one domain clears the data that the other domain is about
+       to capture behind a synchronized request, so the core can take a
+       mixture of the old mask and the reset value.
+     - serious
+     - the crossing data registers have no reset in either direction. After
+       its reset the fabric, which owns the request, starts no new one until
+       it has waited seven cycles and sees the core's acknowledge low.
+     - fabric_reset (271 resets swept across an ENABLE write), core_reset
+       (sweeps across a counter read and the fabric's reload)
+   * - DR-21
+     - In a capture cycle between scan shifts, registers of the core tree take
+       data from the fabric tree on the same ``scan_clk`` edge. The functional
+       mode treats the two clocks as asynchronous and the shift mode held
+       ``scan_en`` high, so no analysis checked hold on these paths.
+     - serious
+     - the shift mode's sign-off constraints leave ``scan_en`` free, so shift
+       and capture paths are both timed on ``scan_clk``. The flow's
+       constraints already time them and repair their hold.
+     - shift mode sign-off timing of the top, flat timing in shift mode

@@ -666,6 +666,18 @@ Shared addresses and resources
      - ignored
    * - AHB access to a core register while the core is in reset
      - ERROR
+   * - lookup results of several banks for one home in one cycle
+     - every bank answers every home on a lane of its own, so a home takes up
+       to eight results in one cycle. Their slots become ready lower bank
+       first.
+   * - releases from several engines to one bank in one cycle
+     - the bank takes one release from every engine in every cycle and
+       updates all its entries in that cycle, so releases never wait
+   * - a message for a bank whose table entries are all taken
+     - every lookup, a hit included, takes an entry credit at dispatch, and a
+       hit returns it at its lookup. With no credit left the message waits
+       at the input and holds back the later messages of its channel. The
+       other channel goes on with messages for other banks.
 
 Messages that reach the block in the same cycle on both channels and on
 different lines are independent, and a message never waits for another
@@ -692,11 +704,15 @@ must run while its reset is asserted.
      - tables, queues, slots, buffers, credits, counters, STATUS and the
        core's image copies are cleared. No credit pulses, ``issue_valid`` and
        ``cpl_ready`` low. Every message in the block is lost. AHB accesses to
-       SEED and ENABLE are served. Accesses to core registers, and one
-       waiting at the assertion, end in ERROR.
+       SEED and ENABLE are served. Accesses to core registers end in ERROR,
+       and so does one waiting at the assertion, unless the core answered it
+       before its reset took effect. It then ends OKAY with the value from
+       before the reset.
      - the fabric's copies of SEED and ENABLE return to their reset values.
        ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY, and no transfer is
-       taken. Core traffic goes on.
+       taken. Core traffic goes on. A SEED or ENABLE write that overlaps the
+       reset may take effect or not. SEED and ENABLE then read the old or
+       the new value, never a mixture, and the core applies the same image.
    * - after the release
      - the core fetches the image from the fabric and applies it, then
        returns 8 credits per channel, one per cycle. ``cpl_ready`` rises
@@ -711,6 +727,16 @@ must run while its reset is asserted.
      - an AHB transfer is taken and waits (``ahb_hreadyout`` low) until the
        reload is done, then completes with the reloaded values. The reload
        takes at most 32 ``fabric_clk`` cycles while the core is ready.
+
+Each reset must be held low for at least 8 cycles of its own clock. A core
+reset that comes after the fabric's reload was answered leaves the fabric
+with the reloaded image, and the core fetches it after its release.
+
+The register image crosses between the domains as held data behind a
+synchronized request and acknowledge, and the held data is not reset in
+either domain. After its own reset the fabric starts no new request until
+the core's acknowledge of the last one has fallen, so a reset of either
+domain during a crossing leaves the other with the old or the new image.
 
 The engines and the mesh stop must take the same core reset as the block,
 because their credits and the messages they hold are lost with it.

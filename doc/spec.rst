@@ -922,28 +922,38 @@ against the model. Its runs are listed below.
      - random lines, sources and engine timing, reports its rate
    * - hazard
      - same-line messages from both channels and from one and two homes,
-       lookup and release on one entry, append and completion on one line
+       lookup and release on one entry, append and completion on one line,
+       two and three bank results for one home in one cycle
    * - hotbank
      - one bank and one home loaded from both channels, bounds channel 1's
-       wait
+       wait, and a burst of releases to one bank from all engines at once
    * - full
-     - full tables, slots and queues, local and migrating messages together
+     - full tables, slots and queues, local and migrating messages together,
+       entry credits across same-line hits, and a full bank that holds a new
+       line at the input
    * - badcpl
      - completions whose tag is not in service
    * - core_reset
      - core reset alone in mid-traffic, and an access in the first cycle
-       after it
+       after it. Core resets swept across a core-register read and across
+       the fabric's reload.
    * - fabric_reset
      - fabric reset alone in mid-traffic, and an access in the first cycle
-       after it
+       after it. Fabric resets swept across an ENABLE write and its crossing.
    * - registers
      - every register and ERROR case, seed and enable changes in traffic,
        BIST
 
-Three of the project's own checks are not written yet: a scan shift
-simulation through every chain, a four-state simulation in which no control
-output is unknown after reset, and flat timing across the hierarchy. BIST has
-been run on the RTL only, not yet on a final netlist.
+The project's own checks of the netlists and layouts are a scan shift
+simulation through every chain (``part-scan-shift``, ``top-scan-shift``), a
+four-state simulation in which no control output and no bank, queue, staging
+or credit register is unknown after reset (``part-reset-state``,
+``top-reset-state``), flat timing across the hierarchy in every mode and
+corner (``flat-timing``) and the layout targets that the sign-off command
+does not measure (``layout-targets``). Each is run on a broken input by
+``gate-checks-fail`` or ``checks-layout-fails`` and must fail there. BIST
+runs on the final netlists in the sign-off command's gate-level runs of the
+registers run.
 
 Figures in this document that come from a run name its record under
 ``runs/``. Insertion, skew, slack, SLVT share, chain lengths of the top and
