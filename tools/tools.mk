@@ -62,3 +62,10 @@ endef
 define simulate_netlist
 $(SIMULATOR_EXE) sim -nospecify --threads $(5) -I $(3) -f $(1) --top $(2) > $(4) 2>&1
 endef
+
+# the router's own settings, which the flow's scripts and configurations take from here
+# The tree builder's skew and slew limits join each level's CTS_ARGS.
+PART_ROUTER_CTS_LIMITS = -max_skew 25 -max_sink_slew 70
+TOP_ROUTER_CTS_LIMITS = -max_skew 40
+# sourced by the top's global routing hook when the router is this one
+ROUTER_SETTINGS_TCL = $(abspath $(TOOLS_DIR)/router_settings.tcl)
