@@ -23,7 +23,7 @@ PART_RESULTS = $(PART_BUILD)/flow/results/asap7/ahs_part/base
 PART_PLACED = $(PART_RESULTS)/3_place.def
 PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_part/config.mk) \
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(PART_CORES) \
-  SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST))
+  SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST)) ROUTER_CTS_LIMITS="$(PART_ROUTER_CTS_LIMITS)"
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-views part-equivalence part-early part-check part-check-fails part-mode-timing \
   part-pictures part-ir part-ci part-clean

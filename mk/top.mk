@@ -13,7 +13,7 @@ TOP_JSON = designs/ahs_top.json
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SDC = constraints/ahs_top.sdc
 TOP_MODE_SDC = constraints/ahs_top_func.sdc constraints/ahs_top_shift.sdc
-TOP_HOOKS = $(addprefix flow/ahs_top/,config.mk plan.tcl macros.tcl pins.tcl pdn.tcl floorplan_def.tcl scan_stitch.tcl) \
+TOP_HOOKS = $(addprefix flow/ahs_top/,config.mk plan.tcl macros.tcl pins.tcl pdn.tcl floorplan_def.tcl scan_stitch.tcl regions_off.tcl) \
   flow/common/scan_swap.tcl flow/common/write_views.tcl
 
 # partition views
@@ -24,6 +24,15 @@ PART_LEF ?= $(PART_VIEWS)/ahs_part.lef
 PART_LIB_SLOW ?= $(PART_VIEWS)/ahs_part_slow.lib
 PART_LIB_FAST ?= $(PART_VIEWS)/ahs_part_fast.lib
 PART_PLACED_DEF ?= $(BUILD)/ahs_part/flow/results/asap7/ahs_part/base/3_place.def
+
+# Views copied in from another build are named with PART_VIEWS_GIVEN = 1. The top then takes them as
+# they stand, and make does not lay out the partition again to remake them.
+PART_VIEWS_GIVEN ?=
+ifeq ($(PART_VIEWS_GIVEN),1)
+TOP_PART_VIEWS = $(foreach file,$(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST),$(if $(wildcard $(file)),,$(error $(file) is missing)))
+else
+TOP_PART_VIEWS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST)
+endif
 
 TOP_BUILD = $(BUILD)/ahs_top
 TOP_SYNTH = $(TOP_BUILD)/synth
@@ -37,9 +46,10 @@ TOP_PICTURES = $(TOP_BUILD)/pictures
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_top/config.mk) \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOP_LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) PART_LEF=$(abspath $(PART_LEF)) \
-  PART_LIB_SLOW="$(abspath $(PART_LIB_SLOW))" PART_LIB_FAST="$(abspath $(PART_LIB_FAST))"
+  PART_LIB_SLOW="$(abspath $(PART_LIB_SLOW))" PART_LIB_FAST="$(abspath $(PART_LIB_FAST))" \
+  ROUTER_CTS_LIMITS="$(TOP_ROUTER_CTS_LIMITS)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS_TCL)
 
-.PHONY: top-synth top-floorplan top-place top-early top-ir top-readme-picture top-mode-timing top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-ir top-readme-picture top-mode-timing top-clean
 
 # synthesis
 # The partitions stay black boxes, timed by their slow view.
@@ -49,13 +59,13 @@ top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): private ASAP7_SLOW_LIBS += $(PART_LIB_SLOW)
 $(TOP_NETLIST): private ASAP7_LEFS += $(PART_LEF)
 $(TOP_NETLIST): private export SYNTH_BLACKBOXES = ahs_part
-$(TOP_NETLIST): $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(PART_LEF) $(PART_LIB_SLOW)
+$(TOP_NETLIST): $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_PART_VIEWS)
 	$(call synthesize,ahs_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_SDC),$(TOP_CORES))
 
 # floorplan, power grid and scan flops
 top-floorplan: $(TOP_FLOORPLAN)
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST)
+$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(TOP_PART_VIEWS)
 	mkdir -p $(TOP_RESULTS)
 	@echo floorplan of ahs_top in $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -105,6 +115,61 @@ top-ir: $(TOP_FLOORPLAN) $(TOP_PICTURES)/part_power.log
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/ahs_top/ir_map.tcl > $(TOP_PICTURES)/ir.log 2>&1 \
 	  || (tail -20 $(TOP_PICTURES)/ir.log; exit 1)
 	@grep "^IR\|^POWER" $(TOP_PICTURES)/ir.log
+
+# clock tree, routing and the final layout
+# Each stage starts from the database that the one before saved, so a change to a later stage's
+# settings reruns that stage alone.
+TOP_CTS = $(TOP_RESULTS)/4_cts.odb
+TOP_GLOBAL_ROUTE = $(TOP_RESULTS)/5_1_grt.odb
+TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
+TOP_FINAL = $(TOP_RESULTS)/6_final.def
+
+top-cts: $(TOP_CTS)
+
+$(TOP_CTS): $(TOP_PLACED) $(addprefix flow/ahs_top/,cts_before.tcl cts_after.tcl clock_report.tcl)
+	@echo clock tree of ahs_top in $(TOP_RESULTS)
+	@$(TOP_FLOW) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
+	@grep "^slack at" $(TOP_BUILD)/cts.log || true
+
+top-grt: $(TOP_GLOBAL_ROUTE)
+
+$(TOP_GLOBAL_ROUTE): $(TOP_CTS) $(addprefix flow/ahs_top/,route_layers.tcl route_again.tcl)
+	@echo global route of ahs_top in $(TOP_RESULTS)
+	@$(TOP_FLOW) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || (tail -30 $(TOP_BUILD)/grt.log; exit 1)
+	@grep "^slack at\|overflow" $(TOP_BUILD)/grt.log | tail -12 || true
+
+top-route: $(TOP_ROUTED)
+
+$(TOP_ROUTED): $(TOP_GLOBAL_ROUTE)
+	@echo detailed route of ahs_top in $(TOP_RESULTS)
+	@$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/route.log; exit 1)
+	@grep "DRT-0199\|violations" $(TOP_BUILD)/route.log | tail -3 || true
+
+# final views, parasitics, IR drop and the GDS with the partitions' layout
+# The partitions' GDS comes from their own routed layout. A trial of the merge without it needs
+# TOP_GDS_WITHOUT_PARTITIONS = 1 and leaves them empty.
+PART_GDS ?= $(BUILD)/ahs_part/flow/results/asap7/ahs_part/base/6_final.gds
+TOP_GDS_WITHOUT_PARTITIONS ?=
+TOP_GDS = $(TOP_RESULTS)/6_final.gds
+
+top-final: $(TOP_GDS) $(TOP_PICTURES)/ahs_top_routed.png
+
+$(TOP_FINAL): $(TOP_ROUTED) $(addprefix flow/ahs_top/,final_layers.tcl final_ir.tcl)
+	@echo final report of ahs_top in $(TOP_RESULTS)
+	@$(TOP_FLOW) do-final > $(TOP_BUILD)/final.log 2>&1 || (tail -30 $(TOP_BUILD)/final.log; exit 1)
+	@grep "Worstcase voltage\|Average IR drop\|Worstcase IR drop\|PSM-0021" $(TOP_BUILD)/final.log || true
+
+$(TOP_GDS): $(TOP_FINAL) $(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(PART_GDS))
+	@echo GDS of ahs_top in $(TOP_RESULTS)
+	@$(TOP_FLOW) TOP_GDS_WITHOUT_PARTITIONS=$(TOP_GDS_WITHOUT_PARTITIONS) \
+	  PART_GDS=$(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(abspath $(PART_GDS))) do-gds > $(TOP_BUILD)/gds.log 2>&1 \
+	  || (tail -30 $(TOP_BUILD)/gds.log; exit 1)
+
+$(TOP_PICTURES)/ahs_top_routed.png: $(TOP_FINAL) flow/ahs_top/routed_picture.tcl
+	mkdir -p $(TOP_PICTURES)
+	@ROUTED_DEF=$(TOP_FINAL) PART_LEF=$(PART_LEF) PICTURE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init flow/ahs_top/routed_picture.tcl > $(TOP_PICTURES)/routed_picture.log 2>&1
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -77,9 +77,11 @@ export LAYER_PARASITICS_FILE = $(PART_FLOW_DIR)/wire_rc.tcl
 # A first tree without a skew limit spread its 7,672 registers over 87 ps and
 # its clock pins' slew reached 130 ps at SS; repair then added 2,655 hold
 # buffers, most of them on scan paths between neighbouring flops. The limits
-# keep skew at 25 ps and the pins' slew at SS to 70 ps, which is about 50 ps
-# at the typical corner, where the kit's clock slew limit is 60 ps.
-export CTS_ARGS = -max_skew 25 -max_sink_slew 70
+# aim at 25 ps of skew and hold the pins' slew at SS to 70 ps, which is about
+# 50 ps at the typical corner, where the kit's clock slew limit is 60 ps. They
+# are the tree builder's own options and come from the tools' include as
+# ROUTER_CTS_LIMITS.
+export CTS_ARGS = $(ROUTER_CTS_LIMITS)
 export PRE_CTS_TCL = $(PART_FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL = $(PART_FLOW_DIR)/cts_after.tcl
 export PART_FLOW_SDC = $(PROJECT_DIR)/constraints/ahs_part.sdc

@@ -52,19 +52,59 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 # placement and scan chains
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/regions_off.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_views.tcl
 export SCAN_DOMAINS = core_clk 3 fabric_clk 1
 export SCAN_FIRST_PORT = 32
 export SCAN_SYNC_FIRST = *first*
 export SKIP_REPORT_METRICS = 1
 
+# clock tree
+# Timing is repaired after the tree in POST_CTS_TCL, against the constraints read again once the tree
+# exists, at both corners. Hold keeps 10 ps in hand for what sign-off's extraction reads beyond the
+# flow's estimates.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_before.tcl
+# The tree builder spends skew on timing unless it is bounded, and takes the first library's RVT
+# buffers unless given others: with them the top's registers sat 107 ps later at SS. The bound on
+# skew is the tree builder's own option and comes from the tools' include as ROUTER_CTS_LIMITS.
+export CTS_ARGS = $(ROUTER_CTS_LIMITS) -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+  BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+export TOP_CLOCK_BUFFER = BUFx10_ASAP7_75t_SL
+export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
+# The top's registers lead the partitions' flops by 30 ps at the slow corner. The crossbar's space
+# registers bind into the partitions (-65 ps at global route with no lead), while the paths back
+# from the partitions into top registers kept 32 ps and more, and hold from them 43 ps at FF.
+export TOP_PARTITION_LEAD_PS = 30
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_after.tcl
+export TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/ahs_top.sdc
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# global and detailed routing
+# Timing is repaired again on the global routes. The asap7 rules have no antenna limits, so the
+# antenna steps find nothing to mend.
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
+export SKIP_INCREMENTAL_REPAIR = 0
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_again.tcl
+
 # final report
+# M8 and M9 take their resistance before the report, or the drop analysis stops (PSM-0021).
 # The drop is analysed from the bumps, as at sign-off. Each partition counts its placed netlist's
 # estimated virus power (38.6 mW at an input activity of 0.2, with 2.0 mW for each SRAM) until its
 # own sign-off run gives a figure.
 export PART_POWER_MW ?= 38.6
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_layers.tcl
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_ir.tcl
 
 # The stock analysis feeds every node of the top layer, so it is left out in favour of the bumps.
 export PWR_NETS_VOLTAGES =
 export GND_NETS_VOLTAGES =
+
+# GDS
+# The partitions' layout comes from their own GDS (PART_GDS). Only a trial of the merge may leave them
+# empty (TOP_GDS_WITHOUT_PARTITIONS = 1), and its GDS is no hand-off.
+export PART_GDS ?=
+export ADDITIONAL_GDS = $(PART_GDS)
+export GDS_ALLOW_EMPTY = fakeregfile.*$(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),|ahs_part)

@@ -1,9 +1,6 @@
 # static IR drop in the flow's final report, fed from the bumps as sign-off feeds it
-# M8 and M9 take the extraction rules' resistance, which the platform leaves out, and each partition
-# counts PART_POWER_MW.
+# Each partition counts PART_POWER_MW.
 uplevel #0 [list source $::env(TOP_FLOW_DIR)/plan.tcl]
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
 
 foreach inst [get_cells -filter "ref_name == ahs_part" *] {
   set_pdnsim_inst_power -inst [get_full_name $inst] -power [expr {$::env(PART_POWER_MW) * 1e-3}]

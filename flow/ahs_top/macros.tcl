@@ -53,12 +53,65 @@ proc registers_of {pattern} {
 # port registers
 # The mesh ports leave the block a third of the cycle, so the mesh receivers (input registers, buffers
 # and credit registers) keep to the west end of the spine next to their pins, and the AHB-Lite
-# registers to the east end next to theirs. Their logic follows them. The dispatcher's lane registers
-# close the cycle that starts at the mesh input registers, so they stay beside them. Left free, they
-# follow the spine stage east.
-set west_registers [concat [named_cells u_mesh_receive*] [registers_of u_dispatcher.g_lane*]]
-spine_region west_end $west_registers 0 60
+# registers to the east end next to theirs. The dispatcher, whose lane registers close the cycle that
+# starts at the mesh input registers, stays beside them. Left free, its registers follow the spine
+# stage east.
+#
+# Only registers keep their names, so the logic that they feed is found by its nets: a cell joins the
+# region once every one of its inputs is driven from the region, until none is left to join. Left
+# out, the logic between the registers piled up against the region's edge, and about 2,400 short
+# nets crossed the spine there (global route of the first layout).
+proc joined_logic {members} {
+  set inside [dict create]
+  foreach inst $members {
+    dict set inside $inst 1
+  }
+  set added 1
+  while {$added} {
+    set added 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[dict exists $inside $inst] || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+        continue
+      }
+      set inputs 0
+      set outside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        incr inputs
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![dict exists $inside [$driver getInst]]} {
+          incr outside
+        }
+      }
+      if {$inputs > 0 && $outside == 0} {
+        dict set inside $inst 1
+        set added 1
+      }
+    }
+  }
+  dict keys $inside
+}
+
+set west_cells [joined_logic [concat [named_cells u_mesh_receive*] [named_cells u_dispatcher*]]]
+spine_region west_end $west_cells 0 80
 spine_region ahb_registers [named_cells u_ahb_regs*] [expr {$::plan_die_w - 40}] $::plan_die_w
+
+# end columns
+# The columns between the die edge and the end partitions lead nowhere but along the partitions, so
+# no cell is placed there. Cells that spilled into them had to route north and south in 5 um. The
+# blockages are soft, since the rows' end caps stand in them.
+set block [ord::get_db_block]
+foreach index {0 3 4 7} {
+  lassign [plan_origin $index] x y
+  set x0 [expr {$index % 4 == 0 ? 0 : $x + $::plan_part_w}]
+  set x1 [expr {$index % 4 == 0 ? $x : $::plan_die_w}]
+  set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu [expr {$y + $::plan_part_h}]]]
+  $blockage setSoft
+}
 
 # spine stage
 # The registers of the dispatch and lookup lanes stand at the middle of the spine, so that the lanes

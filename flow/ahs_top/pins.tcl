@@ -22,12 +22,13 @@ for {set engine 0} {$engine < 8} {incr engine} {
 # clocks, core reset and test mode
 # They enter on the south edge in the channel between u_part1 and u_part2 and run north to the clock
 # mux at the middle of the spine, so that the run from the pin is common to every core register.
+# Each pin is one M5 track wide, since M5's width table allows no width between 0.024 and 0.12 um.
 lassign [plan_origin 1] channel_x
 set channel_x [expr {$channel_x + $::plan_part_w + $::plan_channel / 2}]
 set pitch [expr {4 * 0.048}]
 set offset -1.5
 foreach name {scan_clk core_clk test_mode core_rst_n} {
   set x [expr {round(($channel_x + $offset * $pitch - 0.012) / 0.048) * 0.048 + 0.012}]
-  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.048 0.192} -force_to_die_boundary
+  place_pin -pin_name $name -layer M5 -location [list $x 0] -pin_size {0.024 0.192} -force_to_die_boundary
   set offset [expr {$offset + 1}]
 }

@@ -42,10 +42,11 @@ set plan_control [expr {4 * ([plan_count disp_free_*] + [plan_count lkq_pop] + [
 set plan_spine_wires [expr {$plan_lanes + $plan_broadcast + $plan_crossbar + $plan_control}]
 
 # spine width
-# East-west top wires run on M2, M4 and M6 only, since over the partitions the top has M7 alone. About
-# half of those tracks are usable once the spine's own cells, the supply straps and detours have theirs.
+# East-west top wires run on M2, M4 and M6 only, since over the partitions the top has M7 alone. Under
+# half of those tracks are usable once the spine's own cells, the supply straps and detours have theirs:
+# with 48% the global route overflowed by 74 to 102 tracks across the crossbar, west of the middle.
 set plan_tracks_per_um [expr {7 / 0.27 + 1 / 0.048 + 1 / 0.064}]
-set plan_usable_share 0.48
+set plan_usable_share 0.45
 set plan_spine [plan_snap [expr {$plan_spine_wires / ($plan_usable_share * $plan_tracks_per_um)}] $plan_row]
 
 # channels and strips
