@@ -74,6 +74,17 @@ set_input_delay {*}$scan_outside -min 0 $scan_inputs
 set_output_delay {*}$scan_outside -max 3000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
+# The functional mode gives the idle test ports 200 ps of the core clock, and the shift mode
+# times the functional inputs from scan_clk. Both are added here, so that the layout repairs
+# against every budget that a sign-off mode sets.
+set_input_delay {*}$core_outside -max 200 -add_delay [get_ports {scan_in[*]}]
+set_input_delay {*}$core_outside -min 0 -add_delay [get_ports {scan_in[*]}]
+set_output_delay {*}$core_outside -max 200 -add_delay $scan_outputs
+set_output_delay {*}$core_outside -min 0 -add_delay $scan_outputs
+set functional_inputs [concat $mesh_inputs $engine_inputs $ahb_inputs]
+set_input_delay {*}$scan_outside -max 3000 -add_delay $functional_inputs
+set_input_delay {*}$scan_outside -min 0 -add_delay $functional_inputs
+
 # resets
 # Both resets are asserted asynchronously and enter through a two-stage synchronizer in their own
 # domain. The bound keeps the raw reset within one core cycle of both stages, and hold has no meaning
