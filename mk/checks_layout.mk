@@ -102,3 +102,6 @@ checks-layout-fails: $(CHECKS_BUILD)/flow_settings.txt
 	@$(call flat_run,func,slow,$(CHECKS_CASES)/flat_heavy_wire_top.v,$(CHECKS_CASES)/flat_heavy_wire_part.v,$(CHECKS_CASES)/flat_heavy_wire_top.spef,$(CHECKS_CASES)/flat_heavy_wire_part.spef,$(CHECKS_CASES)/flat_heavy_wire.sdc,$(CHECKS_CASES_BUILD)/flat.log) \
 	  && { echo "flat_heavy_wire: flat timing passed a late path"; exit 1; }; \
 	  $(call expect_failure,$(CHECKS_CASES_BUILD)/flat.log,^FAIL flat timing func slow: setup slack,flat_heavy_wire)
+	@$(call flat_run,func,slow,$(CHECKS_CASES)/flat_port_skew_top.v,$(CHECKS_CASES)/flat_heavy_wire_part.v,$(CHECKS_CASES)/flat_heavy_wire_top.spef,$(CHECKS_CASES)/flat_heavy_wire_part.spef,$(CHECKS_CASES)/flat_heavy_wire.sdc,$(CHECKS_CASES_BUILD)/port_skew.log) \
+	  && { echo "flat_port_skew: flat timing passed a port register clocked late"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/port_skew.log,^FAIL flat timing func slow: port registers of core_clk,flat_port_skew)

@@ -184,7 +184,7 @@ proc clock_pins {pins} {
 }
 
 proc insertion {what pins} {
-  global label
+  global label port_times
   set times {}
   foreach pin $pins {
     set early [get_property $pin arrival_min_rise]
@@ -194,6 +194,11 @@ proc insertion {what pins} {
     }
     foreach clock [get_property $pin clocks] {
       dict lappend times [get_name $clock] [expr {($early + $late) / 2}]
+    }
+  }
+  if {[string match "ports *" $what]} {
+    dict for {clock values} $times {
+      dict lappend port_times $clock {*}$values
     }
   }
   dict for {clock values} $times {
@@ -211,6 +216,7 @@ proc path_ends {args} {
 }
 
 # registers on the top's port paths, by interface
+set port_times {}
 set groups {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
   regexp {^[A-Za-z]+[0-9]*} [get_full_name $port] group
@@ -239,6 +245,24 @@ dict for {group ports} $groups {
 }
 if {!$port_groups} {
   fail "no port of $::env(FLAT_TOP) has a timed path to a register"
+}
+
+# The port budgets count from the mean clock arrival at these registers, so each must lie within 5%
+# of its clock's period or 30 ps of that mean, whichever is wider, as the kit's sign-off holds a
+# single level's port registers.
+dict for {clock values} $port_times {
+  set period [get_property [get_clocks $clock] period]
+  set bound [expr {max(0.05 * $period, 30.0)}]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  set worst 0.0
+  foreach value $values {
+    set worst [expr {max($worst, abs($value - $mean))}]
+  }
+  puts [format "FLAT %s port registers %s: %d registers, mean %.1f ps, farthest %.1f ps from it, bound %.1f ps" \
+    $label $clock [llength $values] $mean $worst $bound]
+  if {$worst > $bound} {
+    fail [format "port registers of %s lie up to %.1f ps from their mean, more than %.1f ps" $clock $worst $bound]
+  }
 }
 
 # registers on the partitions' pin paths, inside each partition
