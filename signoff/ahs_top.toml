@@ -19,6 +19,49 @@ name = "ahs_part"
 lef = "$build/ahs_part/views/ahs_part.lef"
 lib = { slow = "$build/ahs_part/views/ahs_part_slow.lib", typical = "$build/ahs_part/views/ahs_part_typical.lib", fast = "$build/ahs_part/views/ahs_part_fast.lib" }
 
+# AHB-Lite inputs that the register port ignores by its specification
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "bursts are served as single transfers, protection is not checked, and NONSEQ and SEQ are served alike (doc/interface.rst, AHB-Lite port)"
+
+# crossings between core_clk and fabric_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_regs.chan_req", "u_core_regs.chan_ack", "u_core_regs.core_ready", "u_core_regs.need_image"]
+reason = "the request and acknowledge of the register channel and the core's two status levels, each through a two-stage ahs_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_regs.chan_kind", "u_ahb_regs.chan_index", "u_ahb_regs.chan_wdata", "u_ahb_regs.chan_wenable"]
+reason = "command and data held by the fabric from before its request rises until the acknowledge falls; the core reads them only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_regs.chan_rdata", "u_core_regs.chan_renable"]
+reason = "answer held by the core from the edge its acknowledge rises until the next request; the fabric reads it only when the synchronized acknowledge has risen"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+modes = ["func"]
+reason = "asserted asynchronously, released through two stages in the core domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset_sync.first", "u_fabric_reset_sync.second"]
+modes = ["func"]
+reason = "asserted asynchronously, released through two stages in the fabric domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_fabric_reset_sync.second"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "the fabric chain ends on the reset synchronizer's second stage; scan_out is read by the tester only in shift, where scan_clk clocks both trees"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ahs_top_func.sdc"]
