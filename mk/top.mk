@@ -88,11 +88,11 @@ $(TOP_PICTURES)/ahs_top_placed.png: $(TOP_PLACED) flow/ahs_top/picture.tcl
 	  openroad -exit -no_init flow/ahs_top/picture.tcl > $(TOP_PICTURES)/picture.log 2>&1
 
 # the small picture at the head of the README
-top-readme-picture: $(TOP_PLACED) flow/ahs_top/picture.tcl
+top-readme-picture: $(TOP_FINAL) flow/ahs_top/routed_picture.tcl
 	mkdir -p $(TOP_PICTURES)
-	@PLACED_DEF=$(TOP_PLACED) PART_LEF=$(PART_LEF) PICTURE=$(TOP_PICTURES)/ahs_top_layout.png PICTURE_WIDTH=640 \
+	@ROUTED_DEF=$(TOP_FINAL) PART_LEF=$(PART_LEF) PICTURE=$(TOP_PICTURES)/ahs_top_layout.png PICTURE_WIDTH=640 \
 	  FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_init flow/ahs_top/picture.tcl > $(TOP_PICTURES)/readme_picture.log 2>&1
+	  openroad -exit -no_init flow/ahs_top/routed_picture.tcl > $(TOP_PICTURES)/readme_picture.log 2>&1
 
 # constraints and taps of the placed design
 top-early: $(TOP_PLACED) $(TOP_MODE_SDC)

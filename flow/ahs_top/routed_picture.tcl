@@ -7,6 +7,11 @@ foreach tag {R L SL} {
 read_lef $::env(PART_LEF)
 read_def $::env(ROUTED_DEF)
 
+set width 1600
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+
 gui::show {
   gui::fit
   gui::set_display_controls "*" visible false
@@ -20,5 +25,5 @@ gui::show {
   gui::set_display_controls "Layers/M9" visible false
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  save_image -width 1600 $::env(PICTURE)
+  save_image -width $::width $::env(PICTURE)
 } false
