@@ -23,3 +23,36 @@ ahs_part_synth_3,ahs_part,synthesis,,,,,,5194,first_synthesis.rst
 ahs_top_synth_1,ahs_top,synthesis,,,,,,2572,first_synthesis.rst
 ahs_top_place_12,ahs_top,placement,-102.2,-2710,6.5,,,,ahs_top_registered_grant.rst
 ahs_top_place_13,ahs_top,placement,-294.7,,,,,,ahs_top_registered_grant.rst
+ahs_part_cts_8,ahs_part,cts,-18.8,,14.6,,,,ahs_part_layout.rst
+ahs_part_cts_9,ahs_part,cts,-31.9,,12.5,,,,ahs_part_layout.rst
+ahs_part_cts_10,ahs_part,cts,-13.1,,15.0,,,,ahs_part_layout.rst
+ahs_part_route_11,ahs_part,detailed route,-4.5,,14.7,0,267,,ahs_part_layout.rst
+ahs_part_route_12,ahs_part,final,0.2,,14.7,0,0,6392,ahs_part_layout.rst
+ahs_top_place_15,ahs_top,placement,-98.9,-430.9,7.6,,,,ahs_top_clock_tree.rst
+ahs_top_cts_16,ahs_top,cts,-50.6,-9030.1,-12.8,,,,ahs_top_clock_tree.rst
+ahs_top_cts_17,ahs_top,cts,-70.6,-2214.7,1.0,,,,ahs_top_clock_tree.rst
+ahs_top_cts_18,ahs_top,cts,-42.1,-925.9,0.9,,,,ahs_top_clock_tree.rst
+ahs_top_cts_19,ahs_top,cts,-19.0,-226.3,7.2,,,,ahs_top_clock_tree.rst
+ahs_top_grt_19,ahs_top,global route,,,,32756,,,ahs_top_routing.rst
+ahs_top_grt_20,ahs_top,global route,,,,7590,,,ahs_top_routing.rst
+ahs_top_grt_21,ahs_top,global route,-29.0,-148.8,10.1,2340,,,ahs_top_routing.rst
+ahs_top_grt_21b,ahs_top,global route,-15.9,-122.7,10.1,1129,,,ahs_top_routing.rst
+ahs_top_grt_22,ahs_top,global route,-24.0,-199.5,10.2,102,,,ahs_top_routing.rst
+ahs_top_grt_22b,ahs_top,global route,-84.6,-1345.4,10.2,63,,,ahs_top_routing.rst
+ahs_top_grt_23,ahs_top,global route,-25.7,-139.9,10.8,120,,,ahs_top_routing.rst
+ahs_top_grt_24,ahs_top,global route,-53.8,-415.1,10.5,75,,,ahs_top_routing.rst
+ahs_top_grt_25,ahs_top,global route,-46.8,-776.8,10.8,12,,,ahs_top_routing.rst
+ahs_top_grt_26,ahs_top,global route,-49.2,-940.8,11.9,17,,,ahs_top_routing.rst
+ahs_top_grt_27,ahs_top,global route,-46.9,-778.4,6.9,5,,,ahs_top_routing.rst
+ahs_top_cts_28,ahs_top,cts,2.9,0.0,10.0,,,,ahs_top_clock_tree.rst
+ahs_top_grt_28,ahs_top,global route,-1.0,-1.0,10.9,3,,,ahs_top_routing.rst
+ahs_top_grt_29,ahs_top,global route,6.6,0.0,9.9,1,,,ahs_top_routing.rst
+ahs_top_route_29,ahs_top,detailed route,,,,,4,,ahs_top_routing.rst
+ahs_top_route_31,ahs_top,detailed route,6.0,0.0,9.9,0,0,,ahs_top_routing.rst
+ahs_top_cts_32,ahs_top,cts,-0.2,-0.2,10.1,,,,ahs_top_clock_tree.rst
+ahs_top_final_32,ahs_top,final,-2.5,-5.3,7.8,0,0,5042,ahs_top_routing.rst
+ahs_top_signoff_32,ahs_top,signoff slack,-324.6,-645.1,4.0,0,0,5042,ahs_top_routing.rst
+ahs_top_signoff_33,ahs_top,signoff slack,15.9,0.0,16.1,0,0,,ahs_top_routing.rst
+ahs_top_cts_34,ahs_top,cts,2.8,0.0,22.1,,,,ahs_top_signoff.rst
+ahs_top_grt_34,ahs_top,global route,0.1,0.0,18.8,0,,,ahs_top_signoff.rst
+ahs_top_final_34,ahs_top,final,,,,0,0,,ahs_top_signoff.rst
