@@ -14,6 +14,12 @@ gds = "$build/ahs_part/flow/results/asap7/ahs_part/base/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# power and drop come from the virus run's steady window, which the run prints
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ahs_part_func.sdc"]

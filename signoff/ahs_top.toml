@@ -62,6 +62,12 @@ to = ["scan_out"]
 modes = ["func"]
 reason = "the fabric chain ends on the reset synchronizer's second stage; scan_out is read by the tester only in shift, where scan_clk clocks both trees"
 
+# power and drop come from the virus run's steady window, which the run prints
+[power]
+workload = "test=virus"
+from_ns = "virus_from_ns"
+to_ns = "virus_to_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ahs_top_func.sdc"]
