@@ -49,7 +49,7 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$
   PART_LIB_SLOW="$(abspath $(PART_LIB_SLOW))" PART_LIB_FAST="$(abspath $(PART_LIB_FAST))" \
   ROUTER_CTS_LIMITS="$(TOP_ROUTER_CTS_LIMITS)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS_TCL)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-ir top-readme-picture top-mode-timing top-clean
+.PHONY: top-bumps top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-ir top-readme-picture top-mode-timing top-clean
 
 # synthesis
 # The partitions stay black boxes, timed by their slow view.
@@ -170,6 +170,14 @@ $(TOP_PICTURES)/ahs_top_routed.png: $(TOP_FINAL) flow/ahs_top/routed_picture.tcl
 	mkdir -p $(TOP_PICTURES)
 	@ROUTED_DEF=$(TOP_FINAL) PART_LEF=$(PART_LEF) PICTURE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/ahs_top/routed_picture.tcl > $(TOP_PICTURES)/routed_picture.log 2>&1
+
+# bump feed points of the sign-off run's drop analysis, from the routed top
+top-bumps: $(TOP_FINAL) flow/ahs_top/bumps.tcl flow/ahs_top/plan.tcl
+	@TOP_DEF=$(TOP_FINAL) PART_LEF=$(PART_LEF) TOP_FLOW_DIR=flow/ahs_top BUMPS_TOML=signoff/ahs_top_bumps.toml \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init flow/ahs_top/bumps.tcl > $(TOP_BUILD)/bumps.log 2>&1 \
+	  || (tail -20 $(TOP_BUILD)/bumps.log; exit 1)
+	@grep "^bumps" $(TOP_BUILD)/bumps.log
+	@git diff --quiet signoff/ahs_top_bumps.toml || echo "signoff/ahs_top_bumps.toml changed: commit it with the layout that moved the straps"
 
 top-clean:
 	rm -rf $(TOP_BUILD)

@@ -58,7 +58,7 @@ top_results="$build/ahs_top/flow/results/asap7/ahs_top/base"
 step part_layout make --no-print-directory part-final part-views
 step ahs_part_signoff signoff_level ahs_part
 step part_virus_ir ir_pictures ahs_part "$part_results/6_final.def" 0.3
-step top_layout make --no-print-directory top-final
+step top_layout make --no-print-directory top-final top-bumps
 step ahs_top_signoff signoff_level ahs_top
 step top_virus_ir ir_pictures ahs_top "$top_results/6_final.def" 2.1
 step flat_timing make --no-print-directory -j 2 flat-timing
