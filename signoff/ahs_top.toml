@@ -112,7 +112,7 @@ load_ff = 10
 
 # shift: every port against scan_clk, 3 ns of the 10 ns period outside
 [[timing.port]]
-name = ["mesh*", "eng*", "ahb_*", "scan_in*", "scan_out*", "scan_clk", "core_clk", "fabric_clk"]
+name = ["mesh*", "eng*", "ahb_*", "scan_in*", "scan_en", "scan_out*", "scan_clk", "core_clk", "fabric_clk"]
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
