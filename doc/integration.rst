@@ -4,7 +4,7 @@ Donnerel-AHS integration notes
 
 Each DDR5 channel of the processor has one Donnerel-AHS block, placed as one
 hard macro, ``ahs_top``, between the channel's mesh stop and its eight
-protocol engines. The block is 562.1 x 236.5 um. It routes signals on
+protocol engines. The block is 562.1 x 239.8 um. It routes signals on
 M1 to M7 and carries its own power grid on M8 and M9, fed from bumps over its
 whole area. Its ports, registers and behaviour are specified in *Donnerel-AHS
 interface*, and its design in *Donnerel-AHS specification*.

@@ -591,7 +591,7 @@ are derived in the section Spine width.
      - y (um)
    * - die
      - 0 to 562.140
-     - 0 to 236.520
+     - 0 to 239.760
    * - south engine strip
      - 0 to 562.140
      - 0 to 5.130
@@ -600,13 +600,13 @@ are derived in the section Spine width.
      - 5.130 to 93.690
    * - spine
      - 0 to 562.140
-     - 93.690 to 142.830
+     - 93.690 to 146.070
    * - north row (``u_part4`` to ``u_part7``)
      - as the south row
-     - 142.830 to 231.390
+     - 146.070 to 234.630
    * - north engine strip
      - 0 to 562.140
-     - 231.390 to 236.520
+     - 234.630 to 239.760
    * - channels between partitions
      - 137.052 to 145.152, 277.020 to 285.120, 416.988 to 425.088
      - in each row
@@ -652,11 +652,12 @@ floorplan script counts them from the pins of the partition's abstract.
 M2 has 7 tracks per 0.27 um row, and M4 and M6 have 20.8 and 15.6 tracks per
 um, about 62 tracks per um in all. About 48% of them are left for long wires
 once the spine's own cells, the top's power straps and detours have theirs,
-which is about 30 tracks per um. 1,470 wires then need 49.1 um, and the spine
-is 49.14 um, rounded up to whole rows. The top's own cells (about 16,000
-instances, of which about 3,600 are flops) take less than a fifth of the
-spine's area, so the spine is set by routing, not by cells. Whether 49 um
-suffice once the crossbars are routed has not yet been checked.
+which is about 30 tracks per um, and 1,470 wires then need 49.1 um. With a
+spine of 49.14 um the global route overflowed by 74 to 102 tracks across the
+crossbar west of the middle, so only 45% of the tracks are counted, and the
+spine is 52.38 um, rounded up to whole rows (``runs/ahs_top_routing.rst``).
+The top's own cells take less than a fifth of the spine's area, so the spine
+is set by routing, not by cells.
 
 The channels are 8.1 um wide (the limit is 12 um), 8 um rounded up so that
 the partition pitch of 139.968 um is a multiple of 1.728 um, the common grid
@@ -664,7 +665,7 @@ of the site and the M3, M5 and M7 pitches. The strips are 5.13 um (19 rows),
 and the partition rows start 5.184 um from the west and east edges. The die
 is then
 2 x 5.184 + 4 x 131.868 + 3 x 8.100 = 562.14 um wide and
-2 x 5.130 + 2 x 88.560 + 49.140 = 236.52 um high.
+2 x 5.130 + 2 x 88.560 + 52.380 = 239.76 um high.
 
 Top placement
 -------------
@@ -713,13 +714,12 @@ Clocking and reset
 ``core_clk`` and ``scan_clk`` enter on the south edge in the channel between
 ``u_part1`` and ``u_part2`` (x near 281 um) and run north in that channel to
 the clock mux at the middle of the spine. The run from the pins to the mux is
-therefore common to every core sink. From the mux a trunk runs west and east
-along the spine, with branches to the eight partition clock pins and to the
-top's sink groups at the west end, the middle and the east end. The mesh
-port registers at the west end take the earliest branch, because the credit
-output must leave the block early in the cycle. Each partition builds its own
-tree from its clock pin, and the top tree balances the partitions using the
-insertion delay in their timing views.
+therefore common to every core sink. From the mux the eight partition clock
+pins get a trunk of their own, and the top's registers a tree of their own.
+Each partition builds its own tree from its clock pin, and the top balances
+the two against the insertion delay in the partitions' timing views, with the
+top's registers 30 ps ahead of the partitions' flops at SS, since the
+crossbar's space registers feed every partition (``runs/ahs_top_clock_tree.rst``).
 
 ``fabric_clk`` enters on the east edge at the spine and meets ``scan_clk`` in
 a second mux at the east end. ``scan_clk`` runs along the spine from the
@@ -959,3 +959,15 @@ Figures in this document that come from a run name its record under
 ``runs/``. Insertion, skew, slack, SLVT share, chain lengths of the top and
 IR drop are still planned values here, and their measured figures are kept
 in the run records.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit b233ca0, after the first whole layout and sign-off
+of both levels. The last changes before it came from those runs: the wait
+queue's input register loads at every edge without a clock gate, whose enable
+missed its setup after the first clock tree, and the RTL's invariant checks
+start once the reset has been held for seven edges, since the sign-off gate
+runs start every register unknown. A later change to the RTL needs a reason
+from a report, a review or a failing test, given in its commit and in a record
+under ``runs/``.
