@@ -143,3 +143,33 @@ part 90, entry valid never set for one entry           its other branches cannot
 
 None of these was proved; the bench cannot reach the BIST's fail path with the
 project's memory model, which has no fault injection.
+
+The landing check of commit cd712b3
+-----------------------------------
+
+CI now also runs the coverage check at both levels, the layout and flat-timing
+checks on their bad inputs, and the scan shift and reset runs of the placed
+netlists and of their broken copies. ``bash .ci/run`` on a fresh clone of
+commit cd712b3, with an empty home, passed every step in 20.7 minutes, while
+two whole sign-off runs shared the machine::
+
+    PASS function_ahs_part (1000 s)
+    PASS bench_four_state (44 s)
+    PASS function_ahs_top (1242 s)
+    PASS part_place (154 s)
+    PASS top_early (458 s)
+    PASS part_equivalence (45 s)
+    PASS part_check (26 s)
+    PASS part_check_fails (42 s)
+    PASS part_early (292 s)
+    PASS checks_layout_fails (15 s)
+    PASS gate_checks (64 s)
+    PASS gate_checks_fail (67 s)
+    12 passed, 0 failed
+
+An earlier clone of commit cf172db failed ``top_early``: with ``scan_en`` free
+in the shift mode's constraints, the early sign-off asked for its port entry
+(``fail input_delay/shift: scan_en: no [[timing.port]] gives input_ns``). The
+entry was added in commit cd712b3. That clone's ``function_ahs_top`` step
+was stopped by hand with a sign-off run of the top that was restarted, and did
+not finish, so it counts for nothing.

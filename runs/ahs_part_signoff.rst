@@ -1,0 +1,62 @@
+Partition: whole sign-off run
+=============================
+
+``signoff run signoff/ahs_part.toml -j 4 --record`` on the layout of run 12
+(``runs/ahs_part_layout.rst``), from the configuration of commit e889dc5, ended::
+
+    SIGNOFF PASS ahs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It took 76 minutes beside sign-off runs of the top. The row it wrote is in
+``runs/signoff.csv``.
+
+=============  =========================================================================
+check          result
+=============  =========================================================================
+slack          setup +8.2 ps at SS (``mig_out_grant`` to the staging request gate's
+               enable), hold +12.3 ps at FF (a scan path inside the bank), both modes
+clocks         slew 31.9 ps at TT (limit 60); port registers within 31.3 ps of their mean
+               at SS (limit 55.6)
+power          24.82 mW over the virus run's steady window (158 to 726 ns), TT, with
+               2.0 mW for each SRAM
+ir             0.209% on VDD (1.46 mV) and 0.220% on VSS (1.54 mV), limit 0.3%; 0.275%
+               at 1.25 times the virus power
+drc            no violation; 25,915 markers in 12 rules that stock blocks break too, not
+               judged; the deck ran on 36 of 126 windows
+lvs, routing   no open, no short, no router violation, no net above M6
+gatesim        all twelve runs on the synthesized and the final netlist, from three random
+               starts and all ones, BIST included
+coverage       lines 100%, branches 97.3%
+mutants        27 of 30 and 18 of 20 in control logic
+=============  =========================================================================
+
+Runs before this one
+--------------------
+
+The first whole run failed four checks::
+
+    fail slew/func/TT: 82.274 ps (at most 60), u_bist.element[0]$_DFFE_PP_/CLK; 56 of 7672 pins over
+    fail synth/test=smoke: fails from seed1, seed2, seed3, ones: %Error: ahs_mesh_receive.sv:148:
+         Assertion failed in ahs_tb.dut.u_mesh_receive1: mesh buffer read place does not trail the write place by the count
+
+The clock slew came from the SRAM clock pins on a leaf net, mended in the
+layout (``runs/ahs_part_layout.rst``). The gate runs start every register
+unknown, and the reset synchronizer can release a block for its first edges
+before the reset arrives, so the RTL's invariant checks fired at 1 ns; they
+now start once the reset has been held for seven edges (commit b233ca0). The
+coverage check had read a testbench that was being edited, and ``record`` had
+no row yet.
+
+The second whole run passed, but took its power and drop from the first run,
+smoke, since the configuration named no workload: 21.37 mW and 0.202% on
+VDD. The configurations now name the virus run and its window, and this run
+is the third.
+
+Drop maps
+---------
+
+``ahs_part_virus_ir_vdd.png`` and ``ahs_part_virus_ir_vss.png`` show the drop
+of this run, drawn by ``flow/common/ir_picture.tcl`` from the sign-off run's
+``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv``, from blue (none) to red at
+the 0.3% share, in half-micron squares. The worst spot is the input buffers
+of the spine edge's west pins; the grid is the first one, unchanged, since
+no spot reaches the share, so these maps stand for the grid before and after.

@@ -1,0 +1,18 @@
+name,figure,value
+ahs_part,bench_msgs_per_100_cycles,200
+ahs_part,bench_queue_latency_cycles,8
+ahs_part,bench_virus_from_ns,158
+ahs_part,bench_virus_to_ns,726
+ahs_part,cell_area_um2,5778.87
+ahs_part,core_area_um2,11206.8
+ahs_part,die_area_um2,11678.2
+ahs_part,excepted_endpoints,0
+ahs_part,exceptions,3
+ahs_part,hold_slack_ns,0.012269
+ahs_part,ir_drop_at_125pct_power_pct,0.275179
+ahs_part,period_ns,1.111
+ahs_part,power_mw,24.8212
+ahs_part,setup_slack_ns,0.00816
+ahs_part,synth_cells,30588
+ahs_part,timed_endpoints,39352
+ahs_part,wire_length_um,268847
