@@ -11,82 +11,124 @@ one per engine, each with a 24-entry table bank, 16 staging slots and a
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst).
 
-![placed top](runs/ahs_top_layout.png)
+![routed top](runs/ahs_top_layout.png)
 
-The picture is the placed top (run 11 of
-[runs/ahs_top_wire_estimate.rst](runs/ahs_top_wire_estimate.rst)): eight
-partitions in two rows along the spine, and the density of the top's own cells
-in the spine.
+The picture is the routed top (run 34 of the top,
+[runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)): eight partitions in two
+rows along the spine, which holds the top's own cells and wires.
 
 ## Targets and results
 
-The design is not signed off. It has been taken through placement at both
-levels; clock trees, routing and the whole sign-off run are not done yet.
-Figures come from commit 904fc6d and the runs named beside them.
+The partition is signed off: its whole sign-off run ends with SIGNOFF PASS
+([runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst)). The top's whole run,
+on the same partition layout, had passed every check it had finished when
+this was written (the list and the verdict are in
+[runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)); it counted the
+partitions' power at zero, so the top's drop comes from a run of the power and
+drop checks with each partition at its own run's power. Flat timing and the
+project's own checks pass on the final layouts of both levels. The design is
+therefore not yet signed off at the top. Figures come from commits 1c9f800 and
+later, and the runs named beside them.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | testbench virus run, `make bench` |
+| sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | testbench virus run |
 | acceptance to the owner's queue | 9 cycles or fewer | 8 | testbench latency run |
-| partition setup at SS after placement | about -55 ps or better | -11.9 ps (TNS -20.5 ps) | partition run 7, [runs/ahs_part_views.rst](runs/ahs_part_views.rst) |
-| top setup at SS after placement | about -55 ps or better | -88.6 ps (TNS -2,175 ps) with the sign-off constraints, -88.6 ps (TNS -2,042 ps) with the flow's; open | top run 14, [runs/placed_modes.rst](runs/placed_modes.rst), [runs/ahs_top_wire_estimate.rst](runs/ahs_top_wire_estimate.rst) |
-| hold at SS and FF after placement, both modes | met | met at both levels (3.1 ps worst, FF, top) | [runs/placed_modes.rst](runs/placed_modes.rst) |
-| shift mode setup after placement | met | met at both levels | [runs/placed_modes.rst](runs/placed_modes.rst) |
-| partition utilization | 54% | 54.0% | partition run 6, [runs/ahs_part_floorplan.rst](runs/ahs_part_floorplan.rst) |
-| channels between partitions | 12 um or less | 8.1 um | [runs/ahs_top_floorplan.rst](runs/ahs_top_floorplan.rst) |
-| SLVT share | 35% or less | 4.4% partition, 9.8% top | partition run 6, top run 14 |
-| static IR drop, partition share | 0.3% | 0.17% (estimate, floorplan map) | [runs/ahs_part_ir.rst](runs/ahs_part_ir.rst) |
-| static IR drop, top share | 2.1% | 1.09% VDD, 1.29% VSS (estimate, placed) | [runs/ahs_top_ir.rst](runs/ahs_top_ir.rst) |
-| placed instances, partition | 22,000 planned, 44,000 limit | 33,809 and 1,769 taps | partition run 7 |
-| placed instances, top | 16,000 planned, 32,000 limit | 31,629 and 9,338 taps | top run 14 |
-| die | about 460 x 200 um planned | 562.1 x 236.5 um | [runs/ahs_top_floorplan.rst](runs/ahs_top_floorplan.rst) |
+| setup at SS, flat across both levels | met in every mode | +14.6 ps functional, +4,495.9 ps shift | `make flat-timing`, [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| hold at SS and FF, flat across both levels | met in every mode | +25.4 ps at SS, +5.1 ps functional and +0.2 ps shift at FF | `make flat-timing` |
+| partition setup and hold, sign-off | met | +8.2 ps and +12.3 ps | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
+| top setup and hold, sign-off (partitions by their views) | met | met in every mode and corner: setup and hold items 36 of 36 | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| clock arrival at the top's port registers, flat | within 55.6 ps of the mean | 22.8 ps at SS | `make flat-timing` |
+| static IR drop at the virus power, partition share | 0.3% per rail | 0.209% VDD, 0.220% VSS | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
+| static IR drop at the virus power, top share | 2.1% per rail | 1.66% VDD, 1.57% VSS at 217.9 mW | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| SLVT share | 35% of instances or less | 6.9% partition, 18.3% top, 8.3% whole block | `make layout-targets` |
+| partition utilization | 54% | 54.0% placed, 57.0% routed with the tree and repair | `make layout-targets`, [runs/ahs_part_layout.rst](runs/ahs_part_layout.rst) |
+| channels between partitions | 12 um or less | 8.1 um | `make layout-targets` |
+| placed instances, partition | 22,000 planned | 36,824 cells and 2 SRAMs, with 1,769 taps | [runs/ahs_part_layout.rst](runs/ahs_part_layout.rst) |
+| placed instances, top | 16,000 planned | 40,776 cells, 22,570 of them repair buffers, with 9,494 taps | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| die | about 460 x 200 um planned | 562.14 x 239.76 um | `make layout-targets` |
+| DRC and LVS | clean | partition: no DRC violation, LVS clean; top: LVS clean, DRC see the top record | sign-off runs |
 
-Placed timing rests on placement estimates with ideal clocks, the IR figures
-on estimated activity, and all figures on the SRAM's typical-only Liberty, so
-they are estimates.
+Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
+SRAM, so the figures that touch the SRAMs are estimates. The top's own
+sign-off times the partitions by their Liberty views; flat timing is the one
+that counts for the top.
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table; the protocol models;
-the RTL at full size (`ENTRIES` = 24); the testbench with twelve runs; the
-constraints of both levels and modes; both levels placed on the designed
-floorplan with scan chains stitched; the first power grids and IR maps; the
-equivalence proof of the placed partition.
+Closed: the specification, interface and review table (DR-1 to DR-21, D-1
+to D-6); the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
+the testbench with twelve runs, 100% of the partition's lines and over 97% of
+its branches; both levels laid out to GDS on the designed floorplan, with
+scan chains, clock trees, routing on M1 to M6 and M1 to M7, fill, and the
+partition's abstract and one timing view for each corner; the partition's
+whole sign-off run (SIGNOFF PASS); flat timing in both modes at both corners; the project's
+own scan, reset and layout checks on the final layouts.
 
-Open, each with its cause in the named record and in
-[signoff/pending](signoff/pending):
+Open, each with its cause in the named record:
 
-- The top misses placed setup by 88.6 ps on a dispatch lane from the spine
-  stage to the far end of `u_part4` and on the migration crossbar's grant,
-  which returns to the home in the cycle of its request. A registered grant
-  was tried and cleared the grant but not the worst slack
-  ([runs/ahs_top_registered_grant.rst](runs/ahs_top_registered_grant.rst)).
-- Both levels hold more cells than planned (the flops of the specified tables
-  and queues), within the limits.
-- Clock trees, routing, GDS, the partition's final abstract and the whole
-  sign-off run at both levels.
+- The top's whole sign-off run has no verdict in this commit: it had passed
+  every check it had finished, drc among those still running, and it counted
+  the partitions at zero power; the configuration now counts each at its own
+  run's 24.82 mW ([runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)). The
+  next work is a whole run of the top on this configuration.
+
+- The top holds 40,776 placed cells of its own against 16,000 planned, and
+  22,570 of them are repair buffers, most of them hold buffers on the short
+  scan paths between the top's flops, since the chains are stitched before the
+  clock tree ([runs/ahs_top_routing.rst](runs/ahs_top_routing.rst)). The
+  partition holds 36,824 against 22,000 planned, the flops of the specified
+  tables and queues. The sign-off size check, which holds the synthesized
+  netlist to its limit, passes at both levels.
+- Flat hold in the shift mode at FF is met by +0.2 ps, on a capture path that
+  is timed since `scan_en` is free in the shift mode; the functional mode
+  keeps +5.1 ps.
+- The die is 562.14 x 239.76 um against about 460 x 200 um planned, from the
+  larger partitions and a spine of 52.38 um that routing needed.
+- The spine register stage (D-5) and the partitions' clock trunk changed the
+  architecture after placement. Their review rows are the project's own.
+- Mutant survivors: the partition's three of 30 and two of 20 in control
+  logic are listed in the sign-off report, each argued in
+  [runs/landing_check.rst](runs/landing_check.rst), none proved.
+- No grid change was needed, so the virus drop maps stand for the grid before
+  and after a change.
+
+## RTL freeze
+
+The RTL is frozen at commit b233ca0. A later change to `rtl/` needs a
+reason from a report, a review or a failing test, written in its commit and in
+`runs/`.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
-command's lock, design, bench and mutant checks at both levels, the partition's
-flow through global placement, the equivalence proof of its placed netlist,
-the early sign-off of both levels, the floorplan check with its bad-input
-cases, and the testbench's runs in the four-state simulator. Other targets:
+command's lock, design, bench, coverage and mutant checks at both levels, the
+partition's flow through global placement, the equivalence proof of its placed
+netlist, the early sign-off of both levels, the floorplan check, the layout
+and flat-timing checks on their bad inputs, the scan shift and reset runs of
+the placed netlists and of their broken copies, and the testbench's runs in the
+four-state simulator. `make signoff` rebuilds both levels from the checkout to
+GDS, runs the sign-off command on the partition and then on the top, draws the
+virus IR maps and runs the project's own checks; the design is signed off only
+when it ends with SIGNOFF PASS at both levels and every check passed. Other
+targets:
 
 | target | does |
 |---|---|
 | `make bench` | the testbench's twelve runs through the sign-off command |
 | `make bench-four-state` | the same runs in the four-state simulator |
-| `make part-place`, `make top-place` | synthesis, floorplan, power grid, scan and placement |
-| `make part-views` | the partition's abstract and per-corner timing views |
-| `make part-ir`, `make top-ir` | the first static IR maps |
+| `make part-final`, `make top-final` | each level from synthesis through the tree, routing and fill to the final report and GDS |
+| `make part-views` | the partition's abstract and a timing view for each corner |
+| `make flat-timing` | timing of both levels' final netlists and parasitics together, every mode and corner |
+| `make layout-targets` | SLVT share, utilization, sizes and channels from the final layouts |
+| `make gate-checks` | scan shift through every chain and the four-state reset run, on the final netlists |
+| `make top-bumps` | the bump feed points of the top's drop analysis, from its routed layout |
 | `make model` | the two protocol models (needs the rumur package; outside CI) |
 
 Needed: the installed `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with its ASAP7 platform in `$FLOW_HOME`, OpenROAD,
-Verilator, and the synthesis, layout, simulation and equivalence tools that
-[tools/README.rst](tools/README.rst) names with their versions.
+KLayout, Verilator, and the synthesis, layout, simulation and equivalence
+tools that [tools/README.rst](tools/README.rst) names with their versions.
 
 ## Layout of the repository
 
@@ -94,12 +136,13 @@ Verilator, and the synthesis, layout, simulation and equivalence tools that
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top level |
 | `models/` | simulation models of the SRAM macro and the clock gate cell |
-| `tb/` | the testbench and its reference model |
+| `tb/` | the testbench and its reference model; `tb/gates/` the scan and reset harnesses |
 | `model/` | the protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement and picture scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and picture scripts |
 | `mk/`, `tools/` | make rules; everything that names the tools is under `tools/` |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
-| `scripts/` | the floorplan check and the landing check |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `signoff/` | sign-off configurations, the locked limits, the bump feed points and the open items |
+| `scripts/` | the project's own checks, `make ci` and `make signoff` |
+| `tests/cases/` | bad inputs of the project's checks, all written here |
+| `runs/` | the table of runs, the sign-off record and a record of each run that decided something |
 | `doc/` | specification, interface, integration notes, review table, models |
