@@ -72,6 +72,8 @@ Open, each with its cause in the named record:
   the partitions at zero power; the configuration now counts each at its own
   run's 24.82 mW ([runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)). The
   next work is a whole run of the top on this configuration.
+- `make signoff` has not yet run end to end from a clean checkout. Each of its
+  steps was run on the final layouts of this commit's flow.
 
 - The top holds 40,776 placed cells of its own against 16,000 planned, and
   22,570 of them are repair buffers, most of them hold buffers on the short
