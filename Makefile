@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 export BUILD FLOW_HOME
 
 include tools/tools.mk
+include mk/stamps.mk
 include mk/part.mk
 include mk/top.mk
 include mk/checks_layout.mk

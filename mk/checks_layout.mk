@@ -7,7 +7,7 @@ CHECKS_THREADS ?= 1
 
 # The partition's flow lists the libraries of each corner (every threshold at SS or FF, and the
 # SRAM's typical view at both) and the partition's die.
-$(CHECKS_BUILD)/flow_settings.txt: flow/ahs_part/config.mk
+$(CHECKS_BUILD)/flow_settings.txt: $(call stamp,checks_flow_settings,flow/ahs_part/config.mk $(TOOLS_DIR)/tools.mk,$(PART_FLOW_ARGS))
 	@mkdir -p $(CHECKS_BUILD)
 	@$(PART_FLOW) print-SLOW_LIB_FILES print-FAST_LIB_FILES print-DIE_AREA > $@.tmp && mv $@.tmp $@
 

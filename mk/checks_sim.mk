@@ -1,6 +1,9 @@
 ifndef SYNTH_EXE
 include tools/tools.mk
 endif
+ifndef STAMPS
+include mk/stamps.mk
+endif
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -14,7 +17,7 @@ GATE_MODELS = models/fakeregfile_128x64.sv
 .PHONY: gate-checks part-scan-shift top-scan-shift part-reset-state top-reset-state gate-checks-fail
 
 # kit cell models at every threshold, copied at run time
-$(GATE_CELLS): scripts/gate_cells.tcl
+$(GATE_CELLS): $(call stamp,gate_cells,scripts/gate_cells.tcl,$(ASAP7_DIR)/verilog/stdcell)
 	mkdir -p $(dir $@)
 	tclsh scripts/gate_cells.tcl $(ASAP7_DIR)/verilog/stdcell $@
 

@@ -1,6 +1,9 @@
 ifndef SYNTH_EXE
 include tools/tools.mk
 endif
+ifndef STAMPS
+include mk/stamps.mk
+endif
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -21,9 +24,12 @@ PART_NETLIST = $(PART_SYNTH)/ahs_part.v
 PART_WORK = $(abspath $(PART_BUILD))/flow
 PART_RESULTS = $(PART_BUILD)/flow/results/asap7/ahs_part/base
 PART_PLACED = $(PART_RESULTS)/3_place.def
-PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_part/config.mk) \
+PART_FLOW_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_part/config.mk) \
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(PART_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST)) ROUTER_CTS_LIMITS="$(PART_ROUTER_CTS_LIMITS)"
+PART_FLOW = $(MAKE) --no-print-directory $(PART_FLOW_ARGS)
+# what every stage of the flow reads besides its own hooks
+PART_STAGE = flow/ahs_part/config.mk flow/ahs_part/wire_rc.tcl
 
 .PHONY: part-synth part-floorplan part-place part-cts part-route part-final part-views part-equivalence part-early part-check part-check-fails part-mode-timing \
   part-pictures part-ir part-ci part-clean
@@ -31,13 +37,13 @@ PART_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 # synthesis
 part-synth: $(PART_NETLIST)
 
-$(PART_NETLIST): $(PART_JSON) $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl
+$(PART_NETLIST): $(call stamp,part_synth,$(PART_JSON) $(PART_RTL) $(PART_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,$(PART_PARAMETERS) $(PART_CORES))
 	$(call synthesize,ahs_part,$(PART_SYNTH),$(PART_RTL),$(PART_PARAMETERS),constraints/ahs_part.sdc,$(PART_CORES))
 
 # floorplan, power grid and scan flops
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 
-$(PART_RESULTS)/2_floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(PART_HOOKS)
+$(PART_RESULTS)/2_floorplan.odb: $(call stamp,part_floorplan,$(PART_NETLIST) $(PART_SDC) $(PART_HOOKS),$(PART_FLOW_ARGS))
 	mkdir -p $(PART_RESULTS)
 	@echo floorplan of ahs_part in $(PART_RESULTS)
 	cp $(PART_NETLIST) $(PART_RESULTS)/1_2_yosys.v
@@ -48,7 +54,7 @@ $(PART_RESULTS)/2_floorplan.odb: $(PART_NETLIST) $(PART_SDC) $(PART_HOOKS)
 # placement and scan chains
 part-place: $(PART_PLACED)
 
-$(PART_PLACED): $(PART_RESULTS)/2_floorplan.odb
+$(PART_PLACED): $(call stamp,part_place,$(PART_RESULTS)/2_floorplan.odb $(PART_HOOKS),$(PART_FLOW_ARGS))
 	@echo placement of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-place > $(PART_BUILD)/place.log 2>&1 || (tail -30 $(PART_BUILD)/place.log; exit 1)
 
@@ -60,20 +66,20 @@ PART_FINAL = $(PART_RESULTS)/6_final.gds
 
 part-cts: $(PART_CTS)
 
-$(PART_CTS): $(PART_PLACED) $(addprefix flow/ahs_part/,config.mk cts_before.tcl cts_after.tcl)
+$(PART_CTS): $(call stamp,part_cts,$(PART_PLACED) $(PART_SDC) $(PART_STAGE) $(addprefix flow/ahs_part/,cts_before.tcl cts_after.tcl),$(PART_FLOW_ARGS))
 	@echo clock tree of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-cts > $(PART_BUILD)/cts.log 2>&1 || (tail -30 $(PART_BUILD)/cts.log; exit 1)
 	@grep "FLW-091\|^worst slack\|Latency\|Skew" $(PART_BUILD)/cts.log || true
 
 part-route: $(PART_ROUTED)
 
-$(PART_ROUTED): $(PART_CTS)
+$(PART_ROUTED): $(call stamp,part_route,$(PART_CTS) $(PART_STAGE),$(PART_FLOW_ARGS))
 	@echo routing of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-route > $(PART_BUILD)/route.log 2>&1 || (tail -30 $(PART_BUILD)/route.log; exit 1)
 
 part-final: $(PART_FINAL)
 
-$(PART_FINAL): $(PART_ROUTED)
+$(PART_FINAL) $(PART_RESULTS)/6_final.odb &: $(call stamp,part_final,$(PART_ROUTED) $(PART_STAGE),$(PART_FLOW_ARGS))
 	@echo final report and GDS of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-finish do-gds > $(PART_BUILD)/final.log 2>&1 || (tail -30 $(PART_BUILD)/final.log; exit 1)
 
@@ -90,12 +96,17 @@ PART_VIEW_LIBS_fast = FAST_LIB_FILES
 # The SRAM's view comes last, since the first library sets the units.
 PART_VIEW_LIBS_typical = TC_NLDM_LIB_FILES SRAM_LIB
 PART_VIEW_FILES = $(PART_VIEWS)/ahs_part.lef $(foreach corner,$(PART_VIEW_CORNERS),$(PART_VIEWS)/ahs_part_$(corner).lib)
-PART_VIEW_STAGE ?= $(lastword 3_place $(basename $(notdir $(wildcard $(addprefix $(PART_RESULTS)/,4_cts.odb 5_route.odb 6_final.odb)))))
+# They come from the final layout unless PART_VIEW_STAGE names an earlier stage's database (4_cts,
+# 5_route, or 3_place once it exists), whose parasitics file, where it has one, changes with it.
+PART_VIEW_STAGE ?= 6_final
 PART_VIEW_DB = $(abspath $(PART_RESULTS)/$(PART_VIEW_STAGE).odb)
 
 part-views: $(PART_VIEW_FILES)
 
-$(PART_VIEW_FILES) &: $(PART_PLACED) $(wildcard $(PART_VIEW_DB)) $(PART_SDC) flow/common/block_abstract.tcl flow/common/block_timing.tcl
+# Views copied in from another build (PART_VIEWS_GIVEN = 1, see mk/top.mk) are not made again.
+ifneq ($(PART_VIEWS_GIVEN),1)
+$(PART_VIEW_FILES) &: $(call stamp,part_views,$(PART_RESULTS)/$(PART_VIEW_STAGE).odb $(PART_SDC) \
+  flow/common/block_abstract.tcl flow/common/block_timing.tcl $(TOOLS_DIR)/tools.mk,$(PART_VIEW_STAGE) $(PART_FLOW_ARGS))
 	@echo views of ahs_part from $(PART_VIEW_STAGE) in $(PART_VIEWS)
 	@rm -f $(PART_VIEW_FILES) && mkdir -p $(PART_VIEWS)
 	@sed '/^\s*set_driving_cell/d' constraints/ahs_part.sdc > $(PART_VIEWS)/ahs_part.sdc
@@ -114,6 +125,7 @@ $(PART_VIEW_FILES) &: $(PART_PLACED) $(wildcard $(PART_VIEW_DB)) $(PART_SDC) flo
 	  for file in $(notdir $(PART_VIEW_FILES)); do test -s $$file || { echo "$$file was not written"; status=1; }; done; \
 	  [ $$status -eq 0 ] || { tail -5 abstract.log $(addsuffix .log,$(PART_VIEW_CORNERS)); rm -f $(notdir $(PART_VIEW_FILES)); }; \
 	  exit $$status
+endif
 
 # the placed netlist against the RTL
 part-equivalence: $(PART_PLACED)
@@ -157,7 +169,7 @@ part-pictures: $(PART_PLACED)
 ifndef SRAM_POWER_VIEW
 SRAM_POWER_VIEW = $(BUILD)/views/$(SRAM_NAME).lib
 
-$(SRAM_POWER_VIEW): flow/common/sram_view.tcl
+$(SRAM_POWER_VIEW): $(call stamp,sram_power_view,flow/common/sram_view.tcl,$(ASAP7_LIB_DIR)/$(SRAM_NAME).lib)
 	mkdir -p $(dir $@)
 	tclsh flow/common/sram_view.tcl $(ASAP7_LIB_DIR)/$(SRAM_NAME).lib $@
 endif

@@ -1,6 +1,9 @@
 ifndef SYNTH_EXE
 include tools/tools.mk
 endif
+ifndef STAMPS
+include mk/stamps.mk
+endif
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
@@ -43,11 +46,15 @@ TOP_REPORTS = $(TOP_BUILD)/flow/reports/asap7/ahs_top/base
 TOP_FLOORPLAN = $(TOP_RESULTS)/2_floorplan.def
 TOP_PLACED = $(TOP_RESULTS)/3_place.def
 TOP_PICTURES = $(TOP_BUILD)/pictures
-TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_top/config.mk) \
+TOP_FLOW_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_top/config.mk) \
   WORK_HOME=$(TOP_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(TOP_LAYOUT_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(TOP_NETLIST)) PART_LEF=$(abspath $(PART_LEF)) \
   PART_LIB_SLOW="$(abspath $(PART_LIB_SLOW))" PART_LIB_FAST="$(abspath $(PART_LIB_FAST))" \
   ROUTER_CTS_LIMITS="$(TOP_ROUTER_CTS_LIMITS)" ROUTER_SETTINGS_TCL=$(ROUTER_SETTINGS_TCL)
+TOP_FLOW = $(MAKE) --no-print-directory $(TOP_FLOW_ARGS)
+# what every stage of the flow reads besides its own hooks: the settings, the wire model, the
+# constraints and the partition's views
+TOP_STAGE = flow/ahs_top/config.mk flow/ahs_top/wire_rc.tcl $(TOP_SDC) $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST)
 
 .PHONY: top-bumps top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-ir top-readme-picture top-mode-timing top-clean
 
@@ -59,13 +66,13 @@ top-synth: $(TOP_NETLIST)
 $(TOP_NETLIST): private ASAP7_SLOW_LIBS += $(PART_LIB_SLOW)
 $(TOP_NETLIST): private ASAP7_LEFS += $(PART_LEF)
 $(TOP_NETLIST): private export SYNTH_BLACKBOXES = ahs_part
-$(TOP_NETLIST): $(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOP_PART_VIEWS)
+$(TOP_NETLIST): $(call stamp,top_synth,$(TOP_JSON) $(TOP_RTL) $(TOP_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk $(TOP_PART_VIEWS),$(TOP_PARAMETERS) $(TOP_CORES))
 	$(call synthesize,ahs_top,$(TOP_SYNTH),$(TOP_RTL),$(TOP_PARAMETERS),$(TOP_SDC),$(TOP_CORES))
 
 # floorplan, power grid and scan flops
 top-floorplan: $(TOP_FLOORPLAN)
 
-$(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(TOP_PART_VIEWS)
+$(TOP_FLOORPLAN): $(call stamp,top_floorplan,$(TOP_NETLIST) $(TOP_STAGE) $(TOP_HOOKS) $(TOP_PART_VIEWS),$(TOP_FLOW_ARGS))
 	mkdir -p $(TOP_RESULTS)
 	@echo floorplan of ahs_top in $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
@@ -76,13 +83,13 @@ $(TOP_FLOORPLAN): $(TOP_NETLIST) $(TOP_SDC) $(TOP_HOOKS) $(TOP_PART_VIEWS)
 # placement and scan chains
 top-place: $(TOP_PLACED) $(TOP_PICTURES)/ahs_top_placed.png
 
-$(TOP_PLACED): $(TOP_FLOORPLAN)
+$(TOP_PLACED): $(call stamp,top_place,$(TOP_FLOORPLAN) $(TOP_STAGE) $(TOP_HOOKS),$(TOP_FLOW_ARGS))
 	@echo placement of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) do-place > $(TOP_BUILD)/place.log 2>&1 || (tail -30 $(TOP_BUILD)/place.log; exit 1)
 	@grep "^\[INFO FLW-0933" $(TOP_BUILD)/place.log || true
 	@cat $(TOP_REPORTS)/3_place_summary.rpt
 
-$(TOP_PICTURES)/ahs_top_placed.png: $(TOP_PLACED) flow/ahs_top/picture.tcl
+$(TOP_PICTURES)/ahs_top_placed.png: $(call stamp,top_placed_picture,$(TOP_PLACED) $(PART_LEF) flow/ahs_top/picture.tcl,)
 	mkdir -p $(TOP_PICTURES)
 	@PLACED_DEF=$(TOP_PLACED) PART_LEF=$(PART_LEF) PICTURE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/ahs_top/picture.tcl > $(TOP_PICTURES)/picture.log 2>&1
@@ -100,7 +107,7 @@ top-early: $(TOP_PLACED) $(TOP_MODE_SDC)
 
 # static IR map of the floorplan at the estimated virus power
 # The partitions' power is their placed netlist's at the same activity, with 2.0 mW for each SRAM.
-$(TOP_PICTURES)/part_power.log: $(PART_PLACED_DEF) flow/ahs_top/part_power.tcl
+$(TOP_PICTURES)/part_power.log: $(call stamp,top_part_power,$(PART_PLACED_DEF) flow/ahs_top/part_power.tcl,$(TOP_IR_ACTIVITY) $(TOP_CORES))
 	mkdir -p $(TOP_PICTURES)
 	@PART_DEF=$(PART_PLACED_DEF) IR_ACTIVITY=$(TOP_IR_ACTIVITY) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_init -threads $(TOP_CORES) flow/ahs_top/part_power.tcl > $@.tmp 2>&1 \
@@ -126,21 +133,21 @@ TOP_FINAL = $(TOP_RESULTS)/6_final.def
 
 top-cts: $(TOP_CTS)
 
-$(TOP_CTS): $(TOP_PLACED) $(addprefix flow/ahs_top/,cts_before.tcl cts_after.tcl clock_report.tcl)
+$(TOP_CTS): $(call stamp,top_cts,$(TOP_PLACED) $(TOP_STAGE) $(addprefix flow/ahs_top/,cts_before.tcl cts_after.tcl clock_report.tcl),$(TOP_FLOW_ARGS))
 	@echo clock tree of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	@grep "^slack at" $(TOP_BUILD)/cts.log || true
 
 top-grt: $(TOP_GLOBAL_ROUTE)
 
-$(TOP_GLOBAL_ROUTE): $(TOP_CTS) $(addprefix flow/ahs_top/,route_layers.tcl route_again.tcl)
+$(TOP_GLOBAL_ROUTE): $(call stamp,top_grt,$(TOP_CTS) $(TOP_STAGE) $(addprefix flow/ahs_top/,route_layers.tcl route_again.tcl) $(TOOLS_DIR)/router_settings.tcl,$(TOP_FLOW_ARGS))
 	@echo global route of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || (tail -30 $(TOP_BUILD)/grt.log; exit 1)
 	@grep "^slack at\|overflow" $(TOP_BUILD)/grt.log | tail -12 || true
 
 top-route: $(TOP_ROUTED)
 
-$(TOP_ROUTED): $(TOP_GLOBAL_ROUTE)
+$(TOP_ROUTED): $(call stamp,top_route,$(TOP_GLOBAL_ROUTE) $(TOP_STAGE),$(TOP_FLOW_ARGS))
 	@echo detailed route of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_BUILD)/route.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/route.log; exit 1)
@@ -155,18 +162,18 @@ TOP_GDS = $(TOP_RESULTS)/6_final.gds
 
 top-final: $(TOP_GDS) $(TOP_PICTURES)/ahs_top_routed.png
 
-$(TOP_FINAL): $(TOP_ROUTED) $(addprefix flow/ahs_top/,final_layers.tcl final_ir.tcl)
+$(TOP_FINAL): $(call stamp,top_final,$(TOP_ROUTED) $(TOP_STAGE) $(addprefix flow/ahs_top/,final_layers.tcl final_ir.tcl),$(TOP_FLOW_ARGS))
 	@echo final report of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) do-final > $(TOP_BUILD)/final.log 2>&1 || (tail -30 $(TOP_BUILD)/final.log; exit 1)
 	@grep "Worstcase voltage\|Average IR drop\|Worstcase IR drop\|PSM-0021" $(TOP_BUILD)/final.log || true
 
-$(TOP_GDS): $(TOP_FINAL) $(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(PART_GDS))
+$(TOP_GDS): $(call stamp,top_gds,$(TOP_FINAL) flow/ahs_top/config.mk $(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(PART_GDS)),$(TOP_FLOW_ARGS) $(TOP_GDS_WITHOUT_PARTITIONS))
 	@echo GDS of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) TOP_GDS_WITHOUT_PARTITIONS=$(TOP_GDS_WITHOUT_PARTITIONS) \
 	  PART_GDS=$(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(abspath $(PART_GDS))) do-gds > $(TOP_BUILD)/gds.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/gds.log; exit 1)
 
-$(TOP_PICTURES)/ahs_top_routed.png: $(TOP_FINAL) flow/ahs_top/routed_picture.tcl
+$(TOP_PICTURES)/ahs_top_routed.png: $(call stamp,top_routed_picture,$(TOP_FINAL) $(PART_LEF) flow/ahs_top/routed_picture.tcl,)
 	mkdir -p $(TOP_PICTURES)
 	@ROUTED_DEF=$(TOP_FINAL) PART_LEF=$(PART_LEF) PICTURE=$@ FLOW_HOME=$(FLOW_HOME) QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init flow/ahs_top/routed_picture.tcl > $(TOP_PICTURES)/routed_picture.log 2>&1

@@ -34,7 +34,7 @@ step() {
 # pending list, still exits 0, so the verdict line is read here.
 signoff_level() {
   local level="$1"
-  signoff run "signoff/$level.toml" -D "build=$build" -j 4 --out "$build/signoff/$level" | tee "$logs/$level.verdict"
+  signoff run "signoff/$level.toml" -D "build=$build" -j "${SIGNOFF_JOBS:-4}" --out "$build/signoff/$level" | tee "$logs/$level.verdict"
   tail -1 "$logs/$level.verdict" | grep -q "^SIGNOFF PASS"
 }
 

@@ -112,8 +112,16 @@ the placed netlists and of their broken copies, and the testbench's runs in the
 four-state simulator. `make signoff` rebuilds both levels from the checkout to
 GDS, runs the sign-off command on the partition and then on the top, draws the
 virus IR maps and runs the project's own checks; the design is signed off only
-when it ends with SIGNOFF PASS at both levels and every check passed. Other
-targets:
+when it ends with SIGNOFF PASS at both levels and every check passed
+(`SIGNOFF_JOBS` sets the sign-off command's parallel jobs, 4 by default).
+
+Results go to `$(BUILD)`, by default `build/`, made by hand as a link to a
+folder outside the checkout. Each stage of the flow depends on a stamp in
+`$(BUILD)/stamps` that holds the checksums of its inputs and its settings
+([mk/stamps.mk](mk/stamps.mk)); the stamp is written again only when one of
+them changes, so a stage is redone when an input's content changes, not when
+only its date does, and each stage starts from the database that the stage
+before it saved. Other targets:
 
 | target | does |
 |---|---|
