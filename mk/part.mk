@@ -7,7 +7,9 @@ endif
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-PART_CORES ?= 4
+# Threads of synthesis and of every stage of the flow. The signed-off layout was made with six, and
+# the flow repeats a run exactly only at the same count.
+PART_CORES ?= 6
 PART_PARAMETERS ?=
 PART_PROVE_SECONDS ?= 120
 PART_IR_ACTIVITY ?= 0.2

@@ -7,6 +7,8 @@ endif
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
+# Threads of synthesis and checks, and of every stage of the flow. The routed top was made with 4
+# and 8, and the flow repeats a run exactly only at the same counts.
 TOP_CORES ?= 4
 TOP_LAYOUT_CORES ?= 8
 TOP_PARAMETERS ?=
