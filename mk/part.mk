@@ -81,7 +81,7 @@ $(PART_ROUTED): $(call stamp,part_route,$(PART_CTS) $(PART_STAGE),$(PART_FLOW_AR
 
 part-final: $(PART_FINAL)
 
-$(PART_FINAL) $(PART_RESULTS)/6_final.odb &: $(call stamp,part_final,$(PART_ROUTED) $(PART_STAGE),$(PART_FLOW_ARGS))
+$(PART_FINAL) $(PART_RESULTS)/6_final.odb &: $(call stamp,part_final,$(PART_ROUTED) $(PART_STAGE) flow/common/macro_pin_clearance.tcl,$(PART_FLOW_ARGS))
 	@echo final report and GDS of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-finish do-gds > $(PART_BUILD)/final.log 2>&1 || (tail -30 $(PART_BUILD)/final.log; exit 1)
 

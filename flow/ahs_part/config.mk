@@ -89,6 +89,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 
+# final layout
+# Supply vias whose M4 pads stand closer than M4's spacing to an SRAM's signal
+# pins are taken out of the routed layout before the final report
+# (flow/common/macro_pin_clearance.tcl).
+export POST_DENSITY_FILL_TCL = $(COMMON_FLOW_DIR)/macro_pin_clearance.tcl
+
 # GDS
 # The SRAM has a LEF and no layout of its own.
 export GDS_ALLOW_EMPTY = fakeregfile.*
