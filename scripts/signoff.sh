@@ -32,9 +32,13 @@ step() {
 
 # A level is signed off only with SIGNOFF PASS. OPEN, with every miss on the
 # pending list, still exits 0, so the verdict line is read here.
+# SIGNOFF_RECORD names the levels whose figures go to runs/signoff.csv; the
+# others' figures are compared with the rows there.
 signoff_level() {
-  local level="$1"
-  signoff run "signoff/$level.toml" -D "build=$build" -j "${SIGNOFF_JOBS:-4}" --out "$build/signoff/$level" | tee "$logs/$level.verdict"
+  local level="$1" record=()
+  [[ " ${SIGNOFF_RECORD:-} " == *" $level "* ]] && record=(--record)
+  signoff run "signoff/$level.toml" -D "build=$build" -j "${SIGNOFF_JOBS:-4}" "${record[@]}" \
+    --out "$build/signoff/$level" | tee "$logs/$level.verdict"
   tail -1 "$logs/$level.verdict" | grep -q "^SIGNOFF PASS"
 }
 

@@ -14,9 +14,12 @@ gds = "$build/ahs_top/flow/results/asap7/ahs_top/base/6_final.gds"
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.sv"]
 
+# the hardened partition: its abstract, its views and its own layout, whose whole sign-off run the
+# levels check reads under build/signoff/ahs_part
 [[macro]]
 name = "ahs_part"
 lef = "$build/ahs_part/views/ahs_part.lef"
+gds = "$build/ahs_part/flow/results/asap7/ahs_part/base/6_final.gds"
 lib = { slow = "$build/ahs_part/views/ahs_part_slow.lib", typical = "$build/ahs_part/views/ahs_part_typical.lib", fast = "$build/ahs_part/views/ahs_part_fast.lib" }
 
 # AHB-Lite inputs that the register port ignores by its specification

@@ -113,7 +113,9 @@ four-state simulator. `make signoff` rebuilds both levels from the checkout to
 GDS, runs the sign-off command on the partition and then on the top, draws the
 virus IR maps and runs the project's own checks; the design is signed off only
 when it ends with SIGNOFF PASS at both levels and every check passed
-(`SIGNOFF_JOBS` sets the sign-off command's parallel jobs, 4 by default).
+(`SIGNOFF_JOBS` sets the sign-off command's parallel jobs, 4 by default, and
+`SIGNOFF_RECORD` names the levels whose figures go to `runs/signoff.csv`;
+the other levels' figures are compared with the rows there).
 
 Results go to `$(BUILD)`, by default `build/`, made by hand as a link to a
 folder outside the checkout. Each stage of the flow depends on a stamp in
