@@ -8,6 +8,9 @@
 # $(call stamp,name,input files,settings) defines the stamp's rule and gives its
 # path, to stand in a rule's prerequisites. The settings are text, such as the
 # flow's command line, and may not hold a single quote.
+#
+# make -n runs no recipe, the stamps' checks included, so it lists every stage
+# below a stamp, whether or not its inputs changed.
 
 STAMPS = $(BUILD)/stamps
 
