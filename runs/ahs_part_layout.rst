@@ -83,3 +83,35 @@ cells, taps and SRAMs fill 57.0% of the core, against 54% at placement; the
 clock tree and repair add the difference. SLVT cells are 6.9% of the cells.
 
 The sign-off run of this layout is in ``runs/ahs_part_signoff.rst``.
+
+Supply vias beside the SRAM's pins (run 13)
+-------------------------------------------
+
+The top's first whole sign-off run found 36 markers of M4.S.2, the kit's 40 nm
+M4 spacing, at the same place in each partition of its drawn windows, at
+57.77 um of the partition's width, every 2.3 um up the west SRAM::
+
+    fail rule/M4.S.2: 36 of 'Min. horizontal spacing between M4 : 40nm' at (62.95, 230.02) in ahs_top,
+         (62.98, 230.02) in ahs_top, (62.95, 232.32) in ahs_top and 33 more
+
+The SRAM grid's M5 straps over each SRAM start 0.5 um from its west edge, every
+1.08 um. The west SRAM is mirrored, so its pins face east, and its last VDD
+strap stands 108 nm from the pin edge. Each of that strap's vias to an M4
+supply bar has a pad that reaches 56 nm from the edge; the router reaches each
+24 nm pin on M4 from outside, and where a pin shares the pad's height the two
+shapes stood 32 nm apart. The partition's own run had drawn none of the 36 of
+its 126 windows there.
+
+``flow/common/macro_pin_clearance.tcl``, sourced on the routed database before
+the final report, removes every supply via whose pad on the pins' layer lies
+within 40 nm of a macro's signal pin, and stops the flow if a supply bar would
+lose its last via. It removed 25 vias, all on that strap; each bar keeps its
+vias to the other seven straps. The netlist, the parasitics and the
+partition's abstract and timing views are byte for byte those of run 12, so
+the top was merged again into a new GDS and not laid out again. Moving the
+straps instead would have changed the routing over the SRAM, and with it the
+views and the whole top.
+
+``make signoff`` from a clean checkout of commit 1ae0cad rebuilt this layout
+(synthesis to GDS in 376 s on six threads) and its sign-off run passed
+(``runs/ahs_part_signoff.rst``).

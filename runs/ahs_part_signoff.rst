@@ -1,6 +1,30 @@
 Partition: whole sign-off run
 =============================
 
+The run on the final layout
+---------------------------
+
+``SIGNOFF_JOBS=8 SIGNOFF_RECORD=ahs_top make signoff`` on a clean checkout of
+commit 1ae0cad rebuilt the partition from its RTL (run 13 of
+``runs/ahs_part_layout.rst``, run 12 with 25 supply vias taken out beside the
+west SRAM's pins) and ran ``signoff run signoff/ahs_part.toml -j 8`` on it,
+which ended after 2,800 s::
+
+    SIGNOFF PASS ahs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its record check compared the run's 19 main figures with the row of the run
+below and found each within 2%; they are equal, since the netlist and the
+parasitics are unchanged. The drop on VDD stayed 0.209%; the drawn map
+``ahs_part_virus_ir_vdd.png`` is this run's. The drc check drew the same 36
+windows as before and found no violation, with 25,911 stock markers (four
+fewer, where vias went). Two more draws of 36 windows each, ``--only drc --seed
+2`` and ``--seed 3`` on the same layout, passed too. The partition's M4.S.2 markers
+were found by the top's run, whose windows fall on the partitions' copies
+(``runs/ahs_part_layout.rst``, run 13).
+
+The run on run 12
+-----------------
+
 ``signoff run signoff/ahs_part.toml -j 4 --record`` on the layout of run 12
 (``runs/ahs_part_layout.rst``), from the configuration of commit e889dc5, ended::
 

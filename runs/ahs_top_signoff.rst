@@ -5,7 +5,8 @@ Run 34 of the top is the layout of ``runs/ahs_top_routing.rst`` run again on
 the routed partition's views (``ahs_part`` run 12), with the test ports'
 budgets of both sign-off modes in the flow's constraints. From synthesis to
 the GDS it took 4 min 14 s on eight threads. The GDS holds the eight
-partitions' GDS.
+partitions' GDS, now that of partition run 13, whose views are run 12's, so
+the top was only merged again.
 
 =============  ============  ============  ==========  ========  ===========
 stage          setup at SS   hold at SS    hold at FF  overflow  violations
@@ -27,7 +28,8 @@ Flat timing
 ``make flat-timing`` reads the top's ``6_final.v`` and ``6_final.spef`` and the
 partition's, once for each of the eight copies, and times each mode at each
 corner in a session of its own (about 1.5 minutes each). Every loaded net was
-annotated.
+annotated. The flat_timing step of ``make signoff`` (below) gave the same
+figures.
 
 =====  ======  ================  ==============
 mode   corner  setup             hold
@@ -60,21 +62,79 @@ On the final netlists and layouts of both levels:
 Sign-off
 --------
 
-``signoff run signoff/ahs_top.toml -j 8 --record`` on run 34, with the
-partition's signed-off views and GDS, was started from the configuration of
-commit cd712b3. When this record was written it had passed every check it had
-finished, and drc, levels, goals and record were still running::
+``SIGNOFF_JOBS=8 SIGNOFF_RECORD=ahs_top make signoff`` on a clean checkout of
+commit 1ae0cad laid out both levels again, each byte for byte as before in
+its netlist, DEF and parasitics (the top's GDS holds the partition of run 13),
+and ran ``signoff run signoff/ahs_top.toml -j 8 --record`` after the
+partition's run had passed. It ended after 4,579 s::
 
-    PASS  size, placement, structure, design, equiv, grid, lvs, crossings (10 of 10),
-          macros, parasitics, electrical, slack (36 of 36), corners, rtl, coverage,
-          bench, exceptions, clocks (13 of 13), constrained, sdc (22 of 22),
-          routing, power, gatesim (24 of 24), ir, mutants
+    SIGNOFF PASS ahs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
+The run wrote the top's row of ``runs/signoff.csv``, so its record check had
+nothing to compare. Every step of ``make signoff`` passed::
+
+    PASS part_layout (376 s)
+    PASS ahs_part_signoff (2800 s)
+    PASS part_virus_ir (2 s)
+    PASS top_layout (303 s)
+    PASS ahs_top_signoff (4579 s)
+    PASS top_virus_ir (15 s)
+    PASS flat_timing (145 s)
+    PASS layout_targets (3 s)
+    PASS gate_checks (42 s)
+    9 passed, 0 failed
+
+=============  =========================================================================
+check          result
+=============  =========================================================================
+slack          setup +22.8 ps at SS (``mesh1_msg[79]`` to its input register), hold
+               +12.7 ps at FF (spine stage's valid to a lane's scan input), in both
+               modes, with the partitions timed by their views
+clocks         3,977 clock pins; slew 32.4 ps at TT (limit 60); port registers within
+               6.5 ps of their mean at SS (limit 55.6)
+power          217.9 mW over the virus run's window (158 to 726 ns), TT, with each
+               partition at 24.82 mW, its own run's
+ir             1.66% on VDD (11.6 mV) and 1.57% on VSS (11.0 mV), limit 2.1%; 2.07% at
+               1.25 times the virus power (goal 2.625%)
+drc            no violation; 289,737 markers in 14 rules that stock blocks break too, not
+               judged; the deck ran on 274 of 1,368 windows
+lvs            no open (43,331 nets), no short, every port labelled; the partitions
+               traced to their pins
+levels         the partition's run (``build/signoff/ahs_part/report.json``) says PASS on
+               this GDS and RTL
+coverage       lines 99.8%, branches 96.6%
+mutants        29 of 30 and 19 of 20 in control logic
+gatesim        all twelve runs on both netlists, from three random starts and all ones
+=============  =========================================================================
+
+The first whole run on this configuration, on the partition of run 12, failed
+one check::
+
+    FAIL  drc          3 of 4 items passed, 4707 s
+            fail rule/M4.S.2: 36 of 'Min. horizontal spacing between M4 : 40nm' at (62.95, 230.02) in ahs_top,
+                 (62.98, 230.02) in ahs_top, (62.95, 232.32) in ahs_top and 33 more; stock blocks have none
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    SIGNOFF FAIL ahs_top (not signed off): 27 passed; failed: drc; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The markers lay inside the partitions, beside the west SRAM's pins; the cause
+and the step on the routed partition that mended them are in
+``runs/ahs_part_layout.rst`` (run 13). The levels check had nothing to judge,
+since the configuration named no GDS for the partition; it now does (commit
+1ae0cad), and the check read the partition's passing run.
+
+Earlier runs
+------------
+
+The whole run of commit cd712b3 had passed every check it had finished when
+it was stopped, with drc, levels, goals and record still running.
 Its power and drop counted the partitions by their Liberty views, which have
 no power: 19.3 mW and 0.36% on VDD, the top's own cells alone. Left to its
 default, the command did not take the partitions' power from their own run,
 and naming that run's report under ``[[macro]]`` changed nothing. The
-configuration now gives each partition the 24.82 mW of its own run (commit
+configuration then named no GDS for the partition, so the command did not take
+it for a hardened block, whose default power is its own run's; with the GDS
+named, the explicit figure below was kept and that default was not tried. The
+configuration gives each partition the 24.82 mW of its own run (commit
 ceae186), and a run of the power and drop checks alone then gave::
 
     drop/VDD 1.6554 % (at most 2.1), 11.6 mV at u_part1 (211.086, 48.957)
@@ -82,7 +142,8 @@ ceae186), and a run of the power and drop checks alone then gave::
     figures: power_mw=217.87
 
 ``ahs_top_virus_ir_vdd.png`` and ``ahs_top_virus_ir_vss.png`` are that run's
-maps, from blue to red at the 2.1% share. The worst spot of each rail is the
+maps, and the run of ``make signoff`` above drew the same files, from blue to
+red at the 2.1% share. The worst spot of each rail is the
 point where the analysis sinks a partition's whole current, in its middle.
 Over the spine the drop is highest at the west end and the middle, over the
 dispatcher and the crossbar, at about half the share. No spot reaches the

@@ -173,3 +173,25 @@ in the shift mode's constraints, the early sign-off asked for its port entry
 entry was added in commit cd712b3. That clone's ``function_ahs_top`` step
 was stopped by hand with a sign-off run of the top that was restarted, and did
 not finish, so it counts for nothing.
+
+The landing check of commit 1ae0cad
+-----------------------------------
+
+The stages of both levels now depend on stamps of their inputs' content
+(``mk/stamps.mk``), and the partition's flow runs on six threads. ``bash
+.ci/run`` on a fresh clone of commit 1ae0cad, with an empty home, passed
+every step in 24.6 minutes, while ``make signoff`` ran on a second clone::
+
+    PASS function_ahs_part (833 s)
+    PASS bench_four_state (42 s)
+    PASS function_ahs_top (1475 s)
+    PASS part_place (113 s)
+    PASS top_early (609 s)
+    PASS part_equivalence (26 s)
+    PASS part_check (19 s)
+    PASS part_check_fails (39 s)
+    PASS part_early (212 s)
+    PASS checks_layout_fails (14 s)
+    PASS gate_checks (58 s)
+    PASS gate_checks_fail (57 s)
+    12 passed, 0 failed

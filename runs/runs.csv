@@ -56,3 +56,4 @@ ahs_top_signoff_33,ahs_top,signoff slack,15.9,0.0,16.1,0,0,,ahs_top_routing.rst
 ahs_top_cts_34,ahs_top,cts,2.8,0.0,22.1,,,,ahs_top_signoff.rst
 ahs_top_grt_34,ahs_top,global route,0.1,0.0,18.8,0,,,ahs_top_signoff.rst
 ahs_top_final_34,ahs_top,final,,,,0,0,,ahs_top_signoff.rst
+ahs_part_final_13,ahs_part,final,,,,0,0,,ahs_part_layout.rst

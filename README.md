@@ -19,16 +19,15 @@ rows along the spine, which holds the top's own cells and wires.
 
 ## Targets and results
 
-The partition is signed off: its whole sign-off run ends with SIGNOFF PASS
-([runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst)). The top's whole run,
-on the same partition layout, had passed every check it had finished when
-this was written (the list and the verdict are in
-[runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)); it counted the
-partitions' power at zero, so the top's drop comes from a run of the power and
-drop checks with each partition at its own run's power. Flat timing and the
-project's own checks pass on the final layouts of both levels. The design is
-therefore not yet signed off at the top. Figures come from commits 1c9f800 and
-later, and the runs named beside them.
+Both levels are signed off. `make signoff` on a clean checkout of commit
+1ae0cad rebuilt both levels from the RTL to GDS and ran the sign-off command
+on each: the partition's whole run ended with SIGNOFF PASS (29 passed,
+[runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst)), and then the top's,
+whose levels check read that run on the same GDS, with SIGNOFF PASS (29
+passed, [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)). Flat timing,
+the virus drop maps and the project's own checks passed in the same run, 9
+steps of 9. Figures come from that run of commit 1ae0cad unless a row names
+another.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -37,7 +36,7 @@ later, and the runs named beside them.
 | setup at SS, flat across both levels | met in every mode | +14.6 ps functional, +4,495.9 ps shift | `make flat-timing`, [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
 | hold at SS and FF, flat across both levels | met in every mode | +25.4 ps at SS, +5.1 ps functional and +0.2 ps shift at FF | `make flat-timing` |
 | partition setup and hold, sign-off | met | +8.2 ps and +12.3 ps | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
-| top setup and hold, sign-off (partitions by their views) | met | met in every mode and corner: setup and hold items 36 of 36 | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| top setup and hold, sign-off (partitions by their views) | met | +22.8 ps and +12.7 ps, slack items 36 of 36 | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
 | clock arrival at the top's port registers, flat | within 55.6 ps of the mean | 22.8 ps at SS | `make flat-timing` |
 | static IR drop at the virus power, partition share | 0.3% per rail | 0.209% VDD, 0.220% VSS | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
 | static IR drop at the virus power, top share | 2.1% per rail | 1.66% VDD, 1.57% VSS at 217.9 mW | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
@@ -47,7 +46,7 @@ later, and the runs named beside them.
 | placed instances, partition | 22,000 planned | 36,824 cells and 2 SRAMs, with 1,769 taps | [runs/ahs_part_layout.rst](runs/ahs_part_layout.rst) |
 | placed instances, top | 16,000 planned | 40,776 cells, 22,570 of them repair buffers, with 9,494 taps | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
 | die | about 460 x 200 um planned | 562.14 x 239.76 um | `make layout-targets` |
-| DRC and LVS | clean | partition: no DRC violation, LVS clean; top: LVS clean, DRC see the top record | sign-off runs |
+| DRC and LVS | clean | no violation and LVS clean at both levels, on the drawn windows (36 of 126 and 274 of 1,368) | sign-off runs |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
 SRAM, so the figures that touch the SRAMs are estimates. The top's own
@@ -61,19 +60,22 @@ to D-6); the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
 the testbench with twelve runs, 100% of the partition's lines and over 97% of
 its branches; both levels laid out to GDS on the designed floorplan, with
 scan chains, clock trees, routing on M1 to M6 and M1 to M7, fill, and the
-partition's abstract and one timing view for each corner; the partition's
-whole sign-off run (SIGNOFF PASS); flat timing in both modes at both corners; the project's
-own scan, reset and layout checks on the final layouts.
+partition's abstract and one timing view for each corner; the whole sign-off
+run of each level (SIGNOFF PASS at both); flat timing in both modes at both
+corners; the project's own scan, reset and layout checks on the final
+layouts; `make signoff` end to end from a clean checkout, which repeats both
+levels' netlists, DEF and parasitics byte for byte.
 
 Open, each with its cause in the named record:
 
-- The top's whole sign-off run has no verdict in this commit: it had passed
-  every check it had finished, drc among those still running, and it counted
-  the partitions at zero power; the configuration now counts each at its own
-  run's 24.82 mW ([runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)). The
-  next work is a whole run of the top on this configuration.
-- `make signoff` has not yet run end to end from a clean checkout. Each of its
-  steps was run on the final layouts of this commit's flow.
+- The drc check draws 36 of a die's windows or a fifth, whichever is more
+  (36 of 126 in the partition, 274 of 1,368 at the top). The partition's M4 spacing markers
+  beside its SRAM's pins were found only by the top's draw; two more draws of
+  the partition's windows (`--seed 2` and `3`) found none. Windows drawn by
+  none of the runs are not checked.
+- The top counts each partition at the 24.82 mW that the configuration gives
+  (`[power] macro_mw`), the partition's own run's figure; it must be written
+  again if the partition's power changes.
 
 - The top holds 40,776 placed cells of its own against 16,000 planned, and
   22,570 of them are repair buffers, most of them hold buffers on the short
