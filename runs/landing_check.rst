@@ -195,3 +195,23 @@ every step in 24.6 minutes, while ``make signoff`` ran on a second clone::
     PASS gate_checks (58 s)
     PASS gate_checks_fail (57 s)
     12 passed, 0 failed
+
+The landing check of commit bf0a091
+-----------------------------------
+
+``bash .ci/run`` on a fresh clone of commit bf0a091, with an empty home and
+nothing else running, passed every step in 20.4 minutes::
+
+    PASS function_ahs_part (674 s)
+    PASS bench_four_state (30 s)
+    PASS function_ahs_top (1223 s)
+    PASS part_place (88 s)
+    PASS top_early (456 s)
+    PASS part_equivalence (21 s)
+    PASS part_check (16 s)
+    PASS part_check_fails (27 s)
+    PASS part_early (179 s)
+    PASS checks_layout_fails (8 s)
+    PASS gate_checks (45 s)
+    PASS gate_checks_fail (44 s)
+    12 passed, 0 failed
