@@ -37,3 +37,8 @@ uncertainty_ns = [0.008, 0.033]
 figure = "ir_drop_at_125pct_power_pct"
 value = "ir_drop_pct * 1.25"
 max = 0.375
+
+# the outline at the RTL freeze: 54% utilization of the placed netlist at 24 entries, 131.868 x 88.560 um
+[[goal]]
+figure = "die_area_um2"
+max = 11700

@@ -71,3 +71,9 @@ max = 9
 figure = "ir_drop_at_125pct_power_pct"
 value = "ir_drop_pct * 1.25"
 max = 2.625
+
+# the outline at the RTL freeze: eight partitions of 131.868 x 88.560 um at 54% utilization,
+# channels at their 12 um bound, the routed spine of 52.38 um and the engine strips, 573.84 x 239.76 um
+[[goal]]
+figure = "die_area_um2"
+max = 137600
