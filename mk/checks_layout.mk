@@ -105,3 +105,60 @@ checks-layout-fails: $(CHECKS_BUILD)/flow_settings.txt
 	@$(call flat_run,func,slow,$(CHECKS_CASES)/flat_port_skew_top.v,$(CHECKS_CASES)/flat_heavy_wire_part.v,$(CHECKS_CASES)/flat_heavy_wire_top.spef,$(CHECKS_CASES)/flat_heavy_wire_part.spef,$(CHECKS_CASES)/flat_heavy_wire.sdc,$(CHECKS_CASES_BUILD)/port_skew.log) \
 	  && { echo "flat_port_skew: flat timing passed a port register clocked late"; exit 1; }; \
 	  $(call expect_failure,$(CHECKS_CASES_BUILD)/port_skew.log,^FAIL flat timing func slow: port registers of core_clk,flat_port_skew)
+
+# repair buffers
+# Every buffer that the flow added after synthesis is classed by the path that it serves, at both
+# levels. The layouts, their synthesized netlists and sign-off's parasitics come from REPAIR_FROM,
+# which may be another build, such as that of a clean make signoff run, and the tables are written here.
+.PHONY: repair-classes repair-classes-fails
+REPAIR_FROM ?= $(BUILD)
+REPAIR_BUILD = $(CHECKS_BUILD)/repair
+REPAIR_STAGES = clock_tree:4_cts global_route:5_1_grt detailed_route:5_route
+REPAIR_TOP_RESET = u_core_reset_sync.* u_fabric_reset_sync.* part_reset_n*
+REPAIR_PART_RESET = reset_q*
+
+# $(call repair_run,level,design,reset cells,slow views,fast views,database,synthesized netlist,log)
+repair_run = results=$(REPAIR_FROM)/$(2)/flow/results/asap7/$(2)/base; \
+  REPAIR_LEVEL=$(1) REPAIR_TABLE=$(REPAIR_BUILD)/$(2).txt REPAIR_DB=$(6) REPAIR_SYNTH=$(7) \
+  REPAIR_SDC=$$results/6_final.sdc REPAIR_RESET_CELLS="$(3)" \
+  REPAIR_SLOW_LIBS="$$(sed -n 's/^SLOW_LIB_FILES: //p' $(CHECKS_BUILD)/flow_settings.txt) $(4)" \
+  REPAIR_FAST_LIBS="$$(sed -n 's/^FAST_LIB_FILES: //p' $(CHECKS_BUILD)/flow_settings.txt) $(5)" \
+  REPAIR_SLOW_SPEF=$(REPAIR_FROM)/signoff/$(2)/parasitics/SS.spef REPAIR_FAST_SPEF=$(REPAIR_FROM)/signoff/$(2)/parasitics/FF.spef \
+  REPAIR_STAGES="placement $$results/3_place.v $(foreach stage,$(REPAIR_STAGES),$(word 1,$(subst :, ,$(stage))) $(REPAIR_BUILD)/$(2)_$(word 2,$(subst :, ,$(stage))).v)" \
+  $(ROUTER_EXE) -threads $(CHECKS_THREADS) -exit -no_init scripts/repair_classes.tcl > $(8) 2>&1
+
+# The flow writes no netlist at the clock tree and routing stages, so one is written from each database.
+# $(call stage_netlists,design)
+stage_netlists = for stage in $(foreach stage,$(REPAIR_STAGES),$(word 2,$(subst :, ,$(stage)))); do \
+  STAGE_DB=$(REPAIR_FROM)/$(1)/flow/results/asap7/$(1)/base/$$stage.odb STAGE_NETLIST=$(REPAIR_BUILD)/$(1)_$$stage.v \
+  $(ROUTER_EXE) -threads $(CHECKS_THREADS) -exit -no_init scripts/stage_netlist.tcl > $(REPAIR_BUILD)/$(1)_$$stage.log 2>&1 \
+  || { echo "$(1) $$stage: no netlist"; tail -3 $(REPAIR_BUILD)/$(1)_$$stage.log; exit 1; }; done
+
+# $(call repair_level,level,design,reset cells,slow views,fast views)
+define repair_level
+	@$(call stage_netlists,$(2))
+	@$(call repair_run,$(1),$(2),$(3),$(4),$(5),$$results/6_final.odb,$(REPAIR_FROM)/$(2)/synth/$(2).v,$(REPAIR_BUILD)/$(2).log); status=$$?; \
+	  grep "^FAIL\|^repair classes" $(REPAIR_BUILD)/$(2).log || tail -5 $(REPAIR_BUILD)/$(2).log; \
+	  [ $$status -eq 0 ] && grep -q "^repair classes $(1): [1-9]" $(REPAIR_BUILD)/$(2).log
+endef
+
+repair-classes: $(CHECKS_BUILD)/flow_settings.txt
+	@mkdir -p $(REPAIR_BUILD)
+	$(call repair_level,top,ahs_top,$(REPAIR_TOP_RESET),$(REPAIR_FROM)/ahs_part/views/ahs_part_slow.lib,$(REPAIR_FROM)/ahs_part/views/ahs_part_fast.lib)
+	$(call repair_level,part,ahs_part,$(REPAIR_PART_RESET),,)
+
+# the classes on bad inputs: a layout without its netlist, a missing netlist, and netlists of the
+# other level
+repair-classes-fails: $(CHECKS_BUILD)/flow_settings.txt
+	@mkdir -p $(CHECKS_CASES_BUILD) $(REPAIR_BUILD)
+	@$(call stage_netlists,ahs_top)
+	@$(call repair_run,top,ahs_top,,$(REPAIR_FROM)/ahs_part/views/ahs_part_slow.lib,$(REPAIR_FROM)/ahs_part/views/ahs_part_fast.lib,$$results/6_final.odb,$(REPAIR_FROM)/ahs_part/synth/ahs_part.v,$(CHECKS_CASES_BUILD)/repair_other.log) \
+	  && { echo "ahs_part.v: the classes took the partition's netlist for the top's"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/repair_other.log,^FAIL repair classes top: only .* do not belong together,ahs_part.v against the top)
+	@$(call repair_run,top,ahs_top,,$(REPAIR_FROM)/ahs_part/views/ahs_part_slow.lib,$(REPAIR_FROM)/ahs_part/views/ahs_part_fast.lib,$$results/6_final.odb,$(CHECKS_CASES_BUILD)/ahs_top_missing.v,$(CHECKS_CASES_BUILD)/repair_missing.log) \
+	  && { echo "ahs_top_missing.v: the classes ran without a netlist"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/repair_missing.log,^FAIL repair classes top: missing input,ahs_top_missing.v)
+	@export REPAIR_DEF=$(CHECKS_CASES)/ahs_top_no_netlist.def REPAIR_LEFS="$(CHECKS_LEFS)"; \
+	  $(call repair_run,top,ahs_top,,$(REPAIR_FROM)/ahs_part/views/ahs_part_slow.lib,$(REPAIR_FROM)/ahs_part/views/ahs_part_fast.lib,,$(REPAIR_FROM)/ahs_top/synth/ahs_top.v,$(CHECKS_CASES_BUILD)/repair_empty.log) \
+	  && { echo "ahs_top_no_netlist.def: the classes passed a layout without cells"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/repair_empty.log,^FAIL repair classes top: the layout holds no netlist,ahs_top_no_netlist.def)
