@@ -121,6 +121,7 @@ REPAIR_PART_RESET = reset_q*
 repair_run = results=$(REPAIR_FROM)/$(2)/flow/results/asap7/$(2)/base; \
   REPAIR_LEVEL=$(1) REPAIR_TABLE=$(REPAIR_BUILD)/$(2).txt REPAIR_DB=$(6) REPAIR_SYNTH=$(7) \
   REPAIR_SDC=$$results/6_final.sdc REPAIR_RESET_CELLS="$(3)" \
+  REPAIR_HOLD_MARGIN=$$(sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/$(2)/config.mk) \
   REPAIR_SLOW_LIBS="$$(sed -n 's/^SLOW_LIB_FILES: //p' $(CHECKS_BUILD)/flow_settings.txt) $(4)" \
   REPAIR_FAST_LIBS="$$(sed -n 's/^FAST_LIB_FILES: //p' $(CHECKS_BUILD)/flow_settings.txt) $(5)" \
   REPAIR_SLOW_SPEF=$(REPAIR_FROM)/signoff/$(2)/parasitics/SS.spef REPAIR_FAST_SPEF=$(REPAIR_FROM)/signoff/$(2)/parasitics/FF.spef \

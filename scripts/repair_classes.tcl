@@ -858,6 +858,9 @@ if {[llength $small_names]} {
 }
 
 # hold buffers by the slack of their ends
+# The flow pads hold to its own margin (REPAIR_HOLD_MARGIN, ps), so an end is counted both as it would
+# stand at sign-off without its hold buffers and against that margin.
+set hold_margin [setting REPAIR_HOLD_MARGIN 0]
 set hold_rows {}
 foreach key [lsearch -all -inline -index 0 [dict keys $classes] hold] {
   set members [dict get $classes $key]
@@ -875,6 +878,7 @@ foreach key [lsearch -all -inline -index 0 [dict keys $classes] hold] {
   set slack 0.0
   set worst 1e9
   set without 0
+  set without_margin 0
   foreach end [dict keys $ends] {
     set end_padding [hold_padding $end]
     set end_slack [get_property [timing_object $end] slack_min]
@@ -888,17 +892,20 @@ foreach key [lsearch -all -inline -index 0 [dict keys $classes] hold] {
     if {$end_slack - $end_padding >= 0} {
       incr without
     }
+    if {$end_slack - $end_padding >= $hold_margin} {
+      incr without_margin
+    }
   }
   if {$count} {
     lappend hold_rows [list [lindex $key 1] [llength $members] $count [format %.1f [expr {$padding / $count}]] \
-      [format %.1f [expr {$slack / $count}]] [format %.1f $worst] $without]
+      [format %.1f [expr {$slack / $count}]] [format %.1f $worst] $without $without_margin]
   }
 }
 set hold_rows [lsort -index 1 -integer -decreasing $hold_rows]
-lappend output "" [rst_table {"hold class" buffers ends "padding (ps)" "slack (ps)" "worst (ps)" "met without"} $hold_rows]
+lappend output "" [rst_table {"hold class" buffers ends "padding (ps)" "slack (ps)" "worst (ps)" "met without" "margin without"} $hold_rows]
 lappend output "padding is the mean delay of an end's hold buffers, slack its mean hold slack with them, over\
-modes and corners of the given SDC and parasitics, and met without counts the ends whose slack exceeds\
-their padding"
+modes and corners of the given SDC and parasitics, met without counts the ends whose slack exceeds\
+their padding, and margin without those that keep the flow's $hold_margin ps as well"
 
 # setup, slew and port buffers by the span and setup slack of their nets
 set design_rows {}
