@@ -176,6 +176,21 @@ proc driver {net} {
   return none
 }
 
+# the flop behind a driver, through any buffers and inverters, or nothing
+proc flop_behind {source} {
+  while {[lindex $source 0] eq "iterm"} {
+    set cell [[lindex $source 1] getInst]
+    if {[flop $cell]} {
+      return $cell
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} [[$cell getMaster] getName]]} {
+      break
+    }
+    set source [driver [input_net $cell]]
+  }
+  return ""
+}
+
 proc port_name {bterm} {
   regsub {\[.*} [$bterm getName] {}
 }
@@ -574,8 +589,8 @@ proc class_of {inst} {
     }
   }
   if {$scan} {
-    set launch [expr {[lindex $source 0] eq "iterm" ? [[lindex $source 1] getInst] : ""}]
-    if {$launch ne "" && [flop $launch] && $end_kinds eq {{SI pin}}} {
+    set launch [flop_behind $source]
+    if {$launch ne "" && $end_kinds eq {{SI pin}}} {
       set relations [lsort -unique [lmap end $ends { relation $launch [[lindex $end 1] getInst] }]]
       return [list $group "scan, [join $relations {, }]"]
     }
@@ -686,7 +701,7 @@ proc hold_padding {end} {
 }
 
 # scan links
-# Every SI pin of a flop is traced back through the repair buffers to the flop whose QN drives it.
+# Every SI pin of a flop is traced back through buffers and inverters to the flop whose QN drives it.
 # The stitch length is the distance between the two pins, as the chain was stitched by placement.
 set links [dict create]
 set stitch_total 0.0
@@ -701,11 +716,14 @@ foreach inst [$block getInsts] {
   set source [driver [$si getNet]]
   set buffers 0
   set hold 0
-  while {[lindex $source 0] eq "iterm" && [dict exists $repair [[lindex $source 1] getInst]]} {
+  while {[lindex $source 0] eq "iterm" && ![flop [[lindex $source 1] getInst]] &&
+         [regexp {^(BUF|INV|CKINV|HB)} [[[[lindex $source 1] getInst] getMaster] getName]]} {
     set buffer [[lindex $source 1] getInst]
-    incr buffers
-    if {[string match hold* [$buffer getName]]} {
-      incr hold
+    if {[dict exists $repair $buffer]} {
+      incr buffers
+      if {[string match hold* [$buffer getName]]} {
+        incr hold
+      }
     }
     set source [driver [input_net $buffer]]
   }
