@@ -135,6 +135,7 @@ before it saved. Other targets:
 | `make part-views` | the partition's abstract and a timing view for each corner |
 | `make flat-timing` | timing of both levels' final netlists and parasitics together, every mode and corner |
 | `make layout-targets` | SLVT share, utilization, sizes and channels from the final layouts |
+| `make repair-classes` | every buffer added after synthesis at both levels, classed by the path it serves, from the final layouts of `REPAIR_FROM` (by default `$(BUILD)`), and `make repair-classes-fails` runs it on bad inputs ([runs/repair_buffers.rst](runs/repair_buffers.rst)) |
 | `make gate-checks` | scan shift through every chain and the four-state reset run, on the final netlists |
 | `make top-bumps` | the bump feed points of the top's drop analysis, from its routed layout |
 | `make model` | the two protocol models (needs the rumur package; outside CI) |
