@@ -12,7 +12,7 @@ include model/model.mk
 include mk/bench.mk
 include mk/checks_sim.mk
 
-.PHONY: ci function bench signoff clean
+.PHONY: ci function bench signoff handoff clean
 
 # landing checks, as .ci/run calls them
 ci:
@@ -27,8 +27,12 @@ function:
 signoff:
 	scripts/signoff.sh
 
+# hand-off views of both levels from their signed-off results
+handoff:
+	@$(MAKE) --no-print-directory -f mk/handoff.mk handoff
+
 bench:
 	signoff run signoff/ahs_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_ahs_top
 
 clean:
-	rm -rf $(BUILD)/ahs_part $(BUILD)/ahs_top $(BUILD)/signoff $(BUILD)/ci
+	rm -rf $(BUILD)/ahs_part $(BUILD)/ahs_top $(BUILD)/signoff $(BUILD)/ci $(BUILD)/handoff $(BUILD)/handoff_work
