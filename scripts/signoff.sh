@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # make signoff: rebuilds both levels from this checkout to GDS, runs the
-# sign-off command on the partition and then on the top, and the project's own
-# checks on the final layouts. Every step runs even when an earlier one failed,
+# sign-off command on the partition and then on the top, writes the hand-off
+# views, and runs the project's own checks on the final layouts. Every step runs even when an earlier one failed,
 # and the last line counts them. The design is signed off only when both
 # verdicts are SIGNOFF PASS and every step passed.
 set -uo pipefail
@@ -65,6 +65,7 @@ step part_virus_ir ir_pictures ahs_part "$part_results/6_final.def" 0.3
 step top_layout make --no-print-directory top-final top-bumps
 step ahs_top_signoff signoff_level ahs_top
 step top_virus_ir ir_pictures ahs_top "$top_results/6_final.def" 2.1
+step handoff make --no-print-directory -j 2 handoff
 step flat_timing make --no-print-directory -j 2 flat-timing
 step layout_targets make --no-print-directory layout-targets
 step gate_checks make --no-print-directory gate-checks
