@@ -4,41 +4,164 @@ Donnerel-AHS integration notes
 
 Each DDR5 channel of the processor has one Donnerel-AHS block, placed as one
 hard macro, ``ahs_top``, between the channel's mesh stop and its eight
-protocol engines. The block is 562.1 x 239.8 um. It routes signals on
-M1 to M7 and carries its own power grid on M8 and M9, fed from bumps over its
-whole area. Its ports, registers and behaviour are specified in *Donnerel-AHS
-interface*, and its design in *Donnerel-AHS specification*.
+protocol engines. The block is 562.14 x 239.76 um (``runs/ahs_top_signoff.rst``).
+It routes signals on M1 to M7 and carries its own power grid on M8 and M9.
+Its abstract obstructs M1 to M9 over the whole block (``runs/handoff.rst``), so
+the chip must not route over it.
+Its ports, registers and behaviour are specified in *Donnerel-AHS interface*,
+and its design in *Donnerel-AHS specification*.
+
+Measured figures in these notes come from the records under ``runs/``, each
+named where it is used. Figures that include the SRAMs are estimates (section What the
+figures rest on).
+
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of both levels into ``$(BUILD)/handoff/ahs_top``
+and ``$(BUILD)/handoff/ahs_part``, from the results that the sign-off runs
+judged, and ``make signoff`` runs it after the top's sign-off and its IR maps.
+It builds nothing of the layout. A view that is missing or cannot be written
+stops the target. What was handed over from the signed-off build, and the check
+of the SDC files, is recorded in ``runs/handoff.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - file (``LEVEL`` is ``ahs_top`` or ``ahs_part``)
+     - contents and source
+   * - ``LEVEL.gds``
+     - the level's final GDS (``6_final.gds``). The top's holds the
+       partition's own GDS, merged by the top's GDS step, and every standard
+       cell and the partition's cells are drawn in it. The SRAM
+       ``fakeregfile_128x64`` is an empty cell, since the kit gives it as an
+       abstract only.
+   * - ``LEVEL.lef``
+     - the abstract. The partition's is the one that the top was built on.
+       The top's is written from its final database in the same way: outline,
+       signal pins, the supply pins with the shapes of the grid, and M1 to M9
+       obstructed.
+   * - ``LEVEL_slow.lib``, ``_fast.lib``, ``_typical.lib``
+     - timing views at SS 0.63 V 100 C, FF 0.77 V 0 C and TT 0.70 V 25 C, each
+       written in a session of its own from the flow's SDC without its
+       driving cells, on the final database and the flow's parasitics. The
+       top's views read the partition's view of the same corner.
+   * - ``LEVEL.v``
+     - the final netlist (``6_final.v``), without the physical cells
+   * - ``LEVEL_slow.spef``, ``_fast.spef``, ``_typical.spef``
+     - the parasitics that the level's sign-off run extracted and timed with
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - the constraints of each mode, resolved for each corner (section
+       Constraints)
+   * - ``LEVEL_virus_ir_vdd_before.png``, ``_vss_before.png``
+     - the static drop of the virus run on the grid before the change, as
+       committed in ``runs/``
+   * - ``LEVEL_virus_ir_vdd_after.png``, ``_vss_after.png``
+     - the same on the signed-off grid, drawn by ``make signoff`` from the
+       level's sign-off run
+
+Parasitics
+----------
+
+Every SPEF comes from the kit's ``rcx_patterns.rules``, which holds a single
+process corner. The sign-off run of each level extracts once, with the cut
+layers' resistance set, and writes that extraction for SS, FF and TT, so the
+three files of a level are the same. The flow's own extraction in its final
+report uses the same rules file and feeds the timing views and flat timing, and
+it is not handed over. Wire resistance and capacitance therefore do not change
+with the corner, and the corners differ only in the cells' Liberty.
+
+Constraints
+-----------
+
+The project's mode constraints take each port budget from the register whose
+clock arrives nearest the mean of the built tree, which the timing session
+measures at its corner. The register differs from corner to corner, so each
+mode is written back once for every corner, with the reference register named
+in ``-reference_pin``. The files of one mode differ only in those pins. Each
+file stands alone: it sources nothing, names no path, sets the propagated
+clocks itself and gave the same worst setup and hold slack on the final netlist
+as the project's SDC, at both levels, in both modes and at every corner
+(``runs/handoff.rst``). Times are in ps and loads in fF, the units of the kit's
+Liberty, which the files do not state.
+
+
+Assembly of the top
+===================
+
+The top holds eight instances of one hardened partition, ``ahs_part``, in two
+rows of four along a central spine that runs west to east. ``u_part0`` to
+``u_part3`` form the south row, west to east, in R0, and ``u_part4`` to
+``u_part7`` the north row in MX, so that every partition has its engine edge
+outward and its spine edge inward. Engine ``e`` connects to ``u_part<e>``. The
+places are given in *Donnerel-AHS specification*, section Floorplan.
+
+Each partition is 131.868 x 88.56 um (``runs/ahs_top_floorplan.rst``). Its
+abstract has the signal pins on M5, the supply pins on M6 and obstructions on
+M1 to M6 (``runs/ahs_part_views.rst``), so the top routes over a partition only
+on M7 and runs every east-west wire in the 52.38 um spine
+(``runs/ahs_top_routing.rst``, run 25). The top's own cells sit mostly in the
+spine, and the engine ports' buffers in the strips along the north and south
+edges.
+
+The partition is timed at the top by its Liberty views in the top's own
+sign-off, and flat, from the final netlists and parasitics of both levels, in
+``make flat-timing``. Flat timing is the one that counts for the top:
+
+=====  ======  ============  ===========
+mode   corner  setup (ps)    hold (ps)
+=====  ======  ============  ===========
+func   SS      +14.6         +25.4
+func   FF      +206.6        +5.1
+shift  SS      +4,495.9      +25.4
+shift  FF      +5,673.5      +0.2
+=====  ======  ============  ===========
+
+These are the figures of ``runs/ahs_top_signoff.rst``. The top's sign-off with
+the partitions by their views gave +22.8 ps setup at SS, on ``mesh1_msg[79]``
+into its input register, and +12.7 ps hold at FF. A chip that times the block
+by the top's Liberty views sees the paths from and to the block's ports, with
+the partitions by their own views. The inner paths are covered by flat timing
+and by the two levels' sign-off runs (the partition's gave +8.2 ps setup and
++12.3 ps hold, ``runs/ahs_part_signoff.rst``).
 
 
 Placement and pins
 ==================
 
 The block is placed so that its west edge faces the mesh stop and its north
-and south edges face the engines. In the block's own frame engines 0 to 3
-abut the south edge and engines 4 to 7 the north edge, each beside the
-partition that serves it, because the engine ports have no retiming stage and 450 ps of budget
-outside the block.
+and south edges face the engines. Engines 0 to 3 abut the south edge and
+engines 4 to 7 the north edge, each beside the partition that serves it,
+because the engine ports have no retiming stage. The pins, as read from the
+top's abstract (``runs/handoff.rst``), are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 85
+   :widths: 14 10 76
 
    * - edge
+     - layer
      - pins
    * - west
-     - ``mesh0_*`` and ``mesh1_*``, at the spine (y from 93.7 to 142.8 um)
+     - M4
+     - ``mesh0_*`` at y 96.88 to 120.40 um and ``mesh1_*`` at y 120.11 to
+       143.44 um
    * - south
-     - engines 0 to 3, each beside its partition. ``core_clk``,
-       ``scan_clk``, ``core_rst_n`` and ``test_mode`` in the channel between
-       the second and third partitions, at x near 281 um.
+     - M5
+     - engines 0 to 3, each beside its partition, from x 60.11, 200.08,
+       340.04 and 480.01 um. ``core_clk``, ``scan_clk``, ``core_rst_n`` and
+       ``test_mode`` in the channel between ``u_part1`` and ``u_part2``, at x
+       280.76 to 281.34 um.
    * - north
-     - engines 4 to 7, each beside its partition
+     - M5
+     - engines 4 to 7, at the same x as engines 0 to 3
    * - east
-     - ``ahb_*``, ``fabric_clk``, ``fabric_rst_n``, ``scan_en``, and
-       ``scan_in`` and ``scan_out`` [35:0], at the spine
-
-The block obstructs M1 to M9 over its whole area. The chip must not route
-over it.
+     - M4
+     - ``ahb_*`` at y 96.78 to 134.12 um, ``fabric_clk`` and
+       ``fabric_rst_n`` at y 130.67 to 134.80 um, ``scan_en``, ``scan_in``
+       and ``scan_out`` [35:0] at y 93.71 to 146.03 um
 
 
 Clocks
@@ -46,68 +169,106 @@ Clocks
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 16 68
+   :widths: 16 14 70
 
    * - clock
-     - frequency
-     - what the chip must provide
+     - period
+     - source and use
    * - ``core_clk``
-     - 900 MHz
-     - the channel's DFI clock itself, a quarter of the DDR5-7200 clock,
-       delivered at the pin undivided. The block does no division. The mesh
-       stop's and the engines' port registers must run on the same clock,
-       and the chip balances their clock pins against the block's internal
-       insertion, which its timing views give.
+     - 1,111 ps
+     - the channel's DFI clock, a quarter of the DDR5-7200 clock, delivered
+       at the pin undivided. The block does no division. The mesh stop's and
+       the engines' port registers must run on this clock.
    * - ``fabric_clk``
-     - 500 MHz
+     - 2,000 ps
      - the AHB-Lite fabric's clock, asynchronous to ``core_clk``
    * - ``scan_clk``
-     - 100 MHz
-     - the tester's shift clock, used only with ``test_mode`` high
+     - 10,000 ps
+     - the tester's shift clock, selected for both trees by ``test_mode``
+       and held low otherwise
 
-The port budgets and uncertainties with which the block is closed are given
-in *Donnerel-AHS interface*, section Port timing. The chip closes the paths
-to the mesh stop and the engines with the block's timing views, which give
-every port's timing against the clock pin.
+``core_clk`` and ``scan_clk`` run from their south pins to the clock mux at
+the middle of the spine, and ``fabric_clk`` from its east pin to a second mux
+at the east end (*Donnerel-AHS specification*, section Clocking and reset).
+Neither mux is glitch-free.
 
-Both clocks must run while their resets are asserted, because every register
-in the block has a synchronous reset.
+The port budgets count from the mean clock arrival at the block's port
+registers, not from the clock pin. In flat timing that arrival is 535.8 ps at
+SS and 322.1 ps at FF, with every port register within 22.8 ps and 25.4 ps of
+it (``runs/ahs_top_signoff.rst``). The chip must balance the clock of the mesh
+stop's and the engines' port registers to that insertion, or take the
+difference out of its side of each budget. The Liberty views carry the
+insertion in their arcs, so a chip timed with them sees it directly.
 
 
-Resets
-======
+Port budgets
+============
+
+Each budget is the part of the cycle spent outside the block, as an input or
+output delay against the mean arrival above. The functional budgets are those
+of *Donnerel-AHS interface*, section Port timing, and the test ports' come from
+the mode constraints. All of them stand in the hand-off SDC, with the drivers
+and loads that the block was closed with.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 14 14 20 22
 
-   * - reset
-     - what the chip must provide
-   * - ``core_rst_n``
-     - active low, asserted and released at any time. It must stay low for
-       at least 8 ``core_clk`` cycles with the clock running. The engines and
-       the mesh stop of the channel must take the same core reset as the
-       block, asserted together with it, because a core reset clears every
-       message and credit in the block.
-   * - ``fabric_rst_n``
-     - active low, asserted and released at any time. It must stay low for
-       at least 8 ``fabric_clk`` cycles with the clock running. The AHB-Lite
-       master and interconnect that reach the block must be in reset while it
-       is, or must not address it then.
+   * - ports
+     - clock
+     - delay (ps)
+     - driver
+     - load
+   * - ``mesh?_valid``, ``mesh?_msg``, ``mesh?_credit``
+     - ``core_clk``
+     - 720
+     - ``BUFx4``
+     - 10 fF
+   * - ``eng?_issue_*``, ``eng?_cpl_*``
+     - ``core_clk``
+     - 450
+     - ``BUFx2``
+     - 4 fF
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 1,000
+     - ``BUFx4``
+     - 10 fF
+   * - ``scan_in``, ``scan_out`` in functional mode
+     - ``core_clk``
+     - 200
+     - ``BUFx4``
+     - 10 fF
+   * - every port but the clocks, resets and ``test_mode`` in shift mode
+     - ``scan_clk``
+     - 3,000
+     - ``BUFx4``
+     - 10 fF
 
-The block synchronizes both releases itself. The two resets are independent,
-and the outcome of each alone is given in *Donnerel-AHS interface*, section
-Resets. At power-up both clocks run, both resets are asserted, and they may
-be released in any order.
+Minimum delays are 0, so hold at a port counts from the mean arrival. The
+resets are bounded to one ``core_clk`` cycle from their pins, without a hold
+check, and the paths between ``core_clk`` and ``fabric_clk`` are bounded to
+one core cycle, without a hold check.
 
 
-Scan
-====
+Resets and test mode
+====================
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
+time. The block synchronizes each release in its own domain, and the clock of
+a domain must run while its reset is asserted. The outcome of each reset alone,
+and how long each must be held, are given in *Donnerel-AHS interface*, section
+Resets. The engines and the mesh stop of the channel must take the same core
+reset as the block, asserted together with it, because a core reset clears
+every message and credit in the block. The AHB-Lite master and interconnect
+must be in reset while the fabric reset is asserted, or must not address the
+block then. At power-up both clocks run, both resets are asserted, and they
+may be released in any order.
 
 Scan is full scan with muxed-D flops. ``test_mode`` high selects
 ``scan_clk`` for both the core and the fabric domain and bypasses the reset
-synchronizers, so the tester drives ``core_rst_n`` and ``fabric_rst_n``
-directly. ``scan_en`` also holds every clock gate open.
+synchronizers, so the tester drives both resets directly. ``scan_en`` also
+holds every clock gate open.
 
 .. list-table::
    :header-rows: 1
@@ -124,100 +285,114 @@ directly. ``scan_en`` also holds every clock gate open.
    * - shift
      - 1
      - 1
-     - chains shift at up to 100 MHz on ``scan_clk``
+     - chains shift at up to 100 MHz on ``scan_clk``, with both resets held
+       inactive
    * - capture
      - 1
      - 0
      - one or more ``scan_clk`` pulses capture the logic's response
 
-The functional and shift modes are timed at sign-off. Capture runs on the
-shift clock and is not timed as a mode of its own.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 22 20 36
-
-   * - chain ports
-     - contents
-     - planned length
-     - pins
-   * - ``[4p+k]``, p 0 to 7, k 0 to 3
-     - partition ``p``, chain ``k``
-     - about 1,920 flops
-     - east edge
-   * - ``[34:32]``
-     - top level, core domain
-     - about 1,140 flops
-     - east edge
-   * - ``[35]``
-     - top level, fabric domain
-     - about 200 flops
-     - east edge
-
-The chain lengths are planned values, and the stitched lengths are kept in
-the run records. No chain ends on a synchronizer's first stage, and every top
-chain stays in one functional domain.
-
+The functional and shift modes are timed. Capture runs on the shift clock and
+is timed within the shift mode, where ``scan_en`` is left free.
 ``test_mode`` must be static. It is set before the clocks start and changed
 only while both clocks are stopped or both resets are asserted, because the
 clock muxes that it drives are not glitch-free.
 
-
-Hand-off views
-==============
-
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 28 42 30
 
-   * - view
+   * - chain ports
      - contents
-   * - GDS
-     - the routed top with its eight partitions merged
-   * - LEF
-     - outline, pins and M1 to M9 obstructions of ``ahs_top``
-   * - Liberty
-     - timing of every port against its clock pin, at SS 0.63 V 100 C for
-       setup and at SS and FF for hold
-   * - netlist
-     - the final netlist of the top and of the partition
-   * - SPEF
-     - extracted parasitics of the top and of the partition
-   * - SDC
-     - the functional and the shift mode, arranged by clock and interface
+     - stitched length (flops)
+   * - ``[4p+3:4p]``, p 0 to 7
+     - partition ``p``, four chains
+     - 1,918 each
+   * - ``[34:32]``
+     - top level, ``core_clk`` domain
+     - 1,272, 1,272 and 1,273
+   * - ``[35]``
+     - top level, ``fabric_clk`` domain
+     - 152
 
-Partition abstract
-------------------
-
-The top is built on an abstract of ``ahs_part``, which all eight instances
-share. Its LEF has the 131.9 x 88.6 um outline, the spine-edge and
-engine-edge pins on M5, the clock pin at the centre of the spine edge, the
-supply pins on M6 and obstructions on M1 to M6, so the top routes over a
-partition only on M7. The north row uses the same abstract in MX. The
-partition's timing view for each corner is written in a session of its own
-from an SDC without ``set_driving_cell``. The timing that counts for the top
-is flat timing across the hierarchy, read from the final netlists and
-parasitics of both levels, not the abstract's.
+The lengths are those that the scan shift check counted on the final netlists
+(``runs/ahs_top_signoff.rst``). No chain ends on a synchronizer's first stage,
+and every top chain stays in one functional domain. The chains invert at every
+flop, since the scan flops have a QN output only.
 
 
 Power
 =====
 
 The block has one supply, ``VDD`` and ``VSS``, at the kit's nominal voltage,
-with no power domains and no switches. Its grid runs from M1 rails in the
-partitions to dense M8 and M9 straps at the top. The chip places bumps on a
-50 um pitch over the whole block, VDD and VSS alternating. The sites are
-centred on the block in 11 columns at x = 31.07 + 50i um and 5 rows at
-y = 18.26 + 50j um, with VDD where i + j is even and VSS elsewhere (28 VDD
-and 27 VSS bumps). Each bump lands on the block's M9 straps over its whole
-pad.
+with no power domains and no switches. The chip places bumps on a 50 um
+pitch over the whole block, VDD and VSS alternating, 28 VDD and 27 VSS bumps
+with 16 um pads (``runs/ahs_top_ir.rst``). The sign-off run's feed points lie
+under pads centred at x = 31.07 + 50i and y = 19.88 + 50j um in the block's
+frame, with VDD where i + j is even (``runs/handoff.rst``). Each pad must land
+on the block's M9 straps over its whole footprint.
 
-The block's static drop, from its bumps to its cells, is at most 3% of each
-rail at 1.25 times the virus power, shared as stated in *Donnerel-AHS
-specification*, section Power. The drop outside the bumps belongs to the
-chip's own budget. The virus power comes from the virus run and is handed
-over with the IR maps. Figures in it that include the SRAMs rest on a
-typical-only SRAM model and are estimates.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - layer
+     - straps
+   * - M8, M9
+     - 1.6 um every 8 um for each net, over the whole block
+   * - M7
+     - 0.544 um every 10.8 um, joined to the partitions' M6 supply pins
+   * - M5, M6
+     - 0.12 um every 2.16 um on M5 and 0.288 um every 4.32 um on M6,
+       outside the partitions
+   * - M1, M2
+     - rails in the top's own rows
+   * - inside a partition
+     - M1 and M2 rails, M5 and M6 straps every 2.7 um, and M5 straps every
+       1.08 um over each SRAM
+
+The top's straps are those of ``runs/ahs_top_ir.rst`` and the partition's
+those of ``runs/ahs_part_ir.rst``.
+
+The specification allows a static drop of 3% per rail at 1.25 times the virus
+power, which is 2.4% at the virus power itself. The drops of the two levels
+add, so the limit is shared as 0.3% per rail inside a partition and 2.1% per
+rail on the top's grid, from the bumps to the partitions' pins
+(*Donnerel-AHS specification*, section Power). The drop outside the bumps
+belongs to the chip's own budget.
+
+============  ==========  ================  ================  ========================
+level         power       VDD               VSS               worst rail, 1.25 times
+============  ==========  ================  ================  ========================
+``ahs_part``  24.82 mW    0.209%, 1.46 mV   0.220%, 1.54 mV   0.275%
+``ahs_top``   217.9 mW    1.66%, 11.6 mV    1.57%, 11.0 mV    2.07%
+============  ==========  ================  ================  ========================
+
+The partition's figures are those of ``runs/ahs_part_signoff.rst`` and the
+top's those of ``runs/ahs_top_signoff.rst``, both over the virus run's window
+from 158 to 726 ns at the typical corner. The top's power counts each
+partition at 24.82 mW, its own run's figure, and its drop runs to the
+partitions' pins. Added, the two levels' worst rails come to 2.34% at 1.25
+times the virus power (``runs/signoff.csv``), against the 3% of the
+specification. The maps before the grid change are committed with the record
+of that change, and the hand-off carries them beside the maps of the
+signed-off grid.
+
+
+What the figures rest on
+========================
+
+The SRAM ``fakeregfile_128x64`` has a single typical Liberty view, which the
+partition's timing reads at every corner. Its access time, setup and hold,
+and every slack through it, are therefore estimates, and the partition's
+constraints derate the SRAM's delays more than other cells' to cover part of
+that. Its Liberty also charges more power than the macro is taken to draw,
+about 5 mW at 900 MHz (``runs/ahs_top_ir.rst``), so every power and drop
+figure counts 2.0 mW for each SRAM instead (``runs/ahs_part_signoff.rst``).
+The partition's views, the top's views, flat timing and both levels' power and
+drop all rest on that model and on that figure, and so are estimates wherever
+the SRAMs enter. The SRAM's layout is not in the GDS, and the parasitics come
+from a rules file with one process corner.
 
 
 What a user must not do
