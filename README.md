@@ -95,7 +95,10 @@ Open, each with its cause in the named record:
   logic are listed in the sign-off report, each argued in
   [runs/landing_check.rst](runs/landing_check.rst), none proved.
 - No grid change was needed, so the virus drop maps stand for the grid before
-  and after a change.
+  and after a change. The hand-off takes the maps before the change from
+  `runs/<level>_virus_ir_vdd_before.png` and `_vss_before.png`, which are not
+  yet committed, so `make handoff` stops on them after writing every other
+  view ([runs/handoff.rst](runs/handoff.rst)).
 
 ## RTL freeze
 
@@ -113,9 +116,9 @@ and flat-timing checks on their bad inputs, the scan shift and reset runs of
 the placed netlists and of their broken copies, and the testbench's runs in the
 four-state simulator. `make signoff` rebuilds both levels from the checkout to
 GDS, runs the sign-off command on the partition and then on the top, draws the
-virus IR maps and runs the project's own checks; the design is signed off only
-when it ends with SIGNOFF PASS at both levels and every check passed
-(`SIGNOFF_JOBS` sets the sign-off command's parallel jobs, 4 by default, and
+virus IR maps, writes the hand-off views and runs the project's own checks; the
+design is signed off only when it ends with SIGNOFF PASS at both levels and
+every check passed (`SIGNOFF_JOBS` sets the sign-off command's parallel jobs, 4 by default, and
 `SIGNOFF_RECORD` names the levels whose figures go to `runs/signoff.csv`;
 the other levels' figures are compared with the rows there).
 
@@ -137,6 +140,7 @@ before it saved. Other targets:
 | `make layout-targets` | SLVT share, utilization, sizes and channels from the final layouts |
 | `make gate-checks` | scan shift through every chain and the four-state reset run, on the final netlists |
 | `make top-bumps` | the bump feed points of the top's drop analysis, from its routed layout |
+| `make handoff` | the hand-off views of both levels in `$(BUILD)/handoff` (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and corner, virus IR maps), from the signed-off results alone ([doc/integration.rst](doc/integration.rst)) |
 | `make model` | the two protocol models (needs the rumur package; outside CI) |
 
 Needed: the installed `signoff` command (the project's sign-off),
