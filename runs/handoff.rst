@@ -4,16 +4,18 @@ Hand-off views of both levels
 ``make -k -j 2 handoff`` ran on a copy of the build of the ``make signoff`` run
 of commit 1ae0cad (``runs/ahs_top_signoff.rst``). The copy holds that run's
 sign-off reports, SIGNOFF PASS at both levels with the recorded figures, and
-its final databases. It took 2 min 11 s and built every view but the four IR
-maps before the grid change, which are not yet in ``runs/``, so the target
-failed as it must::
+its final databases: the partition's layout of run 13
+(``runs/ahs_part_layout.rst``) and the top's of run 34, which that run laid out
+again byte for byte in netlist, DEF and parasitics. It took 2 min 11 s and
+built every view but the four IR maps before the grid change, which are not yet
+in ``runs/``, so the target failed as it must::
 
     runs/ahs_part_virus_ir_vdd_before.png is missing: the IR map before the grid change is committed with that change's record
     make[1]: *** [mk/handoff.mk:129: runs/ahs_part_virus_ir_vdd_before.png] Error 1
 
 With the views in place, ``make -n handoff`` lists only the recipes of those
-four maps and the summary. ``make -n`` on the other 34 files finds each up to date, and no
-stage of either level's layout appears.
+four maps and the summary. ``make -n`` on the other 34 files finds each up to
+date, and no stage of either level's layout appears.
 
 What was built
 --------------
