@@ -105,3 +105,30 @@ checks-layout-fails: $(CHECKS_BUILD)/flow_settings.txt
 	@$(call flat_run,func,slow,$(CHECKS_CASES)/flat_port_skew_top.v,$(CHECKS_CASES)/flat_heavy_wire_part.v,$(CHECKS_CASES)/flat_heavy_wire_top.spef,$(CHECKS_CASES)/flat_heavy_wire_part.spef,$(CHECKS_CASES)/flat_heavy_wire.sdc,$(CHECKS_CASES_BUILD)/port_skew.log) \
 	  && { echo "flat_port_skew: flat timing passed a port register clocked late"; exit 1; }; \
 	  $(call expect_failure,$(CHECKS_CASES_BUILD)/port_skew.log,^FAIL flat timing func slow: port registers of core_clk,flat_port_skew)
+
+# worst spots of the virus drop maps
+# The sign-off run's voltages and power per instance (HOT_SPOTS_RUN, the --out folder of each level)
+# and the layout it analysed give one table per level and rail.
+HOT_SPOTS_RUN ?= $(BUILD)/signoff
+HOT_SPOTS_BUILD = $(CHECKS_BUILD)/hot_spots
+HOT_SPOTS_PART_DEF ?= $(PART_RESULTS)/6_final.def
+HOT_SPOTS_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+
+# $(call hot_spots,level,DEF,extra LEFs,share in percent,separation in um,net)
+define hot_spots
+	@HOT_LEVEL=$(1) HOT_DEF=$(2) HOT_LEFS="$(CHECKS_LEFS) $(3)" HOT_NET=$(6) HOT_NOMINAL=$(if $(filter VDD,$(6)),0.7,0.0) \
+	  HOT_VOLTAGES=$(HOT_SPOTS_RUN)/$(1)/ir/$(6).voltage.csv HOT_POWER=$(HOT_SPOTS_RUN)/$(1)/power/instances.tsv \
+	  HOT_SHARE_PCT=$(4) HOT_SEPARATION=$(5) HOT_RADIUS=3 HOT_TABLE=$(HOT_SPOTS_BUILD)/$(1)_$(6).rst \
+	  $(ROUTER_EXE) -threads 1 -exit -no_init scripts/ir_hot_spots.tcl > $(HOT_SPOTS_BUILD)/$(1)_$(6).log 2>&1 \
+	  || { tail -3 $(HOT_SPOTS_BUILD)/$(1)_$(6).log; exit 1; }
+	@grep "^hot spot" $(HOT_SPOTS_BUILD)/$(1)_$(6).log
+endef
+
+.PHONY: ir-hot-spots
+
+ir-hot-spots:
+	@mkdir -p $(HOT_SPOTS_BUILD)
+	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VDD)
+	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VSS)
+	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VDD)
+	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VSS)
