@@ -45,6 +45,9 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(PART_FLOW_DIR)/pdn.tcl
+# The rows under the home's inputs and beside the SRAMs' clock pins get more straps once the grid is
+# built (runs/ir_hot_spots.rst).
+export POST_PDN_TCL = $(PART_FLOW_DIR)/pdn_hot_spots.tcl
 
 # The SRAM channel is 16.272 um, so that its rows are 14.3 um wide after the
 # row halos and still get taps. It is a whole number of 0.144 um, the common
