@@ -114,9 +114,11 @@ HOT_SPOTS_BUILD = $(CHECKS_BUILD)/hot_spots
 HOT_SPOTS_PART_DEF ?= $(PART_RESULTS)/6_final.def
 HOT_SPOTS_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 
-# $(call hot_spots,level,DEF,extra LEFs,share in percent,separation in um,net)
+# $(call hot_spots,level,DEF,extra LEFs,share in percent,separation in um,net,sink column in um)
+# At the top, spots on the column of straps that carries a partition's current to its sink node are
+# named as such (HOT_SINK_COLUMN).
 define hot_spots
-	@HOT_LEVEL=$(1) HOT_DEF=$(2) HOT_LEFS="$(CHECKS_LEFS) $(3)" HOT_NET=$(6) HOT_NOMINAL=$(if $(filter VDD,$(6)),0.7,0.0) \
+	@HOT_LEVEL=$(1) HOT_DEF=$(2) HOT_LEFS="$(CHECKS_LEFS) $(3)" HOT_NET=$(6) HOT_NOMINAL=$(if $(filter VDD,$(6)),0.7,0.0) HOT_SINK_COLUMN=$(7) \
 	  HOT_VOLTAGES=$(HOT_SPOTS_RUN)/$(1)/ir/$(6).voltage.csv HOT_POWER=$(HOT_SPOTS_RUN)/$(1)/power/instances.tsv \
 	  HOT_SHARE_PCT=$(4) HOT_SEPARATION=$(5) HOT_RADIUS=3 HOT_TABLE=$(HOT_SPOTS_BUILD)/$(1)_$(6).rst \
 	  $(ROUTER_EXE) -threads 1 -exit -no_init scripts/ir_hot_spots.tcl > $(HOT_SPOTS_BUILD)/$(1)_$(6).log 2>&1 \
@@ -128,7 +130,7 @@ endef
 
 ir-hot-spots:
 	@mkdir -p $(HOT_SPOTS_BUILD)
-	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VDD)
-	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VSS)
-	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VDD)
-	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VSS)
+	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VDD,0)
+	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VSS,0)
+	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VDD,20)
+	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VSS,20)

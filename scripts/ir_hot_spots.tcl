@@ -22,6 +22,7 @@ set nominal $::env(HOT_NOMINAL)
 set spots [expr {[info exists ::env(HOT_SPOTS)] ? $::env(HOT_SPOTS) : 10}]
 set separation [expr {[info exists ::env(HOT_SEPARATION)] ? $::env(HOT_SEPARATION) : 5.0}]
 set radius [expr {[info exists ::env(HOT_RADIUS)] ? $::env(HOT_RADIUS) : 3.0}]
+set sink_column [expr {[info exists ::env(HOT_SINK_COLUMN)] ? $::env(HOT_SINK_COLUMN) : 0.0}]
 set share [expr {0.7 * $::env(HOT_SHARE_PCT) / 100.0}]
 
 # layout
@@ -204,10 +205,13 @@ proc load_near {x y} {
 }
 
 # macros near the spot
-# A macro's corners are named when they lie within twice the radius.
+# A macro's corners are named when they lie within twice the radius. Where HOT_SINK_COLUMN is set, a
+# spot within that distance in x of a macro's sink node, outside the macro, is named as lying on the
+# column of straps that carries the nearest such macro's whole current to that node.
 proc macro_note {x y inst_name} {
-  global macros radius
+  global macros radius sinks sink_column
   set notes {}
+  set column ""
   foreach macro $macros {
     lassign $macro inst x0 y0 x1 y1
     set name [clean [$inst getName]]
@@ -221,6 +225,16 @@ proc macro_note {x y inst_name} {
         lappend notes [format "%s corner of %s, %.1f um" $corner $name $d]
       }
     }
+    if {$sink_column > 0 && [dict exists $sinks $name] && ($x < $x0 || $x > $x1 || $y < $y0 || $y > $y1) && $x >= $x0 && $x <= $x1} {
+      lassign [dict get $sinks $name] sink_x sink_y
+      set d [expr {hypot($x - $sink_x, $y - $sink_y)}]
+      if {abs($x - $sink_x) <= $sink_column && ($column eq "" || $d < [lindex $column 0])} {
+        set column [list $d $name [expr {abs($x - $sink_x)}]]
+      }
+    }
+  }
+  if {$column ne ""} {
+    lappend notes [format "on the column of straps that carries %s's current to its sink node, %.1f um off it in x, so raised by the analysis model" [lindex $column 1] [lindex $column 2]]
   }
   return $notes
 }
@@ -243,6 +257,18 @@ proc grid_note {x y} {
   list $strap_text [join $parts {, }]
 }
 
+# sink nodes of the macros, by x
+set macro_names [dict create]
+foreach macro $macros {
+  dict set macro_names [clean [[lindex $macro 0] getName]] 1
+}
+set sinks [dict create]
+foreach node $nodes {
+  if {[dict exists $macro_names [lindex $node 3]] && ![dict exists $sinks [lindex $node 3]]} {
+    dict set sinks [lindex $node 3] [lrange $node 1 2]
+  }
+}
+
 # worst spots
 # Nodes closer than the separation to a spot already taken belong to it. A macro's node is where the
 # analysis sinks the macro's whole current, so it is listed where it ranks but not counted among the
@@ -261,12 +287,7 @@ foreach node $nodes {
   if {$near} {
     continue
   }
-  set model 0
-  foreach macro $macros {
-    if {[clean [[lindex $macro 0] getName]] eq $inst} {
-      set model 1
-    }
-  }
+  set model [dict exists $macro_names $inst]
   lappend taken [list $drop $x $y $inst $model]
   if {!$model} {
     incr design
