@@ -1,7 +1,9 @@
 # grid over the spine's hot spots
 # The virus run's drop map and power per instance (runs/ir_hot_spots.rst) put the top's own load at
-# the spine's west end and at its middle. Over both, M5, M6 and M7 get a second strap of each net
-# between the grid's own, joined down to the rails and up to M8 by copies of pdngen's via stacks.
+# the spine's west end and at its middle. Over both, M5 and M7 get a second strap of each net between
+# the grid's own, joined down to the rails and up to M8 by copies of pdngen's via stacks. M6 keeps its
+# pitch: doubling it gained 0.14 mV of 3.4 on VSS and 0.04 mV on VDD in the estimate, for 132 of the
+# spine's 819 M6 tracks over each area, while the spine's east-west tracks set its width.
 source [file join [file dirname [file normalize [info script]]] .. common pdn_straps.tcl]
 pdn_straps::read_grid
 
@@ -36,7 +38,7 @@ set west_end [list [ord::dbu_to_microns [$die xMin]] $spine_y0 80.0 $spine_y1]
 set middle [list 200.0 $spine_y0 290.0 $spine_y1]
 
 foreach region [list $west_end $middle] {
-  foreach layer {M5 M6 M7} {
+  foreach layer {M5 M7} {
     pdn_straps::add_straps $layer $region $keep_outs
   }
 }
@@ -48,7 +50,7 @@ pdn_straps::connect_added {{M2 M5} {M5 M6} {M6 M7} {M7 M8}}
 
 # track cost
 foreach region [list $west_end $middle] {
-  foreach layer {M5 M6 M7} {
+  foreach layer {M5 M7} {
     pdn_straps::track_cost $layer $region
   }
 }
