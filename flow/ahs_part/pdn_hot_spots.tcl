@@ -1,8 +1,10 @@
 # grid over the partition's hot rows
 # The virus run's drop map (runs/ir_hot_spots.rst) is worst in the rows under the home's inputs at the
 # west of the spine edge, above the last M6 pin, and beside each SRAM's clock pins, where the SRAM's
-# own clock buffer sits. Both get a second M5 strap of each net between the grid's own, and the rows
-# at the spine edge a second M6 strap, joined down to the rails by copies of pdngen's via stacks.
+# own clock buffer sits. Both get a second M5 strap of each net between the grid's own, joined down
+# to the rails and up to the M6 pins by copies of pdngen's via stacks. The rails between M5 straps
+# carry most of the drop there: a second M6 strap of each net over the home's rows lowered their
+# estimated drop by 0.02 mV of 0.76, for 46 of the 126 M6 tracks across them, and is left out.
 source [file join [file dirname [file normalize [info script]]] .. common pdn_straps.tcl]
 pdn_straps::read_grid
 set block [ord::get_db_block]
@@ -29,7 +31,6 @@ set home_rows [list [expr {[ord::dbu_to_microns [lindex $pins 0]] - 2.0}] [expr 
   [expr {[ord::dbu_to_microns [lindex $pins end]] + 2.0}] $top]
 set regions [list $home_rows]
 pdn_straps::add_straps M5 $home_rows $keep_outs
-pdn_straps::add_straps M6 $home_rows $keep_outs
 
 # SRAM clock pins
 # The buffer that clocks each SRAM stands 2 um out from its clock pins, in the first rows of the
@@ -56,7 +57,5 @@ pdn_straps::connect_added {{M2 M5} {M5 M6}}
 
 # track cost
 foreach region $regions {
-  foreach layer {M5 M6} {
-    pdn_straps::track_cost $layer $region
-  }
+  pdn_straps::track_cost M5 $region
 }

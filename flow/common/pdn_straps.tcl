@@ -73,10 +73,12 @@ proc pdn_straps::keep_outs {halo} {
 
 # a strap moved across by a share of its net's pitch and cut to the region, or nothing where its
 # centre leaves the region or less than 1 um of it remains
-proc pdn_straps::twin {rect pitch fraction vertical region} {
+# The shift is a whole number of routing tracks, so that the twin covers as many tracks as its
+# original does.
+proc pdn_straps::twin {rect pitch fraction vertical region track} {
   lassign $rect x0 y0 x1 y1
   lassign $region rx0 ry0 rx1 ry1
-  set shift [expr {int(round($pitch * $fraction))}]
+  set shift [expr {int(round($pitch * $fraction / $track)) * $track}]
   if {$vertical} {
     set twin [list [expr {$x0 + $shift}] [expr {max($y0, $ry0)}] [expr {$x1 + $shift}] [expr {min($y1, $ry1)}]]
     set centre [expr {$x0 + $shift + ($x1 - $x0) / 2}]
@@ -89,6 +91,13 @@ proc pdn_straps::twin {rect pitch fraction vertical region} {
   lassign $twin tx0 ty0 tx1 ty1
   set length [expr {$vertical ? $ty1 - $ty0 : $tx1 - $tx0}]
   expr {$inside && $length >= [ord::microns_to_dbu 1.0] ? $twin : ""}
+}
+
+# distance between the layer's routing tracks across its direction
+proc pdn_straps::track_step {layer} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {[vertical $layer] ? [$grid getGridX] : [$grid getGridY]}]
+  expr {[lindex $tracks 1] - [lindex $tracks 0]}
 }
 
 # clear of every supply shape on the layer by its spacing, and of the keep-outs
@@ -127,6 +136,7 @@ proc pdn_straps::add_straps {layer region keep_outs} {
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set spacing [$tech_layer getSpacing]
   set vertical [vertical $layer]
+  set track [track_step $layer]
   lassign [lmap value $region { ord::microns_to_dbu $value }] rx0 ry0 rx1 ry1
   set count 0
   foreach net_name {VDD VSS} {
@@ -149,7 +159,7 @@ proc pdn_straps::add_straps {layer region keep_outs} {
         if {$fraction == 0.25 && $placed} {
           break
         }
-        set twin [twin $rect $pitch $fraction $vertical [list $rx0 $ry0 $rx1 $ry1]]
+        set twin [twin $rect $pitch $fraction $vertical [list $rx0 $ry0 $rx1 $ry1] $track]
         if {$twin eq "" || ![free $twin $layer $spacing $keep_outs]} {
           continue
         }
