@@ -134,3 +134,35 @@ ir-hot-spots:
 	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VSS,0)
 	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VDD,20)
 	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VSS,20)
+
+# estimated drop of the final layouts, on the grid they were built with and with the hot spot straps
+# Every instance draws the sign-off run's power (HOT_SPOTS_RUN), the partition is fed at its pins and
+# the top at its bumps. The top is run twice more with the partition's current spread over its area
+# (spread), where the sign-off model sinks it at one node. Each run is a session of its own, so make
+# -j 3 runs three side by side.
+IR_ESTIMATE_BUILD = $(CHECKS_BUILD)/ir_estimate
+IR_ESTIMATE_RUNS = $(foreach level,part top top_spread,$(foreach grid,first added,ir-estimate-$(level)-$(grid)))
+IR_ESTIMATE_PART_MW ?= $$(python3 -c 'import json; print(json.load(open("$(HOT_SPOTS_RUN)/ahs_part/report.json"))["figures"]["power_mw"])')
+
+.PHONY: ir-estimate
+
+ir-estimate: $(IR_ESTIMATE_RUNS)
+
+# $(call ir_estimate,run,DEF,extra LEFs,power table,macro power,grid additions,settings)
+define ir_estimate
+	@mkdir -p $(IR_ESTIMATE_BUILD)/$(1)
+	@IR_LEFS="$(CHECKS_LEFS) $(3)" IR_DEF=$(2) IR_POWER=$(4) IR_MACRO_MW="$(5)" IR_ADDITIONS=$(6) \
+	  IR_FOLDER=$(IR_ESTIMATE_BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) $(7) \
+	  openroad -threads 1 -exit -no_init flow/common/ir_estimate.tcl > $(IR_ESTIMATE_BUILD)/$(1).log 2>&1 \
+	  || { tail -3 $(IR_ESTIMATE_BUILD)/$(1).log; exit 1; }
+	@sed -n 's/^IR /$(1): /p' $(IR_ESTIMATE_BUILD)/$(1).log
+endef
+
+ir-estimate-part-%:
+	$(call ir_estimate,part_$*,$(HOT_SPOTS_PART_DEF),,$(HOT_SPOTS_RUN)/ahs_part/power/instances.tsv,$(SRAM_NAME) 2.0,$(if $(filter added,$*),flow/ahs_part/pdn_hot_spots.tcl),)
+
+ir-estimate-top-%:
+	$(call ir_estimate,top_$*,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),$(HOT_SPOTS_RUN)/ahs_top/power/instances.tsv,ahs_part $(IR_ESTIMATE_PART_MW),$(if $(filter added,$*),flow/ahs_top/pdn_hot_spots.tcl),IR_BUMPS=1 TOP_FLOW_DIR=flow/ahs_top PART_LEF=$(PART_LEF))
+
+ir-estimate-top_spread-%:
+	$(call ir_estimate,top_spread_$*,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),$(HOT_SPOTS_RUN)/ahs_top/power/instances.tsv,ahs_part $(IR_ESTIMATE_PART_MW),$(if $(filter added,$*),flow/ahs_top/pdn_hot_spots.tcl),IR_BUMPS=1 TOP_FLOW_DIR=flow/ahs_top PART_LEF=$(PART_LEF) IR_SPREAD_LEF=$(IR_ESTIMATE_BUILD)/top_spread_$*/ahs_part_spread.lef)

@@ -299,7 +299,7 @@ foreach node $nodes {
 
 # table
 set out [open $::env(HOT_TABLE) w]
-puts $out ".. list-table:: $::env(HOT_LEVEL) $net_name, worst spots of the design within $separation um of each other (load within $radius um)"
+puts $out ".. list-table:: $::env(HOT_LEVEL) $net_name: worst spots at least $separation um apart, with the load within $radius um"
 puts $out "   :header-rows: 1"
 puts $out ""
 puts $out "   * - rank"
