@@ -837,6 +837,38 @@ their area, the spine's west end and middle fall by 0.4 to 0.6 mV, and the
 worst spot moves to the rest of the spine on VDD (3.05 mV at x = 186.9 um) and
 stays at the west end's mesh receivers on VSS (3.43 mV at x = 9.6 um).
 
+Partition power at the top
+--------------------------
+
+The top's configuration gave each partition ``macro_mw.ahs_part = 24.82``, typed
+from the partition's run. ``signoff help levels`` and ``signoff help settings``
+say that a hardened block counts with its own run's power by default, and that
+``macro_mw`` is added to each instance. Two runs of the power check alone, on
+copies of the signed-off layouts in the local build folder and a copy of the
+configuration without ``macro_mw``, show when the default holds:
+
+* with the layouts under another build folder, where the partition's run had
+  judged no GDS of that path, the levels check failed and the power left the
+  partitions out::
+
+      note: the power of ahs_part is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+      figures: power_mw=19.306
+
+* with them under ``build``, where the partition's run had judged the same GDS
+  and RTL, the levels check passed and each partition counted its own run::
+
+      note: each ahs_part counts with the 24.82 mW of its own run
+      PASS  levels       1 of 1 items passed, 0 s
+      figures: power_mw=217.88
+
+``make signoff`` runs the partition first, on the same build folder, so the
+command's default is what it needs: ``macro_mw.ahs_part`` is taken out of
+``signoff/ahs_top.toml``, and the top's power follows the partition's run with
+nothing to copy. Where no run of the partition has judged its GDS, the top's
+power would miss the partitions, but the levels check then fails the top. The
+default gives 217.88 mW where the typed figure gave 217.87, since the run's
+figure is 24.8212 mW.
+
 Not checked
 -----------
 

@@ -70,10 +70,10 @@ reason = "the fabric chain ends on the reset synchronizer's second stage; scan_o
 workload = "test=virus"
 from_ns = "virus_from_ns"
 to_ns = "virus_to_ns"
-# Each partition draws the power of its own sign-off run over the same window (runs/signoff.csv,
-# ahs_part power_mw). Left to its default, the top's analysis counted the partitions' Liberty alone,
-# which has no power, and the drop missed 199 mW.
-macro_mw.ahs_part = 24.82
+# Each partition draws the power of its own sign-off run, which make signoff runs first on the same
+# build. That is the command's default for a hardened block once its run has judged the GDS named
+# above; without such a run the partitions count their Liberty alone, which has no power, and the
+# levels check fails.
 
 [[mode]]
 name = "func"

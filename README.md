@@ -73,10 +73,6 @@ Open, each with its cause in the named record:
   beside its SRAM's pins were found only by the top's draw; two more draws of
   the partition's windows (`--seed 2` and `3`) found none. Windows drawn by
   none of the runs are not checked.
-- The top counts each partition at the 24.82 mW that the configuration gives
-  (`[power] macro_mw`), the partition's own run's figure; it must be written
-  again if the partition's power changes.
-
 - The top holds 40,776 placed cells of its own against 16,000 planned, and
   22,570 of them are repair buffers, most of them hold buffers on the short
   scan paths between the top's flops, since the chains are stitched before the
