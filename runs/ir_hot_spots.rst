@@ -784,8 +784,8 @@ Estimated effect
 ``analyze_power_grid`` on a level's final DEF as signed off, once as it stands
 and once with the level's ``pdn_hot_spots.tcl`` applied to it. Every instance
 draws the power that the sign-off run gave it (``power/instances.tsv``), each
-SRAM 2.0 mW more and each partition 24.82 mW, as the sign-off configurations
-add them. The partition is fed over its M6 pins and the top at the bump points
+SRAM 2.0 mW more and each partition the 24.82 mW of its own run, as the
+sign-off run counted them. The partition is fed over its M6 pins and the top at the bump points
 of ``plan.tcl``, as sign-off feeds them. Sheet resistances are the platform's
 wire resistance per um at each layer's minimum width, with the extraction
 rules' figures for M8 and M9 that the flow's final report uses. The added
@@ -843,9 +843,9 @@ Partition power at the top
 The top's configuration gave each partition ``macro_mw.ahs_part = 24.82``, typed
 from the partition's run. ``signoff help levels`` and ``signoff help settings``
 say that a hardened block counts with its own run's power by default, and that
-``macro_mw`` is added to each instance. Two runs of the power check alone, on
-copies of the signed-off layouts in the local build folder and a copy of the
-configuration without ``macro_mw``, show when the default holds:
+``macro_mw`` is added to each instance. Two runs of the levels and power checks
+alone, on copies of the signed-off layouts in the local build folder and a copy
+of the configuration without ``macro_mw``, show when the default holds:
 
 * with the layouts under another build folder, where the partition's run had
   judged no GDS of that path, the levels check failed and the power left the
