@@ -795,11 +795,12 @@ higher than sign-off on the same inputs (``tools/logs/ir_estimate.rst``), so the
 estimates run in OpenROAD.
 
 On the partition the method gives the sign-off run's figures for the first grid
-exactly. At the top it reads 7% below them. With M8 and M9 at the sign-off
-run's 0.401 ohm a square, in place of the extraction rules' 0.336 and 0.356, it
-read 11.588 mV on VDD, the sign-off run's own figure, so the difference lies in
-those two layers alone. Both grids are estimated by the same method, so the
-change between them is the estimate's result.
+exactly. At the top it reads 7% and 9% below them. With M8 and M9 at the
+sign-off run's 0.401 ohm a square, in place of the extraction rules' 0.336 and
+0.356, it read 11.588 mV on VDD, the sign-off run's own figure, and 10.757 mV on
+VSS against 11.01; the rest of the difference on VSS was not traced. The bump
+points are the same 448 and 432. Both grids are estimated by the same method,
+so the change between them is the estimate's result.
 
 All figures are estimates: the SRAM's Liberty is a typical view only, and the
 partition's current at the top is the sign-off configuration's figure.
