@@ -2,8 +2,10 @@ Virus drop: hot spots and the second grid
 =========================================
 
 The first grid of both levels passed its share of the static drop in the
-sign-off run of ``make signoff`` on commit 1ae0cad (``runs/ahs_part_signoff.rst``
-and ``runs/ahs_top_signoff.rst``), at the virus run's power from 158 to 726 ns.
+sign-off run of a clean ``make signoff``, at the virus run's power from 158 to
+726 ns, with the figures that ``runs/ahs_part_signoff.rst`` and
+``runs/ahs_top_signoff.rst`` record. Every figure of the first grid below comes
+from that run's layouts, voltages and power per instance.
 The specification (*Donnerel-AHS specification*, section Power) still asks for a
 second grid with straps and vias over the virus run's hot spots, and for the
 clock buffers there to be spread. This record gives the maps and worst spots of
@@ -50,7 +52,8 @@ Worst spots
 ``make ir-hot-spots`` (``scripts/ir_hot_spots.tcl``) reads a level's layout, the
 sign-off run's voltages of each rail and its power per instance
 (``power/instances.tsv``), and lists the worst spots at least 3 um apart in the
-partition and 10 um apart at the top. For each spot it gives the cells within
+partition and 10 um apart at the top, with each drop in mV and as a part of the
+level's share. For each spot it gives the cells within
 3 um by group and share of their power, the leading cell types, the clock
 buffers, the macro corners within 6 um, and the distance to the nearest strap
 of the rail on M5 to M9 and to the nearest via of each level. Input, output,
@@ -495,8 +498,9 @@ of the partition's current, as ``ir_map.tcl`` does for the first IR map
 (``runs/ahs_top_ir.rst``), with the sign-off run's power per instance (section
 Estimated effect). Its worst spots lie at the spine's west end, over the mesh
 receivers, the dispatcher and their leaf clock buffers (up to 15 within 3 um),
-and at the middle, over the spine register stage, the crossbar's long-wire
-buffers at the spine edges and the core clock mux with its leaf and trunk
+and at the middle, over the spine register stage, the east half of the
+migration crossbar with the long-wire buffers at the spine edges beside
+``u_part1`` and ``u_part5``, and the core clock mux with its leaf and trunk
 buffers. The spine's own power gives the same two places: 5.7 mW of its
 18.8 mW lies in the first 80 um, with 107 of the top's 231 clock buffers, and
 4.8 mW from 200 to 280 um.
@@ -679,17 +683,17 @@ top    14,191    1,872     362       196
 part   568       111
 =====  ========  ========  ========  ========
 
-At the top the twins halve the pitch of M5 (2.16 to 1.08 um for each net) and
-of M7 (10.8 to 5.4 um) over the spine's west end, where the mesh receivers,
-the dispatcher and their leaf buffers stand, and over its middle, where the
-crossbars' spine-edge buffers, the spine register stage and the core clock mux
-with the partitions' trunk stand. The new M5 straps take the rails' current up
-through M2 to M5 stacks at every crossing, and the new M7 straps bring the
-bumps' current down through more M7 to M8 cuts. A second M6 strap of each net
-gained 0.14 mV of 3.4 on VSS and 0.04 mV on VDD in the estimate, for 132 of the
-spine's 819 M6 tracks over each area; M6 carries the spine's east-west wires,
-whose count set the spine's width (*Donnerel-AHS specification*, section Spine
-width), so M6 keeps its pitch.
+At the top the twins halve the pitch of M5 (2.16 to 1.08 um for each net) and of
+M7 (10.8 to 5.4 um) over the spine's west end, where the mesh receivers, the
+dispatcher and their leaf buffers stand, and over its middle, where the east
+half of the migration crossbar, the long-wire buffers at the spine edges, the
+spine register stage and the core clock mux with the partitions' trunk stand.
+The new M5 straps take the rails' current up through M2 to M5 stacks at every
+crossing, and the new M7 straps bring the bumps' current down through more M7 to
+M8 cuts. A second M6 strap of each net gained 0.14 mV of 3.4 on VSS and 0.04 mV
+on VDD in the estimate, for 132 of the spine's 819 M6 tracks over each area; M6
+carries the spine's east-west wires, whose count set the spine's width
+(*Donnerel-AHS specification*, section Spine width), so M6 keeps its pitch.
 
 In the partition the twins halve the M5 pitch (2.7 to 1.35 um for each net)
 over the home's rows and beside each SRAM's clock pins, where the SRAM's clock
@@ -732,15 +736,14 @@ the east edge of the table bank's placement region (``placement.tcl``). The
 legalizer keeps cells outside the region's group out of it, so the tree's
 buffers for the bank's flops and clock gates were placed on its edge: in the
 signed-off tree 26 clock buffers stood within 3 um of one at (89.1, 76.7) um,
-among them the root buffers of 12 gated branches, each 15 to 25 um from the
-one clock gate it drives. ``flow/common/clock_spread.tcl``, now sourced by the
+among them the root buffers of 12 gated branches, each 15 to 25 um from the one
+clock gate it drives. ``flow/common/clock_spread.tcl``, now sourced by the
 partition's ``cts_after.tcl`` ahead of its timing repair, moves every clock
-buffer that has 8 or more others within 3 um and stands more than 6 um from
-the centre of its sinks halfway towards that centre, adds it to the group of
-the region it then lies in, and legalizes again. A buffer stays on the way from
-its driver to its sinks, so the tree's wire length changes little. On the
-signed-off tree (``4_cts.odb``, read in the router, slow corner, placement
-parasitics):
+buffer that has 8 or more others within 3 um and stands more than 6 um from the
+centre of its sinks halfway towards that centre, adds it to the group of the
+region it then lies in, and legalizes again. A buffer stays on the way from its
+driver to its sinks, so the tree's wire length changes little. On the signed-off
+tree (``4_cts.odb``, read in the router, slow corner, placement parasitics):
 
 ==============================================  ==========  ==========
 Figure                                          Before      After
@@ -784,13 +787,13 @@ Estimated effect
 ``analyze_power_grid`` on a level's final DEF as signed off, once as it stands
 and once with the level's ``pdn_hot_spots.tcl`` applied to it. Every instance
 draws the power that the sign-off run gave it (``power/instances.tsv``), each
-SRAM 2.0 mW more and each partition the 24.82 mW of its own run, as the
-sign-off run counted them. The partition is fed over its M6 pins and the top at the bump points
-of ``plan.tcl``, as sign-off feeds them. Sheet resistances are the platform's
-wire resistance per um at each layer's minimum width, with the extraction
-rules' figures for M8 and M9 that the flow's final report uses. The added
-straps lie over the routed signal wires in these runs, which the analysis does
-not see. The router's own ``analyze_power_grid`` read the partition a fifth
+SRAM 2.0 mW more and each partition the 24.82 mW of its own run, as the sign-off
+run counted them. The partition is fed over its M6 pins and the top at the bump
+points of ``plan.tcl``, as sign-off feeds them. Sheet resistances are the
+platform's wire resistance per um at each layer's minimum width, with the
+extraction rules' figures for M8 and M9 that the flow's final report uses. The
+added straps lie over the routed signal wires in these runs, which the analysis
+does not see. The router's own ``analyze_power_grid`` read the partition a fifth
 higher than sign-off on the same inputs (``tools/logs/ir_estimate.rst``), so the
 estimates run in OpenROAD.
 
@@ -802,8 +805,8 @@ VSS against 11.01; the rest of the difference on VSS was not traced. The bump
 points are the same 448 and 432. Both grids are estimated by the same method,
 so the change between them is the estimate's result.
 
-All figures are estimates: the SRAM's Liberty is a typical view only, and the
-partition's current at the top is the sign-off configuration's figure.
+All figures are estimates: the SRAM's Liberty is a typical view only, and each
+partition's current at the top is its own run's total.
 
 ============================================  ================  ================
 Estimate (mV, share of the supply)            First grid        Second grid
