@@ -68,6 +68,11 @@ levels' netlists, DEF and parasitics byte for byte.
 
 Open, each with its cause in the named record:
 
+- The second grid, with straps and vias over the virus run's hot spots and the
+  partition's clock buffers moved off the table bank's edge, is in the flow's
+  scripts but not yet laid out; its drop maps and figures will come from the
+  next sign-off run, and until then the figures above are the first grid's
+  ([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)).
 - The drc check draws 36 of a die's windows or a fifth, whichever is more
   (36 of 126 in the partition, 274 of 1,368 at the top). The partition's M4 spacing markers
   beside its SRAM's pins were found only by the top's draw; two more draws of
