@@ -60,8 +60,10 @@ of the rail on M5 to M9 and to the nearest via of each level. Input, output,
 hold and repair buffers are named by the flow, and other cells by the module in
 their register or net names. Cells of the flat netlist whose nets carry no
 module name are counted as unnamed logic. The target reads the run under
-``HOT_SPOTS_RUN`` (by default ``$(BUILD)/signoff``) and fails on a missing or
-empty input.
+``HOT_SPOTS_RUN`` (by default ``$(BUILD)/signoff``), writes its tables under
+``$(BUILD)/checks/hot_spots``, and fails on a missing or empty input. ``make
+signoff`` runs it after both sign-off runs (step ``virus_hot_spots``), so the
+second grid's tables come with its maps.
 
 A macro's node in the voltage file is where the analysis sinks the macro's
 whole current, so it is listed as a model row where it ranks, and ten spots of

@@ -65,6 +65,7 @@ step part_virus_ir ir_pictures ahs_part "$part_results/6_final.def" 0.3
 step top_layout make --no-print-directory top-final top-bumps
 step ahs_top_signoff signoff_level ahs_top
 step top_virus_ir ir_pictures ahs_top "$top_results/6_final.def" 2.1
+step virus_hot_spots make --no-print-directory ir-hot-spots
 step flat_timing make --no-print-directory -j 2 flat-timing
 step layout_targets make --no-print-directory layout-targets
 step gate_checks make --no-print-directory gate-checks
