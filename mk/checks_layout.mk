@@ -163,3 +163,63 @@ repair-classes-fails: $(CHECKS_BUILD)/flow_settings.txt
 	  $(call repair_run,top,ahs_top,,$(REPAIR_FROM)/ahs_part/views/ahs_part_slow.lib,$(REPAIR_FROM)/ahs_part/views/ahs_part_fast.lib,,$(REPAIR_FROM)/ahs_top/synth/ahs_top.v,$(CHECKS_CASES_BUILD)/repair_empty.log) \
 	  && { echo "ahs_top_no_netlist.def: the classes passed a layout without cells"; exit 1; }; \
 	  $(call expect_failure,$(CHECKS_CASES_BUILD)/repair_empty.log,^FAIL repair classes top: the layout holds no netlist,ahs_top_no_netlist.def)
+# worst spots of the virus drop maps
+# The sign-off run's voltages and power per instance (HOT_SPOTS_RUN, the --out folder of each level)
+# and the layout it analysed give one table per level and rail.
+HOT_SPOTS_RUN ?= $(BUILD)/signoff
+HOT_SPOTS_BUILD = $(CHECKS_BUILD)/hot_spots
+HOT_SPOTS_PART_DEF ?= $(PART_RESULTS)/6_final.def
+HOT_SPOTS_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
+
+# $(call hot_spots,level,DEF,extra LEFs,share in percent,separation in um,net,sink column in um)
+# At the top, spots on the column of straps that carries a partition's current to its sink node are
+# named as such (HOT_SINK_COLUMN).
+define hot_spots
+	@HOT_LEVEL=$(1) HOT_DEF=$(2) HOT_LEFS="$(CHECKS_LEFS) $(3)" HOT_NET=$(6) HOT_NOMINAL=$(if $(filter VDD,$(6)),0.7,0.0) HOT_SINK_COLUMN=$(7) \
+	  HOT_VOLTAGES=$(HOT_SPOTS_RUN)/$(1)/ir/$(6).voltage.csv HOT_POWER=$(HOT_SPOTS_RUN)/$(1)/power/instances.tsv \
+	  HOT_SHARE_PCT=$(4) HOT_SEPARATION=$(5) HOT_RADIUS=3 HOT_TABLE=$(HOT_SPOTS_BUILD)/$(1)_$(6).rst \
+	  $(ROUTER_EXE) -threads 1 -exit -no_init scripts/ir_hot_spots.tcl > $(HOT_SPOTS_BUILD)/$(1)_$(6).log 2>&1 \
+	  || { tail -3 $(HOT_SPOTS_BUILD)/$(1)_$(6).log; exit 1; }
+	@grep "^hot spot" $(HOT_SPOTS_BUILD)/$(1)_$(6).log
+endef
+
+.PHONY: ir-hot-spots
+
+ir-hot-spots:
+	@mkdir -p $(HOT_SPOTS_BUILD)
+	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VDD,0)
+	$(call hot_spots,ahs_part,$(HOT_SPOTS_PART_DEF),,0.3,3,VSS,0)
+	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VDD,20)
+	$(call hot_spots,ahs_top,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),2.1,10,VSS,20)
+
+# estimated drop of the final layouts, on the grid they were built with and with the hot spot straps
+# Every instance draws the sign-off run's power (HOT_SPOTS_RUN), the partition is fed at its pins and
+# the top at its bumps. The top is run twice more with the partition's current spread over its area
+# (spread), where the sign-off model sinks it at one node. Each run is a session of its own, so make
+# -j 3 runs three side by side.
+IR_ESTIMATE_BUILD = $(CHECKS_BUILD)/ir_estimate
+IR_ESTIMATE_RUNS = $(foreach level,part top top_spread,$(foreach grid,first added,ir-estimate-$(level)-$(grid)))
+IR_ESTIMATE_PART_MW ?= $$(python3 -c 'import json; print(json.load(open("$(HOT_SPOTS_RUN)/ahs_part/report.json"))["figures"]["power_mw"])')
+
+.PHONY: ir-estimate
+
+ir-estimate: $(IR_ESTIMATE_RUNS)
+
+# $(call ir_estimate,run,DEF,extra LEFs,power table,macro power,grid additions,settings)
+define ir_estimate
+	@mkdir -p $(IR_ESTIMATE_BUILD)/$(1)
+	@IR_LEFS="$(CHECKS_LEFS) $(3)" IR_DEF=$(2) IR_POWER=$(4) IR_MACRO_MW="$(5)" IR_ADDITIONS=$(6) \
+	  IR_FOLDER=$(IR_ESTIMATE_BUILD)/$(1) FLOW_HOME=$(FLOW_HOME) $(7) \
+	  openroad -threads 1 -exit -no_init flow/common/ir_estimate.tcl > $(IR_ESTIMATE_BUILD)/$(1).log 2>&1 \
+	  || { tail -3 $(IR_ESTIMATE_BUILD)/$(1).log; exit 1; }
+	@sed -n 's/^IR /$(1): /p' $(IR_ESTIMATE_BUILD)/$(1).log
+endef
+
+ir-estimate-part-%:
+	$(call ir_estimate,part_$*,$(HOT_SPOTS_PART_DEF),,$(HOT_SPOTS_RUN)/ahs_part/power/instances.tsv,$(SRAM_NAME) 2.0,$(if $(filter added,$*),flow/ahs_part/pdn_hot_spots.tcl),)
+
+ir-estimate-top-%:
+	$(call ir_estimate,top_$*,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),$(HOT_SPOTS_RUN)/ahs_top/power/instances.tsv,ahs_part $(IR_ESTIMATE_PART_MW),$(if $(filter added,$*),flow/ahs_top/pdn_hot_spots.tcl),IR_BUMPS=1 TOP_FLOW_DIR=flow/ahs_top PART_LEF=$(PART_LEF))
+
+ir-estimate-top_spread-%:
+	$(call ir_estimate,top_spread_$*,$(HOT_SPOTS_TOP_DEF),$(PART_LEF),$(HOT_SPOTS_RUN)/ahs_top/power/instances.tsv,ahs_part $(IR_ESTIMATE_PART_MW),$(if $(filter added,$*),flow/ahs_top/pdn_hot_spots.tcl),IR_BUMPS=1 TOP_FLOW_DIR=flow/ahs_top PART_LEF=$(PART_LEF) IR_SPREAD_LEF=$(IR_ESTIMATE_BUILD)/top_spread_$*/ahs_part_spread.lef)

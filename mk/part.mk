@@ -18,7 +18,8 @@ PART_JSON = designs/ahs_part.json
 PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_JSON)"))["files"]))')
 PART_SDC = constraints/ahs_part.sdc constraints/ahs_part_common.sdc
 PART_MODE_SDC = constraints/ahs_part_func.sdc constraints/ahs_part_shift.sdc
-PART_HOOKS = $(addprefix flow/ahs_part/,config.mk pins.tcl placement.tcl pdn.tcl wire_rc.tcl) $(addprefix flow/common/,dont_use.tcl scan_swap.tcl scan_stitch.tcl write_views.tcl)
+PART_HOOKS = $(addprefix flow/ahs_part/,config.mk pins.tcl placement.tcl pdn.tcl pdn_hot_spots.tcl wire_rc.tcl) \
+  $(addprefix flow/common/,dont_use.tcl pdn_straps.tcl scan_swap.tcl scan_stitch.tcl write_views.tcl)
 
 PART_BUILD = $(BUILD)/ahs_part
 PART_SYNTH = $(PART_BUILD)/synth
@@ -68,10 +69,10 @@ PART_FINAL = $(PART_RESULTS)/6_final.gds
 
 part-cts: $(PART_CTS)
 
-$(PART_CTS): $(call stamp,part_cts,$(PART_PLACED) $(PART_SDC) $(PART_STAGE) $(addprefix flow/ahs_part/,cts_before.tcl cts_after.tcl),$(PART_FLOW_ARGS))
+$(PART_CTS): $(call stamp,part_cts,$(PART_PLACED) $(PART_SDC) $(PART_STAGE) $(addprefix flow/ahs_part/,cts_before.tcl cts_after.tcl) flow/common/clock_spread.tcl,$(PART_FLOW_ARGS))
 	@echo clock tree of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-cts > $(PART_BUILD)/cts.log 2>&1 || (tail -30 $(PART_BUILD)/cts.log; exit 1)
-	@grep "FLW-091\|^worst slack\|Latency\|Skew" $(PART_BUILD)/cts.log || true
+	@grep "FLW-091\|FLW-0975\|^worst slack\|Latency\|Skew" $(PART_BUILD)/cts.log || true
 
 part-route: $(PART_ROUTED)
 

@@ -68,15 +68,16 @@ levels' netlists, DEF and parasitics byte for byte.
 
 Open, each with its cause in the named record:
 
+- The second grid, with straps and vias over the virus run's hot spots and the
+  partition's clock buffers moved off the table bank's edge, is in the flow's
+  scripts but not yet laid out; its drop maps and figures will come from the
+  next sign-off run, and until then the figures above are the first grid's
+  ([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)).
 - The drc check draws 36 of a die's windows or a fifth, whichever is more
   (36 of 126 in the partition, 274 of 1,368 at the top). The partition's M4 spacing markers
   beside its SRAM's pins were found only by the top's draw; two more draws of
   the partition's windows (`--seed 2` and `3`) found none. Windows drawn by
   none of the runs are not checked.
-- The top counts each partition at the 24.82 mW that the configuration gives
-  (`[power] macro_mw`), the partition's own run's figure; it must be written
-  again if the partition's power changes.
-
 - The top holds 40,776 placed cells of its own against 16,000 planned, and
   22,570 of them are repair buffers, most of them hold buffers on the short
   scan paths between the top's flops, since the chains are stitched before the
