@@ -18,8 +18,8 @@ TOP_JSON = designs/ahs_top.json
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SDC = constraints/ahs_top.sdc
 TOP_MODE_SDC = constraints/ahs_top_func.sdc constraints/ahs_top_shift.sdc
-TOP_HOOKS = $(addprefix flow/ahs_top/,config.mk plan.tcl macros.tcl pins.tcl pdn.tcl pdn_hot_spots.tcl floorplan_def.tcl scan_stitch.tcl regions_off.tcl) \
-  flow/common/pdn_straps.tcl flow/common/scan_swap.tcl flow/common/write_views.tcl
+TOP_HOOKS = $(addprefix flow/ahs_top/,config.mk plan.tcl macros.tcl pins.tcl pdn.tcl pdn_hot_spots.tcl floorplan_def.tcl scan_stitch.tcl) \
+  $(addprefix flow/common/,pdn_straps.tcl regions_off.tcl scan_swap.tcl write_views.tcl)
 
 # partition views
 # The top reads the partition's abstract and timing views where the partition's views target writes

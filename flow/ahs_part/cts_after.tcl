@@ -51,9 +51,6 @@ dict for {name iterms} $srams {
 }
 global_connect
 
-# clock buffers legalized onto the table bank's edge
-source [file join [file dirname [file normalize [info script]]] .. common clock_spread.tcl]
-
 # timing repair against the built tree
 # The port budgets count from the tree's mean arrival, so the constraints are
 # read again now that the tree exists.

@@ -52,7 +52,7 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 # placement and scan chains
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/regions_off.tcl
+export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/regions_off.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_views.tcl
 export SCAN_DOMAINS = core_clk 3 fabric_clk 1
 export SCAN_FIRST_PORT = 32
