@@ -703,6 +703,11 @@ buffer stands. The drop there lies in the rails between M5 straps: a second M6
 strap over the home's rows gained 0.02 mV of 0.76 for 46 of the 126 M6 tracks
 across them, so M6 keeps its pitch too.
 
+Both levels were laid out to their floorplan and grid with these scripts in
+the local build folder (``make part-floorplan``, run 14 of the partition, and
+``make top-floorplan``, run 35 of the top, on the signed-off partition's
+views), and their logs give the counts above and below.
+
 Track cost
 ~~~~~~~~~~
 
@@ -733,39 +738,47 @@ must step aside before it reaches the rows.
 Clock buffers
 -------------
 
-In the partition the worst clock spots stand in one column at x = 89.1 um, on
-the east edge of the table bank's placement region (``placement.tcl``). The
-legalizer keeps cells outside the region's group out of it, so the tree's
-buffers for the bank's flops and clock gates were placed on its edge: in the
-signed-off tree 26 clock buffers stood within 3 um of one at (89.1, 76.7) um,
-among them the root buffers of 12 gated branches, each 15 to 25 um from the one
-clock gate it drives. ``flow/common/clock_spread.tcl``, now sourced by the
-partition's ``cts_after.tcl`` ahead of its timing repair, moves every clock
-buffer that has 8 or more others within 3 um and stands more than 6 um from the
-centre of its sinks halfway towards that centre, adds it to the group of the
-region it then lies in, and legalizes again. A buffer stays on the way from its
-driver to its sinks, so the tree's wire length changes little. On the signed-off
-tree (``4_cts.odb``, read in the router, slow corner, placement parasitics):
+In the partition the worst clock spots stand in one column at x = 89.1 to
+89.5 um, on the east edge of the table bank's placement region
+(``placement.tcl``). The legalizer keeps cells outside the region's group out of
+it, so the tree's buffers for the bank's flops and clock gates were placed on
+its edge: in the signed-off tree 26 clock buffers stood within 3 um of one at
+(89.1, 76.7) um, among them the root buffers of 12 gated branches, each 15 to
+25 um from the one clock gate it drives. The top met the same wall with its
+own regions and takes them off before timing repair (``runs/ahs_top_routing.rst``).
+The partition now does the same ahead of its clock tree: its ``cts_before.tcl``
+sources ``flow/common/regions_off.tcl``, which moves from ``flow/ahs_top``, after
+the bank's cells have been placed.
 
-==============================================  ==========  ==========
-Figure                                          Before      After
-==============================================  ==========  ==========
-clock buffers moved, of 544                                 134
-of them into the bank's group                               133
-largest move (um)                                           28.6
-most clock buffers within 3 um of one           26          20
-worst setup slack (ps)                          +0.23       +0.30
-worst hold slack (ps)                           +17.9       +18.1
-latest register clock arrival (ps)              304.8       313.7
-==============================================  ==========  ==========
+A first attempt moved the walled buffers after the tree, halfway towards their
+sinks and into the bank's group. It broke up the column but lengthened the
+upper levels' wires and shifted the tree's balance. The three runs below start
+from one placed partition of this build (run 14), synthesized and placed here on
+three threads, so their figures are not those of the signed-off layout; each
+ends after the tree's timing repair (``make part-cts``).
 
-The largest bunch left is the bank's clock gates' own fan-out buffers at (68.5,
-55.9) um, which stand among their sinks. The latest arrival grew by 8.9 ps,
-which the partition's timing views will carry to the top's balancing.
+=========================================  ==============  ==============  ==============
+Figure                                     Region kept     Region kept,    Region off
+                                                           buffers moved   before the tree
+=========================================  ==============  ==============  ==============
+run                                        15              14              16
+tree latency (ps)                          242.8 to 332.2  242.8 to 332.2  244.8 to 255.0
+tree skew (ps)                             89.4            89.4            10.2
+tree wire (um)                             18,882          18,882          16,335
+clock buffers                              597             597             542
+most clock buffers within 3 um of one      25              16              19
+worst setup slack after repair (ps)        -5.23           -14.23          +3.41
+worst hold slack after repair (ps)         +15.01          +15.00          +15.00
+=========================================  ==============  ==============  ==============
 
-At the top, ``clock_spread.tcl`` on the signed-off tree found only two buffers
-away from their sinks, so it is not used there. The leaf buffers at the west
-end stand among the mesh receivers' 1,882 flops (up to 15 within 3 um), and the
+With the region off the column is gone, and the largest bunch left stands among
+the bank's clock gates at (66.9, 61.3) um, which it drives. The tree is also
+tighter, so the region is taken off and the buffers are not moved.
+
+At the top the regions are already off before the tree. Of the 231 clock
+buffers of the signed-off tree only two stood more than 6 um from the centre of
+their sinks inside a bunch of 8 or more. The leaf buffers at the west end stand
+among the mesh receivers' 1,882 flops (up to 15 within 3 um), and the
 partitions' trunk ends in pairs of ``BUFx24`` leaves, one for each row, 6.5 um
 apart on the spine's centre line at x = 78, 218, 358 and 497 um, of which the
 first two pairs lie in the areas with added straps. The settings that would
@@ -833,8 +846,9 @@ top, spread: VDD / VSS, rest of the spine     3.09 / 3.16       3.05 / 3.17
 In the partition the drop of the home's rows and of the SRAM clock buffers
 halves, and the worst spot of the design is then the clock column at the bank's
 edge (0.91 mV at ``clkbuf_leaf_87_core_clk``, 89.3, 85.1 um), which these runs
-keep where the signed-off tree left it; ``clock_spread.tcl`` moves it. The
-worst figure is then the SRAMs' model nodes, 0.945 mV, 0.135%.
+keep where the signed-off tree left it; the tree built with the bank's region
+off leaves no column there. The worst figure is then the SRAMs' model nodes,
+0.945 mV, 0.135%.
 
 At the top the sign-off figure is set by the partitions' sink nodes, which the
 straps over the spine barely touch (0.7% less on VDD). Over the spine the
@@ -883,10 +897,11 @@ Not checked
   partition's home rows) is counted in tracks only, and detailed routing, DRC
   and LVS of the added shapes are left to the final layouts and their sign-off
   run.
-* Timing with the second grid and with ``clock_spread.tcl`` has been read only
-  at the partition's clock tree stage, on the signed-off tree with placement
-  parasitics. The partition's and the top's routed timing, flat timing and
-  sign-off are open until the final layouts.
+* Timing with the second grid and the bank's region off has been read only
+  after the partition's clock tree (runs 14 to 16), on a partition synthesized
+  and placed on three threads. The drop of the new tree was not estimated. The
+  partition's and the top's routed timing, flat timing and sign-off are open
+  until the final layouts.
 * The drop figures are estimates on the signed-off layouts with the straps laid
   over their routing. The figures of the second grid, and its maps, come from
   the sign-off run on the final layouts.

@@ -57,3 +57,8 @@ ahs_top_cts_34,ahs_top,cts,2.8,0.0,22.1,,,,ahs_top_signoff.rst
 ahs_top_grt_34,ahs_top,global route,0.1,0.0,18.8,0,,,ahs_top_signoff.rst
 ahs_top_final_34,ahs_top,final,,,,0,0,,ahs_top_signoff.rst
 ahs_part_final_13,ahs_part,final,,,,0,0,,ahs_part_layout.rst
+ahs_part_floorplan_14,ahs_part,floorplan,,,,,,,ir_hot_spots.rst
+ahs_part_cts_14,ahs_part,cts,-14.2,,15.0,,,,ir_hot_spots.rst
+ahs_part_cts_15,ahs_part,cts,-5.2,,15.0,,,,ir_hot_spots.rst
+ahs_part_cts_16,ahs_part,cts,3.4,,15.0,,,,ir_hot_spots.rst
+ahs_top_floorplan_35,ahs_top,floorplan,,,,,,,ir_hot_spots.rst

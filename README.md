@@ -68,9 +68,9 @@ levels' netlists, DEF and parasitics byte for byte.
 
 Open, each with its cause in the named record:
 
-- The second grid, with straps and vias over the virus run's hot spots and the
-  partition's clock buffers moved off the table bank's edge, is in the flow's
-  scripts but not yet laid out; its drop maps and figures will come from the
+- The second grid, with straps and vias over the virus run's hot spots, and the
+  partition's clock tree built with the table bank's region off, are in the
+  flow's scripts but not yet laid out; its drop maps and figures will come from the
   next sign-off run, and until then the figures above are the first grid's
   ([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)).
 - The drc check draws 36 of a die's windows or a fifth, whichever is more
