@@ -77,11 +77,11 @@ west pins, above the last M6 pin pair (85.5 to 86.2 um). They hold the input
 buffers of the 192 ``disp_msg`` inputs and of 63 of the 80 ``lkq_line`` inputs,
 which toggle at every message of the virus run, with their hold buffers. The
 rails there reach an M5 strap only every 2.7 um of each net. Next come the
-buffer that clocks each SRAM (``sram_clock_buffer_0`` and ``_1``), at the west
-end of its row 1 um from the SRAM's halo and 0.7 um from the nearest M5 strap,
-and a column of clock buffers at x = 89.5 um on the east edge of the table
-bank's placement region (section Clock buffers below). The SRAMs' own nodes
-are model rows.
+buffer that clocks each SRAM (``sram_clock_buffer_0`` and ``_1``), at the end of
+its row next to the SRAM's halo, up to 1 um from the nearest M5 strap, and a
+column of clock buffers at x = 89.5 um on the east edge of the table bank's
+placement region (section Clock buffers below). The SRAMs' own nodes are model
+rows.
 
 .. list-table:: ahs_part VDD: worst spots at least 3 um apart, with the load within 3 um
    :header-rows: 1
@@ -771,9 +771,11 @@ worst setup slack after repair (ps)        -5.23           -14.23          +3.41
 worst hold slack after repair (ps)         +15.01          +15.00          +15.00
 =========================================  ==============  ==============  ==============
 
-With the region off the column is gone, and the largest bunch left stands among
-the bank's clock gates at (66.9, 61.3) um, which it drives. The tree is also
-tighter, so the region is taken off and the buffers are not moved.
+The tree's figures are the tree builder's own report (``CTS-0901``), taken
+before any buffer was moved. With the region off the column is gone, and the
+largest bunch left stands among the bank's clock gates at (66.9, 61.3) um, which
+it drives. The tree is also tighter, so the region is taken off and the buffers
+are not moved.
 
 At the top the regions are already off before the tree. Of the 231 clock
 buffers of the signed-off tree only two stood more than 6 um from the centre of
