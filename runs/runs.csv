@@ -62,3 +62,5 @@ ahs_part_cts_14,ahs_part,cts,-14.2,,15.0,,,,ir_hot_spots.rst
 ahs_part_cts_15,ahs_part,cts,-5.2,,15.0,,,,ir_hot_spots.rst
 ahs_part_cts_16,ahs_part,cts,3.4,,15.0,,,,ir_hot_spots.rst
 ahs_top_floorplan_35,ahs_top,floorplan,,,,,,,ir_hot_spots.rst
+ahs_top_cts_36,ahs_top,cts,0.0,0.0,18.9,,,,ir_hot_spots.rst
+ahs_top_cts_37,ahs_top,cts,0.3,0.0,19.1,,,,ir_hot_spots.rst
