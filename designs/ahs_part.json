@@ -50,7 +50,7 @@
     "plusargs": [
       "+test=smoke",
       "+test=virus",
-      "+test=latency",
+      "+test=latency +sram_fault=coupling,stuck1,decoder,stuck0",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=hazard",

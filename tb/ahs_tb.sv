@@ -202,6 +202,9 @@ module ahs_tb;
   // traffic
   logic [39:0] pool [$];
 
+  // partitions whose BIST must fail, set when the run injects SRAM faults
+  logic [7:0] bist_fail_expected = '0;
+
   // clocks
   initial begin
     if ($value$plusargs("period_ns=%f", core_period)) begin
@@ -700,7 +703,7 @@ module ahs_tb;
       fail($sformatf("%s: STATUS completion error bits read %b, expected %b", what, status[23:16], model.error_bits));
     end
     if (status[3] !== 1'b0 || status[15:8] !== 8'h00) begin
-      fail($sformatf("%s: STATUS shows a BIST failure (%h)", what, status));
+      fail($sformatf("%s: STATUS shows a BIST failure (%h) outside a BIST check", what, status));
     end
     model.clear_extra();
   endtask
@@ -853,9 +856,9 @@ module ahs_tb;
       end
       wait_cycles(20);
     end
-    $display("%s: BIST done after %0d polls, status %h", what, polls, status);
-    if (status[1] || status[3] || status[15:8] != 0) begin
-      fail($sformatf("%s: STATUS at BIST done is %h", what, status));
+    $display("%s: BIST done after %0d polls, status %h, failing partitions %b", what, polls, status, status[15:8]);
+    if (status[1] !== 1'b0 || status[3] !== |bist_fail_expected || status[15:8] !== bist_fail_expected) begin
+      fail($sformatf("%s: STATUS at BIST done is %h, expected fail bits %b", what, status, bist_fail_expected));
     end
   endtask
 
@@ -937,6 +940,21 @@ module ahs_tb;
       wait_applied(50);
       latency_pairs($sformatf("seed %h", value));
     end
+    bist_after_traffic();
+  endtask
+
+  // BIST on every partition, with the SRAM faults of the run if it has them.
+  // A failed run must still end, clear and give dispatch back.
+  task automatic bist_after_traffic();
+    logic [31:0] data;
+    reg_access(REG_CONTROL, 1, 32'h1, 3'd2, 0, data);
+    wait_bist("BIST after traffic");
+    reg_access(REG_CONTROL, 1, 32'h2, 3'd2, 0, data);
+    reg_expect(REG_STATUS, 32'h0, 32'h0000_FF0E, "STATUS after the BIST result is cleared");
+    for (int h = 0; h < ENGINES; h++) begin
+      send(h % 2, new_message(new_line(h), h), 0);
+    end
+    wait_done(400, "messages after BIST");
   endtask
 
   // both channels in one cycle into one bank, then into one home, with room for both
@@ -2767,11 +2785,15 @@ module ahs_tb;
 
 
   initial begin
+    string faults;
     model = new();
     test_name = "smoke";
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    if ($value$plusargs("sram_fault=%s", faults)) begin
+      bist_fail_expected = '1;
+    end
     void'($urandom(seed));
     for (int c = 0; c < CHANNELS; c++) begin
       mesh_msg[c] = '0;
