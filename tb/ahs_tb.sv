@@ -1962,6 +1962,92 @@ module ahs_tb;
     check_counters("full owner");
   endtask
 
+  // One engine takes every message and completes none, so that its queue ends
+  // with 128 messages in service. The next message for it must wait in its
+  // home until a completion frees an entry, and then takes that entry's tag.
+  task automatic queue_limit();
+    localparam int O = 3;
+    int ids [$];
+    int extra;
+    int passing;
+    int freed;
+    int count;
+    longint cpl_edge;
+    bit [QUEUE-1:0] tags;
+    engines_set(100, 1, 3);
+    ready_hold[O] = 1;
+    hold_completions[O] = 1;
+
+    // a full queue of ready messages on lines of their own, spread evenly over the banks
+    for (int k = 0; k < QUEUE; k++) begin
+      ids.push_back(new_message(new_line(k % ENGINES), O));
+      send(k % 2, ids[$], 0);
+    end
+    wait_dispatched(2000, "queue limit");
+    wait_cycles(40);
+    if (issue_valid[O] !== 1'b1) begin
+      fail($sformatf("queue limit: engine %0d has no offer with %0d messages in its queue", O, QUEUE));
+    end
+
+    // the engine takes the whole queue at one message per cycle
+    count = issue_count[O];
+    ready_hold[O] = 0;
+    wait_cycles(QUEUE + 2);
+    tags = '0;
+    foreach (ids[k]) begin
+      if (model.messages[ids[k]].issued) begin
+        tags[model.messages[ids[k]].tag] = 1'b1;
+      end
+    end
+    $display("queue limit: engine %0d took %0d messages with %0d different tags in %0d cycles", O, issue_count[O] - count, $countones(tags), QUEUE + 2);
+    if (issue_count[O] - count != QUEUE || $countones(tags) != QUEUE) begin
+      fail($sformatf("queue limit: engine %0d took %0d messages with %0d different tags, expected %0d of each",
+                     O, issue_count[O] - count, $countones(tags), QUEUE));
+    end
+
+    // 128 in service: a further message for the engine waits, and one for another engine passes it
+    extra = new_message(new_line(0), O);
+    passing = new_message(new_line(1), (O + 1) % ENGINES);
+    send(0, extra, 0);
+    send(1, passing, cycle + 2);
+    wait_cycles(100);
+    if (!model.messages[extra].dispatched || model.messages[extra].offered) begin
+      fail($sformatf("queue limit: with %0d messages in service at engine %0d a further one was %s", QUEUE, O,
+                     model.messages[extra].offered ? "offered" : "not dispatched"));
+    end
+    if (issue_valid[O] !== 1'b0) begin
+      fail($sformatf("queue limit: engine %0d has an offer with every entry of its queue in service", O));
+    end
+    if (!model.messages[passing].issued) begin
+      fail("queue limit: a message for another engine waited behind the full queue");
+    end
+
+    // one completion leaves 127, and the waiting message takes the freed tag
+    freed = model.messages[ids[QUEUE / 2]].tag;
+    complete_at(ids[QUEUE / 2], cycle + 1);
+    count = 0;
+    while (!model.messages[ids[QUEUE / 2]].completed && count < 20) begin
+      @(negedge core_clk);
+      count++;
+    end
+    cpl_edge = model.line_state(line_of(model.body(ids[QUEUE / 2]))).last_complete;
+    wait_issue_of(extra, 40);
+    if (model.messages[extra].issued) begin
+      $display("queue limit: the waiting message was offered %0d cycles after the completion of tag %0d and took tag %0d",
+               model.messages[extra].offer_edge - cpl_edge, freed, model.messages[extra].tag);
+      if (model.messages[extra].tag != freed) begin
+        fail($sformatf("queue limit: the waiting message took tag %0d, the only free one is %0d", model.messages[extra].tag, freed));
+      end
+      if (model.messages[extra].offer_edge - cpl_edge > QUEUE_REFILL) begin
+        fail($sformatf("queue limit: the waiting message was offered %0d cycles after the completion, the bound is %0d",
+                       model.messages[extra].offer_edge - cpl_edge, QUEUE_REFILL));
+      end
+    end
+    release_held(1, 4);
+    wait_done(2000, "queue limit drain");
+    check_counters("queue limit");
+  endtask
+
   // Every engine holds its issue port while 129 messages of one line fill its
   // queue, so all 128 tags are valid and none is in service, and a completion
   // on each tag is dropped. The chain then issues one message at a time, and
@@ -2106,6 +2192,7 @@ module ahs_tb;
     entry_credits(5);
     check_counters("entry credits");
     full_owner();
+    queue_limit();
     for (int h = ENGINES / 2; h < ENGINES; h++) begin
       age_sweep(h);
     end

@@ -13,6 +13,7 @@ package ahs_tb_pkg;
   localparam int LOOKUP_TO_ISSUE = 7;
   localparam int RELEASE_AFTER_CPL = 6;
   localparam int FREE_OWNER_WAIT = 40;
+  localparam int QUEUE_REFILL = 7;
 
   // register offsets
   localparam logic [11:0] REG_SEED = 12'h000;
