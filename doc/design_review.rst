@@ -76,7 +76,8 @@ robustness.
      - serious
      - every message passes the crossbar, the diagonal for a local one, and
        each output holds the credits of its queue's free entries
-     - full
+     - full (a queue with all 128 entries in service, whose next message
+       waits until a completion frees one entry and then takes its tag)
    * - DR-8
      - A lookup dispatched under the old seed allocates after the switch, and
        the line then lives in two banks.

@@ -606,6 +606,14 @@ high from the start's arrival in the core until then. The run ends within
 2,048 core cycles of the end of its drain. BIST leaves the SRAMs' contents
 undefined, which does no harm, because the queues are empty.
 
+A partition fails when any read of either of its two SRAMs differs from the
+value that March C- expects. Each partition has one fail bit, STATUS[8 + p],
+so a result does not say which of the two SRAMs failed, and STATUS[3] is the
+OR of the eight bits. A run that fails ends like a run that passes: STATUS[2]
+rises, STATUS[1] falls and dispatch resumes. The block keeps using a failed
+SRAM, and the fail bits stay set until CONTROL[1] or the next start clears
+them.
+
 
 Shared addresses and resources
 ==============================
@@ -652,6 +660,13 @@ Shared addresses and resources
    * - several homes want the last free entry of one owner's queue
      - the owner's round-robin grants one home per cycle, starting after the
        home it granted last
+   * - a message for an engine that holds 128 messages, counting those in
+       its queue and those issued and not yet completed
+     - the message waits in its home's staging slot, and messages for other
+       engines pass it. With 127 held it enters the queue at once. The first
+       completion taken from that engine frees one entry, and the message is
+       then offered with the freed tag, 7 cycles after the completion's edge
+       when no other message waits for that engine.
    * - completion whose tag is not in service (never issued, issued but not
        yet taken, taken at the same edge, or already completed)
      - dropped with no release and no credit. STATUS[16 + e] is set and

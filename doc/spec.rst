@@ -917,7 +917,9 @@ against the model. Its runs are listed below.
        waiting, address and data bits toggling. It measures the throughput
        and gives the activity for power.
    * - latency
-     - single messages on an empty block, measures the queue latency
+     - single messages on an empty block, measures the queue latency. It
+       then runs BIST with a fault in one SRAM of every partition, which
+       every partition must report, and sends messages after it.
    * - random (seeds 1 and 2)
      - random lines, sources and engine timing, reports its rate
    * - hazard
@@ -929,8 +931,9 @@ against the model. Its runs are listed below.
        wait, and a burst of releases to one bank from all engines at once
    * - full
      - full tables, slots and queues, local and migrating messages together,
-       entry credits across same-line hits, and a full bank that holds a new
-       line at the input
+       entry credits across same-line hits, a full bank that holds a new
+       line at the input, and one queue with all 128 messages in service
+       while a further message waits for a completion
    * - badcpl
      - completions whose tag is not in service
    * - core_reset
@@ -944,6 +947,42 @@ against the model. Its runs are listed below.
      - every register and ERROR case, seed and enable changes in traffic,
        BIST
 
+SRAM faults
+-----------
+
+The SRAM model (``models/fakeregfile_128x64.sv``) is healthy unless a run
+gives it ``+sram_fault=`` with a list of fault kinds. The 16 macros are then
+ranked by instance name, so that the two macros of a partition form a pair,
+and one macro of every pair gets the kind at the pair's place in the list,
+taken in turn. The faulty macro is SRAM 0 in partitions 0, 2, 5 and 7 and
+SRAM 1 in partitions 1, 3, 4 and 6, and the other macro of the pair stays
+healthy. The choice rests on the instance names alone, so it is the same in
+the RTL and in the netlists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - kind
+     - fault
+   * - ``stuck0``, ``stuck1``
+     - bit 45 of word 93 reads 0 or 1
+   * - ``coupling``
+     - every write of 1 to bit 12 of word 77 inverts bit 12 of word 78,
+       whether or not bit 12 of word 77 changes
+   * - ``decoder``
+     - address 85 reaches word 69, so word 69 has two addresses and word 85
+       none
+
+The latency run gives ``coupling,stuck1,decoder,stuck0``, so that each kind
+is in two partitions, once in each SRAM, and expects BIST to report a fail
+in every partition. Its messages use only the lowest queue indices and never
+reach a faulty word. The coupling fault is also triggered by writes that do
+not change the bit. A BIST that wrote a word twice in one March element would
+invert the next word twice before reading it and miss the fault, which March
+C- as specified finds. The registers and badcpl runs give no faults and
+expect BIST to pass in every partition.
+
 The project's own checks of the netlists and layouts are a scan shift
 simulation through every chain (``part-scan-shift``, ``top-scan-shift``), a
 four-state simulation in which no control output and no bank, queue, staging
@@ -953,7 +992,8 @@ corner (``flat-timing``) and the layout targets that the sign-off command
 does not measure (``layout-targets``). Each is run on a broken input by
 ``gate-checks-fail`` or ``checks-layout-fails`` and must fail there. BIST
 runs on the final netlists in the sign-off command's gate-level runs of the
-registers run.
+registers and badcpl runs, where it must pass, and of the latency run, where
+it must fail in every partition.
 
 Figures in this document that come from a run name its record under
 ``runs/``. Insertion, skew, slack, SLVT share, chain lengths of the top and
