@@ -91,9 +91,11 @@ Open, each with its cause in the named record:
   larger partitions and a spine of 52.38 um that routing needed.
 - The spine register stage (D-5) and the partitions' clock trunk changed the
   architecture after placement. Their review rows are the project's own.
-- Mutant survivors: the partition's three of 30 and two of 20 in control
-  logic are listed in the sign-off report, each argued in
-  [runs/landing_check.rst](runs/landing_check.rst), none proved.
+- Mutant survivors: the partition's two of 30 and one of 20 in control
+  logic and the top's one of 30 and one of 20 are listed in the sign-off
+  report, each argued in [runs/landing_check.rst](runs/landing_check.rst)
+  and [runs/bench_bist_fault_full_queue.rst](runs/bench_bist_fault_full_queue.rst),
+  none proved.
 - No grid change was needed, so the virus drop maps stand for the grid before
   and after a change.
 
