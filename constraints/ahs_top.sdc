@@ -46,6 +46,15 @@ set_load 10 $scan_outputs
 
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_clk scan_clk core_rst_n fabric_rst_n test_mode}]
 
+# Flat timing counts the ports from the partitions' flops, which hold the mean of all registers and
+# at FF reach their clock earlier than the top's own registers. The layout sees the partitions by
+# their views and counts from the top's registers, so the AHB-Lite and scan inputs, whose shift
+# budget leaves room for any delay, come 20 ps earlier here for hold (flat timing of commit 1ae0cad
+# read +0.2 ps on them after the layout had kept 10 ps). The mesh and engine inputs are bound by
+# setup at SS too and keep no offset: trial layouts with 3 to 12 ps put them at +10 to +20 ps of
+# hold at FF and -3 to -16 ps of setup at SS in flat timing.
+set scan_hold_offset -20
+
 # mesh channels
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
@@ -70,7 +79,7 @@ set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 # scan chains
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 3000 $scan_inputs
-set_input_delay {*}$scan_outside -min 0 $scan_inputs
+set_input_delay {*}$scan_outside -min $scan_hold_offset $scan_inputs
 set_output_delay {*}$scan_outside -max 3000 $scan_outputs
 set_output_delay {*}$scan_outside -min 0 $scan_outputs
 
@@ -83,7 +92,8 @@ set_output_delay {*}$core_outside -max 200 -add_delay $scan_outputs
 set_output_delay {*}$core_outside -min 0 -add_delay $scan_outputs
 set functional_inputs [concat $mesh_inputs $engine_inputs $ahb_inputs]
 set_input_delay {*}$scan_outside -max 3000 -add_delay $functional_inputs
-set_input_delay {*}$scan_outside -min 0 -add_delay $functional_inputs
+set_input_delay {*}$scan_outside -min 0 -add_delay [concat $mesh_inputs $engine_inputs]
+set_input_delay {*}$scan_outside -min $scan_hold_offset -add_delay $ahb_inputs
 
 # resets
 # Both resets are asserted asynchronously and enter through a two-stage synchronizer in their own

@@ -18,7 +18,7 @@ TOP_JSON = designs/ahs_top.json
 TOP_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(TOP_JSON)"))["files"]))')
 TOP_SDC = constraints/ahs_top.sdc
 TOP_MODE_SDC = constraints/ahs_top_func.sdc constraints/ahs_top_shift.sdc
-TOP_HOOKS = $(addprefix flow/ahs_top/,config.mk plan.tcl macros.tcl pins.tcl pdn.tcl pdn_hot_spots.tcl floorplan_def.tcl scan_stitch.tcl) \
+TOP_HOOKS = $(addprefix flow/ahs_top/,config.mk plan.tcl macros.tcl pins.tcl pdn.tcl pdn_hot_spots.tcl floorplan_def.tcl scan_stitch.tcl resize_before.tcl scan_enable_tree.tcl) \
   $(addprefix flow/common/,pdn_straps.tcl regions_off.tcl scan_swap.tcl write_views.tcl)
 
 # partition views
@@ -135,7 +135,7 @@ TOP_FINAL = $(TOP_RESULTS)/6_final.def
 
 top-cts: $(TOP_CTS)
 
-$(TOP_CTS): $(call stamp,top_cts,$(TOP_PLACED) $(TOP_STAGE) $(addprefix flow/ahs_top/,cts_before.tcl cts_after.tcl clock_report.tcl),$(TOP_FLOW_ARGS))
+$(TOP_CTS): $(call stamp,top_cts,$(TOP_PLACED) $(TOP_STAGE) $(addprefix flow/ahs_top/,cts_before.tcl cts_after.tcl clock_report.tcl) flow/common/scan_restitch.tcl,$(TOP_FLOW_ARGS))
 	@echo clock tree of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	@grep "^slack at" $(TOP_BUILD)/cts.log || true

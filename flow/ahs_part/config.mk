@@ -76,7 +76,10 @@ export LAYER_PARASITICS_FILE = $(PART_FLOW_DIR)/wire_rc.tcl
 # clock tree
 # Timing is repaired after the tree in POST_CTS_TCL, against constraints read
 # again with the tree built. Hold keeps 15 ps in hand, since flat timing at the
-# top reads hold inside a partition a few picoseconds worse than alone.
+# top reads hold inside a partition a few picoseconds worse than alone: with it
+# the partition's sign-off read +13.6 ps, 1.4 ps under the margin, and flat
+# timing found no path inside a partition under +12.4 ps. The scan chains are
+# stitched again by clock leaf after the tree (SCAN_RESTITCH_TCL).
 # A first tree without a skew limit spread its 7,672 registers over 87 ps and
 # its clock pins' slew reached 130 ps at SS; repair then added 2,655 hold
 # buffers, most of them on scan paths between neighbouring flops. The limits
@@ -87,6 +90,7 @@ export LAYER_PARASITICS_FILE = $(PART_FLOW_DIR)/wire_rc.tcl
 export CTS_ARGS = $(ROUTER_CTS_LIMITS)
 export PRE_CTS_TCL = $(PART_FLOW_DIR)/cts_before.tcl
 export POST_CTS_TCL = $(PART_FLOW_DIR)/cts_after.tcl
+export SCAN_RESTITCH_TCL = $(COMMON_FLOW_DIR)/scan_restitch.tcl
 export PART_FLOW_SDC = $(PROJECT_DIR)/constraints/ahs_part.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 15

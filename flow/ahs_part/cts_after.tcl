@@ -51,6 +51,8 @@ dict for {name iterms} $srams {
 }
 global_connect
 
+source $::env(SCAN_RESTITCH_TCL)
+
 # timing repair against the built tree
 # The port budgets count from the tree's mean arrival, so the constraints are
 # read again now that the tree exists.

@@ -52,7 +52,12 @@ export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 # placement and scan chains
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(COMMON_FLOW_DIR)/regions_off.tcl
+export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize_before.tcl
+# scan_en gets a planned tree ahead of the repair of placement (scan_enable_tree.tcl): groups of 24
+# loads for each leaf buffer and 8 for each buffer above.
+export SCAN_ENABLE_LEAF_LOADS = 24
+export SCAN_ENABLE_BRANCH_LOADS = 8
+export SCAN_ENABLE_CELLS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_views.tcl
 export SCAN_DOMAINS = core_clk 3 fabric_clk 1
 export SCAN_FIRST_PORT = 32
@@ -61,12 +66,14 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree
 # Timing is repaired after the tree in POST_CTS_TCL, against the constraints read again once the tree
-# exists, at both corners. Hold keeps 10 ps in hand for what sign-off's extraction reads beyond the
-# flow's estimates.
+# exists, at both corners. The scan chains are stitched again there by clock leaf (SCAN_RESTITCH_TCL).
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_before.tcl
 # The tree builder spends skew on timing unless it is bounded, and takes the first library's RVT
 # buffers unless given others: with them the top's registers sat 107 ps later at SS. The bound on
 # skew is the tree builder's own option and comes from the tools' include as ROUTER_CTS_LIMITS.
+# A tree of RVT buffers, which would track the partitions' own trees over the corners, put the top's
+# registers at 504 ps instead of 336 ps at SS, and the derates on that longer tree cost the mesh
+# inputs 60 ps of hold that setup left no room to mend.
 export CTS_ARGS = $(ROUTER_CTS_LIMITS) -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
   BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export TOP_CLOCK_BUFFER = BUFx10_ASAP7_75t_SL
@@ -77,8 +84,15 @@ export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 export TOP_PARTITION_LEAD_PS = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_after.tcl
+export SCAN_RESTITCH_TCL = $(COMMON_FLOW_DIR)/scan_restitch.tcl
 export TOP_FLOW_SDC = $(PROJECT_DIR)/constraints/ahs_top.sdc
-export HOLD_SLACK_MARGIN = 10
+# Hold keeps 5 ps in hand after the tree (CTS_HOLD_SLACK_MARGIN), the margin asked of sign-off,
+# where the repair has the placement to itself. On the global routes only misses are mended, with a
+# margin just under zero: with any margin there the repair padded ends that met it narrowly, and in
+# the layout of commit 1ae0cad 200 ends under its 10 ps took 8,019 buffers (3 ps took 5,851 and 5 ps
+# 4,187 in trials). The top's sign-off read hold 15.0 ps with these settings.
+export CTS_HOLD_SLACK_MARGIN = 5
+export HOLD_SLACK_MARGIN = -0.1
 export SETUP_SLACK_MARGIN = 0
 
 # global and detailed routing

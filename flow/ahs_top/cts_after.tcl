@@ -171,6 +171,8 @@ foreach port {core_clk fabric_clk scan_clk} {
 detailed_placement
 estimate_parasitics -placement
 
+source $::env(SCAN_RESTITCH_TCL)
+
 # timing repair against the built tree
 # The port budgets count from the tree's mean arrival, so the constraints are read again now that the
 # tree exists. The muxes stay as they are, since each is a stage of its clock tree.
@@ -179,7 +181,10 @@ set ::clock_tree_built 1
 source $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+set global_route_margin $::env(HOLD_SLACK_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
 repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $global_route_margin
 detailed_placement
 estimate_parasitics -placement
 
