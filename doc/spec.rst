@@ -887,12 +887,18 @@ Scan
 ====
 
 Scan is full scan with muxed-D flops, swapped in after the floorplan and
-stitched by placement. Each partition has four chains of about 1,920 flops.
+stitched by placement. Once the clock tree is built, each chain keeps its flops
+and ports and is stitched again leaf by leaf, so that neighbours in a chain
+share a clock leaf and need no hold buffers for skew between leaves. Each
+partition has four chains of about 1,920 flops.
 The top has three core chains of about 1,140 flops and one fabric chain of
 about 200, and every top chain stays in one functional domain. The longest
 chain sets the shift time, so the shorter top chains cost nothing. No chain
 ends on a synchronizer's first stage. ``scan_en`` drives the test enable of
-every clock gate and gets its own buffer tree. The chain ports are listed in
+every clock gate and gets its own buffer tree. At the top that tree is planned
+ahead of placement's repair: a leaf buffer for each group of at most 24 loads,
+and a buffer for each group of at most 8 buffers above, up to the port's
+buffer. The chain ports are listed in
 *Donnerel-AHS integration notes*, section Scan.
 
 
