@@ -69,3 +69,6 @@ PART_ROUTER_CTS_LIMITS = -max_skew 25 -max_sink_slew 70
 TOP_ROUTER_CTS_LIMITS = -max_skew 40
 # sourced by the top's global routing hook when the router is this one
 ROUTER_SETTINGS_TCL = $(abspath $(TOOLS_DIR)/router_settings.tcl)
+
+# sequential proofs of the mutants that the testbench leaves alive
+include $(TOOLS_DIR)/mutants.mk
