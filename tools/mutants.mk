@@ -3,7 +3,7 @@ MUTANT_CORES ?= 1
 MUTANT_PROVE_SECONDS ?= 1200
 
 # survivors that must prove equal, and mutants that must not
-MUTANT_EQUAL = part_23 part_90 top_99
+MUTANT_EQUAL = part_23 part_27 part_90 top_99
 MUTANT_DIFFER = part_101 part_4 top_8
 
 # proofs of the partition that need the top's credits on its inputs
@@ -11,6 +11,8 @@ MUTANT_WRAPPER_part_23 = tests/cases/ahs_part_credit_rules.sv
 MUTANT_TOP_part_23 = ahs_part_credit_rules
 MUTANT_WRAPPER_part_90 = tests/cases/ahs_part_credit_rules.sv
 MUTANT_TOP_part_90 = ahs_part_credit_rules
+MUTANT_WRAPPER_part_27 = tests/cases/ahs_part_credit_rules.sv
+MUTANT_TOP_part_27 = ahs_part_credit_rules
 
 # top proofs with the partitions compared at their pins
 MUTANT_BOXES_top_8 = ahs_part
