@@ -236,9 +236,12 @@ Not checked
 -----------
 
 No survivor was proved equal, so the arguments for top 99 and parts 23, 27
-and 90 are still arguments. Longer budgets, proofs on the bank or the queue
-alone under the same credit rule, and hints to the check that name the
-occupied places were not tried. Top 8 ran before the job counted clock gates
+and 90 are still arguments. Two smaller proofs, run by hand with a budget of
+900 s on one core, gave no answer either: part 23 on the table bank alone
+(7,555 cells) under the fifo credit, in 843 s, and part 90 on the wait queue
+alone (16,466 cells) under the queue credit, in 815 s. Their wrappers are not
+kept. Longer budgets and hints to the check that name the occupied places
+were not tried. Top 8 ran before the job counted clock gates
 as enables, with the gates compared at their pins. Its counterexample was
 worked out from the RTL, has not been run in the testbench, and was not
 reached by the check. Mutant 95 was not run at all.
