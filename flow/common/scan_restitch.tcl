@@ -97,6 +97,9 @@ foreach inst [$block getInsts] {
 }
 
 # each chain's last flop drives its scan_out port, directly or through repeaters
+# The port moves to the new last flop with the repeaters that serve it alone. A
+# repeater that also drives logic stays with the old flop, and the port's side
+# is taken off its output instead.
 set tails [dict create]
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {
@@ -104,6 +107,7 @@ foreach bterm [$block getBTerms] {
   }
   set net [$bterm getNet]
   set attach $bterm
+  set shared 0
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -116,8 +120,12 @@ foreach bterm [$block getBTerms] {
     if {![restitch_is_repeater $inst]} {
       utl::error FLW 993 "[$bterm getName] is driven through [$inst getName], neither a flop nor a repeater"
     }
-    set attach [$inst findITerm A]
-    set net [$attach getNet]
+    if {!$shared && [llength [restitch_loads $net]] + [llength [$net getBTerms]] == 1} {
+      set attach [$inst findITerm A]
+    } else {
+      set shared 1
+    }
+    set net [[$inst findITerm A] getNet]
   }
   # a hardened block's chains pass the top by its own ports
   if {![[$inst getMaster] isBlock]} {
