@@ -2,9 +2,11 @@
 # The chains were stitched by place before the tree existed, so neighbours in a
 # chain often sat on different leaves, and each such link needed hold buffers
 # for the skew between them. Now that the tree is built, each chain keeps its
-# flops and its ports, but runs through them leaf by leaf: the leaves in order
-# of distance from the chain's input pin, and within a leaf from flop to nearest
-# flop. Buffers that served only the old links are taken out.
+# flops, its ports and its last flop, but runs through the others leaf by leaf:
+# the leaves in order of distance from the chain's input pin, and within a leaf
+# from flop to nearest flop. Buffers that served only the old links are taken
+# out. The last flop stays, so the scan_out port keeps its driver and its
+# crossing, and it is no synchronizer's first stage.
 
 set block [ord::get_db_block]
 
@@ -97,17 +99,12 @@ foreach inst [$block getInsts] {
 }
 
 # each chain's last flop drives its scan_out port, directly or through repeaters
-# The port moves to the new last flop with the repeaters that serve it alone. A
-# repeater that also drives logic stays with the old flop, and the port's side
-# is taken off its output instead.
 set tails [dict create]
 foreach bterm [$block getBTerms] {
   if {![string match scan_out* [$bterm getName]]} {
     continue
   }
   set net [$bterm getNet]
-  set attach $bterm
-  set shared 0
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -120,16 +117,11 @@ foreach bterm [$block getBTerms] {
     if {![restitch_is_repeater $inst]} {
       utl::error FLW 993 "[$bterm getName] is driven through [$inst getName], neither a flop nor a repeater"
     }
-    if {!$shared && [llength [restitch_loads $net]] + [llength [$net getBTerms]] == 1} {
-      set attach [$inst findITerm A]
-    } else {
-      set shared 1
-    }
     set net [[$inst findITerm A] getNet]
   }
   # a hardened block's chains pass the top by its own ports
   if {![[$inst getMaster] isBlock]} {
-    dict set tails [$inst getName] $attach
+    dict set tails [$inst getName] [$bterm getName]
   }
 }
 
@@ -145,7 +137,7 @@ dict for {head head_net} $heads {
   if {![dict exists $tails $name]} {
     utl::error FLW 994 "the chain from $head ends on $name, which drives no scan_out port"
   }
-  lappend chains [list $head_net [dict get $tails $name] $order]
+  lappend chains [list $head_net $order]
   incr stitched [llength $order]
 }
 set flops 0
@@ -181,10 +173,11 @@ proc restitch_links {order} {
 set new_chains {}
 set chain_index 0
 foreach chain $chains {
-  lassign $chain head_net attach names
+  lassign $chain head_net names
   set insts [lmap name $names { $block findInst $name }]
+  set last [lindex $insts end]
   set groups [dict create]
-  foreach inst $insts {
+  foreach inst [lrange $insts 0 end-1] {
     dict lappend groups [restitch_leaf $inst] $inst
   }
 
@@ -224,29 +217,20 @@ foreach chain $chains {
     }
   }
 
-  # the last flop must not be a synchronizer's first stage
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match $::env(SCAN_SYNC_FIRST) [[lindex $order $index] getName]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    utl::error FLW 996 "every flop of the chain from [lindex $names 0] is a synchronizer's first stage"
-  }
-  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
+  lappend order $last
 
   lassign [restitch_links $insts] old_crossings old_length
   lassign [restitch_links $order] new_crossings new_length
   utl::info FLW 997 [format "chain %d: %d flops on %d leaves, links across leaves %d before and %d after, %.0f um of links before and %.0f after" \
     $chain_index [llength $order] [llength [lsort -unique [lmap inst $order { restitch_leaf $inst }]]] \
     $old_crossings $new_crossings [ord::dbu_to_microns $old_length] [ord::dbu_to_microns $new_length]]
-  lappend new_chains [list $head_net $attach $order]
+  lappend new_chains [list $head_net $order]
   incr chain_index
 }
 
 # wiring
 foreach chain $new_chains {
-  lassign $chain head_net attach order
+  lassign $chain head_net order
   set net $head_net
   foreach inst $order {
     set si [$inst findITerm SI]
@@ -254,8 +238,6 @@ foreach chain $new_chains {
     $si connect $net
     set net [[$inst findITerm QN] getNet]
   }
-  $attach disconnect
-  $attach connect $net
 }
 
 # repeaters left without loads
