@@ -3,7 +3,8 @@
 # take the scan ports from SCAN_FIRST_PORT on. A domain's flops are cut by a first placement into
 # strips along the spine with an equal share each, and a chain runs through its strip in bands of
 # 5 um, turning at every band. SDFH has QN only, so the chains invert at every flop. A chain never ends
-# on the first stage of a synchronizer (SCAN_SYNC_FIRST).
+# on the first stage of a synchronizer (SCAN_SYNC_FIRST), and a chain that holds a flop of
+# SCAN_CHAIN_ENDS ends on it.
 
 set block [ord::get_db_block]
 
@@ -60,6 +61,7 @@ proc serpentine {members band} {
 # balanced strips, each run through in bands
 set band [ord::microns_to_dbu 5.0]
 set stitched {}
+set chain_ends [dict create]
 foreach {clock chains} $::env(SCAN_DOMAINS) {
   set flops [lsort -integer -index 0 [dict get $domains $clock]]
   set count [llength $flops]
@@ -76,7 +78,26 @@ foreach {clock chains} $::env(SCAN_DOMAINS) {
         break
       }
     }
-    lappend stitched [concat [lreplace $order $index $index] [lrange $order $index $index]]
+    set order [concat [lreplace $order $index $index] [lrange $order $index $index]]
+
+    # A chain that holds a flop named in SCAN_CHAIN_ENDS ends on it, whatever the placement gives: the
+    # fabric chain ends on the fabric reset synchronizer's second stage, whose output changes only when
+    # the reset is released, so its scan_out port, which the functional mode times against core_clk,
+    # crosses from fabric_clk only there (the crossing listed in signoff/ahs_top.toml).
+    foreach pattern $::env(SCAN_CHAIN_ENDS) {
+      set index [lsearch -exact [lmap flop $order { string match $pattern [string map {\\ {}} [$flop getName]] }] 1]
+      if {$index >= 0} {
+        set order [concat [lreplace $order $index $index] [lrange $order $index $index]]
+        dict set chain_ends $pattern [[lindex $order end] getName]
+      }
+    }
+    lappend stitched $order
+  }
+}
+
+foreach pattern $::env(SCAN_CHAIN_ENDS) {
+  if {![dict exists $chain_ends $pattern]} {
+    utl::error FLW 934 "no scan flop matches the chain end $pattern"
   }
 }
 
