@@ -1,8 +1,43 @@
 Partition: whole sign-off run
 =============================
 
-The run on the final layout
----------------------------
+The run of release 1.0
+----------------------
+
+``SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part ahs_top" make signoff`` on a clean
+checkout of commit 4202bdf rebuilt the partition from its RTL with the scan
+chains stitched again by clock leaf (``runs/ahs_top_repair.rst``), the second
+grid and the tree built with the table bank's region off
+(``runs/ir_hot_spots.rst``), and ran ``signoff run signoff/ahs_part.toml -j 8
+--record`` on it, which ended after 2,633 s::
+
+    SIGNOFF PASS ahs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... power_mw=24.532 period_ns=1.111 setup_slack_ns=0.021913 hold_slack_ns=0.013765 ...
+
+The run wrote the partition's row of ``runs/signoff.csv``. The equivalence, RTL
+and gate-level checks, which failed on the first stitch by leaf (commit
+341d669), passed, and so did all 24 gate-level runs, among them the latency run
+in which BIST fails on the faulty SRAM of every partition.
+
+=============  ===========================================  ===========================
+check          release 1.0 (4202bdf)                        before (1ae0cad)
+=============  ===========================================  ===========================
+slack          setup +21.9 ps, hold +13.8 ps                +8.2 ps, +12.3 ps
+ir             0.160% VDD (1.12 mV), 0.140% VSS (0.979 mV)  0.209%, 0.220%
+power          24.53 mW                                     24.82 mW
+mutants        28 of 30, 19 of 20 (survivors 23, 27, 90)    27 of 30, 18 of 20
+drc            0 violations on 36 windows                   0 on 36
+cells          35,510 placed, 1,685 hold buffers            36,824, 3,195
+=============  ===========================================  ===========================
+
+The worst drop on VDD is now beside the buffer that clocks the east SRAM
+(``sram_clock_buffer_1``), and on VSS beside a leaf buffer of the tree; the
+home's input rows, the worst spots before, no longer lead
+(``runs/ir_hot_spots.rst``). The drc check drew 36 windows; further draws are
+in ``runs/drc_coverage.rst``.
+
+The run of commit 1ae0cad
+-------------------------
 
 ``SIGNOFF_JOBS=8 SIGNOFF_RECORD=ahs_top make signoff`` on a clean checkout of
 commit 1ae0cad rebuilt the partition from its RTL (run 13 of

@@ -62,7 +62,7 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_views.tcl
 export SCAN_DOMAINS = core_clk 3 fabric_clk 1
 export SCAN_FIRST_PORT = 32
 export SCAN_SYNC_FIRST = *first*
-export SCAN_CHAIN_ENDS = u_fabric_reset_sync.second
+export SCAN_CHAIN_ENDS = u_fabric_reset_sync.second*
 export SKIP_REPORT_METRICS = 1
 
 # clock tree

@@ -9,44 +9,45 @@ in ASAP7 at 900 MHz as a top level with eight identical hardened partitions,
 one per engine, each with a 24-entry table bank, 16 staging slots and a
 128-message wait queue in two 128x64 SRAMs. The specification is
 [doc/spec.rst](doc/spec.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst).
+[doc/interface.rst](doc/interface.rst), and chip integration is described in
+[doc/integration.rst](doc/integration.rst).
 
 ![routed top](runs/ahs_top_layout.png)
 
-The picture is the routed top (run 34 of the top,
-[runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)): eight partitions in two
+The picture is the routed top of release 1.0
+([runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)): eight partitions in two
 rows along the spine, which holds the top's own cells and wires.
 
-## Targets and results
+## Release 1.0
 
-Both levels are signed off. `make signoff` on a clean checkout of commit
-1ae0cad rebuilt both levels from the RTL to GDS and ran the sign-off command
-on each: the partition's whole run ended with SIGNOFF PASS (29 passed,
-[runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst)), and then the top's,
-whose levels check read that run on the same GDS, with SIGNOFF PASS (29
-passed, [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)). Flat timing,
-the virus drop maps and the project's own checks passed in the same run, 9
-steps of 9. Figures come from that run of commit 1ae0cad unless a row names
-another.
+Release 1.0 is the design of commit 4202bdf. `make signoff` on a clean checkout
+of that commit rebuilt both levels from the RTL to GDS, ran the sign-off
+command on the partition and then on the top, and ended with SIGNOFF PASS at
+both levels and every one of the project's own checks passing, «STEPS»
+([runs/release_1_0.rst](runs/release_1_0.rst)). The figures below come from that
+run unless a row names another. Later commits change only records, documents,
+test inputs and the mutant proof rules in `tools/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | testbench virus run |
 | acceptance to the owner's queue | 9 cycles or fewer | 8 | testbench latency run |
-| setup at SS, flat across both levels | met in every mode | +14.6 ps functional, +4,495.9 ps shift | `make flat-timing`, [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
-| hold at SS and FF, flat across both levels | met in every mode | +25.4 ps at SS, +5.1 ps functional and +0.2 ps shift at FF | `make flat-timing` |
-| partition setup and hold, sign-off | met | +8.2 ps and +12.3 ps | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
-| top setup and hold, sign-off (partitions by their views) | met | +22.8 ps and +12.7 ps, slack items 36 of 36 | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
-| clock arrival at the top's port registers, flat | within 55.6 ps of the mean | 22.8 ps at SS | `make flat-timing` |
-| static IR drop at the virus power, partition share | 0.3% per rail | 0.209% VDD, 0.220% VSS | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
-| static IR drop at the virus power, top share | 2.1% per rail | 1.66% VDD, 1.57% VSS at 217.9 mW | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
-| SLVT share | 35% of instances or less | 6.9% partition, 18.3% top, 8.3% whole block | `make layout-targets` |
-| partition utilization | 54% | 54.0% placed, 57.0% routed with the tree and repair | `make layout-targets`, [runs/ahs_part_layout.rst](runs/ahs_part_layout.rst) |
-| channels between partitions | 12 um or less | 8.1 um | `make layout-targets` |
-| placed instances, partition | 22,000 planned | 36,824 cells and 2 SRAMs, with 1,769 taps | [runs/ahs_part_layout.rst](runs/ahs_part_layout.rst) |
-| placed instances, top | 16,000 planned | 40,776 cells, 22,570 of them repair buffers, with 9,494 taps | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
-| die | about 460 x 200 um planned | 562.14 x 239.76 um | `make layout-targets` |
-| DRC and LVS | clean | no violation and LVS clean at both levels, on the drawn windows (36 of 126 and 274 of 1,368) | sign-off runs |
+| setup at SS, flat across both levels | met in every mode | «FLAT_SETUP» | `make flat-timing` |
+| hold at SS and FF, flat across both levels | met in every mode | «FLAT_HOLD» | `make flat-timing` |
+| partition setup and hold, sign-off | met | +21.9 ps and +13.8 ps | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
+| top setup and hold, sign-off (partitions by their views) | met | «TOP_SLACK» | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| clock arrival at the top's port registers, flat | within 55.6 ps of the mean | «PORT_SKEW» | `make flat-timing` |
+| static IR drop at the virus power, partition share | 0.3% per rail | 0.160% VDD, 0.140% VSS at 24.53 mW | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
+| static IR drop at the virus power, top share | 2.1% per rail | «TOP_IR» | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | «IR_125» | sign-off runs |
+| SLVT share | 35% of instances or less | «SLVT» | `make layout-targets` |
+| partition utilization | 54% | «UTIL» | `make layout-targets` |
+| channels between partitions | 12 um or less | «CHANNELS» | `make layout-targets` |
+| die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), «TOP_DIE» | sign-off goals |
+| placed instances, partition | 22,000 planned | 35,510 cells and 2 SRAMs, 1,685 of them hold buffers | [runs/ahs_top_repair.rst](runs/ahs_top_repair.rst) |
+| placed instances, top | 16,000 planned | «TOP_CELLS» | [runs/ahs_top_repair.rst](runs/ahs_top_repair.rst) |
+| DRC and LVS | clean | «DRC» | sign-off runs, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| BIST | passes on the final netlists | every SRAM passes in the gate-level runs, and the faulty SRAM fails in every partition | sign-off gate-level runs |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
 SRAM, so the figures that touch the SRAMs are estimates. The top's own
@@ -57,51 +58,23 @@ that counts for the top.
 
 Closed: the specification, interface and review table (DR-1 to DR-21, D-1
 to D-6); the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
-the testbench with twelve runs, 100% of the partition's lines and over 97% of
-its branches; both levels laid out to GDS on the designed floorplan, with
-scan chains, clock trees, routing on M1 to M6 and M1 to M7, fill, and the
-partition's abstract and one timing view for each corner; the whole sign-off
-run of each level (SIGNOFF PASS at both); flat timing in both modes at both
-corners; the project's own scan, reset and layout checks on the final
-layouts; `make signoff` end to end from a clean checkout, which repeats both
-levels' netlists, DEF and parasitics byte for byte.
+the testbench with twelve runs, among them a run that fills one queue to 128
+messages and one in which BIST must fail on a faulty SRAM in every partition
+([runs/bench_bist_fault_full_queue.rst](runs/bench_bist_fault_full_queue.rst));
+both levels laid out to GDS on the designed floorplan, with the scan chains
+stitched again by clock leaf after the tree, a planned scan_en tree at the top
+and hold mended where it fails ([runs/ahs_top_repair.rst](runs/ahs_top_repair.rst)),
+the second grid over the virus run's hot spots
+([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)), routing on M1 to M6 and M1
+to M7, fill, and the partition's abstract and one timing view for each corner;
+the partition's whole sign-off run (SIGNOFF PASS); the hand-off views
+(`make handoff`, [runs/handoff.rst](runs/handoff.rst)).
+
+The design is not signed off. «OPEN_INTRO»
 
 Open, each with its cause in the named record:
 
-- The second grid, with straps and vias over the virus run's hot spots, and the
-  partition's clock tree built with the table bank's region off, are in the
-  flow's scripts but not yet laid out; its drop maps and figures will come from the
-  next sign-off run, and until then the figures above are the first grid's
-  ([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)).
-- The drc check draws 36 of a die's windows or a fifth, whichever is more
-  (36 of 126 in the partition, 274 of 1,368 at the top). The partition's M4 spacing markers
-  beside its SRAM's pins were found only by the top's draw; two more draws of
-  the partition's windows (`--seed 2` and `3`) found none. Windows drawn by
-  none of the runs are not checked.
-- The top holds 40,776 placed cells of its own against 16,000 planned, and
-  22,570 of them are repair buffers, most of them hold buffers on the short
-  scan paths between the top's flops, since the chains are stitched before the
-  clock tree ([runs/ahs_top_routing.rst](runs/ahs_top_routing.rst)). The
-  partition holds 36,824 against 22,000 planned, the flops of the specified
-  tables and queues. The sign-off size check, which holds the synthesized
-  netlist to its limit, passes at both levels.
-- Flat hold in the shift mode at FF is met by +0.2 ps, on a capture path that
-  is timed since `scan_en` is free in the shift mode; the functional mode
-  keeps +5.1 ps.
-- The die is 562.14 x 239.76 um against about 460 x 200 um planned, from the
-  larger partitions and a spine of 52.38 um that routing needed.
-- The spine register stage (D-5) and the partitions' clock trunk changed the
-  architecture after placement. Their review rows are the project's own.
-- Mutant survivors: the partition's two of 30 and one of 20 in control
-  logic and the top's one of 30 and one of 20 are listed in the sign-off
-  report, each argued in [runs/landing_check.rst](runs/landing_check.rst)
-  and [runs/bench_bist_fault_full_queue.rst](runs/bench_bist_fault_full_queue.rst),
-  none proved.
-- No grid change was needed, so the virus drop maps stand for the grid before
-  and after a change. The hand-off takes the maps before the change from
-  `runs/<level>_virus_ir_vdd_before.png` and `_vss_before.png`, which are not
-  yet committed, so `make handoff` stops on them after writing every other
-  view ([runs/handoff.rst](runs/handoff.rst)).
+«OPEN_LIST»
 
 ## RTL freeze
 
