@@ -5,36 +5,41 @@ The run of release 1.0
 ----------------------
 
 ``SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part ahs_top" make signoff`` on a clean
-checkout of commit 4202bdf rebuilt the partition from its RTL with the scan
-chains stitched again by clock leaf (``runs/ahs_top_repair.rst``), the second
-grid and the tree built with the table bank's region off
-(``runs/ir_hot_spots.rst``), and ran ``signoff run signoff/ahs_part.toml -j 8
---record`` on it, which ended after 2,633 s::
+checkout of commit 453b0ec, with an empty ``HOME``, rebuilt the partition from
+its RTL with the scan chains stitched again by clock leaf
+(``runs/ahs_top_repair.rst``), the second grid and the tree built with the
+table bank's region off (``runs/ir_hot_spots.rst``), and ran ``signoff run
+signoff/ahs_part.toml -j 8 --record`` on it, which ended after 2,551 s::
 
-    SIGNOFF PASS ahs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    figures: ... power_mw=24.532 period_ns=1.111 setup_slack_ns=0.021913 hold_slack_ns=0.013765 ...
+    SIGNOFF PASS ahs_part: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    figures: ... die_area_um2=11678 ... power_mw=24.488 period_ns=1.111 setup_slack_ns=0.022251 hold_slack_ns=0.013773 ... ir_drop_at_125pct_power_pct=0.20018
 
-The run wrote the partition's row of ``runs/signoff.csv``. The equivalence, RTL
-and gate-level checks, which failed on the first stitch by leaf (commit
-341d669), passed, and so did all 24 gate-level runs, among them the latency run
-in which BIST fails on the faulty SRAM of every partition.
+The run wrote the partition's row of ``runs/signoff.csv``. Its lock item was
+not applicable, since the clean checkout had no locked limits beside it; the
+same checkout's ``signoff lock`` and the release run below compared them and
+passed.
 
 =============  ===========================================  ===========================
-check          release 1.0 (4202bdf)                        before (1ae0cad)
+check          release 1.0 (453b0ec)                        before (1ae0cad)
 =============  ===========================================  ===========================
-slack          setup +21.9 ps, hold +13.8 ps                +8.2 ps, +12.3 ps
-ir             0.160% VDD (1.12 mV), 0.140% VSS (0.979 mV)  0.209%, 0.220%
-power          24.53 mW                                     24.82 mW
+slack          setup +22.3 ps, hold +13.8 ps                +8.2 ps, +12.3 ps
+ir             0.160% VDD (1.12 mV), 0.143% VSS (1.00 mV)   0.209%, 0.220%
+power          24.49 mW                                     24.82 mW
 mutants        28 of 30, 19 of 20 (survivors 23, 27, 90)    27 of 30, 18 of 20
 drc            0 violations on 36 windows                   0 on 36
-cells          35,510 placed, 1,685 hold buffers            36,824, 3,195
+gatesim        24 of 24                                     24 of 24
+goals          die 11,678 um2 (at most 11,700), drop at     --
+               1.25 times the power 0.200% (at most 0.375)
 =============  ===========================================  ===========================
 
-The worst drop on VDD is now beside the buffer that clocks the east SRAM
-(``sram_clock_buffer_1``), and on VSS beside a leaf buffer of the tree; the
-home's input rows, the worst spots before, no longer lead
-(``runs/ir_hot_spots.rst``). The drc check drew 36 windows; further draws are
-in ``runs/drc_coverage.rst``.
+The worst setup path is ``mig_in_msg[14]`` into the queue's input register and
+the worst hold path ``disp_msg[161]`` into a staging slot, both at the
+partition's edge, where the ports' budgets bind. The worst drop on VDD is
+beside the buffer that clocks the east SRAM (``sram_clock_buffer_1``), and on
+VSS beside a leaf buffer of the tree; the home's input rows, the worst spots
+before, no longer lead (``runs/ir_hot_spots.rst``). Further draws of the drc
+check are in ``runs/drc_coverage.rst``; the release run is in
+``runs/release_1_0.rst``.
 
 The run of commit 1ae0cad
 -------------------------

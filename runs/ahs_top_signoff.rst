@@ -1,6 +1,68 @@
 Top: final layout, flat timing and sign-off
 ===========================================
 
+The run of release 1.0
+----------------------
+
+``SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part ahs_top" make signoff`` on a clean
+checkout of commit 453b0ec, with an empty ``HOME``, laid out the top in 968 s
+on the partition that the same run had signed off, and ran ``signoff run
+signoff/ahs_top.toml -j 8 --record`` on it, which ended after 4,413 s::
+
+    SIGNOFF PASS ahs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... synth_cells=18034 die_area_um2=1.3478e+05 ... power_mw=214.72 period_ns=1.111 setup_slack_ns=0.042659 hold_slack_ns=0.008754 ... ir_drop_at_125pct_power_pct=2.0234
+
+The run wrote the top's row of ``runs/signoff.csv``.
+
+=============  ==================================================================  ==========================
+check          release 1.0 (453b0ec)                                               before (1ae0cad)
+=============  ==================================================================  ==========================
+slack          setup +42.7 ps at SS (``mesh1_msg[51]`` into its input register),   +22.8 ps, +12.7 ps
+               hold +8.8 ps at FF in shift (``u_ahb_regs.chan_wdata[4]`` to
+               ``u_core_regs.image_seed[4]``), +15.7 ps in the functional mode
+crossings      10 of 10; the fabric chain ends on the fabric reset synchronizer    passed
+ir             1.619% VDD (11.3 mV), 1.550% VSS (10.8 mV), at the partitions'      1.66%, 1.57%
+               sink nodes
+power          214.7 mW, each partition at its own run's 24.49 mW                  217.9 mW
+goals          die 134,780 um2 (at most 137,600), drop at 1.25 times the power      --
+               2.023% (at most 2.625), rate 200, latency 8
+drc            0 violations on 274 of 1,368 windows                                0 on 274
+lvs            0 opens of 35,434 nets, 0 shorts, every port labelled               passed
+mutants        29 of 30 and 19 of 20 (survivors 8 and 99)                          29 of 30, 19 of 20
+gatesim        24 of 24                                                            24 of 24
+levels         the partition's run says PASS                                       passed
+=============  ==================================================================  ==========================
+
+The top's cells: 32,872 of its own (40,776 before), 1,314 of them hold buffers
+(9,819), ``runs/repair_buffers.rst``. The mutant check noted that its own
+equivalence attempt on the two survivors was not made, since its synthesis
+was killed (exit -9); both are taken up in ``runs/mutant_survivors.rst``.
+
+Flat timing and the own checks of the same run, on the final netlists and
+parasitics of both levels:
+
+=====  ======  ================  ==============
+mode   corner  setup             hold
+=====  ======  ================  ==============
+func   SS      +26.4 ps          +40.3 ps
+func   FF      +209.0 ps         +13.4 ps
+shift  SS      +5,238.3 ps       +40.3 ps
+shift  FF      +6,064.4 ps       +10.5 ps
+=====  ======  ================  ==============
+
+The core port registers lie within 20.2 ps of their mean arrival at SS and
+16.5 ps at FF, against 55.6 ps. The run's own checks passed:
+``layout-targets`` (SLVT 5.7% of the partition's cells, 21.0% of the top's and
+7.3% of the block's; partition utilization 55.9%; channels 8.100 um; die and
+partition sizes as planned), ``gate-checks`` (36 chains shifted: four of 1,918
+flops in each partition, core chains of 1,272, 1,272 and 1,273 flops and the
+fabric chain of 152, which ends on the fabric reset synchronizer; no listed
+register unknown after reset) and ``handoff`` (every view of both levels, in
+94 s).
+
+Run 34 and the run of commit 1ae0cad
+------------------------------------
+
 Run 34 of the top is the layout of ``runs/ahs_top_routing.rst`` run again on
 the routed partition's views (``ahs_part`` run 12), with the test ports'
 budgets of both sign-off modes in the flow's constraints. From synthesis to
