@@ -52,7 +52,8 @@ G      B with 12 and 17 ps port offsets                       1,854        32,46
 H      mesh inputs 8 ps, AHB-Lite and scan 20 ps              2,321        32,980       -5.2            +9.1
 I1     mesh inputs 3 ps, second grid                          1,564        32,268       -3.4            +14.0
 J      I1 with a tree of RVT buffers                          --           --           --              --
-final  no offset on mesh and engine inputs (commit 341d669)   1,448        33,605       +9.3            +12.4 [#]_
+K      no offset on mesh and engine inputs (commit 341d669)   1,448        33,605       +9.3            +12.4 [#]_
+final  K with the stitch mended (commit 453b0ec)              1,314        32,872       +26.4           +10.5
 =====  =====================================================  ===========  ===========  ==============  =============
 
 .. [#] added by one call of the repair on global routes
@@ -65,10 +66,21 @@ final  no offset on mesh and engine inputs (commit 341d669)   1,448        33,60
 Hold buffers are counted by the flow's name for them, and the slacks are in
 ps; flat FF hold is the worst of both modes. The top's own sign-off slack
 check (partitions by their views, ``signoff run --only slack,electrical``)
-read +22.7 and +15.0 ps on B, +2.9 and +14.1 on G, +20.9 and +17.6 ps on I1 and
-+23.0 and +15.7 ps on the final layout. The partition of the final layout holds
-35,390 cells, 1,570 of them hold buffers (36,824 and 3,195 before); its sign-off
-slack check read +26.0 and +13.6 ps (+8.2 and +12.3 ps before).
+read +22.7 and +15.0 ps on B, +2.9 and +14.1 on G, +20.9 and +17.6 ps on I1,
++23.0 and +15.7 ps on K and +42.7 and +8.8 ps on the final layout, in the release 1.0
+run (``runs/release_1_0.rst``). The partition of the final layout holds 35,340
+cells, 1,662 of them hold buffers (36,824 and 3,186 before); its sign-off read
++22.3 and +13.8 ps (+8.2 and +12.3 ps before). Every flat slack and every
+sign-off slack of both levels is now at least +5 ps; the classes of repair
+buffers before and after are in ``runs/repair_buffers.rst``.
+
+The worst flat hold, +10.5 ps in the shift mode at FF, is on paths from the
+fabric registers to the core registers (``u_ahb_regs.chan_wenable[1]`` to
+``u_core_regs.image_enable[1]``), which in shift share ``scan_clk`` over both
+trees: the core register's leaf sits about 50 ps after the fabric register's.
+The next are the mesh inputs into ``u_mesh_receive1`` (+12.4 ps) and the
+partitions' scan links (+14.8 ps). In the functional mode at FF the worst is
++13.4 ps, and at SS setup +26.4 ps.
 
 What the trials showed
 ----------------------
@@ -113,5 +125,17 @@ port moves with the repeaters that serve it alone, and a shared repeater stays
 with the old flop. The project's equivalence proof (the rule of ``make
 part-equivalence``, run on a netlist written from the database) read the partition's clock tree
 database of commit 1ae0cad with the first stitch applied as not equal, and with
-the mended stitch as equal. The layouts of the final run come from commit
-4202bdf.
+the mended stitch as equal.
+
+The top's sign-off run of commit 4202bdf then failed its crossing check: the
+fabric chain's new last flop, ``u_ahb_regs.state[1]``, drove ``scan_out[35]``,
+which the functional mode times against ``core_clk``, whereas the listed
+crossing names the fabric reset synchronizer's second stage. Since commit
+3359bc6 the stitch by leaf keeps each chain's last flop, so no port moves at
+all. The crossing check of commit 8aaeeda still failed, on
+``u_ahb_regs.ahb_hrdata[10]``: the first stitch orders a chain by place, and the
+new placement had put another flop last. Since commit aadfa41 (with the name's
+suffix in 453b0ec) ``SCAN_CHAIN_ENDS`` names the flop that ends its chain, and
+the stitch stops (FLW-0934) when no flop matches it; the crossing check on the
+layout of 453b0ec passed, 10 of 10 items. The layouts of the release run come
+from commit 453b0ec.

@@ -11,6 +11,74 @@ flat timing and sign-off* and *Partition: whole sign-off run*). They were
 written by ``make repair-classes`` with ``REPAIR_FROM`` set to that run's build
 folder, in 42 s on one thread.
 
+Release 1.0: before and after
+-----------------------------
+
+The fixes of ``runs/ahs_top_repair.rst`` (stitch by clock leaf after the tree,
+the planned scan_en tree, hold margin of 5 ps after the tree and only the
+misses on global routes at the top) were classed again on the layouts of the
+release 1.0 run, the clean ``make signoff`` of commit 453b0ec, by ``make
+repair-classes REPAIR_FROM=<that run's build>`` with that run's sign-off
+parasitics. Before is the run of commit 1ae0cad below.
+
+The top: 32,872 cells of its own (40,776 before), 14,702 added buffers and
+inverters (22,834), 14,472 of them outside the clock tree (22,603).
+
+=========================================================  ==============  =============
+class                                                      1ae0cad         453b0ec
+=========================================================  ==============  =============
+hold: scan links across clock leaves, one branch kind      3,607           56
+hold: scan links across gated and ungated branches         459             15
+hold: scan links within one leaf                           380             3
+hold: partition pins to engine ports                       4,075           0
+hold: mesh ports to their input registers                  1,018           1,107
+hold: AHB-Lite ports                                       70              70
+hold: all others [#]_                                      210             63
+hold buffers in all                                        9,819           1,314
+scan_en tree                                               300, 26 levels  235 [#]_
+spine repeaters (four classes)                             10,211          10,659
+=========================================================  ==============  =============
+
+.. [#] after: 26 inside the core registers, 12 on scan ports and partition
+   scan pins, 8 from engine ports to partition pins and 17 in smaller classes
+.. [#] 192 buffers of the planned tree in four levels, 32 added by the slew
+   repair of placement and 11 under two other names
+
+The scan links and the engine ports lost their hold buffers at the cause: the
+links now join flops of one leaf, and the repair on global routes no longer
+pads ends that already meet hold. The mesh inputs keep theirs: each of the 192
+ends needs about 72 ps of padding at FF (the input register sits late on its
+branch, ``runs/ahs_top_repair.rst``), and none would meet hold without it. The
+spine repeaters serve the function (ends with 280 to 540 ps of mean setup slack
+on wires of 185 to 480 um) and stay; without them global routing overflowed
+(trial D).
+
+The partition: 35,340 cells (36,824 before), 4,843 added buffers and inverters
+(6,294), 4,301 of them outside the clock tree (5,750).
+
+=========================================================  ==============  =============
+class                                                      1ae0cad         453b0ec
+=========================================================  ==============  =============
+hold: scan links across clock leaves, one branch kind      1,991           210
+hold: scan links across gated and ungated branches         101             27
+hold: SRAM inputs                                          274             326
+hold: spine ports to the queue, staging and bank           606             781
+hold: logic to registers inside the units                  179             290
+hold: others                                               35              28
+hold buffers in all                                        3,186           1,662
+=========================================================  ==============  =============
+
+The partition's hold margin stayed at 15 ps. Its scan hold buffers fell by
+1,855. The SRAM input, spine port and unit classes grew by 338: the table
+bank's region is now taken off before the tree (``runs/ir_hot_spots.rst``), so
+the leaves are placed differently. Of the 3,392 ends of the class ``u_staging:
+spine port to u_staging logic``, 3,081 would meet hold at sign-off without
+their buffers and 1,675 would also keep the flow's margin, as would most ends
+of the bank's port-to-logic class: these buffers answer the flow's estimate of
+the tree at global route rather than sign-off's timing, and are the first to
+look at when the partition's cell count is next taken down. Neither class is a
+table, a queue, an SRAM input or a repeater, so this stays open.
+
 How a buffer is classed
 -----------------------
 
