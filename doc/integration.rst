@@ -113,19 +113,20 @@ sign-off, and flat, from the final netlists and parasitics of both levels, in
 =====  ======  ============  ===========
 mode   corner  setup (ps)    hold (ps)
 =====  ======  ============  ===========
-func   SS      +14.6         +25.4
-func   FF      +206.6        +5.1
-shift  SS      +4,495.9      +25.4
-shift  FF      +5,673.5      +0.2
+func   SS      +26.4         +40.3
+func   FF      +209.0        +13.4
+shift  SS      +5,238.3      +40.3
+shift  FF      +6,064.4      +10.5
 =====  ======  ============  ===========
 
-These are the figures of ``runs/ahs_top_signoff.rst``. The top's sign-off with
-the partitions by their views gave +22.8 ps setup at SS, on ``mesh1_msg[79]``
-into its input register, and +12.7 ps hold at FF. A chip that times the block
+These are the figures of the release 1.0 run (``runs/release_1_0.rst``). The
+top's sign-off with the partitions by their views gave +42.7 ps setup at SS,
+on ``mesh1_msg[51]`` into its input register, and +8.8 ps hold at FF, in the
+shift mode from a fabric register to a core register. A chip that times the block
 by the top's Liberty views sees the paths from and to the block's ports, with
 the partitions by their own views. The inner paths are covered by flat timing
-and by the two levels' sign-off runs (the partition's gave +8.2 ps setup and
-+12.3 ps hold, ``runs/ahs_part_signoff.rst``).
+and by the two levels' sign-off runs (the partition's gave +22.3 ps setup and
++13.8 ps hold, ``runs/ahs_part_signoff.rst``).
 
 
 Placement and pins
@@ -193,9 +194,10 @@ at the east end (*Donnerel-AHS specification*, section Clocking and reset).
 Neither mux is glitch-free.
 
 The port budgets count from the mean clock arrival at the block's port
-registers, not from the clock pin. In flat timing that arrival is 535.8 ps at
-SS and 322.1 ps at FF, with every port register within 22.8 ps and 25.4 ps of
-it (``runs/ahs_top_signoff.rst``). The chip must balance the clock of the mesh
+registers, not from the clock pin. In flat timing of the release 1.0 run the
+``core_clk`` port registers' mean arrival is 446.8 ps at SS and 275.1 ps at FF,
+with every one within 20.2 ps and 16.5 ps of it, and the ``fabric_clk`` ones'
+113.5 ps and 70.5 ps, within 1.2 ps and 0.8 ps (``runs/ahs_top_signoff.rst``). The chip must balance the clock of the mesh
 stop's and the engines' port registers to that insertion, or take the
 difference out of its side of each budget. The Liberty views carry the
 insertion in their arcs, so a chip timed with them sees it directly.
@@ -364,19 +366,19 @@ belongs to the chip's own budget.
 ============  ==========  ================  ================  ========================
 level         power       VDD               VSS               worst rail, 1.25 times
 ============  ==========  ================  ================  ========================
-``ahs_part``  24.82 mW    0.209%, 1.46 mV   0.220%, 1.54 mV   0.275%
-``ahs_top``   217.9 mW    1.66%, 11.6 mV    1.57%, 11.0 mV    2.07%
+``ahs_part``  24.49 mW    0.160%, 1.12 mV   0.143%, 1.00 mV   0.200%
+``ahs_top``   214.7 mW    1.619%, 11.3 mV   1.550%, 10.8 mV   2.023%
 ============  ==========  ================  ================  ========================
 
-The partition's figures are those of ``runs/ahs_part_signoff.rst`` and the
-top's those of ``runs/ahs_top_signoff.rst``, both over the virus run's window
-from 158 to 726 ns at the typical corner. The top's power counts each
-partition at 24.82 mW, its own run's figure, and its drop runs to the
-partitions' pins. Added, the two levels' worst rails come to 2.34% at 1.25
-times the virus power (``runs/signoff.csv``), against the 3% of the
-specification. The maps before the grid change are committed with the record
-of that change, and the hand-off carries them beside the maps of the
-signed-off grid.
+Both levels' figures come from the release 1.0 run (``runs/release_1_0.rst``),
+over the virus run's window from 158 to 726 ns at the typical corner, on the
+second grid with its straps over the virus run's hot spots
+(``runs/ir_hot_spots.rst``). The top's power counts each partition at 24.49 mW,
+its own run's figure, which ``make signoff`` takes from the partition's run on
+the same build, and its drop runs to the partitions' pins. Added, the two
+levels' worst rails come to 2.22% at 1.25 times the virus power, against the
+3% of the specification. The hand-off carries the maps of the first grid
+(``_before``) beside those of the signed-off grid (``_after``).
 
 
 What the figures rest on
@@ -417,3 +419,36 @@ What a user must not do
 * Stop ``core_clk`` or ``fabric_clk`` while its reset is asserted and expect
   the reset to take effect.
 * Route over the block, or place bumps off its bump grid.
+
+
+Changes since the freeze
+========================
+
+The RTL is frozen at commit b233ca0 and ``rtl/`` has not changed since. What
+changed from then to release 1.0 is the layout, its constraints, the bench and
+the hand-off:
+
+* Layout of both levels from placement to GDS: clock trees, routing on M1 to
+  M6 (partition) and M1 to M7 (top), fill, final reports and GDS, with each
+  SRAM clocked by a buffer of its own and the supply vias that crowded the
+  SRAMs' signal pins taken out (``runs/ahs_part_layout.rst``,
+  ``runs/ahs_top_routing.rst``).
+* Scan: the chains are stitched again by clock leaf after the tree, each
+  chain keeping its last flop, so that neighbours share a leaf; the top's
+  ``scan_en`` has a planned tree of 192 buffers in four levels; the fabric
+  chain ends on the fabric reset synchronizer's second stage, as its listed
+  crossing says (``runs/ahs_top_repair.rst``).
+* Hold repair at the top: 5 ps of margin after the tree and only the misses on global
+  routes, which took the hold buffers from 9,819 to 1,314 at the top and from
+  3,186 to 1,662 in the partition (``runs/repair_buffers.rst``).
+  The layout's constraints count the AHB-Lite and scan inputs 20 ps earlier for
+  hold than the sign-off modes do; the modes themselves did not change.
+* Power: straps and vias added over the virus run's hot spots at both levels,
+  the partition's clock buffers moved off the table bank's edge, and the
+  top's drop taken with each partition at its own sign-off run's power
+  (``runs/ir_hot_spots.rst``).
+* Bench: an SRAM model with injected faults (``+sram_fault``), a latency run
+  in which BIST must fail on the faulty SRAM in every partition, and a full
+  run that fills one queue to 128 messages
+  (``runs/bench_bist_fault_full_queue.rst``).
+* Hand-off: ``make handoff`` and these notes' views (``runs/handoff.rst``).
