@@ -11,6 +11,7 @@ union over the folders is printed with the windows that no run drew.
 import glob
 import math
 import os
+import statistics
 import sys
 
 import klayout.db as db
@@ -29,19 +30,21 @@ def window_centre(path, width, height):
     cell = layout.top_cell()
     xs = []
     ys = []
-    # Wiring is clipped to the window with a margin; cells and rails that cross
-    # it are not. The widest box under a window and a half gives the window.
+    # Wiring is clipped to the window with a margin; cells, rails and macro
+    # shapes that cross it are not. Each layer whose box is under a window and
+    # a half gives a middle, and the median of those middles gives the window:
+    # a single unclipped layer (an SRAM's pin layer, say) cannot move it.
     for index in layout.layer_indexes():
         box = cell.dbbox_per_layer(index)
         if box.empty():
             continue
         if box.width() < width:
-            xs.append((box.width(), box.center().x))
+            xs.append(box.center().x)
         if box.height() < height:
-            ys.append((box.height(), box.center().y))
+            ys.append(box.center().y)
     if not xs or not ys:
         raise SystemExit(f"{path}: no clipped shapes to place the window by")
-    return max(xs)[1], max(ys)[1]
+    return statistics.median(xs), statistics.median(ys)
 
 
 def main():
