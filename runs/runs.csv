@@ -64,3 +64,11 @@ ahs_part_cts_16,ahs_part,cts,3.4,,15.0,,,,ir_hot_spots.rst
 ahs_top_floorplan_35,ahs_top,floorplan,,,,,,,ir_hot_spots.rst
 ahs_top_cts_36,ahs_top,cts,0.0,0.0,18.9,,,,ir_hot_spots.rst
 ahs_top_cts_37,ahs_top,cts,0.3,0.0,19.1,,,,ir_hot_spots.rst
+ahs_top_trial_B,ahs_top,flat timing,15.2,,-0.8,,,,ahs_top_repair.rst
+ahs_top_trial_G,ahs_top,flat timing,-16.1,,4.6,,,,ahs_top_repair.rst
+ahs_top_trial_H,ahs_top,flat timing,-5.2,,9.1,,,,ahs_top_repair.rst
+ahs_top_trial_I1,ahs_top,flat timing,-3.4,,14.0,,,,ahs_top_repair.rst
+ahs_top_trial_K,ahs_top,flat timing,9.3,,12.4,,,,ahs_top_repair.rst
+ahs_part_release_1_0,ahs_part,signoff slack,22.3,0.0,13.8,,0,11678,release_1_0.rst
+ahs_top_release_1_0,ahs_top,signoff slack,42.7,0.0,8.8,,0,134779,release_1_0.rst
+ahs_top_flat_release_1_0,ahs_top,flat timing,26.4,0.0,10.5,,,,release_1_0.rst
