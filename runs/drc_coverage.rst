@@ -1,0 +1,90 @@
+DRC coverage: windows drawn at each level
+=========================================
+
+The drc check of the sign-off command runs the flow's deck on windows of about
+10 um: on 36 of them or a fifth of the die, whichever is more, drawn anew for
+each ``--seed``. The partition's die is cut into 14 x 9 windows of 9.419 x
+9.840 um, the top's into 57 x 24 of 9.862 x 9.990 um. Windows that no run has
+drawn are not checked.
+
+``scripts/drc_coverage.py`` places every window that a run left in its drc
+folder (``window*.gds``) on that grid, by the median of the middles of its
+layers whose box is under a window and a half (wiring is clipped to the window
+with a margin, while cells and an SRAM's pin shapes are not), and prints the
+union over the runs and the windows that none drew. It stops when a folder has
+no window or when two windows of one run fall on one place of the grid; given a
+folder of no drc run it ends with ``no window of a drc run``. Its first version
+placed a window by its widest such layer, which beside the SRAMs was an
+unclipped SRAM pin layer, and so moved windows of column 6 one column east;
+the median places them where most of their layers lie (commit 6d5c91b). Of the
+partition's windows, ten lie within 0.3 um of a grid line: they are the
+windows over an SRAM, whose only wiring lies on one side of it.
+
+Partition
+---------
+
+The partition of the release 1.0 run (commit 453b0ec,
+``runs/ahs_part_signoff.rst``) was drawn by that run's sign-off (seed 1) and by
+``signoff run signoff/ahs_part.toml --only drc --seed N -j 1`` or ``-j 2`` for N
+= 2 to 22, each with its own ``--out``. Those further draws ran on a build of
+the same partition from commit 3359bc6, whose partition files are the same:
+its ``6_final.def`` and ``6_final.v`` have the release run's checksums, and
+KLayout's layout comparison found its GDS equal to the release run's. Every
+draw passed, with no marker outside the rules that stock blocks break too::
+
+    PASS  drc          3 of 3 items passed, 1185 s
+            note: the deck ran on 36 of the die's 126 windows; --seed draws others
+
+=======  ================  ======================
+seeds    windows drawn     new in these seeds
+=======  ================  ======================
+1        36 of 126         36
+1-4      92                56
+1-7      107               15
+1-10     114               7
+1-13     118               4
+1-16     120               2
+1-19     121               1
+1-22     122               1
+=======  ================  ======================
+
+Windows drawn by no run, 4 of 126, which stay unchecked:
+
+- column 5, row 0: x 47.10 to 56.51 um, y 0.00 to 9.84 um, the south end of
+  ``g_sram[0]`` and the rows west of it
+- column 6, row 7: x 56.51 to 65.93 um, y 68.88 to 78.72 um
+- column 7, rows 1 and 2: x 65.93 to 75.35 um, y 9.84 to 29.52 um, the
+  channel between the two SRAMs and the west edge of ``g_sram[1]``
+
+The last eleven draws added four windows between them, so a window is not
+drawn with equal chance; where the draw favours windows is not stated by the
+command and was not looked for. Seeds 7 to 10, 13, 14 and 17 to 22 ran on
+one core and the others on two.
+
+Top
+---
+
+The top of the release 1.0 run was drawn once, by that run's sign-off (seed 1,
+4,403 s on eight cores beside the other checks): 274 of its 1,368 windows,
+with no marker outside the rules that stock blocks break too. By rows of the
+die, the draw leans to the spine:
+
+=====================================  =======  ===============
+rows                                   windows  drawn by seed 1
+=====================================  =======  ===============
+0, engine strip (south)                57       7
+1 to 8, south partitions               456      38
+9 to 14, spine                         342      180
+15 to 22, north partitions             456      42
+23, engine strip (north)               57       7
+=====================================  =======  ===============
+
+The spine rows hold the top's own cells and wires and the strip rows its
+engine port buffers; rows 9 and 14 also take in the partitions' spine edges.
+162 of the spine's 342 windows and 100 of the strips' 114 have not been drawn
+and are unchecked. A second draw (``--seed 2``, four cores) was started
+beside the release runs and stopped after eight windows, to leave memory and
+cores to the release runs after the kernel had ended one of them for want of
+memory (``runs/release_1_0.rst``); at
+about 75 minutes of eight cores a draw, covering the spine and strips in full
+would take some ten more draws. This stays open.
