@@ -245,3 +245,22 @@ were not tried. Top 8 ran before the job counted clock gates
 as enables, with the gates compared at their pins. Its counterexample was
 worked out from the RTL, has not been run in the testbench, and was not
 reached by the check. Mutant 95 was not run at all.
+
+
+The release 1.0 runs
+--------------------
+
+The sign-off runs of the release (``runs/release_1_0.rst``, commit 453b0ec)
+drew the same mutants. The partition's survivors were 23, 27 and 90 in both
+the run of ``make signoff`` and the release run. The top's were 8 and 99 in
+the run of ``make signoff``, and 8, 99 and 107 in its release run (18 of 20
+control mutants caught, against 70% asked). Top mutant 107
+(``rtl/part/ahs_queue.sv:211``: ``ready_place[p]`` is written only when
+``ready_pushes`` is not zero and ``ready_write`` selects ``p``; the mutant
+never writes it) is in a partition's queue, reached through the top's bench.
+The command's own attempt to prove the survivors equal was killed in both top
+runs (exit -9); in the run of ``make signoff`` it had first
+proved one control mutant equal and replaced it, which the release run could
+not do. Mutant 107 has not been analysed, written as a patch or tested: it
+stays listed as a survivor with no reason found.
+
