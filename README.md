@@ -14,45 +14,78 @@ one per engine, each with a 24-entry table bank, 16 staging slots and a
 
 ![routed top](runs/ahs_top_layout.png)
 
-The picture is the routed top of release 1.0
-([runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)): eight partitions in two
-rows along the spine, which holds the top's own cells and wires.
+The picture is the routed top of release 1.0: eight partitions in two rows of
+four along the spine, which holds the top's own cells and wires
+([runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)).
 
 ## Release 1.0
 
-Release 1.0 is the design of commit 4202bdf. `make signoff` on a clean checkout
-of that commit rebuilt both levels from the RTL to GDS, ran the sign-off
-command on the partition and then on the top, and ended with SIGNOFF PASS at
-both levels and every one of the project's own checks passing, «STEPS»
-([runs/release_1_0.rst](runs/release_1_0.rst)). The figures below come from that
-run unless a row names another. Later commits change only records, documents,
-test inputs and the mutant proof rules in `tools/`.
+Release 1.0 is the design of commit 453b0ec. `SIGNOFF_JOBS=8
+SIGNOFF_RECORD="ahs_part ahs_top" make signoff` on a clean checkout of that
+commit, with an empty `HOME`, rebuilt both levels from the RTL to GDS, ran the
+sign-off command on the partition and then on the top, and ended after 2 h 22
+min with SIGNOFF PASS at both levels and all 11 of its steps passing: the
+virus IR maps, the hot-spot tables, the hand-off views, flat timing, the
+layout targets and the scan shift and four-state reset runs of the final
+netlists
+([runs/release_1_0.rst](runs/release_1_0.rst)). The figures below come from
+that run; the flat-timing and layout rows come from its own steps. Later
+commits change only records, documents, this file and the DRC coverage
+script (`scripts/drc_coverage.py`), none of which the run reads.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | testbench virus run |
-| acceptance to the owner's queue | 9 cycles or fewer | 8 | testbench latency run |
-| setup at SS, flat across both levels | met in every mode | «FLAT_SETUP» | `make flat-timing` |
-| hold at SS and FF, flat across both levels | met in every mode | «FLAT_HOLD» | `make flat-timing` |
-| partition setup and hold, sign-off | met | +21.9 ps and +13.8 ps | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
-| top setup and hold, sign-off (partitions by their views) | met | «TOP_SLACK» | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
-| clock arrival at the top's port registers, flat | within 55.6 ps of the mean | «PORT_SKEW» | `make flat-timing` |
-| static IR drop at the virus power, partition share | 0.3% per rail | 0.160% VDD, 0.140% VSS at 24.53 mW | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
-| static IR drop at the virus power, top share | 2.1% per rail | «TOP_IR» | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
-| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | «IR_125» | sign-off runs |
-| SLVT share | 35% of instances or less | «SLVT» | `make layout-targets` |
-| partition utilization | 54% | «UTIL» | `make layout-targets` |
-| channels between partitions | 12 um or less | «CHANNELS» | `make layout-targets` |
-| die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), «TOP_DIE» | sign-off goals |
-| placed instances, partition | 22,000 planned | 35,510 cells and 2 SRAMs, 1,685 of them hold buffers | [runs/ahs_top_repair.rst](runs/ahs_top_repair.rst) |
-| placed instances, top | 16,000 planned | «TOP_CELLS» | [runs/ahs_top_repair.rst](runs/ahs_top_repair.rst) |
-| DRC and LVS | clean | «DRC» | sign-off runs, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
-| BIST | passes on the final netlists | every SRAM passes in the gate-level runs, and the faulty SRAM fails in every partition | sign-off gate-level runs |
+| sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | partition sign-off, bench |
+| acceptance to the owner's queue | 9 cycles or fewer | 8 | partition sign-off, bench |
+| setup at SS, flat across both levels | met in both modes | +26.4 ps (func) | `make flat-timing` in the run |
+| hold at FF, flat across both levels | met in both modes | +13.4 ps (func), +10.5 ps (shift) | `make flat-timing` in the run |
+| partition setup and hold, sign-off | met | +22.3 ps and +13.8 ps | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
+| top setup and hold, sign-off (partitions by their views) | met | +42.7 ps and +8.8 ps | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 20.2 ps at SS, 16.5 ps at FF | `make flat-timing` in the run |
+| static IR drop at the virus power, partition share | 0.3% per rail | 0.160% VDD, 0.143% VSS at 24.49 mW | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
+| static IR drop at the virus power, top share | 2.1% per rail | 1.619% VDD, 1.550% VSS at 214.7 mW, at the partitions' sink nodes of the analysis | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
+| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.200% + 2.023% = 2.22% | sign-off goals of both levels |
+| SLVT share | 35% of instances or less | 5.7% partition, 21.0% top, 7.3% block | `make layout-targets` in the run |
+| partition utilization | 54% placed | 55.9% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
+| channels between partitions | 12 um or less | 8.100 um | `make layout-targets` in the run |
+| die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,780 um2 (562.14 x 239.76 um) | sign-off goals |
+| placed instances, partition | 22,000 planned | 35,340 cells and 2 SRAMs, 1,662 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
+| placed instances, top | 16,000 planned | 32,872 cells, 1,314 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
+| DRC and LVS | clean | 0 violations: the partition on 122 of its 126 windows over 22 draws, the top on 274 of 1,368 in one draw; LVS with no open and no short at either level | sign-off runs, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
 SRAM, so the figures that touch the SRAMs are estimates. The top's own
 sign-off times the partitions by their Liberty views; flat timing is the one
 that counts for the top.
+
+## Virus drop before and after the second grid
+
+The second grid adds straps and vias over the virus run's hot spots at both
+levels and moves the partition's clock buffers off the table bank's edge
+([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)). Static drop over the virus
+run's window, from the sign-off runs of commit 1ae0cad (first grid) and of
+the release run (second grid); at 1.25 times the power the two levels' worst
+rails add up against 3%:
+
+| level | rail | first grid | second grid | worst rail at 1.25 times the power, first and second grid |
+|---|---|---|---|---|
+| partition | VDD | 1.46 mV, 0.209% at 24.82 mW | 1.12 mV, 0.160% at 24.49 mW | 0.275%, 0.200% |
+| partition | VSS | 1.54 mV, 0.220% | 1.00 mV, 0.143% | |
+| top | VDD | 11.6 mV, 1.66% at 217.9 mW | 11.3 mV, 1.62% at 214.7 mW | 2.069%, 2.023% |
+| top | VSS | 11.0 mV, 1.57% | 10.8 mV, 1.55% | |
+
+The top's worst points are the nodes where the analysis sinks each
+partition's whole current; its own cells' worst spots fell from 6.87 to
+6.60 mV (VDD) and 6.72 to 6.50 mV (VSS). Maps at one scale per level, blue at
+no drop and red at the level's share, first grid left:
+
+| first grid | second grid |
+|---|---|
+| ![partition VDD, first grid](runs/ahs_part_virus_ir_vdd_before.png) | ![partition VDD, second grid](runs/ahs_part_virus_ir_vdd.png) |
+| ![partition VSS, first grid](runs/ahs_part_virus_ir_vss_before.png) | ![partition VSS, second grid](runs/ahs_part_virus_ir_vss.png) |
+| ![top VDD, first grid](runs/ahs_top_virus_ir_vdd_before.png) | ![top VDD, second grid](runs/ahs_top_virus_ir_vdd.png) |
+| ![top VSS, first grid](runs/ahs_top_virus_ir_vss_before.png) | ![top VSS, second grid](runs/ahs_top_virus_ir_vss.png) |
 
 ## What is closed and what is open
 
@@ -67,14 +100,54 @@ and hold mended where it fails ([runs/ahs_top_repair.rst](runs/ahs_top_repair.rs
 the second grid over the virus run's hot spots
 ([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)), routing on M1 to M6 and M1
 to M7, fill, and the partition's abstract and one timing view for each corner;
-the partition's whole sign-off run (SIGNOFF PASS); the hand-off views
-(`make handoff`, [runs/handoff.rst](runs/handoff.rst)).
+both levels' whole sign-off runs; the hand-off views (`make handoff`,
+[runs/handoff.rst](runs/handoff.rst)).
 
-The design is not signed off. «OPEN_INTRO»
+Both levels are signed off: the release run above ended with SIGNOFF PASS at
+each level and every one of the project's own checks passing, and
+`bash .ci/run` on a clean clone of commit d4d3025, which differs from 453b0ec
+only in records, passed its 12 steps in 23.4 minutes. `signoff run --release`,
+which allows nothing open, then passed on the same build at both levels
+(SIGNOFF PASS, 29 and 30 checks). Every
+flat and sign-off slack of both levels is at least +8.7 ps
+([runs/ahs_top_repair.rst](runs/ahs_top_repair.rst)).
 
 Open, each with its cause in the named record:
 
-«OPEN_LIST»
+- DRC coverage. The drc check draws 36 of the partition's 126 windows and 274
+  of the top's 1,368 in each run. Twenty-two draws of the partition have drawn 122
+  of its windows; four, beside and between the SRAMs, were never drawn and are
+  unchecked. The top was drawn once: 180 of the spine's 342 windows and 14 of
+  the engine strips' 114; the others are unchecked, since a draw of the top
+  takes about 75 minutes of eight cores
+  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- Mutant survivors. Top 8 changes the ports: a STATUS read served in the two
+  cycles before an image's drain ends delays the apply by up to two cycles,
+  and no test holds the interval from the drain to the resume, which the
+  interface does not state. Top 99 and partition 23, 27 and 90 are argued to
+  change no port, but their sequential equivalence proofs gave no answer in
+  1,000 to 1,700 s, so they stay listed
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top mutant 107,
+  in a partition's queue, survived in the top's release run only, where the
+  command's own proof of the survivors was killed (exit -9); it has not been
+  analysed.
+- Partition hold buffers that follow the flow's estimate. Of the partition's
+  1,662 hold buffers, the spine-port classes of the staging unit and the bank
+  serve ends of which most would meet hold at sign-off without them
+  ([runs/repair_buffers.rst](runs/repair_buffers.rst)).
+- Cell counts above the plan: 35,340 cells in each partition against 22,000
+  planned (the flops of the specified tables and queues), and 32,872 at the
+  top against 16,000, of which 10,659 are spine repeaters and 1,107 hold
+  buffers on the mesh inputs; the size check passes and both die goals are met.
+- The spine register stage (D-5) and the partitions' clock trunk changed the
+  architecture after placement; their review rows are the project's own.
+- The SRAM `fakeregfile_128x64` has a typical-only Liberty view and is counted
+  at 2.0 mW, so timing, power and drop through the SRAMs are estimates.
+- The testbench's core_reset order check once gave a false alarm at seed 10 on
+  an earlier version of the bench; it did not reproduce on the current bench,
+  and no fix was applied.
+- There is no tb/pending: the sign-off command reads one list of open items,
+  `signoff/pending`, which is empty since sign-off passed at both levels.
 
 ## RTL freeze
 
