@@ -115,5 +115,8 @@ CI
 ``bash .ci/run`` on a clean clone of commit d4d3025, which holds the release
 design and the records up to the hot spots, passed its 12 steps in 23.4
 minutes, with an empty ``HOME`` and the machine loaded by the release runs.
-«CI_FINAL»
+On a clean clone of commit 7bb1d81, which adds the remaining records and the
+README, it passed its 12 steps again in 22.3 minutes, the function checks of
+the partition (690 s) and the top (1,337 s) among them. The commit that
+follows changes only this record and the README.
 

@@ -105,8 +105,9 @@ both levels' whole sign-off runs; the hand-off views (`make handoff`,
 
 Both levels are signed off: the release run above ended with SIGNOFF PASS at
 each level and every one of the project's own checks passing, and
-`bash .ci/run` on a clean clone of commit d4d3025, which differs from 453b0ec
-only in records, passed its 12 steps in 23.4 minutes. `signoff run --release`,
+`bash .ci/run` on a clean clone of commit 7bb1d81, which differs from 453b0ec
+only in records, documents and the DRC coverage script, passed its 12 steps
+in 22.3 minutes ([runs/release_1_0.rst](runs/release_1_0.rst)). `signoff run --release`,
 which allows nothing open, then passed on the same build at both levels
 (SIGNOFF PASS, 29 and 30 checks). Every
 flat and sign-off slack of both levels is at least +8.7 ps
