@@ -215,3 +215,62 @@ nothing else running, passed every step in 20.4 minutes::
     PASS gate_checks (45 s)
     PASS gate_checks_fail (44 s)
     12 passed, 0 failed
+
+The landing check of commit 69b165d, which failed
+-------------------------------------------------
+
+``bash .ci/run`` on a clean clone of commit 69b165d (records only, after
+7bb1d81, whose own clean clone had passed) failed four of its 12 steps, after
+1,452 s::
+
+    PASS function_ahs_part (697 s)
+    PASS bench_four_state (41 s)
+    PASS function_ahs_top (1446 s)
+    PASS part_place (86 s)
+    FAIL top_early (8 s)
+        mv: cannot stat '.../build/ahs_part/flow/logs/asap7/ahs_part/base/1_synth.tmp.log': No such file or directory
+        make[2]: *** [/opt/orfs/flow/Makefile:406: do-1_synth] Error 1
+    ...
+    failed: gate_checks gate_checks_fail part_equivalence top_early
+    8 passed, 4 failed
+
+``top_early`` ran the partition's synthesis and floorplan stage again, 8 s
+after ``part_place`` had built it, beside ``part_early`` and the partition's
+proof, which read the same results: the flow's log of that stage was moved
+away under it, and the proof failed on the results it had been reading.
+``gate_checks`` and ``gate_checks_fail`` failed for want of the top's placed
+netlist that ``top_early`` did not make.
+
+Cause: the three makes of the layout stream check the same stamps at once.
+Each stamp's rule wrote the new checksums to one shared file, ``STAMP.new``,
+compared it with the stamp, and moved it over the stamp when they differed.
+When one make compared the file while another was writing it, it read a
+difference, renamed the file over the stamp, and so dated the stamp after the
+stage's results, which made that stage stale for every make. With 30 makes
+started at once on one stamp of a small test makefile, 30 rebuilt its target
+and 18 stopped on ``mv: cannot stat``.
+
+Fix (commit a047854, ``mk/stamps.mk``): each make writes its checksums to a
+file named by its process, removes it when it equals the stamp and renames it
+over the stamp only when it differs. With the same 30 makes, none rebuilt.
+
+The landing check of commit a047854
+-----------------------------------
+
+``bash .ci/run`` on a clean clone of commit a047854, with an empty home, no
+inherited environment but ``PATH``, and three one-core drc draws of the
+partition running beside it, passed every step in 20.7 minutes::
+
+    PASS function_ahs_part (674 s)
+    PASS bench_four_state (34 s)
+    PASS function_ahs_top (1239 s)
+    PASS part_place (85 s)
+    PASS top_early (445 s)
+    PASS part_equivalence (25 s)
+    PASS part_check (15 s)
+    PASS part_check_fails (21 s)
+    PASS part_early (175 s)
+    PASS checks_layout_fails (8 s)
+    PASS gate_checks (42 s)
+    PASS gate_checks_fail (43 s)
+    12 passed, 0 failed
