@@ -48,7 +48,23 @@ seeds    windows drawn     new in these seeds
 1-22     122               1
 =======  ================  ======================
 
-Windows drawn by no run, 4 of 126, which stay unchecked:
+Seeds 23 to 29 ran on one core each, beside other runs, on the build of the
+release run itself (clean checkout of commit 453b0ec). Every one passed, in
+2,846 to 3,425 s, with 23,212 to 24,620 markers in 10 or 11 of the rules that
+stock blocks break too, which the command does not judge. Together they drew
+one window that no earlier seed had drawn, column 7, row 1, so seeds 1 to 29
+have drawn 123 of the 126 windows. Seeds 30 and 31 were running when the
+machine was restarted, which also removed the build folder with the drc
+folders of seeds 23 to 29, so their window lists are not kept and the figures
+above are those printed by ``scripts/drc_coverage.py`` before the restart.
+
+=======  ================  ======================
+seeds    windows drawn     new in these seeds
+=======  ================  ======================
+1-29     123 of 126        1
+=======  ================  ======================
+
+Windows drawn by no run before seeds 23 to 29, 4 of 126:
 
 - column 5, row 0: x 47.10 to 56.51 um, y 0.00 to 9.84 um, the south end of
   ``g_sram[0]`` and the rows west of it
@@ -56,7 +72,8 @@ Windows drawn by no run, 4 of 126, which stay unchecked:
 - column 7, rows 1 and 2: x 65.93 to 75.35 um, y 9.84 to 29.52 um, the
   channel between the two SRAMs and the west edge of ``g_sram[1]``
 
-The last eleven draws added four windows between them, so a window is not
+Column 7, row 1 was then drawn by seeds 23 to 29, and the other three stay
+unchecked. The last eighteen draws added five windows between them, so a window is not
 drawn with equal chance; where the draw favours windows is not stated by the
 command and was not looked for. Seeds 7 to 10, 13, 14 and 17 to 22 ran on
 one core and the others on two.
@@ -87,4 +104,31 @@ beside the release runs and stopped after eight windows, to leave memory and
 cores to the release runs after the kernel had ended one of them for want of
 memory (``runs/release_1_0.rst``); at
 about 75 minutes of eight cores a draw, covering the spine and strips in full
-would take some ten more draws. This stays open.
+would take some ten more draws.
+
+Seed 2 then ran alone on four cores on the release build (``--only drc --seed
+2 -j 4``, its own ``--out``) and passed in 8,136 s, with 356,962 markers in 14
+of the rules that stock blocks break too and none outside them. Seeds 1 and 2
+together drew 413 of the 1,368 windows:
+
+=====================================  =======  ===============
+rows                                   windows  seeds 1 and 2
+=====================================  =======  ===============
+0 and 23, engine strips                114      23
+1 to 8, south partitions               456      74
+9 to 14, spine                         342      242
+15 to 22, north partitions             456      74
+=====================================  =======  ===============
+
+100 of the spine's windows and 91 of the strips' are still undrawn and
+unchecked. Seed 3 was running when the machine was restarted and left no
+result. At two hours and a quarter of four cores a draw, and with the draw
+leaning to the spine, covering the strips does not fit a session, so this
+stays open.
+
+A stand-in for the undrawn windows was tried and dropped. The flow's stock
+deck was run by hand on windows clipped from the partition's GDS, and it
+flagged rules (ACTIVE.LUP.1, M2.A.1, M5.W.5 and others) also in windows that
+the command's draws had passed, because clipping and the cells' abstracts
+differ from the command's windows. A stand-in that cannot tell a drawn-clean
+window from a marked one checks nothing, so it is not part of the project.
