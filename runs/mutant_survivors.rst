@@ -99,6 +99,8 @@ part 27     ``make mutant-equal-part_27``      2     1,154     no relation betwe
 part 90     ``make mutant-equal-part_90``      2     1,179     no relation between the registers found
 top 8       ``make mutant-differ-top_8``       2     1,004     no trace and no proof, partitions as boxes
 top 99      ``make mutant-equal-top_99``       2     1,192     41,155 compare points not decided
+top 99      the same, budget 5,400 s, 2 cores  2     5,396     budget used up, no relation between the
+                                                               registers found
 ==========  =================================  ====  ========  ===============================================
 
 Top 8
@@ -159,7 +161,11 @@ The proof needs that whole chain and so runs on the flat top (267,967 cells
 and 65,345 registers after synthesis). It gave no answer in 1,192 s, with
 41,155 compare points left open, among them the SRAM read addresses of
 ``u_part1``, which the mutant does not touch. The whole top is too large for
-the check to relate its registers in that time.
+the check to relate its registers in that time. A second proof with a budget
+of 5,400 s on two cores (``make mutant-equal-top_99 MUTANT_PROVE_SECONDS=5400
+MUTANT_CORES=2``) ended the same way after 5,396 s, exit 2, without finding a
+relation between the registers of the two designs, so a longer budget alone
+does not reach this proof.
 
 Part 4
 ------
@@ -240,8 +246,9 @@ and 90 are still arguments. Two smaller proofs, run by hand with a budget of
 900 s on one core, gave no answer either: part 23 on the table bank alone
 (7,555 cells) under the fifo credit, in 843 s, and part 90 on the wait queue
 alone (16,466 cells) under the queue credit, in 815 s. Their wrappers are not
-kept. Longer budgets and hints to the check that name the occupied places
-were not tried. Top 8 ran before the job counted clock gates
+kept. A longer budget was tried for top 99 alone (5,400 s, no answer).
+Longer budgets for the partition's survivors and hints to the check that name
+the occupied places were not tried. Top 8 ran before the job counted clock gates
 as enables, with the gates compared at their pins. Its counterexample was
 worked out from the RTL, has not been run in the testbench, and was not
 reached by the check. Mutant 95 was not run at all.
