@@ -85,7 +85,8 @@ robustness.
      - stop, wait until every credit is home and every bank is empty, and
        apply seed and mask together. A mask of all zeros gets ERROR and is
        not written.
-     - registers (seed and mask writes in traffic), pipeline model
+     - registers (seed and mask writes in traffic, drain end under register
+       reads), pipeline model
    * - DR-9
      - A core reset with no traffic leaves gated entry registers unreset, so
        a table keeps stale lines that the dispatcher's credits do not count.

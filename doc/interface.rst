@@ -582,6 +582,11 @@ completed every message issued to them. To find that the block is empty,
 software can write SEED with its current value and wait for STATUS[0] to
 fall.
 
+Register reads (STATUS, CONTROL, the counters, SEED and ENABLE) have no effect
+on dispatch, on the drain or on when an image is applied. The time from the
+completion that ends a drain to the dispatch of the next waiting message does
+not depend on them.
+
 A message uses one image for both its bank and its home. Messages dispatched
 before the dispatcher stops use the old image and all later ones the new
 image. The stop follows the write's data phase by a few cycles of each clock,

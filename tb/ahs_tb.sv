@@ -2735,6 +2735,145 @@ module ahs_tb;
     check_counters("mask drain");
   endtask
 
+  // back-to-back STATUS reads
+  bit train_stop;
+  bit train_done;
+  int train_period;
+
+  task automatic read_train();
+    logic [31:0] data;
+    bit error;
+    bit aborted;
+    bit at_once;
+    longint last_end;
+    train_done = 0;
+    train_period = 0;
+    at_once = 0;
+    last_end = -1;
+    while (!train_stop) begin
+      u_ahb.transfer(REG_STATUS, 0, '0, 3'd2, at_once, data, error, aborted);
+      if (aborted || error) begin
+        fail($sformatf("drain resume: a STATUS read of the train ended with %s%s", response(error), aborted ? ", aborted" : ""));
+        break;
+      end
+      if (last_end >= 0 && cycle - last_end > train_period) begin
+        train_period = int'(cycle - last_end);
+      end
+      last_end = cycle;
+      at_once = 1;
+    end
+    train_done = 1;
+  endtask
+
+  task automatic stop_train(int limit);
+    int count;
+    train_stop = 1;
+    count = 0;
+    while (!train_done) begin
+      @(negedge core_clk);
+      count++;
+      if (count > limit) begin
+        fail("drain resume: the read train never stopped");
+        return;
+      end
+    end
+  endtask
+
+  // The result is the number of core cycles from the completion that ends a
+  // drain to the credit pulse of the message waiting behind it. With reads on,
+  // the completion lands offset edges after the second address phase of the
+  // read train.
+  task automatic resume_trial(bit reads, int offset, output int interval);
+    logic [39:0] line;
+    int a;
+    int b;
+    int count;
+    longint completion;
+    ahs_tb_line state;
+    interval = -1;
+
+    // A issued and held
+    line = new_line(-1);
+    a = new_message(line, -1);
+    hold_lines[line] = 1;
+    send(0, a, 0);
+    wait_issue_of(a, 200);
+    hold_lines.delete(line);
+    wait_cycles(4);
+
+    // dispatch stopped, B waiting
+    write_seed(gen_seed);
+    reg_expect(REG_STATUS, 32'h1, 32'h1, "drain resume: STATUS with a message held");
+    b = new_message(new_line(-1), -1);
+    send(0, b, 0);
+    wait_cycles(12);
+    if (model.messages[b].dispatched) begin
+      fail($sformatf("drain resume: id %0d dispatched while an image waits for the drain", b));
+    end
+
+    if (reads) begin
+      train_stop = 0;
+      fork
+        read_train();
+      join_none
+      @(u_ahb.address_taken);
+      @(u_ahb.address_taken);
+    end
+    completion = cycle + 2 + offset;
+    complete_at(a, completion);
+
+    count = 0;
+    while (!model.messages[b].dispatched && count < 300) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (reads) begin
+      stop_train(200);
+    end
+    state = model.line_state(line);
+    if (!model.messages[b].dispatched) begin
+      fail($sformatf("drain resume: id %0d not dispatched %0d cycles after the completion", b, count));
+    end else if (!model.messages[a].completed || state.last_complete != completion) begin
+      fail($sformatf("drain resume: the completion of id %0d was not taken at edge %0d", a, completion));
+    end else begin
+      interval = int'(model.messages[b].credit_edge - completion);
+    end
+    model.image_applied(cycle);
+    wait_done(400, "drain resume");
+  endtask
+
+  // Register reads must not move the end of a drain. The completion that ends
+  // it is swept over consecutive edges against a train of STATUS reads, so that
+  // a read is served in every phase relative to the drain's end.
+  task automatic drain_resume();
+    int reference;
+    int interval;
+    int offsets;
+    int period;
+    string seen;
+    offsets = 20;
+    period = 0;
+    seen = "";
+    engines_set(100, 2, 2);
+    resume_trial(0, 0, reference);
+    for (int k = 0; k < offsets; k++) begin
+      resume_trial(1, k, interval);
+      seen = {seen, $sformatf(" %0d", interval)};
+      if (train_period > period) begin
+        period = train_period;
+      end
+      if (interval != reference) begin
+        fail($sformatf("drain resume: with STATUS read back to back and the completion at offset %0d, the next message's credit pulse came %0d cycles after the completion, %0d without reads",
+                       k, interval, reference));
+      end
+    end
+    $display("drain resume: %0d cycles from the completion to the next credit pulse without reads, and over offsets 0 to %0d with reads:%s (read train period %0d cycles)",
+             reference, offsets - 1, seen, period);
+    if (period == 0 || period > offsets) begin
+      fail($sformatf("drain resume: the sweep of %0d edges does not span the read train's period of %0d cycles", offsets, period));
+    end
+  endtask
+
   task automatic test_registers();
     logic [31:0] data;
     int issued_before;
@@ -2802,6 +2941,7 @@ module ahs_tb;
       write_enable(32'hFF);
       wait_applied(50);
     end
+    drain_resume();
 
     // seed and enables change under traffic on busy lines
     fill_pool(24, -1);
