@@ -36,7 +36,7 @@ Survivors
 =========  ===================================  ==========================================================  ==============================
 Mutant     Place                                Change                                                      Verdict
 =========  ===================================  ==========================================================  ==============================
-top 8      ``rtl/top/ahs_core_regs.sv:63``      ``chan_kind[1]`` read as 1 in the image-written strobe       changes a port, open
+top 8      ``rtl/top/ahs_core_regs.sv:63``      ``chan_kind[1]`` read as 1 in the image-written strobe       killed by the registers run
 top 99     ``rtl/top/ahs_dispatcher.sv:386``    drain ignores ``crossbar_idle`` and the slot maps            argued equal, proof open
 part 4     ``rtl/part/ahs_bist.sv:117``         BIST write enable held high in read operations              changes the SRAM pins, open
 part 23    ``rtl/part/ahs_bank.sv:88``          fifo place written when nothing is pushed                   argued equal, proof open
@@ -46,8 +46,9 @@ part 95    ``rtl/part/ahs_bist.sv:92``          BIST fail cleared in every cycle
 =========  ===================================  ==========================================================  ==============================
 
 None of the seven was proved equal. Every attempt to prove one equal ended
-without an answer. Top 8 changes the ports, part 4 the SRAM pins, and part 95
-a port, but only with a faulty memory.
+without an answer. Top 8 changes the ports and is now killed by the registers
+run, part 4 changes the SRAM pins, and part 95 a port, but only with a faulty
+memory.
 
 Method
 ------
@@ -139,6 +140,28 @@ figure that the interface does not yet state.
 The check at the top with the partitions as boxes found neither a trace nor a
 proof in 1,004 s. The whole top, at 268,000 cells, was not tried for this
 mutant.
+
+The interface now states that register reads have no effect on dispatch, on
+the drain or on when an image is applied (*Donnerel-AHS interface*, section
+Seed, enables and the drain), and the registers run checks it. It holds one
+message at its engine, writes SEED with its current value, sends a second
+message behind it, and completes the first at a chosen edge, once without
+reads and then 20 times while STATUS is read back to back, with the
+completion moved one core edge further each time. The interval from the
+completion to the second message's credit pulse must equal the one measured
+without reads, and the 20 edges must span the period of the read train (17
+core cycles at the 1.111 ns clock). On the design every interval is 7 cycles
+in both simulators, for seeds 1 to 7 and at clock periods of 1.0 and 1.25 ns
+as well. With the patch ``tests/cases/mutant_top_8.patch`` applied to a copy
+of the checkout, the registers run fails in the four-state simulator with::
+
+    ERROR: tb/ahs_tb.sv:247: drain resume: with STATUS read back to back and the completion at offset 4, the next message's credit pulse came 9 cycles after the completion, 7 without reads
+    ERROR: tb/ahs_tb.sv:247: drain resume: with STATUS read back to back and the completion at offset 5, the next message's credit pulse came 8 cycles after the completion, 7 without reads
+    +test=registers: BENCH FAIL
+
+and the sign-off command's bench check on that copy fails on the same run
+(``FAIL bench 16 of 17 items passed``) with the offset-4 line, the other eleven
+runs passing. No other check of the bench fired on the mutant.
 
 Top 99
 ------
@@ -249,9 +272,9 @@ alone (16,466 cells) under the queue credit, in 815 s. Their wrappers are not
 kept. A longer budget was tried for top 99 alone (5,400 s, no answer).
 Longer budgets for the partition's survivors and hints to the check that name
 the occupied places were not tried. Top 8 ran before the job counted clock gates
-as enables, with the gates compared at their pins. Its counterexample was
-worked out from the RTL, has not been run in the testbench, and was not
-reached by the check. Mutant 95 was not run at all.
+as enables, with the gates compared at their pins. The check did not reach its
+counterexample, which the registers run's drain-resume case now shows in
+simulation (section Top 8). Mutant 95 was not run at all.
 
 
 The release 1.0 runs
