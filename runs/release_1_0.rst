@@ -120,3 +120,56 @@ README, it passed its 12 steps again in 22.3 minutes, the function checks of
 the partition (690 s) and the top (1,337 s) among them. The commit that
 follows changes only this record and the README.
 
+
+The run on commit ccb89f8
+-------------------------
+
+Commit ccb89f8 adds to the release design the fix of the stamps' shared
+temporary file (commit a047854, ``runs/landing_check.rst``) and the
+drain-resume case of the registers run (``runs/mutant_survivors.rst``,
+section Top 8), and changes nothing else that the flow or the sign-off
+command reads. The same command ran on a clean checkout of it, with a fresh
+build folder, an empty ``HOME`` and the locked limits beside the checkout, so
+that the lock item applied at both levels. It started at 22:25 and ended at
+23:40 (1 h 14 min) with exit status 0. Beside it ran three equivalence
+proofs on one core each, drc draws of the partition on one core each (three,
+then four, then two at a time, from 22:33), and from 23:31 a drc draw of the
+top on four cores (``runs/drc_coverage.rst``)::
+
+    PASS part_layout (143 s)
+    PASS ahs_part_signoff (1379 s)
+    PASS part_virus_ir (1 s)
+    PASS top_layout (486 s)
+    PASS ahs_top_signoff (2309 s)
+    PASS top_virus_ir (6 s)
+    PASS virus_hot_spots (3 s)
+    PASS handoff (44 s)
+    PASS flat_timing (73 s)
+    PASS layout_targets (1 s)
+    PASS gate_checks (19 s)
+    11 passed, 0 failed
+
+    SIGNOFF PASS ahs_part: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS ahs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels were laid out again from the RTL, and every figure that the run
+wrote to ``runs/signoff.csv`` (17 of the partition, 18 of the top) equals the
+committed row, so the file came out unchanged. The flat-timing and
+layout-target lines repeat the release run's to the last digit: flat setup
++26.4 ps at SS, hold +13.4 ps (func) and +10.5 ps (shift) at FF, SLVT 21.0%
+at the top and 7.3% in the block, channels 8.100 um. The figures of the table
+above therefore stand for this commit too.
+
+The mutant checks differ, as the bench does:
+
+=========  ============  ================  ==========================  ===========
+level      caught (all)  caught (control)  proved equal by the command  survivors
+=========  ============  ================  ==========================  ===========
+ahs_part   28 of 30      19 of 20          20, 93                       23, 27, 90
+ahs_top    30 of 30      19 of 20          107                          99
+=========  ============  ================  ==========================  ===========
+
+Top mutant 8 is now caught by the registers run, and top mutant 107 was
+proved equal by the command's own check, as in the run of commit b3a352e.
+Each step took about half as long as in the release run, which shared the
+machine with the release runs and drc draws.
