@@ -291,6 +291,16 @@ never writes it) is in a partition's queue, reached through the top's bench.
 The command's own attempt to prove the survivors equal was killed in both top
 runs (exit -9); in the run of ``make signoff`` it had first
 proved one control mutant equal and replaced it, which the release run could
-not do. Mutant 107 has not been analysed, written as a patch or tested: it
-stays listed as a survivor with no reason found.
+not do. Mutant 107 was not analysed or written as a patch.
+
+The run on commit ccb89f8
+-------------------------
+
+The run of ``make signoff`` on commit ccb89f8 (``runs/release_1_0.rst``), whose
+registers run holds the drain-resume case, drew the same mutants. The top
+caught 30 of 30 and 19 of 20: mutant 8 was caught by ``test=registers``, and
+the command proved mutant 107 equal itself and replaced it, as in the run of
+commit b3a352e, so 99 is the top's only survivor. The partition caught 28 of
+30 and 19 of 20, with 20 and 93 proved equal by the command and 23, 27 and 90
+surviving, as before.
 
