@@ -45,5 +45,11 @@ on the unchanged RTL at seed 10: after a reset, the bench's order check can
 take a channel's dispatch order from credit pulses that fall behind. That is a
 fault of the bench's check, not yet fixed.
 
+On the bench of commit ccb89f8, the core reset run passed at every seed from 1
+to 400 in the four-state simulator (``make bench-four-state-run RUN='+test=core_reset
++seed=N'``), seed 10 among them. The two-state simulator was not run over
+those seeds. The check itself has not changed, so the fault is not shown to
+be gone, only not seen again.
+
 Not checked: mutants, equivalence and the partition bench on the changed RTL.
 Each figure is one placement draw.
