@@ -29,9 +29,15 @@ virus IR maps, the hot-spot tables, the hand-off views, flat timing, the
 layout targets and the scan shift and four-state reset runs of the final
 netlists
 ([runs/release_1_0.rst](runs/release_1_0.rst)). The figures below come from
-that run; the flat-timing and layout rows come from its own steps. Later
-commits change only records, documents, this file and the DRC coverage
-script (`scripts/drc_coverage.py`), none of which the run reads.
+that run; the flat-timing and layout rows come from its own steps.
+
+Commit ccb89f8 adds a fix to the make rules' stamps and a case of the
+registers run that holds the drain's end against register reads. The same
+command on a clean checkout of it ended after 1 h 14 min with SIGNOFF PASS at
+both levels and all 11 steps passing, and every figure it recorded equals
+release 1.0's, so the table stands for that commit too. Its mutant checks
+caught 30 of 30 mutants at the top, where release 1.0 caught 29. Later
+commits change only records, documents and this file.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -145,8 +151,10 @@ Open, each with its cause in the named record:
 - The SRAM `fakeregfile_128x64` has a typical-only Liberty view and is counted
   at 2.0 mW, so timing, power and drop through the SRAMs are estimates.
 - The testbench's core_reset order check once gave a false alarm at seed 10 on
-  an earlier version of the bench; it did not reproduce on the current bench,
-  and no fix was applied.
+  an earlier version of the bench. The core_reset run of the current bench
+  passed at seeds 1 to 400 in the four-state simulator, but no fix was
+  applied, so the fault is only not seen again
+  ([runs/ahs_top_registered_grant.rst](runs/ahs_top_registered_grant.rst)).
 - There is no tb/pending: the sign-off command reads one list of open items,
   `signoff/pending`, which is empty since sign-off passed at both levels.
 
