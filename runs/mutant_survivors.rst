@@ -102,6 +102,9 @@ top 8       ``make mutant-differ-top_8``       2     1,004     no trace and no p
 top 99      ``make mutant-equal-top_99``       2     1,192     41,155 compare points not decided
 top 99      the same, budget 5,400 s, 2 cores  2     5,396     budget used up, no relation between the
                                                                registers found
+part 23     the same, budget 10,800 s          2     8,689     no relation between the registers found
+part 27     the same, budget 10,800 s          2     8,176     no relation between the registers found
+part 90     the same, budget 10,800 s          2     9,264     no relation between the registers found
 ==========  =================================  ====  ========  ===============================================
 
 Top 8
@@ -269,9 +272,11 @@ and 90 are still arguments. Two smaller proofs, run by hand with a budget of
 900 s on one core, gave no answer either: part 23 on the table bank alone
 (7,555 cells) under the fifo credit, in 843 s, and part 90 on the wait queue
 alone (16,466 cells) under the queue credit, in 815 s. Their wrappers are not
-kept. A longer budget was tried for top 99 alone (5,400 s, no answer).
-Longer budgets for the partition's survivors and hints to the check that name
-the occupied places were not tried. Top 8 ran before the job counted clock gates
+kept. Longer budgets gave no answer either: 5,400 s for top 99, and 10,800 s on
+one core each for parts 23, 27 and 90 (``make mutant-equal-part_N
+MUTANT_PROVE_SECONDS=10800``, the three side by side on the frozen RTL), whose search for a relation between the registers
+gave up after 8,176 to 9,264 s. Hints to the check that name the occupied
+places were not tried. Top 8 ran before the job counted clock gates
 as enables, with the gates compared at their pins. The check did not reach its
 counterexample, which the registers run's drain-resume case now shows in
 simulation (section Top 8). Mutant 95 was not run at all.
