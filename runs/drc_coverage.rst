@@ -72,11 +72,38 @@ Windows drawn by no run before seeds 23 to 29, 4 of 126:
 - column 7, rows 1 and 2: x 65.93 to 75.35 um, y 9.84 to 29.52 um, the
   channel between the two SRAMs and the west edge of ``g_sram[1]``
 
-Column 7, row 1 was then drawn by seeds 23 to 29, and the other three stay
-unchecked. The last eighteen draws added five windows between them, so a window is not
+Column 7, row 1 was then drawn by seeds 23 to 29, and the other three by
+seeds 30 and later on the build of commit ccb89f8 (below). On the release
+build, the last eighteen draws added five windows between them, so a window is not
 drawn with equal chance; where the draw favours windows is not stated by the
 command and was not looked for. Seeds 7 to 10, 13, 14 and 17 to 22 ran on
 one core and the others on two.
+
+Seeds 1 to 46 on the build of commit ccb89f8
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run of ``make signoff`` on commit ccb89f8 (``runs/release_1_0.rst``) laid
+the partition out again and drew seed 1. Seeds 2 to 46 were then drawn on its
+build, each with ``--only drc --seed N -j 1`` and its own ``--out``, up to ten
+side by side. Every draw passed, in 1,076 to 1,257 s, with 22,488 to 24,945
+markers in 10 to 12 of the rules that stock blocks break too and none outside
+them. Seeds 1 to 29 drew the same 123 windows as on the release build and left
+out the same three, which shows that a seed draws the same windows on either
+build. Seeds 30 to 32 drew column 6, row 7 and column 7, row 2, and seed 46
+drew column 5, row 0:
+
+=======  ================  ======================
+seeds    windows drawn     new in these seeds
+=======  ================  ======================
+1-29     123 of 126        (as on the release build)
+1-32     125               2
+1-45     125               0
+1-46     126               1
+=======  ================  ======================
+
+Every window of the partition has therefore been drawn at least once on one
+build and passed. ``scripts/drc_coverage.py`` on the build's GDS and the 46
+drc folders prints ``drawn 126 of 126 windows``.
 
 Top
 ---
@@ -120,11 +147,29 @@ rows                                   windows  seeds 1 and 2
 15 to 22, north partitions             456      74
 =====================================  =======  ===============
 
-100 of the spine's windows and 91 of the strips' are still undrawn and
-unchecked. Seed 3 was running when the machine was restarted and left no
-result. At two hours and a quarter of four cores a draw, and with the draw
-leaning to the spine, covering the strips does not fit a session, so this
-stays open.
+Seed 3 was running when the machine was restarted and left no result.
+
+On the build of commit ccb89f8, whose run drew seed 1, seeds 2 to 4 were
+drawn again on four cores each, beside other runs, in 3,022 to 3,312 s. Seed
+2 left 356,962 stock markers again and seeds 1 and 2 drew the same 413 windows
+as on the release build. Every draw passed, with 359,908 and 361,134 markers
+for seeds 3 and 4, in 14 rules that stock blocks break too:
+
+=====================================  =======  ===========  ===========  ===========
+rows                                   windows  seeds 1-2    seeds 1-3    seeds 1-4
+=====================================  =======  ===========  ===========  ===========
+0 and 23, engine strips                114      23           31           44
+1 to 8, south partitions               456      74           110          142
+9 to 14, spine                         342      242          276          287
+15 to 22, north partitions             456      74           103          129
+all                                    1,368    413          520          602
+=====================================  =======  ===========  ===========  ===========
+
+55 of the spine's windows (most of them in rows 11 and 12, the middle of the
+spine) and 70 of the strips' are still undrawn and unchecked. Each further
+draw adds fewer spine windows than the one before (34, then 11), while the
+strips gain 8 to 13 a draw, so covering both would take many more draws of
+close to an hour of four cores each. This stays open.
 
 A stand-in for the undrawn windows was tried and dropped. The flow's stock
 deck was run by hand on windows clipped from the partition's GDS, and it
