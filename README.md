@@ -57,7 +57,7 @@ commits change only records, documents and this file.
 | die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,780 um2 (562.14 x 239.76 um) | sign-off goals |
 | placed instances, partition | 22,000 planned | 35,340 cells and 2 SRAMs, 1,662 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
 | placed instances, top | 16,000 planned | 32,872 cells, 1,314 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| DRC and LVS | clean | 0 violations: the partition on 122 of its 126 windows over 22 draws, the top on 274 of 1,368 in one draw; LVS with no open and no short at either level | sign-off runs, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| DRC and LVS | clean | 0 violations: the partition on all 126 of its windows over 46 draws, the top on 602 of 1,368 over four draws; LVS with no open and no short at either level | sign-off runs, further draws on the build of ccb89f8, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
@@ -99,7 +99,9 @@ Closed: the specification, interface and review table (DR-1 to DR-21, D-1
 to D-6); the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
 the testbench with twelve runs, among them a run that fills one queue to 128
 messages and one in which BIST must fail on a faulty SRAM in every partition
-([runs/bench_bist_fault_full_queue.rst](runs/bench_bist_fault_full_queue.rst));
+([runs/bench_bist_fault_full_queue.rst](runs/bench_bist_fault_full_queue.rst)),
+and a case of the registers run that holds a drain's end against register
+reads ([runs/mutant_survivors.rst](runs/mutant_survivors.rst));
 both levels laid out to GDS on the designed floorplan, with the scan chains
 stitched again by clock leaf after the tree, a planned scan_en tree at the top
 and hold mended where it fails ([runs/ahs_top_repair.rst](runs/ahs_top_repair.rst)),
@@ -121,23 +123,19 @@ flat and sign-off slack of both levels is at least +8.7 ps
 
 Open, each with its cause in the named record:
 
-- DRC coverage. The drc check draws 36 of the partition's 126 windows and 274
-  of the top's 1,368 in each run. Twenty-two draws of the partition have drawn 122
-  of its windows; four, beside and between the SRAMs, were never drawn and are
-  unchecked. The top was drawn once: 180 of the spine's 342 windows and 14 of
-  the engine strips' 114; the others are unchecked, since a draw of the top
-  takes about 75 minutes of eight cores
+- DRC coverage of the top. The drc check draws 274 of the top's 1,368
+  windows in each run. Four draws have drawn 602 of them, 287 of the spine's
+  342 and 44 of the engine strips' 114; the others are unchecked, at close to
+  an hour of four cores a draw. Every window of the partition has been drawn
+  and passed over 46 draws
   ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
-- Mutant survivors. Top 8 changes the ports: a STATUS read served in the two
-  cycles before an image's drain ends delays the apply by up to two cycles,
-  and no test holds the interval from the drain to the resume, which the
-  interface does not state. Top 99 and partition 23, 27 and 90 are argued to
-  change no port, but their sequential equivalence proofs gave no answer in
-  1,000 to 1,700 s, so they stay listed
-  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top mutant 107,
-  in a partition's queue, survived in the top's release run only, where the
-  command's own proof of the survivors was killed (exit -9); it has not been
-  analysed.
+- Mutant survivors. Top 99 and partition 23, 27 and 90 are argued to change
+  no port, but their sequential equivalence proofs gave no answer, top 99 in
+  5,396 s and the partition's three in 8,176 to 9,264 s with a budget of
+  10,800 s, so they stay listed
+  ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top mutant 8 is
+  now caught by the registers run, and the sign-off command proves top
+  mutant 107 equal when its own proof is not killed.
 - Partition hold buffers that follow the flow's estimate. Of the partition's
   1,662 hold buffers, the spine-port classes of the staging unit and the bank
   serve ends of which most would meet hold at sign-off without them
