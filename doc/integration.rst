@@ -452,3 +452,9 @@ the hand-off:
   run that fills one queue to 128 messages
   (``runs/bench_bist_fault_full_queue.rst``).
 * Hand-off: ``make handoff`` and these notes' views (``runs/handoff.rst``).
+
+After release 1.0, the interface states that register reads have no effect on
+dispatch, on the drain or on when an image is applied, and the registers run
+checks it (``runs/mutant_survivors.rst``, section Top 8). Neither the RTL nor
+the layout changed, and the run of ``make signoff`` on commit ccb89f8 repeated
+every figure of release 1.0 (``runs/release_1_0.rst``).
