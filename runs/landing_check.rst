@@ -274,3 +274,27 @@ partition running beside it, passed every step in 20.7 minutes::
     PASS gate_checks (42 s)
     PASS gate_checks_fail (43 s)
     12 passed, 0 failed
+
+The landing check of commit 9d66ab6
+-----------------------------------
+
+Commit 9d66ab6 holds the drain-resume case of the registers run and the
+records up to the partition's longer proofs. ``bash .ci/run`` on a clean clone
+of it, with no inherited environment but ``PATH``, and with a drc draw of the
+top on four cores running beside it, passed every step in 17.8 minutes::
+
+    PASS function_ahs_part (466 s)
+    PASS bench_four_state (24 s)
+    PASS function_ahs_top (1068 s)
+    PASS part_place (55 s)
+    PASS top_early (259 s)
+    PASS part_equivalence (14 s)
+    PASS part_check (13 s)
+    PASS part_check_fails (18 s)
+    PASS part_early (92 s)
+    PASS checks_layout_fails (7 s)
+    PASS gate_checks (24 s)
+    PASS gate_checks_fail (33 s)
+    12 passed, 0 failed
+
+The commits after it change only records, documents and the README.

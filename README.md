@@ -117,7 +117,9 @@ each level and every one of the project's own checks passing, and
 only in records, documents and the DRC coverage script, passed its 12 steps
 in 22.3 minutes ([runs/release_1_0.rst](runs/release_1_0.rst)). `signoff run --release`,
 which allows nothing open, then passed on the same build at both levels
-(SIGNOFF PASS, 29 and 30 checks). Every
+(SIGNOFF PASS, 29 and 30 checks). The run of `make signoff` on commit ccb89f8
+passed too, as did `bash .ci/run` on a clean clone of commit 9d66ab6, in 17.8
+minutes ([runs/landing_check.rst](runs/landing_check.rst)). Every
 flat and sign-off slack of both levels is at least +8.7 ps
 ([runs/ahs_top_repair.rst](runs/ahs_top_repair.rst)).
 
