@@ -149,27 +149,27 @@ rows                                   windows  seeds 1 and 2
 
 Seed 3 was running when the machine was restarted and left no result.
 
-On the build of commit ccb89f8, whose run drew seed 1, seeds 2 to 4 were
-drawn again on four cores each, beside other runs, in 3,022 to 3,312 s. Seed
-2 left 356,962 stock markers again and seeds 1 and 2 drew the same 413 windows
-as on the release build. Every draw passed, with 359,908 and 361,134 markers
-for seeds 3 and 4, in 14 rules that stock blocks break too:
+On the build of commit ccb89f8, whose run drew seed 1, seeds 2 to 5 were
+drawn on four cores each, beside other runs, in 3,022 to 3,312 s. Seed 2 left
+356,962 stock markers again and seeds 1 and 2 drew the same 413 windows as on
+the release build. Every draw passed, with 351,563 to 361,134 markers for
+seeds 3 to 5, in 14 or 15 rules that stock blocks break too:
 
-=====================================  =======  ===========  ===========  ===========
-rows                                   windows  seeds 1-2    seeds 1-3    seeds 1-4
-=====================================  =======  ===========  ===========  ===========
-0 and 23, engine strips                114      23           31           44
-1 to 8, south partitions               456      74           110          142
-9 to 14, spine                         342      242          276          287
-15 to 22, north partitions             456      74           103          129
-all                                    1,368    413          520          602
-=====================================  =======  ===========  ===========  ===========
+=====================================  =======  ==========  ==========  ==========  ==========
+rows                                   windows  seeds 1-2   seeds 1-3   seeds 1-4   seeds 1-5
+=====================================  =======  ==========  ==========  ==========  ==========
+0 and 23, engine strips                114      23          31          44          51
+1 to 8, south partitions               456      74          110         142         174
+9 to 14, spine                         342      242         276         287         301
+15 to 22, north partitions             456      74          103         129         152
+all                                    1,368    413         520         602         678
+=====================================  =======  ==========  ==========  ==========  ==========
 
-55 of the spine's windows (most of them in rows 11 and 12, the middle of the
-spine) and 70 of the strips' are still undrawn and unchecked. Each further
-draw adds fewer spine windows than the one before (34, then 11), while the
-strips gain 8 to 13 a draw, so covering both would take many more draws of
-close to an hour of four cores each. This stays open.
+41 of the spine's windows (26 of them in rows 11 and 12, the middle of the
+spine) and 63 of the strips' are still undrawn and unchecked. The last three
+draws added 34, 11 and 14 spine windows and 7 to 13 strip windows, so covering
+both would take many more draws of close to an hour of four cores each. This
+stays open.
 
 A stand-in for the undrawn windows was tried and dropped. The flow's stock
 deck was run by hand on windows clipped from the partition's GDS, and it

@@ -57,7 +57,7 @@ commits change only records, documents and this file.
 | die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,780 um2 (562.14 x 239.76 um) | sign-off goals |
 | placed instances, partition | 22,000 planned | 35,340 cells and 2 SRAMs, 1,662 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
 | placed instances, top | 16,000 planned | 32,872 cells, 1,314 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| DRC and LVS | clean | 0 violations: the partition on all 126 of its windows over 46 draws, the top on 602 of 1,368 over four draws; LVS with no open and no short at either level | sign-off runs, further draws on the build of ccb89f8, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| DRC and LVS | clean | 0 violations: the partition on all 126 of its windows over 46 draws, the top on 678 of 1,368 over five draws; LVS with no open and no short at either level | sign-off runs, further draws on the build of ccb89f8, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
@@ -126,8 +126,8 @@ flat and sign-off slack of both levels is at least +8.7 ps
 Open, each with its cause in the named record:
 
 - DRC coverage of the top. The drc check draws 274 of the top's 1,368
-  windows in each run. Four draws have drawn 602 of them, 287 of the spine's
-  342 and 44 of the engine strips' 114; the others are unchecked, at close to
+  windows in each run. Five draws have drawn 678 of them, 301 of the spine's
+  342 and 51 of the engine strips' 114; the others are unchecked, at close to
   an hour of four cores a draw. Every window of the partition has been drawn
   and passed over 46 draws
   ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
