@@ -223,7 +223,8 @@ Port timing
 ===========
 
 Delays are measured from the rising edge of the port's clock at the block's
-clock pin. An input may change from its minimum input delay on and is stable
+port registers, which is the clock pin's edge plus the block's insertion delay
+(*Donnerel-AHS integration notes*, section Clocks). An input may change from its minimum input delay on and is stable
 from its maximum input delay to the next edge. An output is stable from the
 cycle time less its maximum output delay after the edge, and holds past the
 next edge by its minimum output delay.

@@ -746,6 +746,64 @@ These are planned values that the clock tree stage measures. With 350 ps of
 insertion, of which the run to the mux is common, the 5% OCV costs about 30
 ps on a path between partitions.
 
+Clock trunk
+-----------
+
+The partitions' clock pins leave the core clock net before the top's tree is
+built. From the core mux a root buffer (``clkbuf_partition_trunk``) drives a
+trunk of two levels of four buffers to one leaf buffer beside each
+partition's clock pin, and each leaf drives that pin alone. The top's own
+registers hang on a tree of their own from the same mux output. The two sides
+are then balanced at the slow corner. A partition's flops sit behind its pin
+by its slow view's insertion delay, and delay buffers go in at the root of
+whichever side comes early until the top's registers lead the partitions'
+flops by 30 ps on average. In the final layout the top's side was early, and
+five ``BUFx4`` delay buffers (``clkbuf_register_delay*``) stand between the
+mux and the top tree's root. Everything from the clock pin to the mux output
+is common to both sides.
+
+The lead favours setup into the partitions, where the crossbar's space
+registers and the spine stage launch, and costs hold on the same paths. A
+register that launches into a partition and a partition flop that captures
+are therefore the pairs to hold at the fast corner.
+
+Measured in flat timing of the final netlists and parasitics of both levels
+(``make flat-timing``, functional mode, arrival midway between early and late
+with derates, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - point
+     - SS
+     - FF
+   * - partition clock pins (leaf outputs)
+     - 222.0 to 235.5
+     - 147.4 to 157.3
+   * - partition flops on the spine and engine pins
+     - 435.3 to 466.6
+     - 261.3 to 291.6
+   * - every partition flop
+     - 433.3 to 501.4, mean 446.1
+     - 257.9 to 306.7, mean 272.6
+   * - spine register stage
+     - 437.0 to 444.3, mean 438.8
+     - 274.2 to 282.6, mean 275.5
+   * - every top register on ``core_clk``
+     - 420.8 to 445.3, mean 432.2
+     - 269.3 to 289.2, mean 278.1
+   * - functional hold, worst path in the block
+     - +40.3
+     - +13.4
+
+A partition's own tree adds about 210 ps at SS and 120 ps at FF behind its
+pin, so the planned 350 ps of insertion is exceeded by the common run to the
+mux and the balance: every core sink sits 420 to 500 ps behind the pin at SS.
+The port budgets of *Donnerel-AHS interface* count from the mean arrival at
+the port registers, so they do not depend on the insertion itself, which the
+chip balances (*Donnerel-AHS integration notes*, section Clocks).
+
 Clock gates are ``ICGx1`` cells behind ``ahs_clock_gate``, placed per staging
 slot, per table entry, per group of queue entries and per buffer place. Every
 register has a synchronous reset, or is a data register behind a valid bit
