@@ -286,7 +286,11 @@ high in consecutive cycles.
 
 Each channel is served in its own order. When the block has room, a message
 accepted at edge E0 is dispatched in the next cycle and its credit pulse is
-high from E1.
+high from E1, so the first edge that samples it is E2. A mesh stop that spends
+each credit on a message accepted at most 6 cycles after the edge that samples
+its pulse (by E8 in this example) keeps a channel at one message per cycle
+with the 8 credits. Each further cycle lengthens the loop by one, and a
+channel then carries 8 messages per loop.
 
 
 Engine ports
@@ -775,11 +779,14 @@ Latency and throughput
      - measured at the ports
    * - queue latency
      - 9 cycles at most, 8 by design
-     - the first edge at which the message is on ``eng<e>_issue_valid``
-       (E10 by design), less its acceptance edge E0, less 2 for the SRAM
-       read and the issue register. The message is alone in the block, its
-       credits are free and its line has no earlier message. The latency run prints it as
-       ``FIGURE queue_latency_cycles``.
+     - the edge that puts the message on ``eng<e>_issue_valid`` (E10 by
+       design), less its acceptance edge E0, less 2 for the SRAM read and
+       the issue register. Both are the edges at which the register behind
+       the port takes its value, so a monitor that samples the ports at
+       rising edges sees the message on ``eng<e>_issue_valid`` first at the
+       edge after (E11) and counts from the one before. The message is alone
+       in the block, its credits are free and its line has no earlier
+       message. The latency run prints it as ``FIGURE queue_latency_cycles``.
    * - sustained rate
      - 200 messages per 100 cycles at least
      - accepted messages (edges with ``meshN_valid`` high, both channels)
@@ -799,6 +806,7 @@ banks, when no home, owner or bank receives more than one message per cycle
 on average, when the engines complete each message within the service time
 that the table entries and queues cover (see *Donnerel-AHS specification*,
 section Credits and buffer depths) and when the
-mesh stop turns each credit into a message within 8 cycles. The virus run
+mesh stop spends each credit within the 6 cycles given in section Mesh
+channels. The virus run
 meets these conditions with every message migrating to an owner other than
 its home. The random runs report their rate against no limit.

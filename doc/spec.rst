@@ -746,6 +746,20 @@ These are planned values that the clock tree stage measures. With 350 ps of
 insertion, of which the run to the mux is common, the 5% OCV costs about 30
 ps on a path between partitions.
 
+Clock gates are ``ICGx1`` cells behind ``ahs_clock_gate``, placed per staging
+slot, per table entry, per group of queue entries and per buffer place. Every
+register has a synchronous reset, or is a data register behind a valid bit
+that has one, because the kit's scan flops have no reset.
+
+``core_rst_n`` and ``fabric_rst_n`` pass an ``ahs_reset_sync`` in their own
+domain, at the spine middle and at the east end. The core reset then reaches
+every partition through a register beside its clock pin, as ``core_rst_n`` on
+the partition port. Crossings between ``fabric_clk`` and ``core_clk`` carry
+held data qualified by a four-phase request and acknowledge, each passed
+through an ``ahs_sync``, in both directions. The core also passes two levels
+to the fabric through ``ahs_sync``, ``core_ready`` (out of reset with the
+image loaded) and ``need_image``.
+
 Clock trunk
 -----------
 
@@ -763,9 +777,32 @@ mux and the top tree's root. Everything from the clock pin to the mux output
 is common to both sides.
 
 The lead favours setup into the partitions, where the crossbar's space
-registers and the spine stage launch, and costs hold on the same paths. A
-register that launches into a partition and a partition flop that captures
-are therefore the pairs to hold at the fast corner.
+registers and the spine stage launch. The balance is struck at the clock tree
+stage on estimated wires and the partition's clock tree views. On the routed
+layouts the lead is smaller, and it does not scale alike between corners,
+since the top's tree is SLVT and the partitions' trees are RVT:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - mean arrival (ps)
+     - partition flops
+     - top registers
+     - lead of the top
+   * - SS
+     - 446.1
+     - 432.2
+     - 13.9
+   * - FF
+     - 272.6
+     - 278.1
+     - -5.5
+
+Hold must therefore hold in both directions at FF. Against a spine stage
+register launching into a partition's port flop the clocks differ by up to
+17.4 ps, and against a partition flop launching into a top register by up to
+27.9 ps. Flat timing and the top's sign-off check both.
 
 Measured in flat timing of the final netlists and parasitics of both levels
 (``make flat-timing``, functional mode, arrival midway between early and late
@@ -798,25 +835,13 @@ with derates, ps):
      - +13.4
 
 A partition's own tree adds about 210 ps at SS and 120 ps at FF behind its
-pin, so the planned 350 ps of insertion is exceeded by the common run to the
-mux and the balance: every core sink sits 420 to 500 ps behind the pin at SS.
-The port budgets of *Donnerel-AHS interface* count from the mean arrival at
-the port registers, so they do not depend on the insertion itself, which the
-chip balances (*Donnerel-AHS integration notes*, section Clocks).
-
-Clock gates are ``ICGx1`` cells behind ``ahs_clock_gate``, placed per staging
-slot, per table entry, per group of queue entries and per buffer place. Every
-register has a synchronous reset, or is a data register behind a valid bit
-that has one, because the kit's scan flops have no reset.
-
-``core_rst_n`` and ``fabric_rst_n`` pass an ``ahs_reset_sync`` in their own
-domain, at the spine middle and at the east end. The core reset then reaches
-every partition through a register beside its clock pin, as ``core_rst_n`` on
-the partition port. Crossings between ``fabric_clk`` and ``core_clk`` carry
-held data qualified by a four-phase request and acknowledge, each passed
-through an ``ahs_sync``, in both directions. The core also passes two levels
-to the fabric through ``ahs_sync``, ``core_ready`` (out of reset with the
-image loaded) and ``need_image``.
+pin. The top's registers are balanced to it, the mesh and engine port
+registers among them, so every core sink sits 420 to 500 ps behind the clock
+pin at SS, against the planned 350 ps, and the mesh port registers 429 to 437
+ps, against the planned 200 ps. The port budgets of *Donnerel-AHS interface*
+count from the mean arrival at the port registers, so they do not depend on
+the insertion, which the chip balances (*Donnerel-AHS integration notes*,
+section Clocks).
 
 
 Timing budgets
@@ -826,14 +851,16 @@ The clock targets, corners and uncertainties are the limits of the
 specification and stand in the sign-off limit files. The port budgets at the
 top are given in *Donnerel-AHS interface*, section Port timing.
 
-The mesh credit output is the tightest port path. It must leave the block
-within 391 ps of the edge at the pin, less 33 ps of uncertainty. With 200 ps of
-insertion to the credit register, about 60 ps from clock to output and 30 ps to
-the pin, about 65 ps remain. The mesh inputs gain from the same insertion, but
-every input whose register clock arrives late needs as much delay for hold,
-because its minimum input delay is zero. Hold repair therefore adds about 200
-ps on each mesh input and about 300 ps on each engine input. Both figures are
-planned and are checked at the slow and fast corners.
+Port budgets count from the mean clock arrival at the level's port
+registers, not from the clock pin (*Donnerel-AHS interface*, section Port
+timing). The mesh credit output is the tightest port path. It must be stable
+391 ps after that edge, less 33 ps of uncertainty. About 60 ps from clock to
+output and 30 ps to the pin leave about 270 ps, less the credit register's
+distance from the mean arrival. A minimum input delay of zero also counts from
+that mean, so hold repair on the mesh and engine inputs covers the spread of
+their registers about the mean, the hold time and the 8 ps of uncertainty,
+rather than the insertion. Flat timing holds every port register within 5% of
+the period, or 30 ps, of the mean.
 
 Every spine path runs from a register to a register and is shared out between
 the partition and the top as below. Shares are in ps of the 1,078 ps that the
@@ -896,6 +923,18 @@ its own share as input or output delay. Engine ports get the top's 450 ps plus
      - 588
      - 40
      - engine 450
+
+Each level's share counts from the mean clock arrival at its own registers,
+so the shares fill the whole 1,078 ps and leave nothing for what lies between
+the levels: the lead or lag of one level's clock against the other's and the
+5% OCV on their separate branches below the core mux. By the arrivals of
+section Clock trunk the OCV alone is about 40 ps at SS on a path between the
+top and a partition, so two levels that each met their share exactly would
+fail setup by about that much. The shares are therefore targets for each
+level's own closure. The whole path is checked by the top's sign-off, which
+times the partitions through their views, and by flat timing of both levels,
+and both must pass. The final layouts pass flat timing at SS with a worst
+slack of +26.4 ps, and the shares were not cut to make room for the OCV.
 
 ``scan_en`` and ``test_mode`` are timed in the shift mode only. The flow's SDC
 leaves them free, so that shift paths get hold repair, and the sign-off SDC of
