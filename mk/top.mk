@@ -169,10 +169,21 @@ $(TOP_FINAL): $(call stamp,top_final,$(TOP_ROUTED) $(TOP_STAGE) $(addprefix flow
 	@$(TOP_FLOW) do-final > $(TOP_BUILD)/final.log 2>&1 || (tail -30 $(TOP_BUILD)/final.log; exit 1)
 	@grep "Worstcase voltage\|Average IR drop\|Worstcase IR drop\|PSM-0021" $(TOP_BUILD)/final.log || true
 
-$(TOP_GDS): $(call stamp,top_gds,$(TOP_FINAL) flow/ahs_top/config.mk $(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(PART_GDS)),$(TOP_FLOW_ARGS) $(TOP_GDS_WITHOUT_PARTITIONS))
+# The merge takes the kit's cells from the kit's own GDS and the partition's cells from the partition's,
+# once each (flow/common/gds_block_cells.py).
+PART_GDS_MERGED = $(TOP_BUILD)/ahs_part_cells.gds
+
+$(PART_GDS_MERGED): $(call stamp,top_part_gds,$(PART_GDS) flow/common/gds_block_cells.py flow/ahs_top/config.mk,$(TOP_FLOW_ARGS))
+	@kit="$$($(TOP_FLOW) PART_GDS= print-GDS_FILES | sed -n 's/^GDS_FILES: //p')"; \
+	  test -n "$$kit" || { echo "the top's flow names no kit GDS"; exit 1; }; \
+	  klayout -zz -rd in_gds=$(PART_GDS) -rd kit_gds="$$kit" -rd block=ahs_part -rd out_gds=$@ \
+	  -r flow/common/gds_block_cells.py > $(TOP_BUILD)/part_gds.log 2>&1 || { cat $(TOP_BUILD)/part_gds.log; exit 1; }
+	@grep "^GDS" $(TOP_BUILD)/part_gds.log
+
+$(TOP_GDS): $(call stamp,top_gds,$(TOP_FINAL) flow/ahs_top/config.mk $(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(PART_GDS_MERGED)),$(TOP_FLOW_ARGS) $(TOP_GDS_WITHOUT_PARTITIONS))
 	@echo GDS of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) TOP_GDS_WITHOUT_PARTITIONS=$(TOP_GDS_WITHOUT_PARTITIONS) \
-	  PART_GDS=$(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(abspath $(PART_GDS))) do-gds > $(TOP_BUILD)/gds.log 2>&1 \
+	  PART_GDS=$(if $(filter 1,$(TOP_GDS_WITHOUT_PARTITIONS)),,$(abspath $(PART_GDS_MERGED))) do-gds > $(TOP_BUILD)/gds.log 2>&1 \
 	  || (tail -30 $(TOP_BUILD)/gds.log; exit 1)
 
 $(TOP_PICTURES)/ahs_top_routed.png: $(call stamp,top_routed_picture,$(TOP_FINAL) $(PART_LEF) flow/ahs_top/routed_picture.tcl,)
