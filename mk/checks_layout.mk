@@ -105,6 +105,18 @@ checks-layout-fails: $(CHECKS_BUILD)/flow_settings.txt
 	@$(call flat_run,func,slow,$(CHECKS_CASES)/flat_port_skew_top.v,$(CHECKS_CASES)/flat_heavy_wire_part.v,$(CHECKS_CASES)/flat_heavy_wire_top.spef,$(CHECKS_CASES)/flat_heavy_wire_part.spef,$(CHECKS_CASES)/flat_heavy_wire.sdc,$(CHECKS_CASES_BUILD)/port_skew.log) \
 	  && { echo "flat_port_skew: flat timing passed a port register clocked late"; exit 1; }; \
 	  $(call expect_failure,$(CHECKS_CASES_BUILD)/port_skew.log,^FAIL flat timing func slow: port registers of core_clk,flat_port_skew)
+	@{ $(call gds_case,0); } > $(CHECKS_CASES_BUILD)/gds_single.log 2>&1 || { cat $(CHECKS_CASES_BUILD)/gds_single.log; echo "gds_kit_doubled.py: the GDS check failed a kit cell placed once"; exit 1; }; \
+	  grep "^GDS" $(CHECKS_CASES_BUILD)/gds_single.log
+	@{ $(call gds_case,1); } > $(CHECKS_CASES_BUILD)/gds_doubled.log 2>&1 \
+	  && { echo "gds_kit_doubled.py: the GDS check passed a kit cell with its shapes twice"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/gds_doubled.log,^FAIL cell INVx1_ASAP7_75t_R holds every shape of the kit twice,gds_kit_doubled.py)
+
+# $(call gds_case,doubled) writes a GDS with one kit cell, read twice when doubled is 1, and checks it
+CHECKS_KIT_GDS = $(ASAP7_DIR)/gds/asap7sc7p5t_28_R_220121a.gds
+gds_case = klayout -zz -rd kit_gds=$(CHECKS_KIT_GDS) -rd kit_cell=INVx1_ASAP7_75t_R -rd doubled=$(1) \
+  -rd out_gds=$(CHECKS_CASES_BUILD)/gds_case_$(1).gds -r $(CHECKS_CASES)/gds_kit_doubled.py \
+  && klayout -zz -rd level_gds=$(CHECKS_CASES_BUILD)/gds_case_$(1).gds -rd parts= -rd allowed_empty= \
+  -rd kit_gds=$(CHECKS_KIT_GDS) -r flow/common/gds_contents.py
 
 # repair buffers
 # Every buffer that the flow added after synthesis is classed by the path that it serves, at both

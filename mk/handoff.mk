@@ -48,22 +48,28 @@ HANDOFF_LIBS_typical = TC_NLDM_LIB_FILES SRAM_LIB
 corner_libs = $(foreach list,$(HANDOFF_LIBS_$(1)),$$(sed -n 's/^$(list): //p' $(HANDOFF_LIBRARIES)))
 
 # GDS
-# The top's GDS step merges the partition's own GDS, so the check below only confirms that each
-# partition cell holds that layout. The SRAM is an abstract in the kit and stays an empty cell.
+# The top's GDS step merges the partition's own GDS, so the check below confirms that each partition
+# cell holds that layout, and that every kit cell holds the kit's shapes once. The SRAM is an abstract
+# in the kit and stays an empty cell.
 HANDOFF_EMPTY_CELLS = $(SRAM_NAME)
+HANDOFF_KIT_GDS = $$($(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_top/config.mk) \
+  PART_GDS= print-GDS_FILES | sed -n 's/^GDS_FILES: //p')
+
+# $(call gds_check,level GDS,parts,log)
+define gds_check
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@kit="$(HANDOFF_KIT_GDS)"; test -n "$$kit" || { echo "no kit GDS named by the flow"; exit 1; }; \
+	  klayout -zz -rd level_gds=$(1) -rd parts="$(2)" -rd allowed_empty="$(HANDOFF_EMPTY_CELLS)" -rd kit_gds="$$kit" \
+	  -r flow/common/gds_contents.py > $(3) 2>&1 || { cat $(3); exit 1; }
+	@grep "^GDS" $(3)
+endef
 
 $(PART_HANDOFF)/ahs_part.gds: $(PART_RESULTS)/6_final.gds flow/common/gds_contents.py
-	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@klayout -zz -rd level_gds=$< -rd parts= -rd allowed_empty="$(HANDOFF_EMPTY_CELLS)" \
-	  -r flow/common/gds_contents.py > $(HANDOFF_WORK)/ahs_part_gds.log 2>&1 || { cat $(HANDOFF_WORK)/ahs_part_gds.log; exit 1; }
-	@grep "^GDS" $(HANDOFF_WORK)/ahs_part_gds.log
+	$(call gds_check,$<,,$(HANDOFF_WORK)/ahs_part_gds.log)
 	cp $< $@
 
 $(TOP_HANDOFF)/ahs_top.gds: $(TOP_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.gds flow/common/gds_contents.py
-	@mkdir -p $(@D) $(HANDOFF_WORK)
-	@klayout -zz -rd level_gds=$< -rd parts="ahs_part=$(PART_RESULTS)/6_final.gds" -rd allowed_empty="$(HANDOFF_EMPTY_CELLS)" \
-	  -r flow/common/gds_contents.py > $(HANDOFF_WORK)/ahs_top_gds.log 2>&1 || { cat $(HANDOFF_WORK)/ahs_top_gds.log; exit 1; }
-	@grep "^GDS" $(HANDOFF_WORK)/ahs_top_gds.log
+	$(call gds_check,$<,ahs_part=$(PART_RESULTS)/6_final.gds,$(HANDOFF_WORK)/ahs_top_gds.log)
 	cp $< $@
 
 # abstracts

@@ -1,5 +1,6 @@
 # Cells of a level's GDS. Each partition named in parts must stand in it with the shapes and
-# instances of its own GDS, and no cell may be empty but those that the kit gives as abstracts.
+# instances of its own GDS, every kit cell must hold exactly the shapes of the kit's GDS, and no
+# cell may be empty but those that the kit gives as abstracts.
 import klayout.db as db
 
 def own(layout, cell):
@@ -15,6 +16,15 @@ def own(layout, cell):
         children[name] = children.get(name, 0) + inst.cell_inst.size()
     return shapes, children
 
+def compare(name, here, there, source):
+    if here == there:
+        return True
+    if here == {key: 2 * count for key, count in there.items()}:
+        failures.append("cell %s holds every shape of %s twice" % (name, source))
+    else:
+        failures.append("cell %s holds %d shapes, %d in %s" % (name, sum(here.values()), sum(there.values()), source))
+    return False
+
 layout = db.Layout()
 layout.read(level_gds)
 failures = []
@@ -23,6 +33,24 @@ empty = [cell.name for cell in layout.each_cell() if cell.is_empty() and cell.na
 if empty:
     failures.append("empty cells: " + " ".join(sorted(empty)))
 
+# kit cells
+kit = db.Layout()
+for path in kit_gds.split():
+    kit.read(path)
+if not kit_gds.split() or not kit.cells():
+    failures.append("no kit GDS read")
+kit_used = 0
+kit_same = 0
+for cell in layout.each_cell():
+    source = kit.cell(cell.name)
+    if source is not None and not source.is_empty():
+        kit_used += 1
+        kit_same += compare(cell.name, own(layout, cell)[0], own(kit, source)[0], "the kit")
+print("GDS %s: %d kit cells, %d with the kit's shapes" % (layout.top_cell().name, kit_used, kit_same))
+
+# partitions
+# A partition's vias are renamed under it when the level merges its GDS, so a child of the
+# partition's own GDS may stand here under the partition's name.
 for entry in parts.split():
     name, path = entry.split("=", 1)
     merged = layout.cell(name)
@@ -37,25 +65,25 @@ for entry in parts.split():
         continue
     shapes, children = own(layout, merged)
     part_shapes, part_children = own(part, source)
+    here_name = {child: child if child in children else name + "_" + child for child in part_children}
     print("GDS %s: %d shapes and %d instances of %d cells, %d shapes and %d instances in its own GDS" % (
         name, sum(shapes.values()), sum(children.values()), len(children),
         sum(part_shapes.values()), sum(part_children.values())))
-    if shapes != part_shapes or children != part_children:
+    if shapes != part_shapes or children != {here_name[child]: count for child, count in part_children.items()}:
         failures.append(name + " differs from its own GDS")
-
-    # Cells of the same name from two GDS files are joined, so a library cell can hold its shapes twice.
-    doubled = 0
+        continue
+    same = 0
     for child in part_children:
-        here = sum(own(layout, layout.cell(child))[0].values())
-        there = sum(own(part, part.cell(child))[0].values())
-        if here == 2 * there and there > 0:
-            doubled += 1
-        elif here != there:
-            failures.append("cell %s holds %d shapes here and %d in %s" % (child, here, there, path))
-    print("GDS %s: %d of its %d cells hold every shape twice" % (name, doubled, len(part_children)))
+        if kit.cell(child) is None:
+            same += compare(here_name[child], own(layout, layout.cell(here_name[child]))[0],
+                            own(part, part.cell(child))[0], path)
+    print("GDS %s: %d cells of its own, %d with the shapes of its GDS" % (
+        name, sum(1 for child in part_children if kit.cell(child) is None), same))
 
-for failure in failures:
+for failure in failures[:20]:
     print("FAIL " + failure)
+if len(failures) > 20:
+    print("FAIL and %d more" % (len(failures) - 20))
 print("GDS %s: %s" % (layout.top_cell().name, "FAIL" if failures else "PASS"))
 if failures:
     raise SystemExit(1)
