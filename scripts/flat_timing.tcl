@@ -301,6 +301,22 @@ foreach pin [all_registers -clock_pins] {
 insertion "all top" $top_pins
 insertion "all partitions" $part_pins
 
+# spine stage and partition clock pins
+set stage_pins {}
+foreach pin $top_pins {
+  if {[string match u_spine_stage.* [get_full_name $pin]]} {
+    lappend stage_pins $pin
+  }
+}
+if {![insertion "unit u_spine_stage" $stage_pins]} {
+  puts "FLAT $label clock unit u_spine_stage: no register"
+}
+foreach instance $partitions {
+  set pin [get_pins $instance/core_clk]
+  puts [format "FLAT %s clock pin %s/core_clk: arrival %.1f to %.1f ps" $label $instance \
+    [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
+}
+
 # worst paths
 report_checks -path_delay max -group_path_count $paths_shown -format end
 report_checks -path_delay min -group_path_count $paths_shown -format end
