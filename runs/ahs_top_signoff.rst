@@ -24,7 +24,7 @@ crossings      10 of 10; the fabric chain ends on the fabric reset synchronizer 
 ir             1.619% VDD (11.3 mV), 1.550% VSS (10.8 mV), at the partitions'      1.66%, 1.57%
                sink nodes
 power          214.7 mW, each partition at its own run's 24.49 mW                  217.9 mW
-goals          die 134,780 um2 (at most 137,600), drop at 1.25 times the power      --
+goals          die 134,779 um2 (at most 137,600), drop at 1.25 times the power      --
                2.023% (at most 2.625), rate 200, latency 8
 drc            0 violations on 274 of 1,368 windows                                0 on 274
 lvs            0 opens of 35,434 nets, 0 shorts, every port labelled               passed

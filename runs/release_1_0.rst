@@ -55,7 +55,7 @@ flat hold at FF                                        +13.4 ps (func), +10.5 ps
 partition drop at the virus power                      0.160% VDD, 0.143% VSS (24.49 mW)
 top drop at the virus power                            1.619% VDD, 1.550% VSS (214.7 mW)
 drop at 1.25 times the power, both levels              0.200% + 2.023% = 2.22% (limit 3%)
-die                                                    11,678 um2 and 134,780 um2
+die                                                    11,678 um2 and 134,779 um2
 cells                                                  35,340 (partition), 32,872 (top)
 mutants caught, all and control                        28/30, 19/20 (part); 29/30, 19/20 (top)
 gate-level runs                                        24 of 24 at each level

@@ -54,7 +54,7 @@ commits change only records, documents and this file.
 | SLVT share | 35% of instances or less | 5.7% partition, 21.0% top, 7.3% block | `make layout-targets` in the run |
 | partition utilization | 54% placed | 55.9% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
 | channels between partitions | 12 um or less | 8.100 um | `make layout-targets` in the run |
-| die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,780 um2 (562.14 x 239.76 um) | sign-off goals |
+| die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,779 um2 (562.14 x 239.76 um) | sign-off goals |
 | placed instances, partition | 22,000 planned | 35,340 cells and 2 SRAMs, 1,662 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
 | placed instances, top | 16,000 planned | 32,872 cells, 1,314 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
 | DRC and LVS | clean | 0 violations: the partition on all 126 of its windows over 46 draws, the top on 678 of 1,368 over five draws; LVS with no open and no short at either level | sign-off runs, further draws on the build of ccb89f8, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
