@@ -569,6 +569,137 @@ core is 2,402 sites by 320 rows (129.7 x 86.4 um), and the partition is
 6). The clock tree, hold buffers and repair are expected to add 10 to 20% to
 the cell area, which would take the routed partition to about 59 to 64%.
 
+Instance counts
+---------------
+
+The specification's estimates were 22,000 placed instances per partition and
+16,000 of the top's own, about 192,000 placed in all. They stand as the
+estimates. The design is built from the units above and is neither padded
+nor cut to meet them, so the plan is corrected to the counts of the release
+1.0 layouts below, about 30,600 cells at synthesis and 35,300 in the layout
+per partition, and about 18,000 and 32,900 at the top, about 315,000 in the
+block. Counts are standard cells without taps and fillers, from the
+synthesized netlists and the final layouts, and the repair classes are those
+of ``make repair-classes`` (``runs/repair_buffers.rst``).
+
+.. list-table:: Partition, ``ENTRIES`` = 24
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - estimate
+     - synthesis
+     - layout
+     - layout less estimate
+   * - flops of the tables, slots, queues and BIST
+     - 7,660
+     - 7,671
+     - 7,671
+     - +11
+   * - logic around them, with clock gates and synthesis buffers
+     - 13,900
+     - 22,917
+     - 22,826
+     - +8,926
+   * - hold buffers
+     - in the logic
+     - --
+     - 1,662
+     - +1,662
+   * - port buffers (spine and engine pins)
+     - --
+     - --
+     - 873
+     - +873
+   * - repeaters and buffers on local nets and SRAM inputs
+     - --
+     - --
+     - 1,369
+     - +1,369
+   * - scan_en, reset and test_mode trees
+     - --
+     - --
+     - 397
+     - +397
+   * - clock tree
+     - --
+     - --
+     - 542
+     - +542
+   * - total, with two SRAMs besides
+     - 22,000
+     - 30,588
+     - 35,340
+     - +13,340
+
+The flops came out as estimated. The logic around them is where the estimate
+fell short: the per-entry compares and count updates of the bank, the
+slot-write and age-matrix selection of the staging and the tail search and
+ready list of the queue synthesize to about 9,000 more cells than the 13,900
+counted. In the layout the repair removed or merged 91 synthesized cells
+net. The estimate's classes add up to 21,560, which the plan rounded to
+22,000.
+
+.. list-table:: Top, the top's own cells
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - class
+     - estimate
+     - synthesis
+     - layout
+     - layout less estimate
+   * - flops of the mesh buffers, dispatcher, spine stage, crossbar,
+       counters and registers
+     - --
+     - 3,969
+     - 3,969
+     - --
+   * - logic around them, with clock gates and synthesis buffers
+     - 16,000 with the flops
+     - 14,065
+     - 14,201
+     - +2,170 with the flops
+   * - spine repeaters
+     - --
+     - --
+     - 10,659
+     - +10,659
+   * - hold buffers
+     - --
+     - --
+     - 1,314
+     - +1,314
+   * - port buffers (mesh, engine, AHB-Lite and scan ports)
+     - --
+     - --
+     - 1,354
+     - +1,354
+   * - buffers on local nets
+     - --
+     - --
+     - 874
+     - +874
+   * - scan_en, reset and test_mode trees
+     - --
+     - --
+     - 271
+     - +271
+   * - clock tree
+     - --
+     - --
+     - 230
+     - +230
+   * - total, with eight partitions besides
+     - 16,000
+     - 18,034
+     - 32,872
+     - +16,872
+
+The top's estimate gave no split. Most of the difference is the spine
+repeaters, which drive the dispatch, lookup, result, release and crossbar
+lanes over 185 to 480 um of spine, and the hold buffers on the 192 mesh
+inputs, whose registers sit late on their branch of the tree.
 
 Floorplan
 =========
