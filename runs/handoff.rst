@@ -77,6 +77,9 @@ file. The SRAM
 ``fakeregfile_128x64`` is an empty cell at both levels, since the kit gives it
 as an abstract only.
 
+After release 1.0 the merge was changed so that the top's GDS holds each cell
+once, and the check fails on a doubled cell (``runs/handoff_gds_cells.rst``).
+
 SDC check
 ---------
 
