@@ -8,7 +8,18 @@ was changed as stated. Findings DR-1 to DR-16 come from that review, and
 DR-17 to DR-21 from a second reading of the plan against the requirements. D-1
 to D-6 are faults that the project found itself, recorded in the same form: D-1
 to D-4 while fixing the microarchitecture, D-5 in the placed timing of the
-first layout and D-6 in the pipeline model. Serious findings break function,
+first layout, D-6 in the pipeline model and D-7 while checking an open
+question of the review below against the RTL. DR-22 to DR-26 come from an
+independent review of the two changes made after the first layout, the spine
+register stage of D-5 and the partitions' clock trunk. It read the
+requirements and the specification's sections on the operation, the pipeline,
+the top-level units, the credit loops, clocking with the trunk and the timing
+budgets, and the interface's sections on resets and on latency, and no RTL,
+run record or row of this table. Each of its findings was then checked
+against the design. The same review worked the slot, FIFO, table entry and
+queue credit loops with the stage, a lookup and a release of one line meeting
+across it, a core reset with messages inside it, the latency bound, and hold
+at both corners, and found that they hold. Serious findings break function,
 throughput or a limit of the specification, and minor ones cost margin or
 robustness.
 
@@ -249,3 +260,81 @@ robustness.
        and capture paths are both timed on ``scan_clk``. The flow's
        constraints already time them and repair their hold.
      - shift mode sign-off timing of the top, flat timing in shift mode
+   * - DR-22
+     - The spine shares of section Timing budgets add up to the whole
+       1,078 ps, each counted from the mean clock arrival of its own level.
+       The 5% OCV on the separate clock branches of the top and a partition
+       (about 40 ps at SS by the measured arrivals) and their lead or lag are
+       budgeted nowhere, so a bank's credit return whose two halves each met
+       their share would miss setup by about 53 ps.
+     - serious
+     - the specification states that the shares are targets for each
+       level's own closure and that the whole path is held by the top's
+       sign-off through the partitions' views and by flat timing. The final
+       layouts pass flat timing at SS with a worst slack of +26.4 ps. The
+       shares were not cut, which would have needed both levels laid out
+       again.
+     - flat timing (fails on the late path of ``flat_heavy_wire``), the top's
+       sign-off slack
+   * - DR-23
+     - The interface counted port delays from the clock pin, while the top's
+       registers, the mesh port registers among them, are balanced behind
+       the partitions' insertion (429 to 437 ps at SS against the planned
+       200 ps). Read that way, the mesh credit output misses its 391 ps by
+       about 150 ps. The constraints and the integration notes count from the
+       mean arrival at the port registers.
+     - serious
+     - the interface's section Port timing now counts from the clock at the
+       port registers, and the specification gives the measured insertion,
+       the credit output's margin and the hold repair on that reference. The
+       integration notes give the insertion that the chip balances.
+     - the sign-off command's port register skew item and flat timing's
+       port register check (fails on ``flat_port_skew``)
+   * - DR-24
+     - The interface promised the rate to a mesh stop that turns each credit
+       into a message within 8 cycles. A mesh stop that sends 8 cycles after
+       it sees the pulse makes the credit loop 11 cycles, and the 8 credits
+       then carry 145 messages per 100 cycles on two channels against the
+       limit of 200.
+     - serious
+     - the interface gives the allowance in edges: a message accepted at
+       most 6 cycles after the edge that samples the credit pulse that paid
+       for it, which is the 4 spare cycles of the mesh loop in section Credits
+       and buffer depths
+     - mesh_turn (the virus stream with the mesh stop at 6 cycles of
+       turnaround must keep 200 messages per 100 cycles)
+   * - DR-25
+     - The clock trunk section named a 30 ps lead of the top's registers and
+       only the launch from the top into a partition as the hold pair. On
+       the routed layouts the lead is 13.9 ps at SS and -5.5 ps at FF, and at
+       FF the clocks of a partition flop launching into a top register differ
+       by up to 27.9 ps, against 17.4 ps the other way.
+     - minor
+     - the specification gives the lead per corner as measured and names
+       hold in both directions at FF. Hold is met at +13.4 ps at FF.
+     - flat timing hold at FF, the top's sign-off hold slack
+   * - DR-26
+     - The latency figure took the acceptance edge as the edge that samples
+       ``meshN_valid`` and the issue edge as the first edge at which the
+       message is on ``eng<e>_issue_valid``. A monitor that samples both ports
+       at rising edges sees the issue at E11 and prints 9, and a design that
+       spent the spare cycle would print 10 against the bound of 9.
+     - minor
+     - the interface names both as the edges that load the register behind
+       the port, so a monitor that samples at rising edges counts the issue
+       from the edge before the one at which it first sees it
+     - latency (prints 8 and fails on any other value)
+   * - D-7
+     - The credit table counted a missed line's entry credit as 14 + S cycles
+       and a queue credit as 6 + S. The completion is captured in an input
+       register and the release and the queue credit leave one edge later,
+       and the bank registers releases at its port, so the loops are 15 + S
+       and 7 + S, and 24 entries and 128 queue entries hold the rate while S
+       is at most 81 and 121 cycles, not 82 and 122. The FIFO loop is 5
+       cycles, not 6, since the decision counts a return beside the credit
+       register.
+     - minor
+     - the specification derives each loop edge by edge from the RTL's
+       registers, with the corrected bounds
+     - virus (engines serve within 64 cycles, inside both bounds). No run
+       sits at a bound.

@@ -404,7 +404,10 @@ Credits and buffer depths
 A credit loop runs from the dispatch decision that takes a credit to the first
 dispatch decision that can use it again. Returns from the partitions are
 registered once more at the west end, because the farthest partition is
-about 490 um away, and the credit registers take them one edge later.
+about 490 um away, and the decision of the next cycle counts them beside the
+credit register. The engine's handshakes are taken at the earliest edge: the
+issue at E11, one edge after the issue register loads, and the completion S
+cycles later.
 
 .. list-table::
    :header-rows: 1
@@ -429,29 +432,32 @@ about 490 um away, and the credit registers take them one edge later.
        after 8 cycles, and the rate needs no more than one message per cycle
        into a home on average.
    * - FIFO place, per bank
-     - decision, spine stage, FIFO write, head consumed in cycle 4, pop
-       registered at the bank, at the west end, in the credit
-     - 6
-     - 8 places. One lookup per cycle needs 6. The other 2 absorb pairs that
+     - decision, spine stage, FIFO write at E3, head consumed in cycle 4,
+       pop registered at the bank (E4) and at the west end (E5), counted in
+       cycle 6
+     - 5
+     - 8 places. One lookup per cycle needs 5. The other 3 absorb pairs that
        land on one bank with random lines.
    * - table entry on a hit
      - as the FIFO place
-     - 6
+     - 5
      - covered by the entries below
    * - table entry on a miss
-     - decision to the last release of the line plus 4 cycles of return,
-       which is 14 cycles plus the engine's service time ``S`` for a line of
-       one message
-     - 14 + S
+     - issue handshake at E11, completion at E(11 + S), release registered
+       at the queue (E(12 + S)) and at the bank's port (E(13 + S)), entry
+       freed and its credit registered (E(14 + S)), at the west end
+       (E(15 + S)), counted in cycle 16 + S, for a line of one message
+     - 15 + S
      - 24 entries. New lines reach a bank at 0.25 per cycle when two
        messages per cycle spread over eight banks, so 24 entries hold full
-       rate while S is at most 82 cycles.
+       rate while S is at most 81 cycles.
    * - queue entry, per owner
-     - grant in cycle 7 to the completion's credit at the crossbar, 6 cycles
-       plus S
-     - 6 + S
+     - grant in cycle 7, issue handshake at E11, completion at E(11 + S),
+       credit registered at the queue (E(12 + S)) and in the crossbar's
+       counter (E(13 + S)), granted again in cycle 14 + S
+     - 7 + S
      - 128 entries. One message per cycle into one owner is held while S is
-       at most 122 cycles.
+       at most 121 cycles.
 
 The engine's service time ``S`` is the number of cycles from the issue
 handshake to the completion handshake. It is not known to the block, and the
