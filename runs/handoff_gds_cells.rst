@@ -76,6 +76,9 @@ now include a small GDS with one kit cell placed twice, written by
 the kit's GDS read a second time on top of it, the check fails it with
 ``FAIL cell INVx1_ASAP7_75t_R holds every shape of the kit twice``.
 
-The sign-off command's lvs and levels checks passed on the new top GDS on
-that build (``--only lvs,levels``, 7 of 7 and 1 of 1 items). Its drc and the
-whole runs of both levels are in the release 1.0.1 record.
+The sign-off command's lvs, levels and drc checks passed on the new top GDS
+on that build (``--only lvs,levels`` and ``--only drc``, 7 of 7, 1 of 1 and 3
+of 3 items). The drc check drew the same 274 windows as the ccb89f8 run and
+found the same 366,926 markers in 15 stock rules, which it does not judge, so
+removing the doubled shapes changed no marker. The whole runs of both levels
+are in the release 1.0.1 record.
