@@ -324,11 +324,12 @@ module ahs_tb;
         if (credits[c] > MESH_DEPTH) begin
           fail($sformatf("channel %0d: credit overflow, the mesh stop now holds %0d credits for %0d places", c, credits[c], MESH_DEPTH));
         end
-        if (credit_pulses[c] == MESH_DEPTH) begin
-          model.initial_credits(c, cycle);
-        end else if (credit_pulses[c] > MESH_DEPTH && !model.credit(c, cycle)) begin
+        if (credit_pulses[c] > MESH_DEPTH && !model.credit(c, cycle)) begin
           fail($sformatf("channel %0d: credit pulse at edge %0d with no message waiting for dispatch", c, cycle));
         end
+      end
+      if (credit_pulses[c] >= MESH_DEPTH) begin
+        model.match_credits(c, mesh_credit[c] === 1'b1, cycle);
       end
       mesh_valid[c] = 1'b0;
       if (mesh_ids[c].size() > 0 && credits[c] > 0 && mesh_times[c][0] <= next_edge) begin

@@ -13,6 +13,7 @@ package ahs_tb_model_pkg;
     bit dispatched;
     bit dispatch_exact;
     longint credit_edge;
+    longint credit_earliest;
     bit offered;
     longint offer_edge;
     bit issued;
@@ -64,7 +65,8 @@ package ahs_tb_model_pkg;
     ahs_tb_image images[$];
     int in_service[ENGINES][QUEUE];
     int undispatched[CHANNELS][$];
-    longint initial_credits_done[CHANNELS];
+    bit credits_matched[CHANNELS];
+    longint last_earliest[CHANNELS];
 
     int unsigned conflicts[ENGINES];
     int unsigned migrations[ENGINES];
@@ -102,7 +104,8 @@ package ahs_tb_model_pkg;
       end
       clear_counters();
       for (int c = 0; c < CHANNELS; c++) begin
-        initial_credits_done[c] = NEVER;
+        credits_matched[c] = 0;
+        last_earliest[c] = 0;
       end
       accepted_count = 0;
       live_unissued = 0;
@@ -187,6 +190,7 @@ package ahs_tb_model_pkg;
       m.accepted = 1;
       m.channel = channel;
       m.accept_edge = edge_number;
+      m.credit_earliest = edge_number + 1;
       m.fresh = (state.pending == 0) && (!state.has_last || edge_number >= state.last_complete + RELEASE_AFTER_CPL);
       foreach (state.waiting[k]) begin
         if (messages[state.waiting[k]].channel != channel) begin
@@ -201,13 +205,19 @@ package ahs_tb_model_pkg;
       live_unfinished++;
     endfunction
 
-    // after the first MESH_DEPTH, a channel's credit pulses follow the order of its
-    // messages, one at the edge that registers each dispatch; a message taken before
-    // the initial credits were all back may see its pulse delayed
-    function void initial_credits(int channel, longint edge_number);
-      initial_credits_done[channel] = edge_number;
+    // After a core reset the initial credits and the pulses of messages dispatched
+    // meanwhile run together, so a counted pulse can trail its dispatch by the
+    // credits still owed. Pulses show dispatches again after an edge without one,
+    // or once every message accepted before the edge has had its pulse.
+    function void match_credits(int channel, bit pulse, longint edge_number);
+      if (pulse && undispatched[channel].size() > 0 && messages[undispatched[channel][0]].accept_edge < edge_number) begin
+        return;
+      end
+      credits_matched[channel] = 1;
     endfunction
 
+    // until then a counted pulse is only the latest that a dispatch can show, and
+    // the earliest follows from acceptance and the channel's order
     function bit credit(int channel, longint edge_number);
       ahs_tb_message m;
       if (undispatched[channel].size() == 0) begin
@@ -216,7 +226,13 @@ package ahs_tb_model_pkg;
       m = messages[undispatched[channel].pop_front()];
       m.dispatched = 1;
       m.credit_edge = edge_number;
-      m.dispatch_exact = m.accept_edge > initial_credits_done[channel];
+      m.dispatch_exact = credits_matched[channel];
+      if (m.dispatch_exact) begin
+        m.credit_earliest = edge_number;
+      end else if (m.credit_earliest <= last_earliest[channel]) begin
+        m.credit_earliest = last_earliest[channel] + 1;
+      end
+      last_earliest[channel] = m.credit_earliest;
       if (edge_number <= m.accept_edge) begin
         fail($sformatf("channel %0d: credit pulse at edge %0d for id %0d, accepted at edge %0d", channel, edge_number, m.id, m.accept_edge));
       end
@@ -401,8 +417,8 @@ package ahs_tb_model_pkg;
         if (earlier.id != id && home >= 0) begin
           if (earlier.channel == m.channel) begin
             first = earlier.accept_edge < m.accept_edge;
-          end else if (earlier.dispatched && earlier.dispatch_exact && m.dispatch_exact) begin
-            first = earlier.credit_edge < m.credit_edge || (earlier.credit_edge == m.credit_edge && earlier.channel == 0);
+          end else if (earlier.dispatched) begin
+            first = earlier.credit_edge < m.credit_earliest || (earlier.credit_edge == m.credit_earliest && earlier.channel == 0);
           end
         end
         if (first) begin
@@ -514,7 +530,8 @@ package ahs_tb_model_pkg;
       lines.delete();
       for (int c = 0; c < CHANNELS; c++) begin
         undispatched[c].delete();
-        initial_credits_done[c] = NEVER;
+        credits_matched[c] = 0;
+        last_earliest[c] = 0;
       end
       live_unissued = 0;
       live_unfinished = 0;
