@@ -165,8 +165,25 @@ rows                                   windows  seeds 1-2   seeds 1-3   seeds 1-
 all                                    1,368    413         520         602         678
 =====================================  =======  ==========  ==========  ==========  ==========
 
-41 of the spine's windows (26 of them in rows 11 and 12, the middle of the
-spine) and 63 of the strips' are still undrawn and unchecked. The last three
+Seeds 6 and 7 were drawn on the same build after its top GDS was written
+again with each cell once (``runs/handoff_gds_cells.rst``), which changes no
+drawn shape. Each took four cores' worth of three jobs for about 50 min
+(2,998 and 3,036 s) and passed, with 354,797 and 356,662 stock markers:
+
+=====================================  =======  ==========
+rows                                   windows  seeds 1-7
+=====================================  =======  ==========
+0 and 23, engine strips                114      63
+1 to 8, south partitions               456      223
+9 to 14, spine                         342      315
+15 to 22, north partitions             456      214
+all                                    1,368    815
+=====================================  =======  ==========
+
+After seven draws, 27 of the spine's windows (18 of them in rows 11 and 12,
+the middle of the spine) and 51 of the strips' are undrawn and unchecked.
+Before seeds 6 and 7, 41 of the spine's windows (26 of them in rows 11 and
+12) and 63 of the strips' were undrawn. The last three
 draws added 34, 11 and 14 spine windows and 7 to 13 strip windows, so covering
 both would take many more draws of close to an hour of four cores each. This
 stays open.
