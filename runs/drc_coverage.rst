@@ -167,7 +167,7 @@ all                                    1,368    413         520         602     
 
 Seeds 6 and 7 were drawn on the same build after its top GDS was written
 again with each cell once (``runs/handoff_gds_cells.rst``), which changes no
-drawn shape. Each took four cores' worth of three jobs for about 50 min
+drawn shape. Each ran with three jobs, side by side, for about 50 min
 (2,998 and 3,036 s) and passed, with 354,797 and 356,662 stock markers:
 
 =====================================  =======  ==========
