@@ -2318,6 +2318,8 @@ module ahs_tb;
     logic [31:0] data;
     bit error;
     bit aborted;
+    logic [39:0] line;
+    int raw;
 
     set_image();
     fill_pool(32, -1);
@@ -2374,9 +2376,17 @@ module ahs_tb;
     check_counters("after idle core reset");
     check_credits("after idle core reset");
 
-    // a third reset with both channels sending from the first credit on
+    // a third reset with both channels sending from the first credit on, led by
+    // messages of one line and one home, whose order must hold while the initial
+    // credits are still owed
     core_reset_assert();
     wait_cycles(12);
+    line = new_line(-1);
+    raw = $urandom_range(ENGINES - 1);
+    for (int k = 0; k < 4; k++) begin
+      send(0, raw_home_message(line, raw), 0);
+      send(1, raw_home_message(line, raw), 0);
+    end
     for (int k = 0; k < 3 * MESH_DEPTH; k++) begin
       send(0, new_message(new_line(k % ENGINES), -1), 0);
       send(1, new_message(new_line((k + 3) % ENGINES), -1), 0);
