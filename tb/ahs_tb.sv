@@ -166,6 +166,8 @@ module ahs_tb;
   int credit_pulses [CHANNELS];
   int mesh_accepted [CHANNELS];
   bit mesh_noise = 1'b0;
+  int mesh_turn = 0;
+  longint credit_release [CHANNELS][$];
 
   // engines
   int ready_percent [ENGINES];
@@ -318,9 +320,14 @@ module ahs_tb;
 
     // mesh senders
     for (int c = 0; c < CHANNELS; c++) begin
+      // a core reset clears the count, and with it the release times
+      if (credits[c] == 0) begin
+        credit_release[c].delete();
+      end
       if (mesh_credit[c] === 1'b1) begin
         credits[c]++;
         credit_pulses[c]++;
+        credit_release[c].push_back(next_edge + mesh_turn);
         if (credits[c] > MESH_DEPTH) begin
           fail($sformatf("channel %0d: credit overflow, the mesh stop now holds %0d credits for %0d places", c, credits[c], MESH_DEPTH));
         end
@@ -331,10 +338,11 @@ module ahs_tb;
         end
       end
       mesh_valid[c] = 1'b0;
-      if (mesh_ids[c].size() > 0 && credits[c] > 0 && mesh_times[c][0] <= next_edge) begin
+      if (mesh_ids[c].size() > 0 && credits[c] > 0 && credit_release[c][0] <= next_edge && mesh_times[c][0] <= next_edge) begin
         int id;
         id = mesh_ids[c].pop_front();
         void'(mesh_times[c].pop_front());
+        void'(credit_release[c].pop_front());
         mesh_valid[c] = 1'b1;
         mesh_msg[c] = model.body(id);
         credits[c]--;
@@ -792,6 +800,7 @@ module ahs_tb;
   localparam int VIRUS_ROUNDS = 8;
   localparam int VIRUS_DELAY = 64;
   localparam int HOT_WAIT_LIMIT = 64;
+  localparam int MESH_TURN_LIMIT = 6;
 
   logic [31:0] background_data;
   bit background_error;
@@ -989,16 +998,9 @@ module ahs_tb;
 
   // every line is owned by the home of its first message, and later messages come
   // from other homes, so each one migrates and waits behind the one before it
-  task automatic test_virus();
+  task automatic virus_stream(string what, output int first_id, output int last_id);
     logic [39:0] lines [ENGINES][16];
     int owner [ENGINES][16];
-    int first_id;
-    int last_id;
-    int count;
-    int waited;
-    int rate;
-    longint from_edge;
-    longint to_edge;
     engines_set(100, VIRUS_DELAY, VIRUS_DELAY);
     mesh_noise = 1;
     for (int b = 0; b < ENGINES; b++) begin
@@ -1031,7 +1033,24 @@ module ahs_tb;
         last_id = id1;
       end
     end
-    wait_issued(4000, "virus");
+    wait_issued(4000, what);
+  endtask
+
+  function automatic int stream_rate(int first_id, int last_id);
+    longint span;
+    span = model.messages[last_id].accept_edge - model.messages[first_id].accept_edge + 1;
+    return $rtoi(100.0 * real'(last_id - first_id + 1) / real'(span) + 0.5);
+  endfunction
+
+  task automatic test_virus();
+    int first_id;
+    int last_id;
+    int count;
+    int waited;
+    int rate;
+    longint from_edge;
+    longint to_edge;
+    virus_stream("virus", first_id, last_id);
 
     from_edge = model.messages[first_id].accept_edge;
     to_edge = model.messages[last_id].accept_edge;
@@ -1042,7 +1061,7 @@ module ahs_tb;
         waited++;
       end
     end
-    rate = $rtoi(100.0 * real'(count) / real'(to_edge - from_edge + 1) + 0.5);
+    rate = stream_rate(first_id, last_id);
     $display("virus: %0d messages accepted from edge %0d to %0d, %0d of them waited behind their line", count, from_edge, to_edge, waited);
     $display("FIGURE virus_from_ns %0d", edge_ns(from_edge));
     $display("FIGURE virus_to_ns %0d", edge_ns(to_edge));
@@ -1057,6 +1076,26 @@ module ahs_tb;
     end
     $display("virus: %0d messages migrated", count);
     check_counters("virus");
+  endtask
+
+  // the virus stream with the mesh stop spending each credit as late as the
+  // interface allows, which must still keep both channels full
+  task automatic test_mesh_turn();
+    int first_id;
+    int last_id;
+    int rate;
+    if (!$value$plusargs("mesh_turn=%d", mesh_turn)) begin
+      mesh_turn = MESH_TURN_LIMIT;
+    end
+    virus_stream("mesh_turn", first_id, last_id);
+    rate = stream_rate(first_id, last_id);
+    $display("mesh_turn: rate %0d per 100 cycles at a turnaround of %0d cycles, edges %0d to %0d",
+             rate, mesh_turn, model.messages[first_id].accept_edge, model.messages[last_id].accept_edge);
+    if (rate < 200) begin
+      fail($sformatf("mesh_turn: %0d messages per 100 cycles at a turnaround of %0d cycles, two per cycle are required", rate, mesh_turn));
+    end
+    wait_done(4000, "mesh_turn drain");
+    check_counters("mesh_turn");
   endtask
 
   task automatic test_random();
@@ -2997,6 +3036,7 @@ module ahs_tb;
     case (test_name)
       "smoke": test_smoke();
       "virus": test_virus();
+      "mesh_turn": test_mesh_turn();
       "latency": test_latency();
       "random": test_random();
       "hazard": test_hazard();
@@ -3018,6 +3058,7 @@ module ahs_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("mesh_turn=%d", mesh_turn));
     if ($value$plusargs("sram_fault=%s", faults)) begin
       bist_fail_expected = '1;
     end
