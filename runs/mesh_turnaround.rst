@@ -25,7 +25,7 @@ same lines in the two-state simulator before and after the change. The count sti
 the block has returned, so the overflow and empty-block credit checks are
 unchanged.
 
-The virus stream is now a task shared by the virus run and a new run,
+The virus stream is now a task shared by the virus run and a new test,
 ``+test=mesh_turn``. That run sends the same stream with N = 6 unless
 ``+mesh_turn`` sets another value, measures the rate over the same steady
 window (round 1 to the last message) and fails when it is below 200. It
@@ -95,21 +95,37 @@ the 12 runs), and ``make bench-four-state`` passed all 12 runs in 22 s.
 The core_reset, full, smoke and hotbank runs also passed in the two-state
 simulator with ``+mesh_turn=6``.
 
-Not checked
------------
+The virus run
+-------------
 
-The mesh_turn run is not in the bench list of ``designs/ahs_top.json``, so
-neither the sign-off command nor CI runs it. With it added after the virus
-run, the design check failed, because the command takes at most 12 runs::
+The sign-off command takes at most 12 runs, and the list already held 12.
+With ``+test=mesh_turn`` added after the virus run, the design check failed::
 
     FAIL  design       13 of 14 items passed, 4 s
             fail bench/runs: 13 runs (at most 12)
 
-The lock check passed with the longer list, and so did all 13 runs in the
-bench check (18 of 18 items). Two runs must be merged, or one
-dropped, before the new run can join the list.
+The virus run therefore sends the stream a second time, after its own
+figures, with the mesh stop at 6 cycles (``+test=virus`` runs test_virus and
+then test_mesh_turn), and fails below 200 there too. Its figures and its
+steady window are those of the first stream, so the power and drop runs,
+which take their window from the virus run, see the same activity. With
+this list the sign-off command passed ``lock``, ``design`` and ``bench`` (17
+of 17 items) and printed the same figures (virus window 158 to 726 ns, 200
+messages per 100 cycles, latency 8). The virus run's lines in both
+simulators::
+
+    FIGURE virus_from_ns 158
+    FIGURE virus_to_ns 726
+    FIGURE msgs_per_100_cycles 200
+    mesh_turn: rate 200 per 100 cycles at a turnaround of 6 cycles, edges 1247 to 1758
+    BENCH PASS
+
+``+test=mesh_turn`` stays as a run of its own for a turnaround other than 6.
+
+Not checked
+-----------
 
 Only seed 1 was run. The turnaround is the same for every credit and both
 channels, so a mesh stop whose turnaround varies within the 6 cycles was not
-simulated. Coverage, mutants and the gate-level runs were not run with the
-new code.
+simulated. Coverage, mutants and the gate-level runs with the new virus run
+are left to the sign-off runs.

@@ -3035,7 +3035,10 @@ module ahs_tb;
   task automatic run_test();
     case (test_name)
       "smoke": test_smoke();
-      "virus": test_virus();
+      "virus": begin
+        test_virus();
+        test_mesh_turn();
+      end
       "mesh_turn": test_mesh_turn();
       "latency": test_latency();
       "random": test_random();
