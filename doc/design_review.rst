@@ -301,8 +301,8 @@ robustness.
        most 6 cycles after the edge that samples the credit pulse that paid
        for it, which is the 4 spare cycles of the mesh loop in section Credits
        and buffer depths
-     - mesh_turn (the virus stream with the mesh stop at 6 cycles of
-       turnaround must keep 200 messages per 100 cycles)
+     - virus (its stream is sent again with the mesh stop at 6 cycles of
+       turnaround and must keep 200 messages per 100 cycles, and fails at 7)
    * - DR-25
      - The clock trunk section named a 30 ps lead of the top's registers and
        only the launch from the top into a partition as the hold pair. On

@@ -458,3 +458,22 @@ dispatch, on the drain or on when an image is applied, and the registers run
 checks it (``runs/mutant_survivors.rst``, section Top 8). Neither the RTL nor
 the layout changed, and the run of ``make signoff`` on commit ccb89f8 repeated
 every figure of release 1.0 (``runs/release_1_0.rst``).
+
+Release 1.0.1 changes no RTL and no layout. For integration it changes:
+
+* The top's GDS holds each cell once. The kit's cells come from the kit's
+  GDS alone and the partition's vias are named under the partition
+  (``ahs_part_VIA_VIA12`` and so on), so a tool that looks a via up by the
+  DEF's name finds the top's own. The shapes drawn are the same
+  (``runs/handoff_gds_cells.rst``).
+* The interface counts port delays from the clock at the port registers, as
+  these notes and the hand-off SDC already did. It states the mesh stop's
+  allowance in edges (a credit spent on a message accepted at most 6 cycles
+  after the edge that samples its pulse), and the engines' service time is
+  bounded at 81 cycles for full rate with the table entries and 121 with the
+  queue, one cycle below the figures given before
+  (*Donnerel-AHS specification*, section Credits and buffer depths).
+* The bench's core_reset order check takes the dispatch order after a reset
+  from the messages sent after it, and a run holds the sustained rate with
+  the mesh stop at the longest turnaround allowed
+  (``runs/core_reset_order_check.rst``, ``runs/mesh_turnaround.rst``).

@@ -1155,7 +1155,9 @@ against the model. Its runs are listed below.
    * - virus
      - two messages per cycle over all banks, every message migrating and
        waiting, address and data bits toggling. It measures the throughput
-       and gives the activity for power.
+       and gives the activity for power, then sends the same stream with the
+       mesh stop spending each credit 6 cycles after it samples the pulse,
+       which must keep the rate.
    * - latency
      - single messages on an empty block, measures the queue latency. It
        then runs BIST with a fault in one SRAM of every partition, which

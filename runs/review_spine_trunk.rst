@@ -30,8 +30,8 @@ DR-23   serious   the interface counted port delays from the clock pin,      tex
                   arrival. Confirmed: the mesh port registers sit at 429     that reference. Port register skew item of
                   to 437 ps at SS, not the planned 200 ps                    sign-off, flat timing's port check
 DR-24   serious   the interface promised the rate to a mesh stop that turns  text: 6 cycles after the edge that samples
-                  a credit into a message within 8 cycles, which can give    the pulse. The mesh_turn run holds the
-                  an 11-cycle loop and 145 messages per 100 cycles.          virus stream at that turnaround
+                  a credit into a message within 8 cycles, which can give    the pulse. The virus run sends its
+                  an 11-cycle loop and 145 messages per 100 cycles.          stream again at that turnaround
                   Confirmed from the specification's mesh loop (4 spare      (``runs/mesh_turnaround.rst``)
                   cycles), which the interface did not state in edges
 DR-25   minor     the trunk section named a 30 ps lead. Confirmed by flat    text: lead per corner, hold named in both
