@@ -282,7 +282,11 @@ After a core reset, once the block has loaded its register image, it returns
 for every message that it dispatches, at the edge after the dispatch, so the
 credit pulses of a channel follow the order of that channel's messages. The
 credit output is high in at most one cycle per dispatched message and may be
-high in consecutive cycles.
+high in consecutive cycles. While initial credits are still owed, the block
+returns a dispatch's credit at the edge after the dispatch and pays the owed
+initial credits in the cycles without one, so until a cycle without a pulse,
+or until every accepted message has had its pulse, the pulses count credits
+but do not mark dispatches one by one.
 
 Each channel is served in its own order. When the block has room, a message
 accepted at edge E0 is dispatched in the next cycle and its credit pulse is

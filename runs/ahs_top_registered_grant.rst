@@ -41,15 +41,14 @@ worst slack, it was left out, and the crossbar stays as specified. The miss is
 kept open in ``signoff/pending``.
 
 The testbench's core reset run failed on the changed RTL at 4 of 12 seeds, and
-on the unchanged RTL at seed 10: after a reset, the bench's order check can
-take a channel's dispatch order from credit pulses that fall behind. That is a
-fault of the bench's check, not yet fixed.
-
-On the bench of commit ccb89f8, the core reset run passed at every seed from 1
-to 400 in the four-state simulator (``make bench-four-state-run RUN='+test=core_reset
-+seed=N'``), seed 10 among them. The two-state simulator was not run over
-those seeds. The check itself has not changed, so the fault is not shown to
-be gone, only not seen again.
+on the unchanged RTL at seed 10 of an earlier bench. Both were false alarms of
+the bench's order check, which took a channel's dispatch order from credit
+pulses that lag after a core reset. The check is fixed at that cause (commit
+900fc19); with the fix, the change passes the core reset run at seeds 1 to 400
+in both simulators, and the old check still fails it at seeds 1, 4, 7 and 8
+(runs/core_reset_order_check.rst, with the change kept as
+``tests/cases/core_reset_registered_grant.patch``). The change is left out for
+the timing reasons above, not for the bench.
 
 Not checked: mutants, equivalence and the partition bench on the changed RTL.
 Each figure is one placement draw.
