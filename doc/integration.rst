@@ -472,7 +472,11 @@ Release 1.0.1 changes no RTL and no layout. For integration it changes:
   after the edge that samples its pulse), and the engines' service time is
   bounded at 81 cycles for full rate with the table entries and 121 with the
   queue, one cycle below the figures given before
-  (*Donnerel-AHS specification*, section Credits and buffer depths).
+  (*Donnerel-AHS specification*, section Credits and buffer depths). It
+  also states that while initial credits are owed after a core reset, the
+  credit pulses count credits but do not mark dispatches one by one
+  (*Donnerel-AHS interface*, section Mesh channels); the block behaves as
+  before.
 * The bench's core_reset order check takes the dispatch order after a reset
   from the messages sent after it, and a run holds the sustained rate with
   the mesh stop at the longest turnaround allowed

@@ -75,3 +75,6 @@ ahs_top_flat_release_1_0,ahs_top,flat timing,26.4,0.0,10.5,,,,release_1_0.rst
 ahs_part_ccb89f8,ahs_part,signoff slack,22.3,0.0,13.8,,0,11678,release_1_0.rst
 ahs_top_ccb89f8,ahs_top,signoff slack,42.7,0.0,8.8,,0,134779,release_1_0.rst
 ahs_top_flat_ccb89f8,ahs_top,flat timing,26.4,0.0,10.5,,,,release_1_0.rst
+ahs_part_release_1_0_1,ahs_part,signoff slack,22.3,0.0,13.8,,0,11678,release_1_0_1.rst
+ahs_top_release_1_0_1,ahs_top,signoff slack,42.7,0.0,8.8,,0,134779,release_1_0_1.rst
+ahs_top_flat_release_1_0_1,ahs_top,flat timing,26.4,0.0,10.5,,,,release_1_0_1.rst

@@ -18,26 +18,45 @@ The picture is the routed top of release 1.0: eight partitions in two rows of
 four along the spine, which holds the top's own cells and wires
 ([runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)).
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the design of commit 453b0ec. `SIGNOFF_JOBS=8
+Release 1.0.1 is the design of commit 4b02b5d. It changes no RTL and no
+layout stage of release 1.0; what it changes is listed below. `SIGNOFF_JOBS=8
 SIGNOFF_RECORD="ahs_part ahs_top" make signoff` on a clean checkout of that
-commit, with an empty `HOME`, rebuilt both levels from the RTL to GDS, ran the
-sign-off command on the partition and then on the top, and ended after 2 h 22
-min with SIGNOFF PASS at both levels and all 11 of its steps passing: the
-virus IR maps, the hot-spot tables, the hand-off views, flat timing, the
-layout targets and the scan shift and four-state reset runs of the final
-netlists
-([runs/release_1_0.rst](runs/release_1_0.rst)). The figures below come from
-that run; the flat-timing and layout rows come from its own steps.
+commit, with an empty `HOME`, a fresh build folder and the locked limits
+beside the checkout, rebuilt both levels from the RTL to GDS, ran the
+sign-off command on the partition and then on the top, and ended after
+1 h 7 min with SIGNOFF PASS at both levels and all 11 of its steps passing: the
+virus IR maps, the hot-spot tables, the hand-off views with the GDS check,
+flat timing, the layout targets and the scan shift and four-state reset runs
+of the final netlists. `signoff run --release` then passed at both levels on
+the same build, with 29 and 30 checks passing
+([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). Every figure that the run
+recorded equals release 1.0's. The figures below come from that run; the
+flat-timing and layout rows come from its own steps. Later commits change only
+records, documents and this file.
 
-Commit ccb89f8 adds a fix to the make rules' stamps and a case of the
-registers run that holds the drain's end against register reads. The same
-command on a clean checkout of it ended after 1 h 14 min with SIGNOFF PASS at
-both levels and all 11 steps passing, and every figure it recorded equals
-release 1.0's, so the table stands for that commit too. Its mutant checks
-caught 30 of 30 mutants at the top, where release 1.0 caught 29. Later
-commits change only records, documents and this file.
+What changed since release 1.0 (commit 453b0ec):
+
+- The top's GDS holds each cell once: the kit's cells come from the kit's GDS
+  alone and the partition's vias are named under the partition, and the GDS
+  check fails on a doubled cell ([runs/handoff_gds_cells.rst](runs/handoff_gds_cells.rst)).
+- An independent review of the spine stage and the partitions' clock trunk,
+  from the requirements and the specification alone, found five faults (DR-22
+  to DR-26), all in the specification's text and budgets; checking one of its
+  open questions corrected the credit loops (D-7). No RTL change was needed
+  ([runs/review_spine_trunk.rst](runs/review_spine_trunk.rst)).
+- The bench's core_reset order check is fixed at its cause
+  ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)), and
+  the virus run sends its stream again with the mesh stop at the longest
+  turnaround that the interface allows
+  ([runs/mesh_turnaround.rst](runs/mesh_turnaround.rst)).
+- The specification keeps its size estimates and states the corrected plan
+  by class ([runs/plan_sizes.rst](runs/plan_sizes.rst)).
+- The top's die is 134,779 um2; release 1.0's records gave 134,780.
+
+Release 1.0 stays the design of commit 453b0ec, signed off by the same command
+on its own clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -55,9 +74,9 @@ commits change only records, documents and this file.
 | partition utilization | 54% placed | 55.9% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
 | channels between partitions | 12 um or less | 8.100 um | `make layout-targets` in the run |
 | die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,779 um2 (562.14 x 239.76 um) | sign-off goals |
-| placed instances, partition | 22,000 planned | 35,340 cells and 2 SRAMs, 1,662 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| placed instances, top | 16,000 planned | 32,872 cells, 1,314 of them hold buffers | [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| DRC and LVS | clean | 0 violations: the partition on all 126 of its windows over 46 draws, the top on 678 of 1,368 over five draws; LVS with no open and no short at either level | sign-off runs, further draws on the build of ccb89f8, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 30,588 cells at synthesis, 35,340 in the layout and 2 SRAMs, 1,662 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
+| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 18,034 cells at synthesis, 32,872 in the layout, 10,659 of them spine repeaters and 1,314 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
+| DRC and LVS | clean | 0 violations: the partition on all 126 of its windows over 46 draws, the top on 815 of 1,368 over seven draws; LVS with no open and no short at either level | sign-off runs, further draws on the build of ccb89f8, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
@@ -95,8 +114,11 @@ no drop and red at the level's share, first grid left:
 
 ## What is closed and what is open
 
-Closed: the specification, interface and review table (DR-1 to DR-21, D-1
-to D-6); the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
+Closed: the specification, interface and review table (DR-1 to DR-26, D-1
+to D-7, the rows from DR-22 and D-7 on from the independent review of the
+spine stage and clock trunk, [runs/review_spine_trunk.rst](runs/review_spine_trunk.rst));
+the specification's corrected size plan ([runs/plan_sizes.rst](runs/plan_sizes.rst));
+the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
 the testbench with twelve runs, among them a run that fills one queue to 128
 messages and one in which BIST must fail on a faulty SRAM in every partition
 ([runs/bench_bist_fault_full_queue.rst](runs/bench_bist_fault_full_queue.rst)),
@@ -109,27 +131,28 @@ the second grid over the virus run's hot spots
 ([runs/ir_hot_spots.rst](runs/ir_hot_spots.rst)), routing on M1 to M6 and M1
 to M7, fill, and the partition's abstract and one timing view for each corner;
 both levels' whole sign-off runs; the hand-off views (`make handoff`,
-[runs/handoff.rst](runs/handoff.rst)).
+[runs/handoff.rst](runs/handoff.rst)), with each cell once in the top's GDS
+([runs/handoff_gds_cells.rst](runs/handoff_gds_cells.rst)); the bench's
+core_reset order check, fixed at its cause and passing seeds 1 to 400 in both
+simulators ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)).
 
-Both levels are signed off: the release run above ended with SIGNOFF PASS at
-each level and every one of the project's own checks passing, and
-`bash .ci/run` on a clean clone of commit 7bb1d81, which differs from 453b0ec
-only in records, documents and the DRC coverage script, passed its 12 steps
-in 22.3 minutes ([runs/release_1_0.rst](runs/release_1_0.rst)). `signoff run --release`,
-which allows nothing open, then passed on the same build at both levels
-(SIGNOFF PASS, 29 and 30 checks). The run of `make signoff` on commit ccb89f8
-passed too, as did `bash .ci/run` on a clean clone of commit 9d66ab6, in 17.8
-minutes ([runs/landing_check.rst](runs/landing_check.rst)). Every
-flat and sign-off slack of both levels is at least +8.7 ps
+Both levels are signed off: the release 1.0.1 run above ended with SIGNOFF
+PASS at each level and every one of the project's own checks passing, and
+`signoff run --release`, which allows nothing open, then passed on the same
+build at both levels ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
+Release 1.0's run and its `bash .ci/run` are in
+[runs/release_1_0.rst](runs/release_1_0.rst) and
+[runs/landing_check.rst](runs/landing_check.rst). Every flat and sign-off
+slack of both levels is at least +8.7 ps
 ([runs/ahs_top_repair.rst](runs/ahs_top_repair.rst)).
 
 Open, each with its cause in the named record:
 
 - DRC coverage of the top. The drc check draws 274 of the top's 1,368
-  windows in each run. Five draws have drawn 678 of them, 301 of the spine's
-  342 and 51 of the engine strips' 114; the others are unchecked, at close to
-  an hour of four cores a draw. Every window of the partition has been drawn
-  and passed over 46 draws
+  windows in each run. Seven draws have drawn 815 of them, 315 of the spine's
+  342 and 63 of the engine strips' 114, all passing; the other 553 are
+  unchecked, at close to an hour of four cores a draw. Every window of the
+  partition has been drawn and passed over 46 draws
   ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - Mutant survivors. Top 99 and partition 23, 27 and 90 are argued to change
   no port, but their sequential equivalence proofs gave no answer, top 99 in
@@ -142,19 +165,12 @@ Open, each with its cause in the named record:
   1,662 hold buffers, the spine-port classes of the staging unit and the bank
   serve ends of which most would meet hold at sign-off without them
   ([runs/repair_buffers.rst](runs/repair_buffers.rst)).
-- Cell counts above the plan: 35,340 cells in each partition against 22,000
-  planned (the flops of the specified tables and queues), and 32,872 at the
-  top against 16,000, of which 10,659 are spine repeaters and 1,107 hold
-  buffers on the mesh inputs; the size check passes and both die goals are met.
-- The spine register stage (D-5) and the partitions' clock trunk changed the
-  architecture after placement; their review rows are the project's own.
 - The SRAM `fakeregfile_128x64` has a typical-only Liberty view and is counted
   at 2.0 mW, so timing, power and drop through the SRAMs are estimates.
-- The testbench's core_reset order check once gave a false alarm at seed 10 on
-  an earlier version of the bench. The core_reset run of the current bench
-  passed at seeds 1 to 400 in the four-state simulator, but no fix was
-  applied, so the fault is only not seen again
-  ([runs/ahs_top_registered_grant.rst](runs/ahs_top_registered_grant.rst)).
+- The port shares of the specification's timing budgets leave the
+  inter-level OCV, about 40 ps, to the top's sign-off and to flat timing,
+  which both pass; the shares themselves were not cut (DR-22,
+  [doc/design_review.rst](doc/design_review.rst)).
 - There is no tb/pending: the sign-off command reads one list of open items,
   `signoff/pending`, which is empty since sign-off passed at both levels.
 
