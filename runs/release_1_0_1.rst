@@ -118,6 +118,27 @@ The midpoints of the eight pins run from 222.0 to 235.5 ps at SS and from
 147.4 to 157.3 ps at FF, the figures of the specification's section Clock
 trunk.
 
+Landing check
+-------------
+
+``bash .ci/run`` on a clean clone of commit 2769026, which differs from
+4b02b5d only in records and documents, with an empty ``HOME``, passed its 12
+steps in 15.8 minutes (14:28 to 14:44)::
+
+    PASS function_ahs_part (398 s)
+    PASS bench_four_state (15 s)
+    PASS function_ahs_top (945 s)
+    PASS part_place (49 s)
+    PASS top_early (214 s)
+    PASS part_equivalence (11 s)
+    PASS part_check (9 s)
+    PASS part_check_fails (11 s)
+    PASS part_early (85 s)
+    PASS checks_layout_fails (16 s)
+    PASS gate_checks (22 s)
+    PASS gate_checks_fail (26 s)
+    12 passed, 0 failed
+
 Open
 ----
 

@@ -140,6 +140,8 @@ Both levels are signed off: the release 1.0.1 run above ended with SIGNOFF
 PASS at each level and every one of the project's own checks passing, and
 `signoff run --release`, which allows nothing open, then passed on the same
 build at both levels ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
+`bash .ci/run` on a clean clone of commit 2769026, which differs from 4b02b5d
+only in records and documents, passed its 12 steps in 15.8 minutes.
 Release 1.0's run and its `bash .ci/run` are in
 [runs/release_1_0.rst](runs/release_1_0.rst) and
 [runs/landing_check.rst](runs/landing_check.rst). Every flat and sign-off
