@@ -173,8 +173,9 @@ Open, each with its cause in the named record:
   inter-level OCV, about 40 ps, to the top's sign-off and to flat timing,
   which both pass; the shares themselves were not cut (DR-22,
   [doc/design_review.rst](doc/design_review.rst)).
-- There is no tb/pending: the sign-off command reads one list of open items,
-  `signoff/pending`, which is empty since sign-off passed at both levels.
+- The sign-off command reads one list of open items, `tb/pending`, which
+  stands beside the testbench that the lock compares and is empty since
+  sign-off passed at both levels.
 
 ## RTL freeze
 
@@ -231,12 +232,12 @@ tools that [tools/README.rst](tools/README.rst) names with their versions.
 |---|---|
 | `rtl/` | SystemVerilog: `common/` wrappers, `part/` the partition, `top/` the top level |
 | `models/` | simulation models of the SRAM macro and the clock gate cell |
-| `tb/` | the testbench and its reference model; `tb/gates/` the scan and reset harnesses |
+| `tb/` | the testbench and its reference model, locked; `tb/gates/` the scan and reset harnesses; `tb/pending` the open items |
 | `model/` | the protocol models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and picture scripts |
 | `mk/`, `tools/` | make rules; everything that names the tools is under `tools/` |
-| `signoff/` | sign-off configurations, the locked limits, the bump feed points and the open items |
+| `signoff/` | sign-off configurations, the locked limits and the bump feed points |
 | `scripts/` | the project's own checks, `make ci` and `make signoff` |
 | `tests/cases/` | bad inputs of the project's checks, all written here |
 | `runs/` | the table of runs, the sign-off record and a record of each run that decided something |
