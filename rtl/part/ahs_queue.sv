@@ -36,6 +36,7 @@ module ahs_queue #(
   localparam int EW = $clog2(ENTRIES);
   localparam int TW = 3 + EW;
   localparam int QUEUE = 128;
+  localparam int GROUP = 8;
 
   typedef logic [TW-1:0] tag_t;
 
@@ -177,17 +178,46 @@ module ahs_queue #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < QUEUE; k++) begin
-      if (in_valid && lowest_free[k]) begin
-        entry_tag[k] <= in_tag;
-        is_tail[k] <= 1'b1;
-        has_next[k] <= 1'b0;
-      end else if (link && tail_hit[k]) begin
-        is_tail[k] <= 1'b0;
-        has_next[k] <= 1'b1;
-        next_index[k] <= free_index;
+  // per-line chains, clocked in groups of eight entries
+  // A group's clock runs only at an arrival that takes one of its entries or
+  // finds one of its tails, so the chains hold still between arrivals.
+  for (genvar g = 0; g < QUEUE / GROUP; g++) begin : g_chain
+    logic              chain_clk;
+    logic [GROUP-1:0]  taken;
+    logic [GROUP-1:0]  tail;
+    logic [GROUP-1:0]  linked;
+    logic [6:0]        next [GROUP];
+    tag_t              tag [GROUP];
+
+    assign taken = lowest_free[g*GROUP +: GROUP] | tail_hit[g*GROUP +: GROUP];
+
+    ahs_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      (in_valid & |taken),
+      .test_enable (scan_en),
+      .gated_clk   (chain_clk)
+    );
+
+    always_ff @(posedge chain_clk) begin
+      for (int j = 0; j < GROUP; j++) begin
+        if (in_valid && lowest_free[g*GROUP + j]) begin
+          tag[j] <= in_tag;
+          tail[j] <= 1'b1;
+          linked[j] <= 1'b0;
+        end else if (link && tail_hit[g*GROUP + j]) begin
+          tail[j] <= 1'b0;
+          linked[j] <= 1'b1;
+          next[j] <= free_index;
+        end
       end
+    end
+
+    for (genvar j = 0; j < GROUP; j++) begin : g_entry
+      assign entry_tag[g*GROUP + j] = tag[j];
+      assign is_tail[g*GROUP + j] = tail[j];
+      assign has_next[g*GROUP + j] = linked[j];
+      assign next_index[g*GROUP + j] = next[j];
     end
   end
 
@@ -205,13 +235,33 @@ module ahs_queue #(
   assign first_push = wake ? wake_index : free_index;
   assign write_second = ready_write + 7'd1;
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < QUEUE; p++) begin
-      if (ready_pushes != 2'd0 && ready_write == 7'(p)) begin
-        ready_place[p] <= first_push;
-      end else if (ready_pushes == 2'd2 && write_second == 7'(p)) begin
-        ready_place[p] <= free_index;
+  // ready places, clocked in groups of eight
+  // The gate opens on the registered arrival or completion alone, since the
+  // push count comes too late in the cycle for the gate's setup.
+  for (genvar g = 0; g < QUEUE / GROUP; g++) begin : g_ready
+    logic        ready_clk;
+    logic [6:0]  place [GROUP];
+
+    ahs_clock_gate u_gate (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .enable      ((in_valid | cpl_held) & (ready_write[6:3] == 4'(g) | write_second[6:3] == 4'(g))),
+      .test_enable (scan_en),
+      .gated_clk   (ready_clk)
+    );
+
+    always_ff @(posedge ready_clk) begin
+      for (int j = 0; j < GROUP; j++) begin
+        if (ready_pushes != 2'd0 && ready_write == 7'(g*GROUP + j)) begin
+          place[j] <= first_push;
+        end else if (ready_pushes == 2'd2 && write_second == 7'(g*GROUP + j)) begin
+          place[j] <= free_index;
+        end
       end
+    end
+
+    for (genvar j = 0; j < GROUP; j++) begin : g_place
+      assign ready_place[g*GROUP + j] = place[j];
     end
   end
 
