@@ -67,6 +67,10 @@ endef
 # The tree builder's skew and slew limits join each level's CTS_ARGS.
 PART_ROUTER_CTS_LIMITS = -max_skew 25 -max_sink_slew 70
 TOP_ROUTER_CTS_LIMITS = -max_skew 40
+# The repair after detailed routing pads only the ends that miss its margin, and
+# aims them at the margin itself, where the router would otherwise keep more in
+# hand at ends that already meet it.
+PART_ROUTER_HOLD_OPTIONS = -hold_missed_only
 # sourced by the top's global routing hook when the router is this one
 ROUTER_SETTINGS_TCL = $(abspath $(TOOLS_DIR)/router_settings.tcl)
 
