@@ -75,11 +75,8 @@ export LAYER_PARASITICS_FILE = $(PART_FLOW_DIR)/wire_rc.tcl
 
 # clock tree
 # Timing is repaired after the tree in POST_CTS_TCL, against constraints read
-# again with the tree built. Hold keeps 15 ps in hand, since flat timing at the
-# top reads hold inside a partition a few picoseconds worse than alone: with it
-# the partition's sign-off read +13.6 ps, 1.4 ps under the margin, and flat
-# timing found no path inside a partition under +12.4 ps. The scan chains are
-# stitched again by clock leaf after the tree (SCAN_RESTITCH_TCL).
+# again with the tree built. The scan chains are stitched again by clock leaf
+# after the tree (SCAN_RESTITCH_TCL).
 # A first tree without a skew limit spread its 7,672 registers over 87 ps and
 # its clock pins' slew reached 130 ps at SS; repair then added 2,655 hold
 # buffers, most of them on scan paths between neighbouring flops. The limits
@@ -93,8 +90,19 @@ export POST_CTS_TCL = $(PART_FLOW_DIR)/cts_after.tcl
 export SCAN_RESTITCH_TCL = $(COMMON_FLOW_DIR)/scan_restitch.tcl
 export PART_FLOW_SDC = $(PROJECT_DIR)/constraints/ahs_part.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = -10
 export SETUP_SLACK_MARGIN = 0
+
+# routing
+# Hold is repaired once more after detailed routing, on extracted wires. The
+# margin is sign-off's 5 ps, plus the 1.0 ps by which the routed extraction
+# read hold better than sign-off and the 1.2 ps by which flat timing at the
+# top read hold inside a partition worse than the partition alone, rounded up
+# (runs/partition_hold.rst). The tree and global route mend only ends that
+# miss by more than 10 ps, since their estimates of the wires padded ends
+# that meet hold once routed.
+export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/hold_after_route.tcl
+export ROUTED_HOLD_MARGIN = 8
 
 # final layout
 # Supply vias whose M4 pads stand closer than M4's spacing to an SRAM's signal
