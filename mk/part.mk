@@ -30,7 +30,8 @@ PART_PLACED = $(PART_RESULTS)/3_place.def
 PART_FLOW_ARGS = -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/ahs_part/config.mk) \
   WORK_HOME=$(PART_WORK) FLOW_VARIANT=base OPENROAD_EXE=$(ROUTER_EXE) NUM_CORES=$(PART_CORES) \
   SYNTH_NETLIST_FILES=$(abspath $(PART_NETLIST)) ROUTER_CTS_LIMITS="$(PART_ROUTER_CTS_LIMITS)" \
-  ROUTER_HOLD_OPTIONS="$(PART_ROUTER_HOLD_OPTIONS)"
+  ROUTER_HOLD_OPTIONS="$(PART_ROUTER_HOLD_OPTIONS)" \
+  ROUTER_POWER_OPTIONS="$(PART_ROUTER_POWER_OPTIONS)"
 PART_FLOW = $(MAKE) --no-print-directory $(PART_FLOW_ARGS)
 # what every stage of the flow reads besides its own hooks
 PART_STAGE = flow/ahs_part/config.mk flow/ahs_part/wire_rc.tcl
@@ -77,7 +78,7 @@ $(PART_CTS): $(call stamp,part_cts,$(PART_PLACED) $(PART_SDC) $(PART_STAGE) $(ad
 
 part-route: $(PART_ROUTED)
 
-$(PART_ROUTED): $(call stamp,part_route,$(PART_CTS) $(PART_STAGE) flow/ahs_part/hold_after_route.tcl,$(PART_FLOW_ARGS))
+$(PART_ROUTED): $(call stamp,part_route,$(PART_CTS) $(PART_STAGE) flow/ahs_part/hold_after_route.tcl flow/common/vt_swap.tcl,$(PART_FLOW_ARGS))
 	@echo routing of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-route > $(PART_BUILD)/route.log 2>&1 || (tail -30 $(PART_BUILD)/route.log; exit 1)
 

@@ -95,14 +95,17 @@ export SETUP_SLACK_MARGIN = 0
 
 # routing
 # Hold is repaired once more after detailed routing, on extracted wires. The
-# margin is sign-off's 5 ps, plus the 1.0 ps by which the routed extraction
-# read hold better than sign-off and the 1.2 ps by which flat timing at the
-# top read hold inside a partition worse than the partition alone, rounded up
-# (runs/partition_hold.rst). The tree and global route mend only ends that
-# miss by more than 10 ps, since their estimates of the wires padded ends
-# that meet hold once routed.
+# margin is sign-off's 5 ps, plus 2.0 ps by which the routed extraction read
+# hold better than sign-off, 1.2 ps by which flat timing at the top read hold
+# inside a partition worse than the partition alone, and 1.0 ps that the
+# repair's own wires took back once routed, rounded up (runs/partition_hold.rst).
+# The tree and global route mend only ends that miss by more than 10 ps, since
+# their estimates of the wires padded ends that meet hold once routed.
 export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/hold_after_route.tcl
-export ROUTED_HOLD_MARGIN = 8
+export ROUTED_HOLD_MARGIN = 10
+# The threshold swap that follows keeps 10 ps of setup on the extracted wires,
+# sign-off's 5 ps with room for flat timing at the top.
+export VT_SWAP_SETUP_MARGIN = 10
 
 # final layout
 # Supply vias whose M4 pads stand closer than M4's spacing to an SRAM's signal

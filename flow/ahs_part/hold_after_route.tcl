@@ -1,12 +1,12 @@
-# hold on extracted wires
-# The tree and global route mend only the misses of their estimates. Hold is
-# repaired here once more against the routed wires, whose extraction reads
-# within about a picosecond of sign-off's, with the margin that sign-off and
-# flat timing need (ROUTED_HOLD_MARGIN, derived in runs/partition_hold.rst).
+# power and hold on extracted wires
+# The tree and global route mend only the larger hold misses of their
+# estimates. On the routed wires, whose extraction reads within about a
+# picosecond of sign-off's, spare setup slack is given back as higher
+# threshold voltages, and hold is then repaired with the margin that sign-off
+# and flat timing need (runs/partition_hold.rst).
 set ::clock_tree_built 1
 source $::env(PART_FLOW_SDC)
 set_propagated_clock [all_clocks]
-
 define_process_corner -ext_model_index 0 X
 
 proc routed_parasitics {name} {
@@ -18,66 +18,102 @@ proc routed_parasitics {name} {
   }
 }
 
-proc report_routed_slack {label} {
+proc report_routed {label} {
   set holds 0
+  set slvt 0
+  set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
     if {[string match hold* [$inst getName]]} {
       incr holds
     }
+    if {[string match *_SL $master]} {
+      incr slvt
+    }
+    incr cells
   }
-  utl::info FLW 920 [format "%s: setup %.1f ps, hold %.1f ps, %d hold buffers" $label \
-    [worst_slack -max] [worst_slack -min] $holds]
+  utl::info FLW 920 [format "%s: setup %.1f ps, hold %.1f ps, %d hold buffers, %d SLVT cells of %d" \
+    $label [worst_slack -max] [worst_slack -min] $holds $slvt $cells]
+}
+
+# One round of changes on the routed layout. Only new and resized cells move
+# when they are legalized, and the nets of new, removed, moved and resized
+# cells are routed again, so the other routes stay as they are.
+proc routed_change {label change} {
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set master([$inst getName]) [[$inst getMaster] getName]
+    set place([$inst getName]) [$inst getLocation]
+    set nets([$inst getName]) {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        lappend nets([$inst getName]) [$net getName]
+      }
+    }
+  }
+
+  global_route -start_incremental
+  uplevel #0 $change
+
+  set touched {}
+  set locked {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists master($name)]} {
+      incr moved
+    } elseif {[regsub {_(R|L|SL)$} $master($name) {}] eq [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
+      && $place($name) eq [$inst getLocation]} {
+      # another threshold voltage has the same layout
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+      unset master($name)
+      continue
+    } else {
+      unset master($name)
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach name [array names master] {
+    foreach net $nets($name) {
+      dict set touched $net 1
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 921 "$label: $moved cells added, [array size master] removed, moved or resized, [dict size $touched] nets to route again"
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_$label.rpt -verbose 1
+  routed_parasitics 5_2_route_$label
+  report_routed $label
 }
 
 routed_parasitics 5_2_route_extracted
-report_routed_slack "routed"
+report_routed "routed"
 
-# hold buffers
-# Only new cells move when they are legalized, so the routes of the other
-# cells stay as they are and the router mends the touched nets alone.
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-  set old([$inst getName]) 1
-}
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 0 {*}$::env(ROUTER_HOLD_OPTIONS) -verbose
+# threshold voltages, which keep their layout
+source [file join [file dirname [info script]] .. common vt_swap.tcl]
+report_routed "threshold swap"
 
-set added {}
-set locked {}
-foreach inst [$block getInsts] {
-  if {[info exists old([$inst getName])]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  } else {
-    lappend added $inst
-  }
+# Higher thresholds lengthen the flops' hold times, so hold is repaired after
+# the swap.
+routed_change hold {
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 0 {*}$::env(ROUTER_HOLD_OPTIONS) -verbose
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# the nets on either side of each new buffer are routed again
-set touched {}
-foreach inst $added {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 921 "[llength $added] cells added, [dict size $touched] nets to route again"
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_hold_drc.rpt -verbose 1
-
-routed_parasitics 5_2_route_hold
-report_routed_slack "after the hold repair"
