@@ -70,7 +70,10 @@ TOP_ROUTER_CTS_LIMITS = -max_skew 40
 # The repair after detailed routing pads only the ends that miss its margin, and
 # aims them at the margin itself, where the router would otherwise keep more in
 # hand at ends that already meet it.
-PART_ROUTER_HOLD_OPTIONS = -hold_missed_only
+PART_ROUTER_HOLD_OPTIONS = -hold_missed_only -skip_cell_moves -skip_placing_again
+# Power recovery on the routed partition moves no cell, so that only the nets
+# of the cells it changes are routed again.
+PART_ROUTER_POWER_OPTIONS = -skip_cell_moves -skip_placing_again
 # sourced by the top's global routing hook when the router is this one
 ROUTER_SETTINGS_TCL = $(abspath $(TOOLS_DIR)/router_settings.tcl)
 
