@@ -650,9 +650,11 @@ proc class_of {inst} {
 
 # class every buffer
 set classes [dict create]
+set class_names [dict create]
 foreach inst [dict keys $repair] {
   lassign [class_of $inst] group label
   dict lappend classes [list $group $label] $inst
+  dict set class_names $inst [list $group $label]
 }
 
 # control trees: buffers and levels from the port or register to its loads
@@ -1055,3 +1057,24 @@ puts $stream [join $output \n]
 close $stream
 puts [join $output \n]
 puts "repair classes $level: [dict size $repair] buffers in [dict size $classes] classes, table in $table_file"
+
+# every cell's class and unit
+# With REPAIR_MEMBERS set, each standard cell and macro of the level is listed with its repair class
+# (group and label, or - for a synthesized cell) and the unit that unit_of gives it.
+set members_file [setting REPAIR_MEMBERS]
+if {$members_file ne ""} {
+  set stream [open $members_file w]
+  puts $stream "instance\tcell\tgroup\tclass\tunit"
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in $physical || [string match ENDCAP* [$master getType]] ||
+        [regexp {^(TAP|DECAP|FILLER)} [$master getName]]} {
+      continue
+    }
+    lassign [expr {[dict exists $class_names $inst] ? [dict get $class_names $inst] : {- -}}] group label
+    set unit [unit_of $inst]
+    puts $stream [join [list [string map {\\ {}} [$inst getName]] [$master getName] $group $label [expr {$unit eq "" ? "-" : $unit}]] \t]
+  }
+  close $stream
+  puts "repair classes $level: members in $members_file"
+}
