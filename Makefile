@@ -8,6 +8,7 @@ include mk/stamps.mk
 include mk/part.mk
 include mk/top.mk
 include mk/checks_layout.mk
+include mk/power.mk
 include model/model.mk
 include mk/bench.mk
 include mk/checks_sim.mk
