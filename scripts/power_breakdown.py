@@ -129,7 +129,7 @@ def run(arguments):
     signoff_rows = read_table(instances_path, ["instance", "cell"] + power_columns + ["total_w"],
                               power_columns + ["total_w"])
     cells = read_table(arguments.cells, ["instance", "cell", "kind"] + power_columns,
-                       power_columns + ["clock_density", "ungated_internal_w", "ungated_switching_w", "output_density"])
+                       power_columns + ["clock_density", "ungated_internal_w", "ungated_switching_w"])
     nets = read_table(arguments.nets, ["net", "driver", "wire_f", "pins_f"], ["wire_f", "pins_f"])
     gates = read_table(arguments.gates, ["gate", "clock_density", "gated_density"],
                        ["clock_density", "gated_density", "gated_duty", "enable_density", "enable_duty"])
@@ -223,6 +223,8 @@ def run(arguments):
     chain = re.compile(r"u_queue\.(entry_tag|is_tail|has_next|next_index)\[")
     repair_classes = collections.defaultdict(lambda: {"cells": 0, "total": 0.0})
     clock_types = collections.defaultdict(lambda: {"cells": 0, "internal": 0.0, "wire": 0.0, "pins": 0.0})
+    clock_places = collections.defaultdict(lambda: {"cells": 0, "types": collections.Counter(), "internal": 0.0,
+                                                    "wire": 0.0, "pins": 0.0})
     ungated = collections.defaultdict(lambda: {"registers": 0, "clock_pins": 0.0, "changes": 0.0, "bound": 0.0})
     clock_classes = 0
     for row in cells:
@@ -251,6 +253,15 @@ def run(arguments):
             clock_classes += info["group"] == "clock"
             share_of_wire = wire_share.get(name, 0.0)
             add("clock gates" if kind == "clock gate" else "clock buffers and inverters", internal, 0.0, leakage)
+            place = "below a gate" if row["gate"] != "-" else f"{row['output']}, ungated"
+            if kind == "clock gate":
+                place = "clock gates"
+            entry = clock_places[place]
+            entry["cells"] += 1
+            entry["types"][re.sub(r"_ASAP7_75t", "", row["cell"])] += 1
+            entry["internal"] += internal + leakage
+            entry["wire"] += switching * share_of_wire
+            entry["pins"] += switching * (1.0 - share_of_wire)
             cell_type = re.sub(r"_ASAP7_75t", "", row["cell"])
             clock_types[cell_type]["cells"] += 1
             clock_types[cell_type]["internal"] += internal + leakage
@@ -287,7 +298,7 @@ def run(arguments):
                 entry["actual"] += clock_pin
                 entry["ungated"] += row["ungated_internal_w"]
             elif row["clock_density"]:
-                changes = min(1.0, row["output_density"] / (row["clock_density"] / 2))
+                changes = min(1.0, float(row["output"]) / (row["clock_density"] / 2))
                 entry = ungated[unit]
                 entry["registers"] += 1
                 entry["clock_pins"] += clock_pin
@@ -329,7 +340,7 @@ def run(arguments):
     rows = []
     for name, entry in groups.items():
         total = entry["internal"] + entry["switching"] + entry["leakage"] + entry["fixed"]
-        if name in ("SRAMs", "partitions") and not total:
+        if name in ("SRAMs", "partitions", "spine repeaters") and not total and not entry["cells"]:
             continue
         if entry["fixed"]:
             rows.append([name, entry["cells"], "-", "-", "-", mw(total), share(total, group_total)])
@@ -380,6 +391,20 @@ def run(arguments):
             unit_total += value
     rows.append(["total", "-", "-", "-", "-", mw(unit_total)])
     lines += ["Units (mW)", "", rst_table(["unit", "cells", "registers", "clock pins", "logic", "total"], rows), ""]
+
+    # clock tree by place
+    rows = []
+    for name in ("upper, ungated", "leaf, ungated", "clock gates", "below a gate"):
+        entry = clock_places.get(name)
+        if entry is None:
+            continue
+        types = ", ".join(f"{cell} {count}" for cell, count in entry["types"].most_common(3))
+        rows.append([name, entry["cells"], types, mw(entry["internal"]), mw(entry["wire"]), mw(entry["pins"]),
+                     mw(entry["internal"] + entry["wire"] + entry["pins"])])
+    lines += ["Clock cells by place (mW)", "",
+              rst_table(["place", "count", "commonest cells", "own", "wires driven", "pins driven", "total"], rows), ""]
+    lines.append("a leaf drives register or block clock pins, an upper cell only other clock cells")
+    lines.append("")
 
     # clock tree by cell
     rows = []

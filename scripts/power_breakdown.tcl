@@ -167,6 +167,7 @@ if {![llength $clock_ports]} {
 set clock_cells [dict create]
 set clock_nets [dict create]
 set sinks [dict create]
+set leaf_nets [dict create]
 set front {}
 foreach name $clock_ports {
   set bterm [$block findBTerm $name]
@@ -191,6 +192,7 @@ while {[llength $front]} {
       if {[$master isBlock] || [flop $master]} {
         if {[$iterm isClocked] || [[$iterm getMTerm] getName] eq "CLK" || [$master isBlock]} {
           dict set sinks "[clean [$inst getName]] [[$iterm getMTerm] getName]" $above
+          dict set leaf_nets [$net getName] 1
         }
         continue
       }
@@ -321,7 +323,7 @@ dict for {duty pins} $stilled {
 
 # cells
 set stream [open $cells_file w]
-puts $stream "instance\tcell\tkind\tinternal_w\tswitching_w\tleakage_w\tgate\tclock_density\tungated_internal_w\tungated_switching_w\toutput_density"
+puts $stream "instance\tcell\tkind\tinternal_w\tswitching_w\tleakage_w\tgate\tclock_density\tungated_internal_w\tungated_switching_w\toutput"
 dict for {inst values} $measured {
   set master [$inst getMaster]
   set name [clean [$inst getName]]
@@ -335,6 +337,12 @@ dict for {inst values} $measured {
   } elseif {[dict exists $clock_cells $inst]} {
     set kind [expr {[gate $master] ? "clock gate" : "clock"}]
     set above [dict get $clock_cells $inst]
+    set output upper
+    foreach net [output_nets $inst] {
+      if {[dict exists $leaf_nets [$net getName]]} {
+        set output leaf
+      }
+    }
     set ungated [lrange [power_of $inst] 0 1]
   } elseif {[dict exists $clock_pins $inst]} {
     set kind register
