@@ -353,8 +353,9 @@ def run(arguments):
     rows.append(["total", sum(entry["cells"] for entry in groups.values()), *(mw(value) for value in totals),
                  mw(group_total), "100.0"])
     lines += ["Groups (mW)", "", rst_table(["group", "cells", "internal", "switching", "leakage", "total", "share (%)"], rows), ""]
-    lines.append(f"SRAMs at {', '.join(f'{cell} {value} mW' for cell, value in macro_mw.items())} each; their Liberty "
-                 f"gives {mw(sram_liberty)} mW for {len(srams)}, which the table leaves out.")
+    if srams:
+        lines.append(f"SRAMs at {', '.join(f'{cell} {value} mW' for cell, value in macro_mw.items())} each; their Liberty "
+                     f"gives {mw(sram_liberty)} mW for {len(srams)}, which the table leaves out.")
     if level == "top":
         lines.append(f"Each of the {len(partitions)} partitions at {partition_mw:.3f} mW, the power_mw of its own sign-off run.")
     lines.append(f"Clock cells found from the clock ports: {groups['clock buffers and inverters']['cells'] + groups['clock gates']['cells']}, "
@@ -379,11 +380,13 @@ def run(arguments):
     for name, entry in sorted(units.items(), key=lambda item: -(item[1]["registers"] + item[1]["clock_pins"] + item[1]["logic"])):
         total = entry["registers"] + entry["clock_pins"] + entry["logic"]
         unit_total += total
-        label = {"SRAM": "SRAM inputs", "g_sram": "SRAM wrappers", "other": "other (unnamed, no unit reached)"}.get(name, name)
+        label = {"SRAM": "SRAM inputs", "g_sram": "SRAM wrappers", "u_part": "partition inputs",
+                 "other": "other (unnamed, no unit reached)"}.get(name, name)
         rows.append([label, entry["cells"], mw(entry["registers"]), mw(entry["clock_pins"]), mw(entry["logic"]), mw(total)])
     shared = [("clock tree (buffers, gates, wires)", clock_total - groups["register clock pins"]["internal"]),
-              ("repair buffers", sum(groups[name]["internal"] + groups[name]["switching"] + groups[name]["leakage"]
-                                     for name in ("hold buffers", "spine repeaters", "port buffers", "other repair buffers", "control trees"))),
+              ("spine repeaters", sum(groups["spine repeaters"][column] for column in ("internal", "switching", "leakage"))),
+              ("other repair buffers" if groups["spine repeaters"]["cells"] else "repair buffers", sum(groups[name]["internal"] + groups[name]["switching"] + groups[name]["leakage"]
+                                           for name in ("hold buffers", "port buffers", "other repair buffers", "control trees"))),
               ("SRAMs", groups["SRAMs"]["fixed"]), ("partitions", groups["partitions"]["fixed"])]
     for name, value in shared:
         if value:
