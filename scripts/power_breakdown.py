@@ -169,9 +169,10 @@ def run(arguments):
     if left_out:
         raise InputError(f"{len(left_out)} cells with power in {instances_path} are not in the re-run, such as {left_out[0]}")
     deviations = sorted(((abs(sum(row[name] for name in power_columns) - signoff[row["instance"]]["total_w"]),
-                          row["instance"]) for row in cells), reverse=True)
+                          row["instance"]) for row in cells if row["kind"] != "block" or row["cell"] in macro_mw),
+                        reverse=True)
     rerun_total = sum(sum(row[name] for name in power_columns) for row in cells)
-    signoff_total = sum(row["total_w"] for row in signoff_rows)
+    signoff_total = sum(row["total_w"] for row in signoff_rows if row["cell"] not in {cell["cell"] for cell in cells if cell["kind"] == "block"} or row["cell"] in macro_mw)
 
     # macros
     # The sign-off figure charges each macro its Liberty power and then adds [power.macro_mw] for it,
@@ -186,7 +187,8 @@ def run(arguments):
     sram_added = sum(macro_mw[row["cell"]] for row in srams) * 1e-3
     partition_rerun = sum(sum(row[name] for name in power_columns) for row in partitions)
     partition_added = len(partitions) * partition_mw * 1e-3 if level == "top" else 0.0
-    counted_total = rerun_total + sram_added + partition_added
+    # A partition's own Liberty view may carry some power, which sign-off replaces by the partition's run.
+    counted_total = rerun_total - partition_rerun + sram_added + partition_added
     difference_pct = 100.0 * (counted_total * 1e3 - power_mw) / power_mw
 
     # clock wires against the pins they drive
@@ -479,11 +481,13 @@ def run(arguments):
     worst = deviations[0]
     lines += ["Agreement", "",
               rst_table(["figure", "mW"], [
-                  ["re-run, every cell at its Liberty", mw(rerun_total)],
+                  ["re-run, every cell at its Liberty" + (", partitions left out" if level == "top" else ""),
+                   mw(rerun_total - partition_rerun)],
                   ["sign-off instances.tsv", mw(signoff_total)],
                   ["re-run plus [power.macro_mw]" + (" and the partitions' runs" if level == "top" else ""), mw(counted_total)],
                   ["sign-off power_mw", f"{power_mw:.3f}"],
-                  ["tables, each SRAM at [power.macro_mw]", mw(group_total)],
+                  ["tables, each partition at its run's power_mw" if level == "top" else
+                   "tables, each SRAM at [power.macro_mw] alone", mw(group_total)],
               ]), "",
               f"difference from power_mw: {difference_pct:+.2f}% (tolerance {arguments.tolerance_pct}%), "
               f"largest difference of one cell {uw(worst[0])} uW ({worst[1]})", ""]
