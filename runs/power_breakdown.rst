@@ -7,8 +7,8 @@ threshold, unit and clock gate. Every figure comes from the clean
 ``make signoff`` run of commit 90118d8, which holds the same design as the
 release, and was written by ``make power-breakdown POWER_FROM=<that run's
 build>``. The tables are those that the target writes to
-``build/power_breakdown/part.rst`` and ``top.rst``, in about 15 s for each
-level on one thread.
+``build/power_breakdown/part.rst`` and ``top.rst``, in 11 s for the partition
+and 21 s for the top on one thread.
 
 Method
 ------
@@ -21,7 +21,9 @@ with the data pins and outputs of every register stilled and the clock below
 every clock gate left running, so that a register's internal power is its
 clock pin's alone and each cell below a gate draws what it would draw ungated.
 A register's clock pin power as run is its stilled figure scaled by its own
-clock activity.
+clock activity. The final SDC names the slow library in its driving cells,
+which the first session could not read at TT, so the target takes the library
+off those lines in a copy.
 
 A clock net's switching power is charged to its driver. It is split between
 the wires and the pins that it drives by their capacitance from the parasitics.
@@ -182,7 +184,9 @@ Where power can be recovered
 ----------------------------
 
 The gains below are for one partition at TT in the virus run, so eight times
-each figure at the block. They are estimates from the tables above, not
+each figure at the block. With the top's items further down, the largest are
+the ungated registers of the partitions (up to 4.4 mW each, 35 mW for the
+block) and the top's spine repeaters (up to 2.6 mW). They are estimates from the tables above, not
 measured on a changed layout.
 
 ====================================================  ==========  ============================================
@@ -219,7 +223,131 @@ times that wherever the partition's ``power_mw`` is used.
 Top
 ---
 
-The top's sign-off run had not ended when this section was written.
+The top counts each partition at the 24.488 mW of the partition's own
+sign-off run, as its sign-off run does. Its own cells give 18.824 mW in the
+re-run against 18.815 mW in ``instances.tsv`` (no cell differs by more than
+0.8 uW), and with the eight partitions the total is 214.727 mW against a
+``power_mw`` of 214.718 mW (+0.00%). The partitions' typical views carry a
+little power of their own (65 uW for one), which the re-run leaves out, since
+sign-off counts each partition by its run alone.
+
+=============================  =====  ========  =========  =======  =======  =========
+group (mW)                     cells  internal  switching  leakage  total    share (%)
+=============================  =====  ========  =========  =======  =======  =========
+clock buffers and inverters      232     0.587      0.000    0.008    0.596        0.3
+clock gates                       44     0.027      0.000    0.000    0.027        0.0
+clock wires                        -     0.000      0.367    0.000    0.367        0.2
+clock pin loads                    -     0.000      0.550    0.000    0.550        0.3
+register clock pins                -     1.873      0.000    0.000    1.873        0.9
+clock network                      -         -          -        -    3.413        1.6
+registers                       3969     0.897      0.274    0.002    1.172        0.5
+combinational logic            14155     0.647      1.205    0.042    1.894        0.9
+hold buffers                    1314     0.318      0.081    0.000    0.400        0.2
+spine repeaters                10659     2.641      8.649    0.058   11.347        5.3
+port buffers                    1193     0.103      0.117    0.001    0.222        0.1
+other repair buffers            1035     0.084      0.281    0.010    0.375        0.2
+control trees                    271     0.000      0.000    0.000    0.000        0.0
+partitions                         8         -          -        -  195.903       91.2
+total                          32880     7.178     11.524    0.122  214.727      100.0
+=============================  =====  ========  =========  =======  =======  =========
+
+With 2.0 mW for each SRAM, as the specification takes it, a partition draws
+14.511 mW and the block 18.824 + 8 x 14.511 = 134.91 mW, 79.8 mW below the
+top's ``power_mw``.
+
+Of the top's own 18.8 mW, the spine repeaters draw 11.3 mW, three quarters of
+it the switching of the long nets that they drive. The four repeater classes
+are top cells to partitions (4,757 buffers, 6.99 mW), partitions to top cells
+(2,947, 1.64 mW), between top cells (1,195, 1.40 mW) and partition to partition
+(1,760, 1.32 mW). The clock network draws 3.4 mW, and all of its buffers are
+SLVT, like a fifth of the top's cells, which hold 92% of its leakage:
+
+=========  =====  =========  ============  ===========  ==========
+threshold  cells  cells (%)  leakage (uW)  leakage (%)  total (mW)
+=========  =====  =========  ============  ===========  ==========
+SLVT        6902       21.0        111.68         91.8       5.673
+LVT         5438       16.5          6.91          5.7       4.059
+RVT        20532       62.5          3.07          2.5       9.092
+total      32872      100.0        121.67        100.0      18.824
+=========  =====  =========  ============  ===========  ==========
+
+The lookup crossbar has no register of its own, so its logic reaches the
+partition pins first and is counted as partition inputs, together with the
+last gates of the migration crossbar ahead of the partitions. The AHB-Lite
+registers and counters (``u_ahb_regs``, ``u_core_regs`` and ``u_counters``)
+draw 0.455 mW together:
+
+==================================  =====  =========  ==========  =====  =======
+unit (mW)                           cells  registers  clock pins  logic  total
+==================================  =====  =========  ==========  =====  =======
+u_dispatcher                         4879      0.251       0.698  0.499    1.448
+u_mesh_receive (both)                2322      0.689       0.440  0.136    1.266
+partition inputs                     4038      0.000       0.000  0.887    0.887
+u_spine_stage                         431      0.177       0.212  0.211    0.600
+u_counters                           3871      0.032       0.182  0.053    0.267
+u_migration_xbar                      987      0.023       0.141  0.098    0.262
+u_core_regs                           673      0.000       0.096  0.001    0.097
+u_ahb_regs                            710      0.000       0.091  0.000    0.091
+no unit reached                       197      0.000       0.000  0.010    0.010
+part_reset_n                            8      0.000       0.009  0.000    0.009
+u_core_reset_sync                       4      0.000       0.002  0.000    0.002
+u_fabric_reset_sync                     4      0.000       0.001  0.000    0.001
+clock tree (buffers, gates, wires)      -          -           -      -    1.540
+spine repeaters                         -          -           -      -   11.347
+other repair buffers                    -          -           -      -    0.997
+partitions                              -          -           -      -  195.903
+total                                   -          -           -      -  214.727
+==================================  =====  =========  ==========  =====  =======
+
+The top's 44 gates save 3.35 mW against 0.027 mW of their own. The lane gates
+of the dispatcher and the spine stage never close in the virus run, which
+offers two messages in every cycle:
+
+=======================================  =====  =========  =======  =============  ======  =======  ======  ====
+gates (uW)                               count  registers  off (%)  off range (%)  below   ungated  saved   gate
+=======================================  =====  =========  =======  =============  ======  =======  ======  ====
+u_counters.g_count[*].u_gate.u_icg          24        792     83.6     72.4-100.0   198.3   1210.5  1012.1  14.3
+u_dispatcher.g_lane[*].u_gate.u_icg          2        212      0.0        0.0-0.0   345.4    345.4     0.0   1.7
+u_mesh_receive0.g_place[*].u_gate.u_icg      8        816     87.5      87.5-87.7   167.7   1341.4  1173.7   4.4
+u_mesh_receive1.g_place[*].u_gate.u_icg      8        816     87.5      87.5-87.7   166.8   1334.1  1167.3   4.5
+u_spine_stage.g_lane[*].u_gate.u_icg         2        212      0.0        0.0-0.0   296.0    296.0     0.0   1.7
+total                                       44       2848        -              -  1174.1   4527.3  3353.2  26.7
+=======================================  =====  =========  =======  =============  ======  =======  ======  ====
+
+The top's 1,121 registers on the ungated clock draw 1.11 mW at their clock
+pins, 0.97 mW of it in cycles in which their output does not change (0.46 mW
+in the dispatcher). Its clock reaches them and the partitions through 75 upper
+cells (0.50 mW), 53 leaves (0.59 mW) and 104 buffers below the gates (0.41 mW).
+
+==============  =====  ========================================  =====  ============  ===========  =====
+place (mW)      count  commonest cells                           own    wires driven  pins driven  total
+==============  =====  ========================================  =====  ============  ===========  =====
+upper, ungated     75  BUFx6f_SL 25, BUFx4_SL 22, BUFx12f_SL 13  0.246         0.151        0.105  0.503
+leaf, ungated      53  BUFx6f_SL 28, BUFx8_SL 14, BUFx10_SL 5    0.218         0.110        0.264  0.592
+clock gates        44  ICGx1_R 44                                0.027         0.000        0.005  0.032
+below a gate      104  BUFx12f_SL 50, BUFx6f_SL 27, BUFx8_SL 18  0.131         0.106        0.176  0.413
+==============  =====  ========================================  =====  ============  ===========  =====
+
+At the top, the items are:
+
+===============================================  ==========  ============================================
+item                                             gain (mW)   basis
+===============================================  ==========  ============================================
+fewer or smaller spine repeaters                 up to 2.6   their own internal power; the switching of
+                                                             the spine nets stays
+gate the dispatcher's ungated registers          up to 0.46  idle clock pins
+gate the other ungated registers                 up to 0.5   idle clock pins of the other units
+SLVT to LVT where timing allows                  under 0.11  SLVT leakage at TT is 112 uW
+clock leaf sizes and levels                      under 0.2   own power of the 128 ungated clock buffers
+                                                             is 0.46 mW
+hold buffers                                     under 0.01  no end of the largest class (1,107 buffers,
+                                                             0.39 mW at the mesh input registers) meets
+                                                             hold without them
+idle gates                                       0.003       the lane gates never close in the virus run
+===============================================  ==========  ============================================
+
+The lane gates cost 3.4 uW and may save power at lighter traffic, which no run
+here measures, so they are best left in.
 
 Measured, estimated and unchecked
 ---------------------------------
@@ -228,6 +356,12 @@ Measured in the re-run: each cell's power, the split of register power at the
 clock pin, the ungated figures below the gates and the gates' off shares (from
 the activity of their clock outputs). The wire and pin shares of clock
 switching follow from the parasitics' capacitance. Estimated: every gain in the
-table above. Unchecked: which copy of the partition in the virus run gave the
-partition's activity (the sign-off run records one activity for the level),
-power at any corner but TT, and the effect of any proposed change on timing.
+two tables of items, and the block's 134.91 mW with 2.0 mW for each SRAM,
+which adds the two levels' tables.
+
+Unchecked: which copy of the partition in the virus run gave the partition's
+activity (the sign-off run records one activity for the level), power at any
+corner but TT, the effect of any proposed change on timing, and how much the
+top's drop check rises with the partitions counted at 24.49 mW each, SRAMs
+twice, where 14.51 mW would do. The ungated figures assume that a register's
+clock pin power scales with its clock activity alone.
