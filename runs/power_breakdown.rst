@@ -333,8 +333,8 @@ At the top, the items are:
 ===============================================  ==========  ============================================
 item                                             gain (mW)   basis
 ===============================================  ==========  ============================================
-fewer or smaller spine repeaters                 up to 2.6   their own internal power; the switching of
-                                                             the spine nets stays
+fewer or smaller spine repeaters                 up to 2.6   their own internal power, since the
+                                                             switching of the spine nets stays
 gate the dispatcher's ungated registers          up to 0.46  idle clock pins
 gate the other ungated registers                 up to 0.5   idle clock pins of the other units
 SLVT to LVT where timing allows                  under 0.11  SLVT leakage at TT is 112 uW

@@ -502,7 +502,8 @@ def run(arguments):
     if abs(difference_pct) > arguments.tolerance_pct:
         fail(level, f"the total {mw(counted_total)} mW differs from power_mw {power_mw:.3f} mW by "
                     f"{difference_pct:+.2f}%, beyond {arguments.tolerance_pct}%")
-    print(f"power breakdown {level}: {mw(group_total)} mW with each SRAM at [power.macro_mw], "
+    basis = "each partition at its run's power_mw" if level == "top" else "each SRAM at [power.macro_mw] alone"
+    print(f"power breakdown {level}: {mw(group_total)} mW with {basis}, "
           f"{mw(counted_total)} mW as sign-off counts, {difference_pct:+.2f}% from power_mw")
 
 

@@ -216,6 +216,7 @@ before it saved. Other targets:
 | `make flat-timing` | timing of both levels' final netlists and parasitics together, every mode and corner |
 | `make layout-targets` | SLVT share, utilization, sizes and channels from the final layouts |
 | `make repair-classes` | every buffer added after synthesis at both levels, classed by the path it serves, from the final layouts of `REPAIR_FROM` (by default `$(BUILD)`), and `make repair-classes-fails` runs it on bad inputs ([runs/repair_buffers.rst](runs/repair_buffers.rst)) |
+| `make power-breakdown` | the virus power of both levels by group, threshold, unit and clock gate, from the final layouts and sign-off runs of `POWER_FROM` (by default `$(BUILD)`), held to each run's `power_mw` within 3%, and `make power-breakdown-fails` runs it on bad inputs ([runs/power_breakdown.rst](runs/power_breakdown.rst)) |
 | `make gate-checks` | scan shift through every chain and the four-state reset run, on the final netlists |
 | `make top-bumps` | the bump feed points of the top's drop analysis, from its routed layout |
 | `make handoff` | the hand-off views of both levels in `$(BUILD)/handoff` (GDS, LEF, Liberty and SPEF for each corner, netlist, SDC for each mode and corner, virus IR maps), from the signed-off results alone ([doc/integration.rst](doc/integration.rst)) |
