@@ -56,7 +56,12 @@ $(FLAT_SESSIONS): flat-timing-%: $(CHECKS_BUILD)/flow_settings.txt
 LAYOUT_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 LAYOUT_PART_DEF ?= $(PART_RESULTS)/6_final.def
 LAYOUT_SETTINGS = LAYOUT_PART=ahs_part LAYOUT_SLVT_LIMIT=35 LAYOUT_CHANNEL_LIMIT=12 LAYOUT_ASPECT_RANGE="1.4 1.6" \
-  LAYOUT_UTILIZATION_RANGE="$(LAYOUT_UTILIZATION_RANGE)"
+  LAYOUT_UTILIZATION_RANGE="$(LAYOUT_UTILIZATION_RANGE)" $(LAYOUT_RELEASE_TARGETS) LAYOUT_PENDING=tb/pending
+
+# Release 1.1 takes back cells and SLVT cells that the first closure spent: each level's cells in
+# the layout and the SLVT share, against 35,340 and 32,872 cells and 5.7% and 21.0% in release 1.0.1.
+LAYOUT_RELEASE_TARGETS = LAYOUT_CELL_TARGET_PART=34300 LAYOUT_CELL_TARGET_TOP=30500 \
+  LAYOUT_SLVT_TARGET_PART=35 LAYOUT_SLVT_TARGET_TOP=10
 
 # The floorplan sizes the core for 54% with the placed netlist. The tree, hold buffers and repair are
 # expected to add 10 to 20% of cell area, so the final layout is held between the placed figure, less
@@ -94,6 +99,12 @@ checks-layout-fails: $(CHECKS_BUILD)/flow_settings.txt
 	  && { echo "ahs_part_slvt_heavy.def: the layout check passed a bad layout"; exit 1; }; \
 	  $(call expect_failure,$(CHECKS_CASES_BUILD)/slvt.log,^FAIL SLVT share (part): 4 of 10 cells,ahs_part_slvt_heavy.def); \
 	  $(call expect_failure,$(CHECKS_CASES_BUILD)/slvt.log,^FAIL partition utilization: 5.0%,ahs_part_slvt_heavy.def)
+	@$(LAYOUT_SETTINGS) LAYOUT_CELL_TARGET_PART=9 LAYOUT_PENDING=$(CHECKS_CASES)/pending_empty LAYOUT_LEVEL=part \
+	  LAYOUT_DEF=$(CHECKS_CASES)/ahs_part_slvt_heavy.def LAYOUT_LEFS="$(CHECKS_LEFS)" \
+	  LAYOUT_PLANNED_DIE="$$(sed -n 's/^DIE_AREA: //p' $(CHECKS_BUILD)/flow_settings.txt)" LAYOUT_FIGURES=$(CHECKS_CASES_BUILD)/part_figures.tcl \
+	  $(ROUTER_EXE) -threads 1 -exit -no_init scripts/layout_targets.tcl > $(CHECKS_CASES_BUILD)/cells.log 2>&1 \
+	  && { echo "ahs_part_slvt_heavy.def: the layout check passed a bad layout"; exit 1; }; \
+	  $(call expect_failure,$(CHECKS_CASES_BUILD)/cells.log,^FAIL cells (part): 10 cells,ahs_part_slvt_heavy.def)
 	@$(LAYOUT_SETTINGS) LAYOUT_LEVEL=top LAYOUT_DEF=$(CHECKS_CASES)/ahs_top_channel_wide.def \
 	  LAYOUT_LEFS="$(CHECKS_LEFS) $(CHECKS_CASES)/ahs_part_outline.lef" LAYOUT_PART_FIGURES=$(CHECKS_CASES_BUILD)/part_figures.tcl \
 	  $(ROUTER_EXE) -threads 1 -exit -no_init scripts/layout_targets.tcl > $(CHECKS_CASES_BUILD)/channel.log 2>&1 \

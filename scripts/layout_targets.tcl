@@ -14,6 +14,33 @@ proc verdict {ok target detail} {
   }
 }
 
+# A release target that is missed and listed in the open items (LAYOUT_PENDING, rows such as
+# 'ahs_part:layout:cells reason') is reported as open, not passed.
+proc release_target {ok key target detail} {
+  global failures
+  set listed 0
+  if {[file readable $::env(LAYOUT_PENDING)]} {
+    set stream [open $::env(LAYOUT_PENDING)]
+    foreach line [split [read $stream] "\n"] {
+      if {[lindex $line 0] eq $key} {
+        set listed 1
+      }
+    }
+    close $stream
+  } else {
+    puts "FAIL open items: no list '$::env(LAYOUT_PENDING)'"
+    incr failures
+  }
+  if {$ok} {
+    puts "PASS $target: $detail"
+  } elseif {$listed} {
+    puts "OPEN $target: $detail, listed as $key"
+  } else {
+    puts "FAIL $target: $detail"
+    incr failures
+  }
+}
+
 proc finish {} {
   global failures level
   if {$failures > 0} {
@@ -78,6 +105,15 @@ verdict [expr {$counted > 0 && [llength $unknown] == 0}] "cell flavours ($level)
   "$counted cells counted, [llength $unknown] of no known threshold[expr {[llength $unknown] ? ": [join [lsort -unique $unknown] {, }]" : ""}]"
 verdict [expr {$counted > 0 && $share <= $limit}] "SLVT share ($level)" \
   [format "%d of %d cells, %.1f%%, limit %s%%" $slvt $counted $share $limit]
+
+# release targets of cells and SLVT share
+set design [expr {$level eq "part" ? $part : "ahs_top"}]
+set cell_target $::env(LAYOUT_CELL_TARGET_[string toupper $level])
+release_target [expr {$counted <= $cell_target}] "$design:layout:cells" "cells ($level)" \
+  "$counted cells, target $cell_target"
+set slvt_target $::env(LAYOUT_SLVT_TARGET_[string toupper $level])
+release_target [expr {$share <= $slvt_target}] "$design:layout:slvt_share" "SLVT share target ($level)" \
+  [format "%.1f%%, target %s%%" $share $slvt_target]
 
 # outline
 set die [$block getDieArea]

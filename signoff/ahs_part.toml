@@ -102,3 +102,17 @@ load_ff = 2.5
 name = ["scan_out*"]
 output_ns = [0.0, 0.27]
 load_ff = 2.5
+
+# release 1.1: the virus power 5% under release 1.0.1's 24.49 mW, counted as power_mw counts it
+[[goal]]
+figure = "power_mw"
+max = 23.26
+
+# setup and hold keep 5 ps at the slowest and fastest corners of every mode
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005

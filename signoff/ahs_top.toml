@@ -132,3 +132,17 @@ name = ["core_clk", "fabric_clk", "core_rst_n", "fabric_rst_n"]
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_R"
 
+
+# release 1.1: the virus power 5% under release 1.0.1's 214.7 mW, counted as power_mw counts it
+[[goal]]
+figure = "power_mw"
+max = 203.9
+
+# setup and hold keep 5 ps at the slowest and fastest corners of every mode
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.005
