@@ -90,7 +90,7 @@ export POST_CTS_TCL = $(PART_FLOW_DIR)/cts_after.tcl
 export SCAN_RESTITCH_TCL = $(COMMON_FLOW_DIR)/scan_restitch.tcl
 export PART_FLOW_SDC = $(PROJECT_DIR)/constraints/ahs_part.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = -10
+export HOLD_SLACK_MARGIN = -25
 export SETUP_SLACK_MARGIN = 0
 
 # routing
@@ -99,7 +99,7 @@ export SETUP_SLACK_MARGIN = 0
 # hold better than sign-off, 1.2 ps by which flat timing at the top read hold
 # inside a partition worse than the partition alone, and 1.0 ps that the
 # repair's own wires took back once routed, rounded up (runs/partition_hold.rst).
-# The tree and global route mend only ends that miss by more than 10 ps, since
+# The tree and global route mend only ends that miss by more than 25 ps, since
 # their estimates of the wires padded ends that meet hold once routed.
 export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/hold_after_route.tcl
 export ROUTED_HOLD_MARGIN = 10
