@@ -164,7 +164,7 @@ TOP_GDS = $(TOP_RESULTS)/6_final.gds
 
 top-final: $(TOP_GDS) $(TOP_PICTURES)/ahs_top_routed.png
 
-$(TOP_FINAL): $(call stamp,top_final,$(TOP_ROUTED) $(TOP_STAGE) $(addprefix flow/ahs_top/,final_layers.tcl final_ir.tcl),$(TOP_FLOW_ARGS))
+$(TOP_FINAL): $(call stamp,top_final,$(TOP_ROUTED) $(TOP_STAGE) $(addprefix flow/ahs_top/,final_before.tcl final_layers.tcl threshold_recovery.tcl final_ir.tcl),$(TOP_FLOW_ARGS))
 	@echo final report of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) do-final > $(TOP_BUILD)/final.log 2>&1 || (tail -30 $(TOP_BUILD)/final.log; exit 1)
 	@grep "Worstcase voltage\|Average IR drop\|Worstcase IR drop\|PSM-0021" $(TOP_BUILD)/final.log || true

@@ -110,7 +110,13 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_again.tcl
 # estimated virus power (38.6 mW at an input activity of 0.2, with 2.0 mW for each SRAM) until its
 # own sign-off run gives a figure.
 export PART_POWER_MW ?= 38.6
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_layers.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_before.tcl
+# Threshold recovery on the routed layout (threshold_recovery.tcl) leaves every end that keeps 40 ps of
+# setup at SS and 10 ps of hold at FF by the flow's extraction with at least that much. On the layout
+# of release 1.0.1 this extraction read 28.3 ps of setup, the top's sign-off 42.7 ps and flat timing
+# 26.4 ps, so 40 ps keeps both well above their 5 ps margin.
+export THRESHOLD_SETUP_FLOOR_PS = 40
+export THRESHOLD_HOLD_FLOOR_PS = 10
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_ir.tcl
 
 # The stock analysis feeds every node of the top layer, so it is left out in favour of the bumps.
