@@ -83,6 +83,11 @@ export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 # registers bind into the partitions (-65 ps at global route with no lead), while the paths back
 # from the partitions into top registers kept 32 ps and more, and hold from them 43 ps at FF.
 export TOP_PARTITION_LEAD_PS = 30
+# The leaves of the mesh input registers move up the top's tree until these lead the top's registers
+# by 25 ps at FF on estimated wires, or by at most 40 ps at SS. The routed tree comes about 20 ps
+# later at the west end than its estimate, and port registers must lie within 55 ps of their mean.
+export TOP_MESH_INPUT_LEAD_PS = 25
+export TOP_MESH_INPUT_LEAD_LIMIT_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_after.tcl
 export SCAN_RESTITCH_TCL = $(COMMON_FLOW_DIR)/scan_restitch.tcl

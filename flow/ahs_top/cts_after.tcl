@@ -2,12 +2,15 @@ set block [ord::get_db_block]
 set ::corner [lindex $::env(CORNERS) 0]
 estimate_parasitics -placement
 
-# mean clock arrival at the slow corner, midway between early and late
-proc mean_arrival {pins clock} {
+# mean clock arrival at the slow corner, or at the one given, midway between early and late
+proc mean_arrival {pins clock {corner ""}} {
+  if {$corner eq ""} {
+    set corner $::corner
+  }
   set sum 0.0
   set count 0
   foreach pin $pins {
-    with_output_to_variable text { report_arrival -scene $::corner -digits 3 $pin }
+    with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
     if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
       set sum [expr {$sum + ($early + $late) / 2}]
       incr count
@@ -132,6 +135,78 @@ if {$lead > 0} {
 } else {
   delay_pins $top_roots core_clk [expr {-$lead}] clkbuf_register_delay
 }
+
+# mesh input leaves
+# The registers that capture the mesh ports sit at the west end of the tree's longest branch, behind
+# the mean, and each of their 192 ends took about 72 ps of hold buffers at FF. Their leaves take their
+# input higher up the tree, a buffer at a time, which clocks them earlier by those buffers' delay and
+# keeps the common clock path of the paths into the mesh receivers' buffer entries.
+proc mesh_input_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend found {*}[mesh_input_registers [[$inst findITerm Y] getNet]]
+    } elseif {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+set mesh_registers {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^mesh[0-9]_(msg|valid)} [$bterm getName]]} {
+    lappend mesh_registers {*}[mesh_input_registers [$bterm getNet]]
+  }
+}
+set mesh_pins [get_pins [lmap inst [lsort -unique $mesh_registers] { string cat [$inst getName] /CLK }]]
+set mesh_leaves {}
+foreach inst [lsort -unique $mesh_registers] {
+  set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$leaf ne "NULL" && [string match BUF* [[[$leaf getInst] getMaster] getName]]} {
+    dict set mesh_leaves [[$leaf getInst] getName] 1
+  }
+}
+
+# one level at a time, while the lead at FF is short of TOP_MESH_INPUT_LEAD_PS, and a level that
+# takes the lead at SS past TOP_MESH_INPUT_LEAD_LIMIT_PS is taken back
+proc mesh_lead {pins others corner} {
+  expr {[mean_arrival $others core_clk $corner] - [mean_arrival $pins core_clk $corner]}
+}
+set levels 0
+set lead_before [list [mesh_lead $mesh_pins $top_pins slow] [mesh_lead $mesh_pins $top_pins fast]]
+while {[mesh_lead $mesh_pins $top_pins fast] < $::env(TOP_MESH_INPUT_LEAD_PS)} {
+  set undo {}
+  foreach name [dict keys $mesh_leaves] {
+    set input [[$block findInst $name] findITerm A]
+    set parent [[$input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} {
+      continue
+    }
+    set grandparent [[[$parent getInst] findITerm A] getNet]
+    if {$grandparent eq $root_net} {
+      continue
+    }
+    lappend undo $input [$input getNet]
+    $input disconnect
+    $input connect $grandparent
+  }
+  estimate_parasitics -placement
+  if {![llength $undo] || [mesh_lead $mesh_pins $top_pins slow] > $::env(TOP_MESH_INPUT_LEAD_LIMIT_PS)} {
+    foreach {input net} $undo {
+      $input disconnect
+      $input connect $net
+    }
+    estimate_parasitics -placement
+    break
+  }
+  incr levels
+}
+utl::info FLW 965 [format "%d mesh input leaves moved up by %d levels; lead of the mesh input registers %.1f and %.1f ps before, %.1f and %.1f ps after (slow and fast)" \
+  [dict size $mesh_leaves] $levels {*}$lead_before [mesh_lead $mesh_pins $top_pins slow] [mesh_lead $mesh_pins $top_pins fast]]
 
 # scan clock between the muxes
 # In a capture cycle of shift the core registers take data from the fabric registers on the same
