@@ -2,11 +2,12 @@ Top: hold buffers on the mesh inputs
 ====================================
 
 The 192 mesh message inputs of release 1.0.1 carry 1,107 hold buffers, about
-72 ps of padding each at FF. This record measures why they are needed, and
-gives two trials that clocked the input registers earlier on a branch of
-their own. Neither took the count down, and the flow keeps the tree of
-release 1.0.1. The runs are those of ``runs/ahs_top_spine_repeaters.rst``
-(build folder ``/var/cache/ahs/build-top``, 6 threads).
+72 ps of padding each at FF. This record measures why they are needed and
+gives three ways of clocking the input registers earlier. Two gave them a
+branch of their own and took nothing away. The third, which the flow now
+takes (commit 41b119b), moves their leaves up the top's tree and leaves 1,017
+buffers. The runs are those of ``runs/ahs_top_spine_repeaters.rst`` (build
+folder ``/var/cache/ahs/build-top``, 6 threads).
 
 Cause
 -----
@@ -36,12 +37,12 @@ reference alike.
 Trials
 ------
 
-Both trials take the mesh input registers off the core clock net before the
+The first two trials take the mesh input registers off the core clock net before the
 tree (found from the ports through buffers to the registers' D pins: 192) and
 give them a tree of their own once the top's tree is balanced.
 
 =====  ===================================================  ===================================  ===========  ==========================
-Run    Branch                                               lead over the top's mean             hold bufs    outcome
+Run    Branch of their own                                  lead over the top's mean             hold bufs    outcome
 =====  ===================================================  ===================================  ===========  ==========================
 0      none (release 1.0.1)                                 about -23 ps at FF (behind)          1,315 [#]_   signed off
 4      SLVT tree tapped above a register near them,         38.5 ps at SS at the tree; routed:   1,297        sign-off +15.4 / +14.4 ps,
@@ -79,16 +80,62 @@ Run 4 also carried the threshold recovery of
 ``runs/ahs_top_threshold_recovery.rst``, which holds every end's setup, so its
 slacks are those of the branch.
 
+Leaves moved up
+---------------
+
+Since commit 41b119b (``cts_after.tcl``, after the balance with the
+partitions) the leaves that clock the mesh input registers take their input
+one level higher up the top's tree at a time, while the registers lead the
+top's other registers by less than 25 ps at FF on estimated wires
+(``TOP_MESH_INPUT_LEAD_PS``), and a level that takes the lead at SS past
+40 ps (``TOP_MESH_INPUT_LEAD_LIMIT_PS``) is taken back. The leaves, their
+loads and the tree above stay as built, so the paths into the receivers'
+buffer entries keep most of their common clock path. In run 8 all eight
+leaves went up one level and the loop stopped at the second, either because
+the lead at SS passed 40 ps or because no leaf could climb further; the log
+does not say which::
+
+    [INFO FLW-0965] 8 mesh input leaves moved up by 1 levels; lead of the mesh input registers 0.1 and -4.0 ps before, 7.2 and 1.5 ps after (slow and fast)
+    [INFO RSZ-0032] Inserted 1222 hold buffers.
+
+Run 7 moved the leaves by one level with the same code before the level loop
+was added, and its final layout is the same as run 8's (``6_final.def``
+equal). Its sign-off slack and flat timing therefore stand for run 8. Both
+runs carry the threshold recovery of ``runs/ahs_top_threshold_recovery.rst``.
+
+=========================================  ==================  ==================
+figure                                     run 6                run 8
+=========================================  ==================  ==================
+hold buffers on the mesh inputs            1,107               1,017
+mean padding of a mesh input end at FF     72.4 ps             65.9 ps
+hold buffers of the top                    1,314               1,221
+cells of the top                           32,872              32,732
+SLVT share of the top                      5.1%                4.0%
+sign-off setup and hold, worst             +26.4, +8.8 ps      +27.0, +8.2 ps
+flat setup, func SS                        +26.5 ps            +26.8 ps
+flat hold, func FF and shift FF            +13.4, +10.5 ps     +10.9, +10.0 ps
+port registers from their mean, SS / FF    20.2 / 16.5 ps      28.6 / 16.9 ps
+=========================================  ==================  ==================
+
+Counts come from ``make repair-classes`` on each run's sign-off parasitics,
+shares from ``make layout-targets``, slacks from ``signoff run
+signoff/ahs_top.toml -D build=build -j 4 --only slack,electrical`` and ``make
+-j 2 flat-timing``; every check passed. The need of ``in_msg[18]`` fell from
+56.6 to 49.9 ps, and it still carries six buffers with 24.5 ps left over.
+
 What is open
 ------------
 
-The mesh input hold buffers stay at 1,107 on 192 ends. A fix needs two things
-that these trials lacked: a branch whose lead is the same at both corners
-(its cells and wire in the proportion of the paths that it leaves out, and a
-tap chosen by the delay below it rather than by whole tree levels), and a
-hold repair that pads these ends to their need at extraction rather than to
-the estimate of the tree stage, which left 24 ps over the need in run 0 and
-32 ps in run 4. With the register at the mean, about 30 ps of padding at FF
+The mesh input hold buffers stand at 1,017 on 192 ends, against a target that
+would remove most of them. One level up the tree gives the registers about
+7 ps at the tree and 5 to 7 ps when routed, and the flow's loop went no
+higher. Run 4's branch, tapped higher up the same tree, led by 35 ps at SS when
+routed and came within 8.6 ps of the port registers' bound of 55.6 ps in
+flat timing. A fix needs a
+branch whose lead is the same at both corners, and a hold repair that pads
+these ends to their need at extraction rather than to the estimate of the
+tree stage, which left 24 ps over the need in run 0, 32 ps in run 4 and
+24.5 ps in run 8. With the register at the mean, about 30 ps of padding at FF
 would still be needed for the derates and the hold time, so about two
-buffers an end is the floor of this approach while the port reference
-is kept.
+buffers an end is the floor of this approach while the port reference is
+kept.

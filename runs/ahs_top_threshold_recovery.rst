@@ -83,6 +83,12 @@ typical libraries, the routed parasitics and an input activity of 0.2
 sign-off, which another run makes. Leakage fell from 0.159 to 0.075 mW,
 internal power from 10.3 to 10.0 mW and switching from 12.9 to 12.6 mW.
 
+With the mesh input leaves of ``runs/ahs_top_mesh_input_hold.rst`` (run 8,
+commit 41b119b) the same stage moved 5,737 of 6,824 SLVT cells to LVT and
+3,893 of 11,648 LVT cells to RVT. That layout holds 1,325 SLVT cells of
+32,732 (4.0%), its sign-off reads +27.0 ps of setup and +8.2 ps of hold, and
+its own power estimate is 22.6 mW.
+
 Not checked
 -----------
 
