@@ -83,6 +83,11 @@ export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_SL
 # registers bind into the partitions (-65 ps at global route with no lead), while the paths back
 # from the partitions into top registers kept 32 ps and more, and hold from them 43 ps at FF.
 export TOP_PARTITION_LEAD_PS = 30
+# The leaves of the mesh input registers move up the top's tree until these lead the top's registers
+# by 25 ps at FF on estimated wires, or by at most 40 ps at SS. The routed tree comes about 20 ps
+# later at the west end than its estimate, and port registers must lie within 55 ps of their mean.
+export TOP_MESH_INPUT_LEAD_PS = 25
+export TOP_MESH_INPUT_LEAD_LIMIT_PS = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_after.tcl
 export SCAN_RESTITCH_TCL = $(COMMON_FLOW_DIR)/scan_restitch.tcl
@@ -110,7 +115,13 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_again.tcl
 # estimated virus power (38.6 mW at an input activity of 0.2, with 2.0 mW for each SRAM) until its
 # own sign-off run gives a figure.
 export PART_POWER_MW ?= 38.6
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_layers.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_before.tcl
+# Threshold recovery on the routed layout (threshold_recovery.tcl) leaves every end that keeps 40 ps of
+# setup at SS and 10 ps of hold at FF by the flow's extraction with at least that much. On the layout
+# of release 1.0.1 this extraction read 28.3 ps of setup, the top's sign-off 42.7 ps and flat timing
+# 26.4 ps, so 40 ps keeps both well above their 5 ps margin.
+export THRESHOLD_SETUP_FLOOR_PS = 40
+export THRESHOLD_HOLD_FLOOR_PS = 10
 export POST_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_ir.tcl
 
 # The stock analysis feeds every node of the top layer, so it is left out in favour of the bumps.
