@@ -78,3 +78,19 @@ ahs_top_flat_ccb89f8,ahs_top,flat timing,26.4,0.0,10.5,,,,release_1_0.rst
 ahs_part_release_1_0_1,ahs_part,signoff slack,22.3,0.0,13.8,,0,11678,release_1_0_1.rst
 ahs_top_release_1_0_1,ahs_top,signoff slack,42.7,0.0,8.8,,0,134779,release_1_0_1.rst
 ahs_top_flat_release_1_0_1,ahs_top,flat timing,26.4,0.0,10.5,,,,release_1_0_1.rst
+ahs_part_gates_a,ahs_part,signoff slack,24.3,0.0,14.1,,,,queue_clock_gates.rst
+ahs_part_hold_c,ahs_part,signoff slack,18.2,0.0,7.0,,,,partition_hold.rst
+ahs_part_hold_d,ahs_part,signoff slack,17.0,0.0,5.2,,,,partition_hold.rst
+ahs_part_hold_e,ahs_part,signoff slack,16.4,0.0,7.3,,,,partition_hold.rst
+ahs_part_hold_f,ahs_part,signoff slack,16.2,0.0,7.3,,,,partition_hold.rst
+ahs_top_recovery_0,ahs_top,signoff slack,42.7,0.0,8.8,1,,,ahs_top_spine_repeaters.rst
+ahs_top_recovery_trial1,ahs_top,global route,-84.4,-155.5,-0.6,1152,,,ahs_top_spine_repeaters.rst
+ahs_top_recovery_trial2,ahs_top,detailed route failed,26.5,0.0,-4.9,9,4034,,ahs_top_spine_repeaters.rst
+ahs_top_recovery_trial3,ahs_top,global route,-128.6,-4642.4,1.3,49,,,ahs_top_spine_repeaters.rst
+ahs_top_recovery_4,ahs_top,signoff slack,15.4,0.0,14.4,,,,ahs_top_mesh_input_hold.rst
+ahs_top_flat_recovery_4,ahs_top,flat timing,-2.0,-2.0,14.8,,,,ahs_top_mesh_input_hold.rst
+ahs_top_recovery_5,ahs_top,detailed route stopped,,,,,,,ahs_top_mesh_input_hold.rst
+ahs_top_recovery_6,ahs_top,signoff slack,26.4,0.0,8.8,1,,,ahs_top_threshold_recovery.rst
+ahs_top_flat_recovery_6,ahs_top,flat timing,26.5,0.0,10.5,,,,ahs_top_threshold_recovery.rst
+ahs_top_recovery_8,ahs_top,signoff slack,27.0,0.0,8.2,1,,,ahs_top_mesh_input_hold.rst
+ahs_top_flat_recovery_8,ahs_top,flat timing,26.8,0.0,10.0,,,,ahs_top_mesh_input_hold.rst
