@@ -73,8 +73,8 @@ define layout_run
 	@$(LAYOUT_SETTINGS) LAYOUT_LEVEL=$(1) LAYOUT_DEF=$(2) LAYOUT_LEFS="$(CHECKS_LEFS) $(3)" LAYOUT_PLANNED_DIE="$(4)" \
 	  LAYOUT_FIGURES=$(5) LAYOUT_PART_FIGURES=$(5) \
 	  $(ROUTER_EXE) -threads $(CHECKS_THREADS) -exit -no_init scripts/layout_targets.tcl > $(6) 2>&1; status=$$?; \
-	  grep "^PASS\|^FAIL\|^layout targets" $(6); \
-	  grep -q "^layout targets $(1): all met$$" $(6) && [ $$status -eq 0 ] || \
+	  grep "^PASS\|^FAIL\|^OPEN\|^layout targets" $(6); \
+	  grep -q "^layout targets $(1): all met" $(6) && [ $$status -eq 0 ] || \
 	  { grep -q "^layout targets $(1): " $(6) || tail -5 $(6); exit 1; }
 endef
 

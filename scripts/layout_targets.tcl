@@ -3,6 +3,7 @@
 set level $::env(LAYOUT_LEVEL)
 set part $::env(LAYOUT_PART)
 set failures 0
+set opens 0
 
 proc verdict {ok target detail} {
   global failures
@@ -15,7 +16,7 @@ proc verdict {ok target detail} {
 }
 
 # A release target that is missed and listed in the open items (LAYOUT_PENDING, rows such as
-# 'ahs_part:layout:cells reason') is reported as open, not passed.
+# 'targets:ahs_part:cells reason') is reported as open, not passed.
 proc release_target {ok key target detail} {
   global failures
   set listed 0
@@ -35,6 +36,7 @@ proc release_target {ok key target detail} {
     puts "PASS $target: $detail"
   } elseif {$listed} {
     puts "OPEN $target: $detail, listed as $key"
+    incr ::opens
   } else {
     puts "FAIL $target: $detail"
     incr failures
@@ -47,7 +49,11 @@ proc finish {} {
     puts "layout targets $level: $failures missed"
     exit 1
   }
-  puts "layout targets $level: all met"
+  if {$::opens > 0} {
+    puts "layout targets $level: all met but $::opens listed as open"
+  } else {
+    puts "layout targets $level: all met"
+  }
   exit 0
 }
 
@@ -109,10 +115,10 @@ verdict [expr {$counted > 0 && $share <= $limit}] "SLVT share ($level)" \
 # release targets of cells and SLVT share
 set design [expr {$level eq "part" ? $part : "ahs_top"}]
 set cell_target $::env(LAYOUT_CELL_TARGET_[string toupper $level])
-release_target [expr {$counted <= $cell_target}] "$design:layout:cells" "cells ($level)" \
+release_target [expr {$counted <= $cell_target}] "targets:$design:cells" "cells ($level)" \
   "$counted cells, target $cell_target"
 set slvt_target $::env(LAYOUT_SLVT_TARGET_[string toupper $level])
-release_target [expr {$share <= $slvt_target}] "$design:layout:slvt_share" "SLVT share target ($level)" \
+release_target [expr {$share <= $slvt_target}] "targets:$design:slvt_share" "SLVT share target ($level)" \
   [format "%.1f%%, target %s%%" $share $slvt_target]
 
 # outline

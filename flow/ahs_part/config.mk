@@ -103,6 +103,10 @@ export SETUP_SLACK_MARGIN = 0
 # their estimates of the wires padded ends that meet hold once routed.
 export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/hold_after_route.tcl
 export ROUTED_HOLD_MARGIN = 10
+# Flat timing read the hold of the input path from eng3_issue_ready into u_part3
+# 15.3 ps worse than the partition alone, against the 1.2 ps that the margin
+# allows inside a partition, so inputs count 15 ps earlier in that repair.
+export PORT_HOLD_ALLOWANCE = 15
 # The threshold swap that follows keeps 10 ps of setup on the extracted wires,
 # sign-off's 5 ps with room for flat timing at the top.
 export VT_SWAP_SETUP_MARGIN = 10

@@ -113,7 +113,10 @@ source [file join [file dirname [info script]] .. common vt_swap.tcl]
 report_routed "threshold swap"
 
 # Higher thresholds lengthen the flops' hold times, so hold is repaired after
-# the swap.
+# the swap. Flat timing counts an input's minimum delay from another
+# partition's flop, clocked down another branch of the top's trunk with its own
+# derates, so the input paths are padded for that too (PORT_HOLD_ALLOWANCE).
+set_input_delay {*}$outside -min [expr {-$::env(PORT_HOLD_ALLOWANCE)}] [all_inputs -no_clocks]
 routed_change hold {
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 0 {*}$::env(ROUTER_HOLD_OPTIONS) -verbose
 }
