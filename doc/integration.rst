@@ -366,17 +366,17 @@ belongs to the chip's own budget.
 ============  ==========  ================  ================  ========================
 level         power       VDD               VSS               worst rail, 1.25 times
 ============  ==========  ================  ================  ========================
-``ahs_part``  24.49 mW    0.160%, 1.12 mV   0.143%, 1.00 mV   0.200%
-``ahs_top``   214.7 mW    1.619%, 11.3 mV   1.550%, 10.8 mV   2.023%
+``ahs_part``  19.98 mW    0.131%, 0.92 mV   0.135%, 0.94 mV   0.169%
+``ahs_top``   178.0 mW    1.325%, 9.28 mV   1.267%, 8.87 mV   1.657%
 ============  ==========  ================  ================  ========================
 
-Both levels' figures come from the release 1.0 run (``runs/release_1_0.rst``),
+Both levels' figures come from the release 1.1 run (``runs/release_1_1.rst``),
 over the virus run's window from 158 to 726 ns at the typical corner, on the
 second grid with its straps over the virus run's hot spots
-(``runs/ir_hot_spots.rst``). The top's power counts each partition at 24.49 mW,
+(``runs/ir_hot_spots.rst``). The top's power counts each partition at 19.98 mW,
 its own run's figure, which ``make signoff`` takes from the partition's run on
 the same build, and its drop runs to the partitions' pins. Added, the two
-levels' worst rails come to 2.22% at 1.25 times the virus power, against the
+levels' worst rails come to 1.83% at 1.25 times the virus power, against the
 3% of the specification. The hand-off carries the maps of the first grid
 (``_before``) beside those of the signed-off grid (``_after``).
 
@@ -389,8 +389,9 @@ partition's timing reads at every corner. Its access time, setup and hold,
 and every slack through it, are therefore estimates, and the partition's
 constraints derate the SRAM's delays more than other cells' to cover part of
 that. Its Liberty also charges more power than the macro is taken to draw,
-about 5 mW at 900 MHz (``runs/ahs_top_ir.rst``), so every power and drop
-figure counts 2.0 mW for each SRAM instead (``runs/ahs_part_signoff.rst``).
+about 5 mW at 900 MHz (``runs/ahs_top_ir.rst``), and the sign-off power adds
+2.0 mW for each SRAM to that, so every power and drop figure counts each SRAM
+at about 7 mW (``runs/power_breakdown.rst``).
 The partition's views, the top's views, flat timing and both levels' power and
 drop all rest on that model and on that figure, and so are estimates wherever
 the SRAMs enter. The SRAM's layout is not in the GDS, and the parasitics come
@@ -481,3 +482,21 @@ Release 1.0.1 changes no RTL and no layout. For integration it changes:
   from the messages sent after it, and a run holds the sustained rate with
   the mesh stop at the longest turnaround allowed
   (``runs/core_reset_order_check.rst``, ``runs/mesh_turnaround.rst``).
+
+Release 1.1 takes back power and cells that the first closure spent where
+sign-off does not need them. For integration it changes:
+
+* RTL: the wait queue clocks its per-line chains and ready places through 32
+  more clock gates, one for each group of eight entries
+  (``runs/queue_clock_gates.rst``). Ports, registers and behaviour are
+  unchanged, and the locked testbench passes at both levels.
+* Netlists, timing views, SPEF and GDS of both levels are new. The
+  partition's hold is repaired once more on the routed wires, and both
+  levels move cells off SLVT and LVT where setup keeps its margin
+  (``runs/partition_hold.rst``, ``runs/ahs_top_threshold_recovery.rst``).
+  The mesh input registers' clock leaves hang one level higher in the top's
+  tree (``runs/ahs_top_mesh_input_hold.rst``).
+* The partition's LEF is the same as release 1.0.1's, and so are the die,
+  the pins and the bump grid of the top.
+* Virus power, drop and timing figures are those of the release 1.1 run
+  (``runs/release_1_1.rst``).

@@ -707,6 +707,14 @@ repeaters, which drive the dispatch, lookup, result, release and crossbar
 lanes over 185 to 480 um of spine, and the hold buffers on the 192 mesh
 inputs, whose registers sit late on their branch of the tree.
 
+Release 1.1 takes back cells that the first closure spent on hold. The
+partition has 30,786 cells at synthesis, 198 more for the wait queue's 32
+clock gates and their enables, and 34,646 in the layout, 714 of them hold
+buffers, 601 in the clock tree and 1,664 from placement's setup repair. The
+top has 18,022 at synthesis and 32,580 in the layout, with 10,689 spine
+repeaters and 1,152 hold buffers. The targets of release 1.1, 34,300 and
+30,500 cells, are not met (``runs/release_1_1.rst``).
+
 Floorplan
 =========
 
@@ -1112,9 +1120,18 @@ spine's middle and over the spine's clock buffers. The second grid adds
 straps and vias there and spreads those clock buffers. Both IR maps are kept.
 
 Each SRAM counts 2.0 mW. The macro's Liberty charges about 5 mW at 900 MHz on
-its two clock pins, so power and IR runs use a copy of the Liberty made at run
-time without its power tables. Power and IR figures that include the SRAMs
-rest on a typical-only model and are estimates.
+its two clock pins, and the sign-off power adds the 2.0 mW to that, so its
+figure counts each SRAM at about 7 mW. The release figures and targets are
+kept as that figure counts them. With 2.0 mW for each SRAM a partition draws
+14.51 mW in release 1.0.1 (``runs/power_breakdown.rst``). Power and IR
+figures that include the SRAMs rest on a typical-only model and are
+estimates.
+
+In release 1.1 the virus run draws 19.98 mW in each partition and 178.0 mW
+in the block as the sign-off power counts them, against 24.49 and 214.7 mW in
+release 1.0.1. Nearly half of a partition's power was its clock network, and
+the queue's per-line chains were clocked in every cycle, so the queue now
+gates them by groups of eight entries (``runs/queue_clock_gates.rst``).
 
 
 Scan

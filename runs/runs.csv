@@ -94,3 +94,6 @@ ahs_top_recovery_6,ahs_top,signoff slack,26.4,0.0,8.8,1,,,ahs_top_threshold_reco
 ahs_top_flat_recovery_6,ahs_top,flat timing,26.5,0.0,10.5,,,,ahs_top_threshold_recovery.rst
 ahs_top_recovery_8,ahs_top,signoff slack,27.0,0.0,8.2,1,,,ahs_top_mesh_input_hold.rst
 ahs_top_flat_recovery_8,ahs_top,flat timing,26.8,0.0,10.0,,,,ahs_top_mesh_input_hold.rst
+ahs_part_release_1_1,ahs_part,signoff slack,17.6,0.0,7.5,,0,11678,release_1_1.rst
+ahs_top_release_1_1,ahs_top,signoff slack,21.2,0.0,15.1,,0,134779,release_1_1.rst
+ahs_top_flat_release_1_1,ahs_top,flat timing,6.9,0.0,9.9,,,,release_1_1.rst

@@ -14,9 +14,72 @@ one per engine, each with a 24-entry table bank, 16 staging slots and a
 
 ![routed top](runs/ahs_top_layout.png)
 
-The picture is the routed top of release 1.0: eight partitions in two rows of
+The picture is the routed top of release 1.1: eight partitions in two rows of
 four along the spine, which holds the top's own cells and wires
-([runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst)).
+([runs/release_1_1.rst](runs/release_1_1.rst)).
+
+## Release 1.1
+
+Release 1.1 is the design of commit 21fe365. It takes back power and cells
+that the first closure spent where sign-off does not need them, on the same
+outline, pins and partition LEF. `SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part
+ahs_top" make signoff` on a clean checkout of that commit, with an empty
+`HOME`, a fresh build folder and the locked limits and testbench beside the
+checkout, ended after 59 minutes with SIGNOFF PASS at both levels and all 11
+of its steps passing ([runs/release_1_1.rst](runs/release_1_1.rst)). The
+figures below come from that run; the release runs of the sign-off command on
+the same build are recorded there too. What changed since release 1.0.1:
+
+- The power breakdown of both levels ([runs/power_breakdown.rst](runs/power_breakdown.rst),
+  `make power-breakdown`) found 2,176 flops of the wait queue's per-line
+  chains clocked every cycle while they change in 0.11% of cycles. The queue
+  now clocks its chains and ready places through 32 more clock gates
+  ([runs/queue_clock_gates.rst](runs/queue_clock_gates.rst)), an RTL change
+  with that reason; the locked testbench passes at both levels.
+- The partition repairs hold once more after detailed routing, on extracted
+  wires and with a margin derived from the measured differences to sign-off
+  and flat timing, and swaps cells to higher threshold voltages where setup
+  keeps 10 ps ([runs/partition_hold.rst](runs/partition_hold.rst)).
+- The top swaps cells to higher threshold voltages on its routed layout
+  ([runs/ahs_top_threshold_recovery.rst](runs/ahs_top_threshold_recovery.rst))
+  and clocks its mesh input registers one level higher in its tree
+  ([runs/ahs_top_mesh_input_hold.rst](runs/ahs_top_mesh_input_hold.rst)).
+  The spine repeaters stay; the trials without them are in
+  [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst).
+
+| figure | release 1.0.1 | release 1.1 | target of 1.1 |
+|---|---|---|---|
+| virus power, partition (`power_mw`) | 24.49 mW | 19.98 mW | 23.26 mW or less, met |
+| virus power, top (`power_mw`) | 214.7 mW | 178.0 mW | 203.9 mW or less, met |
+| leakage at TT, partition cells (SRAMs aside) | 35.2 uW | 12.8 uW | lower, met |
+| leakage at TT, the top's own cells | 122.0 uW | 48.7 uW | lower, met |
+| cells in the layout, partition | 35,340 | 34,646 | 34,300 or fewer, missed (open) |
+| hold buffers, partition | 1,662 | 714 | |
+| cells in the layout, top | 32,872 | 32,580 | 30,500 or fewer, missed (open) |
+| spine repeaters, hold buffers of the top | 10,659, 1,314 | 10,689, 1,152 | |
+| SLVT share, partition, top, block | 5.7%, 21.0%, 7.3% | 1.2%, 5.1%, 1.6% | top 10% or less, met |
+| setup and hold, partition sign-off | +22.3 ps, +13.8 ps | +17.6 ps, +7.5 ps | +5 ps or more |
+| setup and hold, top sign-off | +42.7 ps, +8.8 ps | +21.2 ps, +15.1 ps | +5 ps or more |
+| flat setup at SS, flat hold at FF (func, shift) | +26.4 ps, +13.4 ps, +10.5 ps | +6.9 ps, +10.1 ps, +9.9 ps | +5 ps or more |
+| static drop at 1.25 times the virus power, both levels | 0.169% + 1.657% = 1.83% | 0.169% + 1.657% = 1.83% | 3% or less |
+| die area, partition and top | 11,678 um2, 134,779 um2 | the same | the same |
+
+`power_mw` counts each SRAM at its Liberty power (about 5 mW) plus the 2.0 mW
+of the limits, so every SRAM counts twice there; with 2.0 mW for each SRAM, as
+the specification takes it, the partition drew 14.51 mW in release 1.0.1
+([runs/power_breakdown.rst](runs/power_breakdown.rst)). The targets above
+are taken as the command counts. The two cell targets are missed and stand in
+`tb/pending` with their causes: the partition's 32 new clock gates, its port
+buffers and placement's setup repair, and the top's spine repeaters, which
+answer the slew, load and length limits of the broadcast lanes.
+
+Virus drop of release 1.1, at one scale per level as below (blue at no drop,
+red at the level's share):
+
+| partition | top |
+|---|---|
+| ![partition VDD, release 1.1](runs/ahs_part_virus_ir_vdd_1_1.png) | ![top VDD, release 1.1](runs/ahs_top_virus_ir_vdd_1_1.png) |
+| ![partition VSS, release 1.1](runs/ahs_part_virus_ir_vss_1_1.png) | ![top VSS, release 1.1](runs/ahs_top_virus_ir_vss_1_1.png) |
 
 ## Release 1.0.1
 
@@ -32,9 +95,7 @@ flat timing, the layout targets and the scan shift and four-state reset runs
 of the final netlists. `signoff run --release` then passed at both levels on
 the same build, with 29 and 30 checks passing
 ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)). Every figure that the run
-recorded equals release 1.0's. The figures below come from that run; the
-flat-timing and layout rows come from its own steps. Later commits change only
-records, documents and this file.
+recorded equals release 1.0's.
 
 What changed since release 1.0 (commit 453b0ec):
 
@@ -58,25 +119,31 @@ What changed since release 1.0 (commit 453b0ec):
 Release 1.0 stays the design of commit 453b0ec, signed off by the same command
 on its own clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
+## Targets
+
+The figures of this table come from the release 1.1 run of commit 21fe365
+([runs/release_1_1.rst](runs/release_1_1.rst)); the flat-timing and layout
+rows come from its own steps.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | partition sign-off, bench |
 | acceptance to the owner's queue | 9 cycles or fewer | 8 | partition sign-off, bench |
-| setup at SS, flat across both levels | met in both modes | +26.4 ps (func) | `make flat-timing` in the run |
-| hold at FF, flat across both levels | met in both modes | +13.4 ps (func), +10.5 ps (shift) | `make flat-timing` in the run |
-| partition setup and hold, sign-off | met | +22.3 ps and +13.8 ps | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
-| top setup and hold, sign-off (partitions by their views) | met | +42.7 ps and +8.8 ps | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
-| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 20.2 ps at SS, 16.5 ps at FF | `make flat-timing` in the run |
-| static IR drop at the virus power, partition share | 0.3% per rail | 0.160% VDD, 0.143% VSS at 24.49 mW | [runs/ahs_part_signoff.rst](runs/ahs_part_signoff.rst) |
-| static IR drop at the virus power, top share | 2.1% per rail | 1.619% VDD, 1.550% VSS at 214.7 mW, at the partitions' sink nodes of the analysis | [runs/ahs_top_signoff.rst](runs/ahs_top_signoff.rst) |
-| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.200% + 2.023% = 2.22% | sign-off goals of both levels |
-| SLVT share | 35% of instances or less | 5.7% partition, 21.0% top, 7.3% block | `make layout-targets` in the run |
-| partition utilization | 54% placed | 55.9% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
+| setup at SS, flat across both levels | met in both modes | +6.9 ps (func) | `make flat-timing` in the run |
+| hold at FF, flat across both levels | met in both modes | +10.1 ps (func), +9.9 ps (shift) | `make flat-timing` in the run |
+| partition setup and hold, sign-off | met | +17.6 ps and +7.5 ps | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| top setup and hold, sign-off (partitions by their views) | met | +21.2 ps and +15.1 ps | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 49.6 ps at SS, 13.8 ps at FF | `make flat-timing` in the run |
+| static IR drop at the virus power, partition share | 0.3% per rail | 0.131% VDD, 0.135% VSS at 19.98 mW | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| static IR drop at the virus power, top share | 2.1% per rail | 1.325% VDD, 1.267% VSS at 178.0 mW, at the partitions' sink nodes of the analysis | [runs/release_1_1.rst](runs/release_1_1.rst) |
+| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.169% + 1.657% = 1.83% | sign-off goals of both levels |
+| SLVT share | 35% of instances or less | 1.2% partition, 5.1% top, 1.6% block | `make layout-targets` in the run |
+| partition utilization | 54% placed | 55.3% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
 | channels between partitions | 12 um or less | 8.100 um | `make layout-targets` in the run |
 | die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,779 um2 (562.14 x 239.76 um) | sign-off goals |
-| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 30,588 cells at synthesis, 35,340 in the layout and 2 SRAMs, 1,662 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
-| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 18,034 cells at synthesis, 32,872 in the layout, 10,659 of them spine repeaters and 1,314 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| DRC and LVS | clean | 0 violations: the partition on all 126 of its windows over 46 draws, the top on 815 of 1,368 over seven draws; LVS with no open and no short at either level | sign-off runs, further draws on the build of ccb89f8, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 30,786 cells at synthesis, 34,646 in the layout and 2 SRAMs, 714 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
+| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 18,022 cells at synthesis, 32,580 in the layout, 10,689 of them spine repeaters and 1,152 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
+| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.1 layouts: the partition on 36 of its 126, the top on 274 of 1,368 in the release run; LVS with no open and no short at either level | sign-off runs, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
@@ -136,26 +203,41 @@ both levels' whole sign-off runs; the hand-off views (`make handoff`,
 core_reset order check, fixed at its cause and passing seeds 1 to 400 in both
 simulators ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)).
 
-Both levels are signed off: the release 1.0.1 run above ended with SIGNOFF
-PASS at each level and every one of the project's own checks passing, and
-`signoff run --release`, which allows nothing open, then passed on the same
-build at both levels ([runs/release_1_0_1.rst](runs/release_1_0_1.rst)).
-`bash .ci/run` on a clean clone of commit 2769026, which differs from 4b02b5d
-only in records and documents, passed its 12 steps in 15.8 minutes.
-Release 1.0's run and its `bash .ci/run` are in
+Both levels are signed off: the release 1.1 run above ended with SIGNOFF
+PASS at each level and every one of the project's own checks passing, with
+the two missed cell targets reported as open by the layout check
+([runs/release_1_1.rst](runs/release_1_1.rst)). The release runs of the
+sign-off command, which allow nothing open, are recorded there. `bash .ci/run`
+on a clean clone of commit 21fe365 passed its 12 steps in 18 minutes.
+Releases 1.0.1 and 1.0 and their landing checks are in
+[runs/release_1_0_1.rst](runs/release_1_0_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst) and
-[runs/landing_check.rst](runs/landing_check.rst). Every flat and sign-off
-slack of both levels is at least +8.7 ps
-([runs/ahs_top_repair.rst](runs/ahs_top_repair.rst)).
+[runs/landing_check.rst](runs/landing_check.rst).
 
 Open, each with its cause in the named record:
 
-- DRC coverage of the top. The drc check draws 274 of the top's 1,368
-  windows in each run. Seven draws have drawn 815 of them, 315 of the spine's
-  342 and 63 of the engine strips' 114, all passing; the other 553 are
-  unchecked, at close to an hour of four cores a draw. Every window of the
-  partition has been drawn and passed over 46 draws
-  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- Cells of release 1.1. The partition holds 34,646 cells against the target
+  of 34,300 and the top 32,580 against 30,500. Both stand in `tb/pending`
+  ([runs/partition_hold.rst](runs/partition_hold.rst),
+  [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst),
+  [runs/ahs_top_mesh_input_hold.rst](runs/ahs_top_mesh_input_hold.rst)).
+- The partition's routed hold repair runs in the routing session, where the
+  flow's list of cells kept out is not applied, so the 706 hold buffers that it adds are
+  the kit's HB delay cells (HB1xp67 to HB4xp67), which the flow's list
+  (`*xp*_ASAP7*`) keeps out elsewhere. Sign-off's routing, LVS, electrical
+  and timing checks passed with them and the drc windows drawn found
+  nothing; the list is not yet applied there ([runs/release_1_1.rst](runs/release_1_1.rst)).
+- Flat setup at SS is +6.9 ps, on the mesh inputs into `u_mesh_receive0`,
+  against +26.4 ps in release 1.0.1, and the core port registers lie up to
+  49.6 ps from their mean at SS against a bound of 55.6 ps: the mesh input
+  registers' clock now leads, and the partitions' new views moved the
+  reference of the mesh inputs ([runs/release_1_1.rst](runs/release_1_1.rst)).
+- DRC coverage of the release 1.1 layouts, whose windows the earlier draws
+  do not cover ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- `power_mw` counts each SRAM at its Liberty power and again at the 2.0 mW of
+  the limits, where the specification takes 2.0 mW in all
+  ([runs/power_breakdown.rst](runs/power_breakdown.rst)). The figures and
+  targets are kept as the command counts them.
 - Mutant survivors. Top 99 and partition 23, 27 and 90 are argued to change
   no port, but their sequential equivalence proofs gave no answer, top 99 in
   5,396 s and the partition's three in 8,176 to 9,264 s with a budget of
@@ -163,19 +245,16 @@ Open, each with its cause in the named record:
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top mutant 8 is
   now caught by the registers run, and the sign-off command proves top
   mutant 107 equal when its own proof is not killed.
-- Partition hold buffers that follow the flow's estimate. Of the partition's
-  1,662 hold buffers, the spine-port classes of the staging unit and the bank
-  serve ends of which most would meet hold at sign-off without them
-  ([runs/repair_buffers.rst](runs/repair_buffers.rst)).
-- The SRAM `fakeregfile_128x64` has a typical-only Liberty view and is counted
-  at 2.0 mW, so timing, power and drop through the SRAMs are estimates.
+- The SRAM `fakeregfile_128x64` has a typical-only Liberty view, so timing,
+  power and drop through the SRAMs are estimates.
 - The port shares of the specification's timing budgets leave the
   inter-level OCV, about 40 ps, to the top's sign-off and to flat timing,
   which both pass; the shares themselves were not cut (DR-22,
-  [doc/design_review.rst](doc/design_review.rst)).
+  [doc/design_review.rst](doc/design_review.rst)). The partition's routed
+  hold repair counts its inputs 15 ps earlier for the same reason.
 - The sign-off command reads one list of open items, `tb/pending`, which
-  stands beside the testbench that the lock compares and is empty since
-  sign-off passed at both levels.
+  stands beside the testbench that the lock compares and holds the two cell
+  targets.
 
 ## RTL freeze
 
