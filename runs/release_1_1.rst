@@ -86,6 +86,23 @@ GDS check found 209 and 254 kit cells with the kit's shapes at the partition
 and the top. Each level's drc drew its first seed's windows (36 of 126 and 274
 of 1,368) and found nothing to judge.
 
+``make power-breakdown POWER_FROM=<the run's build>`` splits the
+partition's power of the run as ``runs/power_breakdown.rst`` splits release
+1.0.1's, with 2.0 mW for each SRAM:
+
+===========================  ==============  ============
+partition group (mW)         release 1.0.1   release 1.1
+===========================  ==============  ============
+clock network                6.989           2.669
+of it, register clock pins   4.722           1.501
+registers                    0.771           0.755
+combinational logic          1.340           1.311
+hold buffers                 0.320           0.218
+port and other repair cells  1.090           1.045
+SRAMs                        4.000           4.000
+total                        14.511          9.999
+===========================  ==============  ============
+
 What the figures show
 ---------------------
 
