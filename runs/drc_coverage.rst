@@ -194,3 +194,29 @@ flagged rules (ACTIVE.LUP.1, M2.A.1, M5.W.5 and others) also in windows that
 the command's draws had passed, because clipping and the cells' abstracts
 differ from the command's windows. A stand-in that cannot tell a drawn-clean
 window from a marked one checks nothing, so it is not part of the project.
+
+Release 1.1
+-----------
+
+The layouts of release 1.1 (``runs/release_1_1.rst``) are new, so the draws
+above do not cover them. On the release run's build (clean checkout of commit
+21fe365), the partition was drawn by its sign-off run and by its release run,
+both seed 1 (36 of 126 windows), and the top by its sign-off run (seed 1) and
+by ``signoff run signoff/ahs_top.toml --only drc --seed 2 -j 4`` with its own
+``--out``, beside the two release runs, in 2,241 s. Both top draws passed,
+seed 2 with 349,155 markers in 15 rules that stock blocks break too and none
+outside them. ``scripts/drc_coverage.py`` on the release GDS and the two
+folders prints ``drawn 417 of 1368 windows``:
+
+=====================================  =======  ===============
+rows                                   windows  seeds 1 and 2
+=====================================  =======  ===============
+0 and 23, engine strips                114      23
+1 to 8, south partitions               456      76
+9 to 14, spine                         342      243
+15 to 22, north partitions             456      75
+all                                    1,368    417
+=====================================  =======  ===============
+
+The other 951 windows of the top and 90 of the partition's 126 are not drawn
+on the release 1.1 layouts and are unchecked.

@@ -129,5 +129,20 @@ Not checked or open
   session. The sign-off routing, LVS, electrical and slack checks passed with
   them, and the drc windows drawn found nothing.
 - Both cell targets are missed (``tb/pending``).
-- The release runs of the sign-off command and the further drc draws are
-  recorded below once they end.
+- Drc windows: 417 of the top's 1,368 and 36 of the partition's 126 are
+  drawn on these layouts (``runs/drc_coverage.rst``).
+
+Release runs
+------------
+
+On the same build, ``signoff run signoff/ahs_part.toml -D build=build -j 4
+--release`` and ``signoff run signoff/ahs_top.toml -D build=build -j 6
+--release``, each with its own ``--out``, ran side by side from 21:35 with an
+empty ``HOME``::
+
+    SIGNOFF PASS ahs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS ahs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The partition's ended at 22:08:54 and the top's at 22:15:51. Beside them the
+top's drc drew seed 2 (``runs/drc_coverage.rst``). ``bash .ci/run`` on a clean
+clone of commit 21fe365 passed its 12 steps from 20:31 to 20:49.

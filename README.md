@@ -27,8 +27,8 @@ ahs_top" make signoff` on a clean checkout of that commit, with an empty
 `HOME`, a fresh build folder and the locked limits and testbench beside the
 checkout, ended after 59 minutes with SIGNOFF PASS at both levels and all 11
 of its steps passing ([runs/release_1_1.rst](runs/release_1_1.rst)). The
-figures below come from that run; the release runs of the sign-off command on
-the same build are recorded there too. What changed since release 1.0.1:
+figures below come from that run. `signoff run --release` then passed at
+both levels on the same build, with 29 and 30 checks passing. What changed since release 1.0.1:
 
 - The power breakdown of both levels ([runs/power_breakdown.rst](runs/power_breakdown.rst),
   `make power-breakdown`) found 2,176 flops of the wait queue's per-line
@@ -143,7 +143,7 @@ rows come from its own steps.
 | die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,779 um2 (562.14 x 239.76 um) | sign-off goals |
 | instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 30,786 cells at synthesis, 34,646 in the layout and 2 SRAMs, 714 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
 | instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 18,022 cells at synthesis, 32,580 in the layout, 10,689 of them spine repeaters and 1,152 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.1 layouts: the partition on 36 of its 126, the top on 274 of 1,368 in the release run; LVS with no open and no short at either level | sign-off runs, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.1 layouts: the partition on 36 of its 126, the top on 417 of 1,368 over two draws; LVS with no open and no short at either level | sign-off runs and one further draw on the release build, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
@@ -206,8 +206,8 @@ simulators ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)).
 Both levels are signed off: the release 1.1 run above ended with SIGNOFF
 PASS at each level and every one of the project's own checks passing, with
 the two missed cell targets reported as open by the layout check
-([runs/release_1_1.rst](runs/release_1_1.rst)). The release runs of the
-sign-off command, which allow nothing open, are recorded there. `bash .ci/run`
+([runs/release_1_1.rst](runs/release_1_1.rst)), and `signoff run
+--release` then passed on the same build at both levels. `bash .ci/run`
 on a clean clone of commit 21fe365 passed its 12 steps in 18 minutes.
 Releases 1.0.1 and 1.0 and their landing checks are in
 [runs/release_1_0_1.rst](runs/release_1_0_1.rst),
@@ -232,8 +232,12 @@ Open, each with its cause in the named record:
   49.6 ps from their mean at SS against a bound of 55.6 ps: the mesh input
   registers' clock now leads, and the partitions' new views moved the
   reference of the mesh inputs ([runs/release_1_1.rst](runs/release_1_1.rst)).
-- DRC coverage of the release 1.1 layouts, whose windows the earlier draws
-  do not cover ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- DRC coverage of the release 1.1 layouts. The drc check draws 274 of the
+  top's 1,368 windows and 36 of the partition's 126 in each run. Two draws
+  of the top have drawn 417, 243 of the spine's 342 and 23 of the engine
+  strips' 114, and one seed the partition's 36, all passing; the other 951
+  and 90 windows are unchecked, at about 40 minutes of four cores a draw at
+  the top ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - `power_mw` counts each SRAM at its Liberty power and again at the 2.0 mW of
   the limits, where the specification takes 2.0 mW in all
   ([runs/power_breakdown.rst](runs/power_breakdown.rst)). The figures and
