@@ -28,7 +28,9 @@ ahs_top" make signoff` on a clean checkout of that commit, with an empty
 checkout, ended after 59 minutes with SIGNOFF PASS at both levels and all 11
 of its steps passing ([runs/release_1_1.rst](runs/release_1_1.rst)). The
 figures below come from that run. `signoff run --release` then passed at
-both levels on the same build, with 29 and 30 checks passing. What changed since release 1.0.1:
+both levels on the same build, with 29 and 30 checks passing.
+
+What changed since release 1.0.1:
 
 - The power breakdown of both levels ([runs/power_breakdown.rst](runs/power_breakdown.rst),
   `make power-breakdown`) found 2,176 flops of the wait queue's per-line
