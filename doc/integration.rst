@@ -425,7 +425,8 @@ What a user must not do
 Changes since the freeze
 ========================
 
-The RTL is frozen at commit b233ca0 and ``rtl/`` has not changed since. What
+The RTL is frozen at commit b233ca0, and ``rtl/`` changed since only in
+release 1.1, listed below. What
 changed from then to release 1.0 is the layout, its constraints, the bench and
 the hand-off:
 

@@ -1269,4 +1269,7 @@ missed its setup after the first clock tree, and the RTL's invariant checks
 start once the reset has been held for seven edges, since the sign-off gate
 runs start every register unknown. A later change to the RTL needs a reason
 from a report, a review or a failing test, given in its commit and in a record
-under ``runs/``.
+under ``runs/``. Release 1.1 made one such change: the wait queue clocks its
+per-line chains and ready places through a clock gate for each group of eight
+entries, since the virus run's power breakdown found them clocked in every
+cycle and changed in 0.11% of cycles (``runs/queue_clock_gates.rst``).

@@ -266,7 +266,9 @@ Open, each with its cause in the named record:
 
 The RTL is frozen at commit b233ca0. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, written in its commit and in
-`runs/`.
+`runs/`. The one change since is the wait queue's clock gates of release 1.1
+(commit 792f625), whose reason is the power breakdown
+([runs/queue_clock_gates.rst](runs/queue_clock_gates.rst)).
 
 ## Building and testing
 
