@@ -8,10 +8,10 @@ module ahs_reset_sync (
   logic first;
   logic second;
 
-  // assertion reaches the second stage at the next edge, release takes two
+  // assertion and release both take two edges
   always_ff @(posedge clk) begin
     first  <= raw_rst_n;
-    second <= first & raw_rst_n;
+    second <= first;
   end
 
   assign rst_n = test_mode ? raw_rst_n : second;
