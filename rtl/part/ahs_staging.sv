@@ -161,7 +161,8 @@ module ahs_staging #(
     end
   end
 
-  // oldest ready slot whose owner has space, else the first new response by bank
+  // oldest ready slot whose owner's space came back, else the oldest whose owner
+  // has space, else the first new response by bank
   logic [SLOTS-1:0]     stored_candidate;
   logic [SLOTS-1:0]     stored_pick;
   logic [7:0]           lane_candidate;
@@ -174,12 +175,37 @@ module ahs_staging #(
   meta_t                pick_meta;
   logic [95:0]          pick_msg;
 
-  always_comb begin
-    for (int i = 0; i < SLOTS; i++) begin
-      stored_candidate[i] = slot_ready[i] & mig_out_space[slot_meta[i][MW-1 -: 3]]
-                          & ~(mig_out_valid & request_slot == 4'(i));
+  // owners whose space came back in this cycle
+  logic [7:0]           space_last;
+  logic [7:0]           space_returned;
+  logic [SLOTS-1:0]     spaced;
+  logic [SLOTS-1:0]     returned;
+  logic                 returned_any;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_last <= '1;
+    end else begin
+      space_last <= mig_out_space;
     end
   end
+
+  assign space_returned = mig_out_space & ~space_last;
+
+  // A slot whose owner's space came back goes ahead of every other slot and of
+  // a held request, so that each home waiting for a full owner is in that
+  // owner's round-robin when an entry frees, whatever else it requests.
+  always_comb begin
+    for (int i = 0; i < SLOTS; i++) begin
+      spaced[i] = slot_ready[i] & mig_out_space[slot_meta[i][MW-1 -: 3]]
+                & ~(mig_out_valid & request_slot == 4'(i));
+      returned[i] = slot_ready[i] & space_returned[slot_meta[i][MW-1 -: 3]]
+                  & ~(mig_out_valid & request_slot == 4'(i));
+    end
+  end
+
+  assign returned_any = |returned;
+  assign stored_candidate = returned_any ? returned : spaced;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -236,7 +262,8 @@ module ahs_staging #(
   end
 
   // a request is held until granted, or dropped when its owner runs out of space
-  assign request_load = ~mig_out_valid | mig_out_grant | ~mig_out_space[mig_out_owner];
+  // or another owner's space comes back for a ready slot
+  assign request_load = ~mig_out_valid | mig_out_grant | ~mig_out_space[mig_out_owner] | returned_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
