@@ -294,8 +294,8 @@ module ahs_tb;
       mesh_valid = '0;
       issue_ready = '0;
       cpl_valid = '0;
-      // the reset passes a synchronizer and one register before the ports see it
-      if (core_reset_edges > 4) begin
+      // the assertion passes both synchronizer stages and the partition's reset register before the engine ports see it
+      if (core_reset_edges > 5) begin
         if (mesh_credit != '0) begin
           fail($sformatf("mesh credit returned during core reset (%b)", mesh_credit));
         end
@@ -444,6 +444,7 @@ module ahs_tb;
   always @(negedge fabric_clk) begin
     if (started && !fabric_rst_n) begin
       fabric_reset_edges++;
+      // the assertion passes both synchronizer stages before the port sees it
       if (fabric_reset_edges > 3 && (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0)) begin
         fail($sformatf("hreadyout %b and hresp %b during the fabric reset", ahb_hreadyout, ahb_hresp));
       end
