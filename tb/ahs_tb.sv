@@ -2003,6 +2003,230 @@ module ahs_tb;
     check_counters("full owner");
   endtask
 
+  // the held lines of a full engine and of an engine that takes a stream
+  logic [39:0] full_lines [$];
+  int full_ids [$];
+  logic [39:0] busy_lines [$];
+  bit stream_on;
+  bit stream_running;
+
+  // One engine takes a message on each of 128 lines of its own and completes
+  // none, so its queue is full. A second engine takes and holds one message on
+  // each of eight lines of its own.
+  task automatic full_setup(int full, int busy);
+    engines_set(100, 1, 3);
+    hold_completions[full] = 1;
+    hold_completions[busy] = 1;
+    full_lines.delete();
+    full_ids.delete();
+    busy_lines.delete();
+    for (int k = 0; k < QUEUE; k++) begin
+      full_lines.push_back(new_line(k % ENGINES));
+      full_ids.push_back(new_message(full_lines[$], full));
+      send(k % 2, full_ids[$], 0);
+    end
+    for (int k = 0; k < ENGINES; k++) begin
+      busy_lines.push_back(new_line(k));
+      send(k % 2, new_message(busy_lines[$], busy), 0);
+    end
+    wait_issued(2000, "full engine");
+    wait_cycles(20);
+    if (due_id[full].size() != QUEUE || due_id[busy].size() != ENGINES) begin
+      fail($sformatf("full engine: engines %0d and %0d hold %0d and %0d messages, expected %0d and %0d",
+                     full, busy, due_id[full].size(), due_id[busy].size(), QUEUE, ENGINES));
+    end
+  endtask
+
+  // Channel 1 carries one message per cycle on the busy engine's lines, from
+  // every home but the full engine's in turn. The busy engine completes a
+  // line's held message one cycle after the line's next lookup, so that the
+  // line stays allocated and its queue never fills. This runs just after the
+  // rising edge, where the lookup and issue edges seen so far are final.
+  task automatic busy_stream(int full, int busy);
+    int pending [$];
+    longint tokens [ENGINES][$];
+    int count;
+    int left;
+    stream_running = 1;
+    count = 0;
+    left = 200;
+    while (stream_on || ((pending.size() > 0 || tokens_left(tokens)) && left > 0)) begin
+      @(posedge core_clk);
+      #0.2;
+      if (!stream_on) begin
+        left--;
+      end
+
+      // next message of the stream
+      if (stream_on && mesh_ids[1].size() < 2) begin
+        pending.push_back(new_message(busy_lines[count % ENGINES], (full + 1 + count % (ENGINES - 1)) % ENGINES));
+        send(1, pending[$], 0);
+        count++;
+      end
+
+      // a dispatch at edge E is looked up at E + 3
+      for (int k = pending.size() - 1; k >= 0; k--) begin
+        ahs_tb_message m;
+        m = model.messages[pending[k]];
+        if (m.dispatched) begin
+          foreach (busy_lines[j]) begin
+            if (busy_lines[j] == line_of(m.msg)) begin
+              tokens[j].push_back(m.credit_edge + 4);
+            end
+          end
+          pending.delete(k);
+        end
+      end
+
+      // each token completes the message of its line that the engine holds
+      foreach (busy_lines[j]) begin
+        if (tokens[j].size() > 0) begin
+          foreach (due_id[busy][k]) begin
+            if (due_edge[busy][k] == NEVER && line_of(model.body(due_id[busy][k])) == busy_lines[j]) begin
+              longint edge_number;
+              edge_number = tokens[j][0];
+              if (edge_number <= model.messages[due_id[busy][k]].issue_edge) begin
+                edge_number = model.messages[due_id[busy][k]].issue_edge + 1;
+              end
+              if (edge_number <= cycle) begin
+                edge_number = cycle + 1;
+              end
+              complete_at(due_id[busy][k], edge_number);
+              void'(tokens[j].pop_front());
+              break;
+            end
+          end
+        end
+      end
+    end
+    stream_running = 0;
+  endtask
+
+  function automatic bit tokens_left(ref longint tokens [ENGINES][$]);
+    foreach (tokens[j]) begin
+      if (tokens[j].size() > 0) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  task automatic stream_start(int full, int busy);
+    stream_on = 1;
+    fork
+      busy_stream(full, busy);
+    join_none
+    wait_cycles(40);
+  endtask
+
+  task automatic stream_stop(string what);
+    int count;
+    stream_on = 0;
+    count = 0;
+    while (stream_running && count < 400) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (stream_running) begin
+      fail($sformatf("%s: the stream's last lookups were not seen", what));
+    end
+  endtask
+
+  // Five messages from every home wait for the full engine, on lines of its
+  // own. While the stream keeps the homes' crossbar requests busy at the busy
+  // engine, the full engine completes one message every period cycles, and
+  // each freed entry must go to the next waiting home after the last one
+  // granted. Completion g frees one tag, which the message granted next takes,
+  // so the tags give the order of the grants.
+  task automatic full_rotation(int period);
+    localparam int FULL = 6;
+    localparam int BUSY = 2;
+    localparam int WAITING = 5;
+    localparam int FREED = ENGINES * WAITING;
+    int waiting_ids [$];
+    int freed_tags [$];
+    int grant_home [FREED];
+    int grant_id [FREED];
+    int last [ENGINES];
+    int left [ENGINES];
+    string order;
+    longint start;
+    watchdog_cycles = cycle + 20000;
+    full_setup(FULL, BUSY);
+
+    // on lines that no completion below ends, so every entrant waits in the queue
+    for (int k = 0; k < WAITING; k++) begin
+      for (int h = 0; h < ENGINES; h++) begin
+        waiting_ids.push_back(new_message(full_lines[WAITING * h + k], h));
+        send((h + k) % 2, waiting_ids[$], 0);
+      end
+    end
+    wait_dispatched(400, "full rotation");
+    wait_cycles(20);
+    foreach (waiting_ids[k]) begin
+      if (model.messages[waiting_ids[k]].offered) begin
+        fail($sformatf("full rotation: id %0d was offered while engine %0d held %0d messages", waiting_ids[k], FULL, QUEUE));
+      end
+    end
+
+    stream_start(FULL, BUSY);
+    start = cycle + 2;
+    for (int g = 0; g < FREED; g++) begin
+      complete_at(full_ids[FREED + g], start + g * period);
+      freed_tags.push_back(model.messages[full_ids[FREED + g]].tag);
+    end
+    wait_cycles(FREED * period + 20);
+    stream_stop("full rotation");
+    wait_cycles(100);
+    release_held(1, 4);
+    wait_done(6000, "full rotation drain");
+
+    grant_home = '{default: -1};
+    foreach (waiting_ids[k]) begin
+      ahs_tb_message m;
+      int g;
+      m = model.messages[waiting_ids[k]];
+      g = -1;
+      foreach (freed_tags[j]) begin
+        if (freed_tags[j] == m.tag) begin
+          g = j;
+        end
+      end
+      if (g < 0) begin
+        fail($sformatf("full rotation, period %0d: id %0d of home %0d took tag %0d, which no completion during the stream freed",
+                       period, m.id, home_of(m.msg, gen_seed, gen_mask), m.tag));
+      end else if (grant_home[g] >= 0) begin
+        fail($sformatf("full rotation, period %0d: ids %0d and %0d both took tag %0d", period, grant_id[g], m.id, m.tag));
+      end else begin
+        grant_home[g] = home_of(m.msg, gen_seed, gen_mask);
+        grant_id[g] = m.id;
+      end
+    end
+
+    // every home with a message left is granted within eight entries of its last grant
+    order = "";
+    last = '{default: -1};
+    left = '{default: WAITING};
+    for (int g = 0; g <= FREED; g++) begin
+      for (int h = 0; h < ENGINES; h++) begin
+        if (left[h] > 0 && g - last[h] > ENGINES) begin
+          fail($sformatf("full rotation, period %0d: home %0d, with %0d messages waiting for engine %0d, got none of freed entries %0d to %0d (grants by home:%s)",
+                         period, h, left[h], FULL, last[h] + 2, g, order));
+          left[h] = 0;
+        end
+      end
+      if (g < FREED && grant_home[g] >= 0) begin
+        order = {order, $sformatf(" %0d", grant_home[g])};
+        last[grant_home[g]] = g;
+        left[grant_home[g]]--;
+      end else if (g < FREED) begin
+        order = {order, " -"};
+      end
+    end
+    $display("full rotation, period %0d: freed entries went to homes%s", period, order);
+    check_counters("full rotation");
+  endtask
+
   // One engine takes every message and completes none, so that its queue ends
   // with 128 messages in service. The next message for it must wait in its
   // home until a completion frees an entry, and then takes that entry's tag.
@@ -2238,6 +2462,9 @@ module ahs_tb;
       age_sweep(h);
     end
     check_counters("age sweep");
+    full_rotation(7);
+    full_rotation(9);
+    full_rotation(10);
   endtask
 
   task automatic test_bad_completion();
