@@ -2227,6 +2227,79 @@ module ahs_tb;
     check_counters("full rotation");
   endtask
 
+  // One message of home 1 waits alone for the full engine while the stream
+  // runs. The completion of its line's held message frees the only entry, and
+  // the waiting message must be offered with that tag 7 cycles after the
+  // completion. The send time steps through the stream's rotation and the
+  // completion through six delays, so that home 1 sometimes holds older
+  // messages for the busy engine.
+  task automatic refill_offer();
+    localparam int FULL = 6;
+    localparam int BUSY = 2;
+    localparam int HOME = 1;
+    localparam int TRIALS = 40;
+    int exact;
+    int younger;
+    watchdog_cycles = cycle + 20000;
+    full_setup(FULL, BUSY);
+    stream_start(FULL, BUSY);
+    exact = 0;
+    younger = 0;
+    for (int k = 0; k < TRIALS; k++) begin
+      int waiting;
+      int count;
+      longint completion;
+      ahs_tb_message m;
+      waiting = new_message(full_lines[k], HOME);
+      send(0, waiting, cycle + 2 + k % (ENGINES - 1));
+      count = 0;
+      while (!model.messages[waiting].dispatched && count < 100) begin
+        @(negedge core_clk);
+        count++;
+      end
+      m = model.messages[waiting];
+      if (!m.dispatched) begin
+        fail($sformatf("refill offer: id %0d of home %0d not dispatched", waiting, HOME));
+        break;
+      end
+      completion = m.credit_edge + 6 + (k / (ENGINES - 1)) % 6;
+      complete_at(full_ids[k], completion);
+
+      // an older message of home 1 still in its slot at the completion, granted 3 edges before its offer
+      for (int id = waiting - 1; id >= 0 && id > waiting - 40; id--) begin
+        ahs_tb_message other;
+        other = model.messages[id];
+        if (other.dispatched && other.credit_edge < m.credit_edge && home_of(other.msg, gen_seed, gen_mask) == HOME
+            && (!other.offered || other.offer_edge - 3 > completion)) begin
+          younger++;
+          break;
+        end
+      end
+
+      wait_issue_of(waiting, 60);
+      if (model.messages[full_ids[k]].completed && model.messages[waiting].offered) begin
+        int refill;
+        refill = int'(model.messages[waiting].offer_edge - completion);
+        if (refill == QUEUE_REFILL && model.messages[waiting].tag == model.messages[full_ids[k]].tag) begin
+          exact++;
+        end else begin
+          fail($sformatf("refill offer %0d: the message waiting alone at home %0d loaded engine %0d's issue register %0d cycles after the completion at edge %0d (first sampled %0d edges after) with tag %0d, expected %0d cycles and the freed tag %0d",
+                         k, HOME, FULL, refill, completion, refill + 1, model.messages[waiting].tag, QUEUE_REFILL,
+                         model.messages[full_ids[k]].tag));
+        end
+      end else begin
+        fail($sformatf("refill offer %0d: the completion of id %0d or the offer of id %0d did not happen", k, full_ids[k], waiting));
+      end
+      wait_cycles(4);
+    end
+    $display("refill offer: %0d of %0d waiting messages were offered %0d cycles after the completion, %0d of them behind an older home %0d message",
+             exact, TRIALS, QUEUE_REFILL, younger, HOME);
+    stream_stop("refill offer");
+    release_held(1, 4);
+    wait_done(6000, "refill offer drain");
+    check_counters("refill offer");
+  endtask
+
   // One engine takes every message and completes none, so that its queue ends
   // with 128 messages in service. The next message for it must wait in its
   // home until a completion frees an entry, and then takes that entry's tag.
@@ -2465,6 +2538,7 @@ module ahs_tb;
     full_rotation(7);
     full_rotation(9);
     full_rotation(10);
+    refill_offer();
   endtask
 
   task automatic test_bad_completion();
