@@ -2239,12 +2239,10 @@ module ahs_tb;
     localparam int HOME = 1;
     localparam int TRIALS = 40;
     int exact;
-    int younger;
     watchdog_cycles = cycle + 20000;
     full_setup(FULL, BUSY);
     stream_start(FULL, BUSY);
     exact = 0;
-    younger = 0;
     for (int k = 0; k < TRIALS; k++) begin
       int waiting;
       int count;
@@ -2265,17 +2263,6 @@ module ahs_tb;
       completion = m.credit_edge + 6 + (k / (ENGINES - 1)) % 6;
       complete_at(full_ids[k], completion);
 
-      // an older message of home 1 still in its slot at the completion, granted 3 edges before its offer
-      for (int id = waiting - 1; id >= 0 && id > waiting - 40; id--) begin
-        ahs_tb_message other;
-        other = model.messages[id];
-        if (other.dispatched && other.credit_edge < m.credit_edge && home_of(other.msg, gen_seed, gen_mask) == HOME
-            && (!other.offered || other.offer_edge - 3 > completion)) begin
-          younger++;
-          break;
-        end
-      end
-
       wait_issue_of(waiting, 60);
       if (model.messages[full_ids[k]].completed && model.messages[waiting].offered) begin
         int refill;
@@ -2292,8 +2279,8 @@ module ahs_tb;
       end
       wait_cycles(4);
     end
-    $display("refill offer: %0d of %0d waiting messages were offered %0d cycles after the completion, %0d of them behind an older home %0d message",
-             exact, TRIALS, QUEUE_REFILL, younger, HOME);
+    $display("refill offer: %0d of %0d waiting messages were offered %0d cycles after the completion",
+             exact, TRIALS, QUEUE_REFILL);
     stream_stop("refill offer");
     release_held(1, 4);
     wait_done(6000, "refill offer drain");
