@@ -34,34 +34,50 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after a first placement"
 
+# port budgets of the partition's SDC (constraints/ahs_part_common.sdc)
 [[timing.port]]
-name = ["disp_valid*", "disp_slot*", "disp_msg*", "lkq_valid*", "lkq_line*", "lkq_home*", "lkq_slot*", "bist_start"]
-input_ns = [0.0, 0.45]
+name = ["disp_valid*", "disp_slot*", "disp_msg*", "lkq_valid*", "lkq_line*", "lkq_home*", "lkq_slot*"]
+input_ns = [0.0, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["lkh_*", "rel_in_*"]
-input_ns = [0.0, 0.72]
+name = ["lkh_*"]
+input_ns = [0.0, 0.8]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["rel_in_*"]
+input_ns = [0.0, 0.68]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["mig_out_grant"]
-input_ns = [0.0, 0.77]
+input_ns = [0.0, 0.66]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["mig_in_valid", "mig_in_home*", "mig_in_bank*", "mig_in_entry*", "mig_in_msg*"]
-input_ns = [0.0, 0.82]
+input_ns = [0.0, 0.87]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["mig_out_space*", "core_rst_n", "scan_en", "test_mode", "scan_in*"]
+name = ["mig_out_space*"]
+input_ns = [0.0, 0.4]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["bist_start", "core_rst_n"]
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*"]
 input_ns = [0.0, 0.27]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["issue_ready", "cpl_valid", "cpl_tag*"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.49]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
@@ -69,33 +85,23 @@ name = ["core_clk"]
 driver = "BUFx8_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["issue_valid", "issue_msg*", "issue_tag*", "cpl_ready", "bist_busy", "bist_done", "bist_fail", "evt_cpl_error"]
-output_ns = [0.0, 0.45]
+name = ["issue_valid", "issue_msg*", "issue_tag*", "cpl_ready"]
+output_ns = [0.0, 0.49]
 load_ff = 2.5
 
 [[timing.port]]
-name = ["lkr_*", "rel_out_*"]
-output_ns = [0.0, 0.72]
+name = ["lkr_*"]
+output_ns = [0.0, 0.928]
 load_ff = 2.5
 
 [[timing.port]]
-name = ["mig_out_valid", "mig_out_owner*", "mig_out_bank*", "mig_out_entry*", "mig_out_msg*"]
-output_ns = [0.0, 0.82]
+name = ["rel_out_*", "mig_out_valid", "mig_out_owner*", "mig_out_bank*", "mig_out_entry*", "mig_out_msg*"]
+output_ns = [0.0, 0.948]
 load_ff = 2.5
 
 [[timing.port]]
-name = ["disp_free_*"]
-output_ns = [0.0, 0.4]
-load_ff = 2.5
-
-[[timing.port]]
-name = ["lkq_pop", "lkq_entry_credit*"]
-output_ns = [0.0, 0.47]
-load_ff = 2.5
-
-[[timing.port]]
-name = ["mig_in_credit"]
-output_ns = [0.0, 0.32]
+name = ["disp_free_*", "lkq_pop", "lkq_entry_credit*", "mig_in_credit", "bist_busy", "bist_done", "bist_fail", "evt_cpl_error"]
+output_ns = [0.0, 0.948]
 load_ff = 2.5
 
 [[timing.port]]
