@@ -18,7 +18,7 @@ PART_JSON = designs/ahs_part.json
 PART_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PART_JSON)"))["files"]))')
 PART_SDC = constraints/ahs_part.sdc constraints/ahs_part_common.sdc
 PART_MODE_SDC = constraints/ahs_part_func.sdc constraints/ahs_part_shift.sdc
-PART_HOOKS = $(addprefix flow/ahs_part/,config.mk pins.tcl placement.tcl pdn.tcl pdn_hot_spots.tcl wire_rc.tcl) \
+PART_HOOKS = $(addprefix flow/ahs_part/,config.mk floorplan_after.tcl port_flops.tcl place_skip_io_after.tcl pins.tcl placement.tcl pdn.tcl pdn_hot_spots.tcl wire_rc.tcl) \
   $(addprefix flow/common/,dont_use.tcl pdn_straps.tcl scan_swap.tcl scan_stitch.tcl write_views.tcl)
 
 PART_BUILD = $(BUILD)/ahs_part

@@ -39,7 +39,7 @@ export CORE_AREA = $(PART_MARGIN_X) $(PART_MARGIN_Y) $(shell echo "$(PART_MARGIN
 export DIE_AREA = 0 0 $(shell echo "2 * $(PART_MARGIN_X) + $(PART_CORE_WIDTH)" | bc) $(shell echo "2 * $(PART_MARGIN_Y) + $(PART_CORE_HEIGHT)" | bc)
 export PRE_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/dont_use.tcl
 export FOOTPRINT_TCL = $(PART_FLOW_DIR)/pins.tcl
-export POST_FLOORPLAN_TCL = $(COMMON_FLOW_DIR)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PART_FLOW_DIR)/floorplan_after.tcl
 export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/placement.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
@@ -63,8 +63,11 @@ export MAX_ROUTING_LAYER = M6
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
+# Outputs leave their register's inverter without a port buffer, which took 25 to
+# 30 ps of the 130 ps that a spine output's share leaves.
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_FLOW_DIR)/scan_stitch.tcl
+export BUFFER_PORTS_ARGS = -inputs
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW_DIR)/place_skip_io_after.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW_DIR)/write_views.tcl
 export SCAN_CHAINS = 4
 export SCAN_SYNC_FIRST = *.first*
@@ -107,6 +110,8 @@ export ROUTED_HOLD_MARGIN = 10
 # 15.3 ps worse than the partition alone, against the 1.2 ps that the margin
 # allows inside a partition, so inputs count 15 ps earlier in that repair.
 export PORT_HOLD_ALLOWANCE = 15
+# Hold buffers keep sign-off's 5 ps of setup.
+export ROUTED_HOLD_SETUP_MARGIN = 5
 # The threshold swap that follows keeps 10 ps of setup on the extracted wires,
 # sign-off's 5 ps with room for flat timing at the top.
 export VT_SWAP_SETUP_MARGIN = 10

@@ -116,7 +116,23 @@ report_routed "threshold swap"
 # the swap. Flat timing counts an input's minimum delay from another
 # partition's flop, clocked down another branch of the top's trunk with its own
 # derates, so the input paths are padded for that too (PORT_HOLD_ALLOWANCE).
-set_input_delay {*}$outside -min [expr {-$::env(PORT_HOLD_ALLOWANCE)}] [all_inputs -no_clocks]
+# The crossbar's deliveries and grant come from another partition's request
+# register through the crossbar's multiplexer and both halves of the spine,
+# whose shortest path is far longer than the allowance, and their 198 and
+# 418 ps of setup cannot carry the padding.
+set padded [all_inputs -no_clocks]
+foreach port [get_ports {mig_in_* mig_out_grant}] {
+  set padded [lsearch -all -inline -not -exact $padded $port]
+}
+set_input_delay {*}$outside -min [expr {-$::env(PORT_HOLD_ALLOWANCE)}] $padded
 routed_change hold {
-  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin 0 {*}$::env(ROUTER_HOLD_OPTIONS) -verbose
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_HOLD_SETUP_MARGIN) \
+    {*}$::env(ROUTER_HOLD_OPTIONS) -verbose
+}
+
+# Routing the first round's nets again moves hold by up to 14 ps on some of
+# them, so a second round mends what they took back.
+routed_change hold_again {
+  repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_HOLD_SETUP_MARGIN) \
+    {*}$::env(ROUTER_HOLD_OPTIONS) -verbose
 }
