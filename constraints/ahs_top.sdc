@@ -96,9 +96,9 @@ set_input_delay {*}$scan_outside -min 0 -add_delay [concat $mesh_inputs $engine_
 set_input_delay {*}$scan_outside -min $scan_hold_offset -add_delay $ahb_inputs
 
 # resets
-# Both resets are asserted asynchronously and enter through a two-stage synchronizer in their own
-# domain. The bound keeps the raw reset within one core cycle of both stages, and hold has no meaning
-# for a signal with no clock.
+# Both resets are asynchronous to both clocks and are asserted and released through a two-stage
+# synchronizer in their own domain, so the raw reset reaches the first stage alone. The bound keeps it
+# within one core cycle of that stage, and hold has no meaning for a signal with no clock.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 

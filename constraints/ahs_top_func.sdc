@@ -80,9 +80,9 @@ set_output_delay {*}$core_outside -max 200 $test_outputs
 set_output_delay {*}$core_outside -min 0 $test_outputs
 
 # resets
-# Both resets are asserted asynchronously and enter through a two-stage synchronizer in their own
-# domain. The bound keeps the raw reset within one core cycle of both stages, and hold has no meaning
-# for a signal with no clock.
+# Both resets are asynchronous to both clocks and are asserted and released through a two-stage
+# synchronizer in their own domain, so the raw reset reaches the first stage alone. The bound keeps it
+# within one core cycle of that stage, and hold has no meaning for a signal with no clock.
 set_max_delay -ignore_clock_latency 1111 -from [get_ports {core_rst_n fabric_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fabric_rst_n}]
 

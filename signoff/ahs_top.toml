@@ -47,16 +47,16 @@ reason = "answer held by the core from the edge its acknowledge rises until the 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n"]
-to = ["u_core_reset_sync.first", "u_core_reset_sync.second"]
+to = ["u_core_reset_sync.first"]
 modes = ["func"]
-reason = "asserted asynchronously, released through two stages in the core domain"
+reason = "asynchronous to both clocks, asserted and released through two stages in the core domain, the second sampling the first alone"
 
 [[crossing]]
 scheme = "reset"
 from = ["fabric_rst_n"]
-to = ["u_fabric_reset_sync.first", "u_fabric_reset_sync.second"]
+to = ["u_fabric_reset_sync.first"]
 modes = ["func"]
-reason = "asserted asynchronously, released through two stages in the fabric domain"
+reason = "asynchronous to both clocks, asserted and released through two stages in the fabric domain, the second sampling the first alone"
 
 [[crossing]]
 scheme = "other"
