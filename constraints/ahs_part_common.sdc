@@ -24,6 +24,15 @@ set_load 2.5 [all_outputs]
 # at SS. Minimum delays are 0, so hold at the ports counts from the mean arrival.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival $clock]
+# A flow step with both corners loaded names the corner that it repairs, and
+# takes the register that sign-off takes at that corner. Its timer also reads an
+# output's setup 27 to 37 ps worse than sign-off does, so such a step takes
+# ::port_output_allowance off the outputs' delays (flow/common/port_reference.tcl).
+set output_allowance 0
+if {[info exists ::port_reference_corner]} {
+  set outside [port_reference $clock $::port_reference_corner]
+  set output_allowance $::port_output_allowance
+}
 
 proc ahs_input_delay {delay ports} {
   upvar 1 outside outside
@@ -32,8 +41,8 @@ proc ahs_input_delay {delay ports} {
 }
 
 proc ahs_output_delay {delay ports} {
-  upvar 1 outside outside
-  set_output_delay {*}$outside -max $delay $ports
+  upvar 1 outside outside output_allowance output_allowance
+  set_output_delay {*}$outside -max [expr {$delay - $output_allowance}] $ports
   set_output_delay {*}$outside -min 0 $ports
 }
 

@@ -71,14 +71,14 @@ PART_FINAL = $(PART_RESULTS)/6_final.gds
 
 part-cts: $(PART_CTS)
 
-$(PART_CTS): $(call stamp,part_cts,$(PART_PLACED) $(PART_SDC) $(PART_STAGE) $(addprefix flow/ahs_part/,cts_before.tcl cts_after.tcl) flow/common/regions_off.tcl flow/common/scan_restitch.tcl,$(PART_FLOW_ARGS))
+$(PART_CTS): $(call stamp,part_cts,$(PART_PLACED) $(PART_SDC) $(PART_STAGE) $(addprefix flow/ahs_part/,cts_before.tcl cts_after.tcl) flow/common/regions_off.tcl flow/common/scan_restitch.tcl flow/common/port_reference.tcl,$(PART_FLOW_ARGS))
 	@echo clock tree of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-cts > $(PART_BUILD)/cts.log 2>&1 || (tail -30 $(PART_BUILD)/cts.log; exit 1)
 	@grep "FLW-091\|FLW-0997\|^worst slack\|Latency\|Skew" $(PART_BUILD)/cts.log || true
 
 part-route: $(PART_ROUTED)
 
-$(PART_ROUTED): $(call stamp,part_route,$(PART_CTS) $(PART_STAGE) flow/ahs_part/hold_after_route.tcl flow/common/vt_swap.tcl,$(PART_FLOW_ARGS))
+$(PART_ROUTED): $(call stamp,part_route,$(PART_CTS) $(PART_STAGE) flow/ahs_part/hold_after_route.tcl flow/common/vt_swap.tcl flow/common/port_reference.tcl,$(PART_FLOW_ARGS))
 	@echo routing of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-route > $(PART_BUILD)/route.log 2>&1 || (tail -30 $(PART_BUILD)/route.log; exit 1)
 

@@ -112,6 +112,10 @@ export ROUTED_HOLD_MARGIN = 10
 export PORT_HOLD_ALLOWANCE = 15
 # Hold buffers keep sign-off's 5 ps of setup.
 export ROUTED_HOLD_SETUP_MARGIN = 5
+# The flow's timer reads the outputs' setup 26.9 to 37.3 ps worse than sign-off
+# on the same layout, so its steps after the tree count the outputs' delays
+# 26 ps shorter, the least of those (flow/common/port_reference.tcl).
+export PORT_OUTPUT_ALLOWANCE = 26
 # The threshold swap that follows keeps 10 ps of setup on the extracted wires,
 # sign-off's 5 ps with room for flat timing at the top.
 export VT_SWAP_SETUP_MARGIN = 10

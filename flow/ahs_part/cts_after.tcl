@@ -55,8 +55,11 @@ source $::env(SCAN_RESTITCH_TCL)
 
 # timing repair against the built tree
 # The port budgets count from the tree's mean arrival, so the constraints are
-# read again now that the tree exists.
+# read again now that the tree exists, at the slow corner that setup repair
+# works on.
 set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] .. common port_reference.tcl]
+set ::port_reference_corner slow
 source $::env(PART_FLOW_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement

@@ -5,6 +5,8 @@
 # threshold voltages, and hold is then repaired with the margin that sign-off
 # and flat timing need (runs/partition_hold.rst).
 set ::clock_tree_built 1
+source [file join [file dirname [file normalize [info script]]] .. common port_reference.tcl]
+set ::port_reference_corner slow
 source $::env(PART_FLOW_SDC)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
@@ -106,16 +108,64 @@ proc routed_change {label change} {
 }
 
 routed_parasitics 5_2_route_extracted
+
+# The mean clock arrival is measured again on the extracted wires, for the
+# register that the port budgets count from.
+source $::env(PART_FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_routed "routed"
 
 # threshold voltages, which keep their layout
+# The flow's timer reads the outputs 27 to 37 ps off sign-off, so the cells
+# from each output back to its register keep their flavour, and the outputs
+# are not judged in the swap.
+proc output_path_cells {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    # the timer's names carry no escapes
+    lappend found [string map {\\ {}} [$inst getName]]
+    set master [[$inst getMaster] getName]
+    if {$depth > 0 && [regexp {^(INV|BUF|HB)} $master]} {
+      set input [[$inst findITerm A] getNet]
+      if {$input ne "NULL"} {
+        lappend found {*}[output_path_cells $input [expr {$depth - 1}]]
+      }
+    }
+  }
+  return $found
+}
+set ::vt_kept {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    foreach name [output_path_cells [$bterm getNet] 4] {
+      dict set ::vt_kept $name 1
+    }
+  }
+}
+set output_allowance_kept $::port_output_allowance
+set ::port_output_allowance 1000
+source $::env(PART_FLOW_SDC)
+set_propagated_clock [all_clocks]
+utl::info FLW 931 "[dict size $::vt_kept] cells of the output paths keep their flavour"
 source [file join [file dirname [info script]] .. common vt_swap.tcl]
+set ::port_output_allowance $output_allowance_kept
+source $::env(PART_FLOW_SDC)
+set_propagated_clock [all_clocks]
 report_routed "threshold swap"
 
 # Higher thresholds lengthen the flops' hold times, so hold is repaired after
 # the swap. Flat timing counts an input's minimum delay from another
 # partition's flop, clocked down another branch of the top's trunk with its own
 # derates, so the input paths are padded for that too (PORT_HOLD_ALLOWANCE).
+# Hold is judged at the fast corner, whose port budgets count from another
+# register than the slow corner's.
+set ::port_reference_corner fast
+source $::env(PART_FLOW_SDC)
+set_propagated_clock [all_clocks]
 # The crossbar's deliveries and grant come from another partition's request
 # register through the crossbar's multiplexer and both halves of the spine,
 # whose shortest path is far longer than the allowance, and their 198 and

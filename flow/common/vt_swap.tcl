@@ -22,7 +22,7 @@ proc vt_candidates {margin} {
     set name [get_full_name $inst]
     set master [get_property $inst ref_name]
     if {[vt_next $master] eq {} || [string match clkbuf* $name] || [string match ICG* $master]
-        || [string match sram_clock* $name]} {
+        || [string match sram_clock* $name] || [dict exists $::vt_kept $name]} {
       continue
     }
     set slack {}
@@ -58,6 +58,10 @@ proc vt_try {batch margin} {
   return [expr {[vt_try [lrange $batch 0 [expr {$half - 1}]] $margin] + [vt_try [lrange $batch $half end] $margin]}]
 }
 
+# Cells named in ::vt_kept keep their flavour as well.
+if {![info exists ::vt_kept]} {
+  set ::vt_kept {}
+}
 set ::vt_smallest_batch 16
 set margin $::env(VT_SWAP_SETUP_MARGIN)
 foreach step {1 2} {
