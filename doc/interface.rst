@@ -357,12 +357,14 @@ a sequence of single transfers.
        ERROR
    * - read of STATUS or a counter, write of CONTROL, read of CONTROL
      - wait states until the core answers, then OKAY. The answer comes
-       within 32 ``fabric_clk`` cycles while the core is out of reset and has
+       after at most 32 wait states while the core is out of reset and has
        its image.
 
 An ERROR response takes two cycles, the first with ``ahb_hreadyout`` low and
 the second with it high, and ``ahb_hresp`` high in both. A transfer that
-ends in ERROR changes nothing.
+ends in ERROR changes nothing. Apart from the ENABLE data check, a transfer
+that waits for the reload after a fabric reset and an access already waiting
+at a core reset, the response starts with no wait state.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +588,7 @@ waiting, and only the latest is applied. A seed and an enable written one
 after the other may therefore be applied as one image or as two.
 
 While dispatch is stopped, each mesh channel still accepts messages up to its
-credits and returns no credits. A drain ends only when the engines have
+credits and returns no credits other than the initial credits still owed. A drain ends only when the engines have
 completed every message issued to them. To find that the block is empty,
 software can write SEED with its current value and wait for STATUS[0] to
 fall.
@@ -673,13 +675,18 @@ Shared addresses and resources
        order.
    * - several homes want the last free entry of one owner's queue
      - the owner's round-robin grants one home per cycle, starting after the
-       home it granted last
+       home it granted last. Every home with a message waiting for that owner
+       takes part at each freed entry, whatever its other messages wait for,
+       so at most seven other homes are granted before it. A home that waits
+       for two owners whose entries free in the same cycle offers its older
+       message first.
    * - a message for an engine that holds 128 messages, counting those in
        its queue and those issued and not yet completed
      - the message waits in its home's staging slot, and messages for other
        engines pass it. With 127 held it enters the queue at once. The first
        completion taken from that engine frees one entry, and the message is
        then offered with the freed tag, 7 cycles after the completion's edge
+       (the issue register loads then, as in section Latency and throughput)
        when no other message waits for that engine.
    * - completion whose tag is not in service (never issued, issued but not
        yet taken, taken at the same edge, or already completed)
@@ -719,7 +726,9 @@ Resets
 A reset of one domain leaves the other running, and the domain that was not
 reset is the source of the register image. No port takes a transfer while the
 logic behind it is in reset. Both resets may be asserted at any time and are
-released through a synchronizer in their own domain. The clock of a domain
+asserted and released through a two-stage synchronizer in their own domain,
+so a reset reaches the domain's registers at the second edge that samples
+it. The clock of a domain
 must run while its reset is asserted.
 
 .. list-table::
@@ -731,13 +740,16 @@ must run while its reset is asserted.
      - fabric reset alone
    * - during the reset
      - tables, queues, slots, buffers, credits, counters, STATUS and the
-       core's image copies are cleared. No credit pulses, ``issue_valid`` and
-       ``cpl_ready`` low. Every message in the block is lost. AHB accesses to
+       core's image copies are cleared. Counting ``core_clk`` edges from the
+       first at which the synchronizer takes the reset, no credit pulses from
+       the 3rd edge, ``issue_valid`` low from the 5th and ``cpl_ready`` low
+       from the 6th. Every message in the block is lost. AHB accesses to
        SEED and ENABLE are served. Accesses to core registers end in ERROR,
        and so does one waiting at the assertion, unless the core answered it
        before its reset took effect. It then ends OKAY with the value from
        before the reset.
      - the fabric's copies of SEED and ENABLE return to their reset values.
+       From the 4th ``fabric_clk`` edge, counted in the same way,
        ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY, and no transfer is
        taken. Core traffic goes on. A SEED or ENABLE write that overlaps the
        reset may take effect or not. SEED and ENABLE then read the old or
@@ -745,7 +757,11 @@ must run while its reset is asserted.
    * - after the release
      - the core fetches the image from the fabric and applies it, then
        returns 8 credits per channel, one per cycle. ``cpl_ready`` rises
-       within 8 core cycles of the release.
+       within 8 core cycles of the release. When the reset cut the crossing
+       of an image, the core applies that image first, and a later image
+       follows with a drain of its own. A core released while the fabric is
+       in reset fetches the image after the fabric's release and returns no
+       credits until then.
      - the fabric reloads SEED and ENABLE from the core's latest image. If the
        core is in reset or not ready, the fabric keeps its reset values and
        the core fetches them after its own reset.
@@ -807,10 +823,16 @@ Latency and throughput
 
 The sustained rate holds when the two lines of every cycle fall in different
 banks, when no home, owner or bank receives more than one message per cycle
-on average, when the engines complete each message within the service time
+on average over its credit loop, when the engines complete each message within the service time
 that the table entries and queues cover (see *Donnerel-AHS specification*,
 section Credits and buffer depths) and when the
 mesh stop spends each credit within the 6 cycles given in section Mesh
-channels. The virus run
+channels. A home's 16 staging slots take both messages of at most 8 cycles
+in a row before the first slot returns, 9 cycles after its dispatch, and a
+bank's 8 FIFO places take both lookups of at most 4 cycles in a row before
+the first place returns after 5 (*Donnerel-AHS specification*, section Credits
+and buffer depths). A longer run into one home or bank holds back a channel
+and lowers the rate. An owner takes at most one message per cycle from the
+crossbar. The virus run
 meets these conditions with every message migrating to an owner other than
 its home. The random runs report their rate against no limit.
