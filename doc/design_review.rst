@@ -8,8 +8,10 @@ was changed as stated. Findings DR-1 to DR-16 come from that review, and
 DR-17 to DR-21 from a second reading of the plan against the requirements. D-1
 to D-6 are faults that the project found itself, recorded in the same form: D-1
 to D-4 while fixing the microarchitecture, D-5 in the placed timing of the
-first layout, D-6 in the pipeline model and D-7 while checking an open
-question of the review below against the RTL. DR-22 to DR-26 come from an
+first layout, D-6 in the pipeline model, D-7 while checking an open
+question of the review below against the RTL, and D-8 and D-9 after release
+1.1, in directed cases of the migration crossbar and in the reset
+synchronizer's RTL. DR-22 to DR-26 come from an
 independent review of the two changes made after the first layout, the spine
 register stage of D-5 and the partitions' clock trunk. It read the
 requirements and the specification's sections on the operation, the pipeline,
@@ -170,9 +172,10 @@ robustness.
        absent each time the owner's round-robin pointer reaches it, so its
        message waits without bound.
      - serious
-     - one request per home per cycle, held until granted while its owner
-       has space (a wait of seven cycles at most). Only an owner without
-       space makes the home pick another slot.
+     - one request per home per cycle, held while its owner has space (a
+       wait of seven cycles at most). Only an owner without space, or the
+       returned space of another owner (D-8), makes the home pick another
+       slot.
      - full, hotbank
    * - D-3
      - With the ready order taken from arrival, a ready message waits behind
@@ -270,10 +273,10 @@ robustness.
      - serious
      - the specification states that the shares are targets for each
        level's own closure and that the whole path is held by the top's
-       sign-off through the partitions' views and by flat timing. The final
-       layouts pass flat timing at SS with a worst slack of +26.4 ps. The
-       shares were not cut, which would have needed both levels laid out
-       again.
+       sign-off through the partitions' views and by flat timing. The
+       partition's SDC and sign-off configuration hold its shares as port
+       delays, all but the crossbar's deliveries, which keep 208 ps against
+       198 (section Timing budgets). The shares were not cut.
      - flat timing (fails on the late path of ``flat_heavy_wire``), the top's
        sign-off slack
    * - DR-23
@@ -338,3 +341,33 @@ robustness.
        registers, with the corrected bounds
      - virus (engines serve within 64 cycles, inside both bounds). No run
        sits at a bound.
+   * - D-8
+     - A home held its losing request at one owner until it was granted, and
+       each owner ranked only the homes requesting it. Engine 6 full, five
+       messages for it waiting in every home, and a stream for engine 2 from
+       homes 7 and 0 to 5: each time engine 6 freed an entry, homes 1 and 2
+       held losing requests for engine 2, so the 30 entries freed during the
+       stream went to the other six homes. A message alone for engine 6 was
+       offered 8 cycles after the completion's edge, not 7, whenever its home
+       held a losing request in that cycle.
+     - serious
+     - a home gives up its held request for its oldest ready slot whose
+       owner's space has just risen, so every home that waits for a full
+       owner is in that owner's round-robin at each freed entry
+       (*Donnerel-AHS specification*, section Partition)
+     - full (rounds of eight grants at a full owner under a stream elsewhere,
+       and the 7-cycle offer for 40 completions)
+   * - D-9
+     - The reset synchronizer's second stage took the raw reset on
+       assertion (``second <= first & raw``), so a reset that fell inside
+       that flop's setup window could leave it metastable with only the reset
+       tree's slack to settle. The top's registers and the eight partitions'
+       reset registers could then take the reset one edge apart, and the
+       core's held answer to the fabric could load once more after its
+       acknowledge was reset.
+     - serious
+     - both stages sample in turn on assertion as on release, so the reset
+       tree is driven from a flop whose input is the first stage alone. The
+       assertion takes one more edge (*Donnerel-AHS interface*, section
+       Resets).
+     - crossings (the reset entries' reasons), core_reset and fabric_reset

@@ -257,8 +257,9 @@ Resets and test mode
 ====================
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any
-time. The block synchronizes each release in its own domain, and the clock of
-a domain must run while its reset is asserted. The outcome of each reset alone,
+time. The block synchronizes each reset in its own domain through two
+stages, on assertion as on release, and the clock of a domain must run while
+its reset is asserted. The outcome of each reset alone,
 and how long each must be held, are given in *Donnerel-AHS interface*, section
 Resets. The engines and the mesh stop of the channel must take the same core
 reset as the block, asserted together with it, because a core reset clears
@@ -426,7 +427,7 @@ Changes since the freeze
 ========================
 
 The RTL is frozen at commit b233ca0, and ``rtl/`` changed since only in
-release 1.1, listed below. What
+releases 1.1 and 1.2, listed below. What
 changed from then to release 1.0 is the layout, its constraints, the bench and
 the hand-off:
 
@@ -501,3 +502,19 @@ sign-off does not need them. For integration it changes:
   the pins and the bump grid of the top.
 * Virus power, drop and timing figures are those of the release 1.1 run
   (``runs/release_1_1.rst``).
+
+Release 1.2 mends two faults of the RTL and closes the partition to the
+specification's spine shares. For integration it changes:
+
+* RTL: a home gives up a losing crossbar request for a ready slot whose
+  owner's space has just come back, so every home with a message waiting for
+  a full engine takes part in that engine's round-robin at each freed entry
+  (D-8 of *Donnerel-AHS design review*, ``runs/full_owner_rotation.rst``).
+  Ports, registers and the rate and latency figures are unchanged.
+* RTL: each reset synchronizer takes the assertion through both stages, so
+  a reset reaches its domain one edge later than before. The counts at the
+  ports are in *Donnerel-AHS interface*, section Resets (D-9).
+* The partition's SDC and sign-off configuration state its spine shares as
+  port delays (``runs/partition_port_shares.rst``). Its timing views,
+  netlist, SPEF and GDS are new, and its outputs have no port buffers, except
+  the scan outputs.

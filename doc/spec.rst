@@ -333,11 +333,24 @@ Partition
 A home offers one crossbar request per cycle. It picks the oldest ready slot
 whose owner has queue space, older meaning earlier ready and, within a cycle,
 lower bank. A request that loses arbitration is held unchanged while its owner
-has space, which bounds its wait to seven cycles under the round-robin. Only an
-owner without space makes the home choose another slot (decision D-2). A home
-that withdrew a losing request could be absent each time the pointer reached
-it and wait without bound. Same-line messages reach a home from one bank, one
-per cycle, so the age order keeps their lookup order through the home.
+has space, which bounds its wait to seven cycles under the round-robin
+(decision D-2). A home that withdrew a losing request could be absent each time
+the pointer reached it and wait without bound. Same-line messages reach a home
+from one bank, one per cycle, so the age order keeps their lookup order
+through the home.
+
+The home gives up a held request in two cases only: its owner has no space, or
+the space bit of another owner rises while the home holds a ready slot for
+that owner. In the second case the home requests the oldest such slot, so
+every home that waits for a full owner is in that owner's round-robin in the
+cycle after each of its entries frees, and at most seven other homes take an
+entry of that owner before it does. A message alone at a full owner is
+offered 7 cycles after the completion's edge. When the space of two owners
+that a home waits for rises in the same cycle, the home requests the older
+slot. A held request that gives way loses the cycles that its home spends on
+the returned owner, on top of its seven (decision D-8). A home that kept
+its request whatever happened elsewhere would be absent from every full
+owner's round-robin for as long as that request lost.
 
 The queue appends a new entry behind the tail of its line, found by comparing
 the table tag of every valid tail. Ready entries join a ready list of 128
@@ -376,7 +389,9 @@ through ``ahs_sram_128x64``, ``ahs_clock_gate``, ``ahs_clock_mux``,
 ``ahs_sync`` and ``ahs_reset_sync``. ``ahs_clock_gate`` holds its gate open
 while its domain's reset is asserted, so every gated register sees its
 synchronous reset, and takes ``scan_en`` as test enable. ``ahs_reset_sync``
-leaves reset through two flops and is bypassed when ``test_mode`` is high.
+enters and leaves reset through two flops, so that a metastable first stage
+has a whole cycle to settle (decision D-9), and is bypassed when ``test_mode``
+is high.
 
 
 Ordering and shared resources
@@ -1009,9 +1024,14 @@ the period, or 30 ps, of the mean.
 
 Every spine path runs from a register to a register and is shared out between
 the partition and the top as below. Shares are in ps of the 1,078 ps that the
-1,111 ps cycle leaves after the setup uncertainty. The partition's SDC states
-its own share as input or output delay. Engine ports get the top's 450 ps plus
-40 ps for the strip buffer and the wire.
+1,111 ps cycle leaves after the setup uncertainty. The partition's SDC and its
+sign-off configuration state its own share as input or output delay, 1,078 ps
+less the share, with one exception: the crossbar's deliveries into the owner
+keep 208 ps (an input delay of 870 ps) against their share of 198 ps, the
+least that the layout meets with sign-off's 5 ps, because the hold repair of
+those inputs and the 5% OCV between the reference register and the input
+registers' branch take the rest (``runs/partition_port_shares.rst``). Engine
+ports get the top's 450 ps plus 40 ps for the strip buffer and the wire.
 
 .. list-table::
    :header-rows: 1
@@ -1041,7 +1061,7 @@ its own share as input or output delay. Engine ports get the top's 450 ps plus
      - ``mig_out_*``, ``mig_in_*``
      - 130
      - 750
-     - 198
+     - 198 (208 met)
    * - space hint
      - ``mig_out_space``
      - top register
@@ -1272,4 +1292,8 @@ from a report, a review or a failing test, given in its commit and in a record
 under ``runs/``. Release 1.1 made one such change: the wait queue clocks its
 per-line chains and ready places through a clock gate for each group of eight
 entries, since the virus run's power breakdown found them clocked in every
-cycle and changed in 0.11% of cycles (``runs/queue_clock_gates.rst``).
+cycle and changed in 0.11% of cycles (``runs/queue_clock_gates.rst``). Release
+1.2 made two, each for a fault that a directed case or the RTL showed: a home
+gives up a losing crossbar request for a slot whose owner's space has just
+come back (D-8), and the reset synchronizer's second stage samples the first
+alone (D-9, ``runs/full_owner_rotation.rst``).
