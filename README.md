@@ -14,9 +14,60 @@ one per engine, each with a 24-entry table bank, 16 staging slots and a
 
 ![routed top](runs/ahs_top_layout.png)
 
-The picture is the routed top of release 1.1: eight partitions in two rows of
+The picture is the routed top of release 1.2: eight partitions in two rows of
 four along the spine, which holds the top's own cells and wires
-([runs/release_1_1.rst](runs/release_1_1.rst)).
+([runs/release_1_2.rst](runs/release_1_2.rst)).
+
+## Release 1.2
+
+Release 1.2 is the design of commit 158d4b7. It mends two faults of the RTL and
+closes the partition to the spine shares of the specification, and both
+levels are laid out again on the same outline, pins and partition LEF.
+`SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part ahs_top" make signoff` on a clean
+checkout of that commit, with an empty `HOME`, a fresh build folder and the
+locked limits beside the checkout, ended after 133 minutes with SIGNOFF PASS
+at both levels and all 11 of its steps passing
+([runs/release_1_2.rst](runs/release_1_2.rst)). The figures below come from
+that run. `signoff run --release` then passed for the partition on the same build,
+with 29 checks passing; the top's `--release` run was not made for this
+release.
+
+What changed since release 1.1:
+
+- A home gives up a losing crossbar request when the space of another owner
+  for which it holds a ready message comes back, so every home that waits for
+  a full engine takes part in that engine's round-robin at each freed entry.
+  Before, a home whose request kept losing at one engine got none of a full
+  engine's entries for as long as that lasted, and a message alone at a full
+  engine could be offered 8 cycles after the completion instead of 7 (D-8).
+  The full run holds both cases, and both fail on the RTL of release 1.1
+  ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)).
+- The reset synchronizers take the assertion through both stages, as the
+  release, so the domain's reset tree is never driven by a flop that sampled
+  the raw reset (D-9). A reset reaches its domain one edge later, the
+  interface gives the counts at the ports, and the crossing entries give that
+  reason.
+- The partition's SDC and sign-off configuration state its spine shares as
+  port delays, derived from the floorplan, where they had left the partition
+  up to 628 ps more on some paths. All shares are met but the crossbar's
+  deliveries into the owner, which keep 208 ps against 198 (an input delay of
+  870 ps against 880). To meet them, the partition's port flops are SLVT,
+  outputs have no port buffer, the routed hold repair keeps the crossbar's
+  inputs out of its 15 ps allowance, and the flow counts the port budgets as
+  sign-off does ([runs/partition_port_shares.rst](runs/partition_port_shares.rst)).
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| virus power, partition and top (`power_mw`) | 19.98 mW, 178.0 mW | 20.27 mW, 180.4 mW |
+| setup and hold, partition sign-off | +17.6 ps, +7.5 ps | +8.5 ps, +8.3 ps |
+| setup and hold, top sign-off | +21.2 ps, +15.1 ps | +25.0 ps, +13.6 ps |
+| flat setup at SS, flat hold at FF (func, shift) | +6.9 ps, +10.1 ps, +9.9 ps | +8.0 ps, +10.1 ps, +10.1 ps |
+| static drop at 1.25 times the virus power, partition and top | 0.169%, 1.657% | 0.169%, 1.681% |
+| cells in the layout, partition and top | 34,646, 32,580 | 35,357, 33,116 |
+| SLVT share, partition, top, block | 1.2%, 5.1%, 1.6% | 3.6%, 1.6%, 3.4% |
+| partition utilization, routed | 55.3% | 56.2% |
+| sustained rate, queue latency | 200 per 100 cycles, 8 cycles | the same |
+| die area, partition and top | 11,678 um2, 134,779 um2 | the same |
 
 ## Release 1.1
 
@@ -123,8 +174,8 @@ on its own clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Targets
 
-The figures of this table come from the release 1.1 run of commit 21fe365
-([runs/release_1_1.rst](runs/release_1_1.rst)); the flat-timing and layout
+The figures of this table come from the release 1.2 run of commit 158d4b7
+([runs/release_1_2.rst](runs/release_1_2.rst)); the flat-timing and layout
 rows come from its own steps.
 
 | target | specification | measured | run |
@@ -205,36 +256,43 @@ both levels' whole sign-off runs; the hand-off views (`make handoff`,
 core_reset order check, fixed at its cause and passing seeds 1 to 400 in both
 simulators ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)).
 
-Both levels are signed off: the release 1.1 run above ended with SIGNOFF
+Both levels are signed off: the release 1.2 run above ended with SIGNOFF
 PASS at each level and every one of the project's own checks passing, with
 the two missed cell targets reported as open by the layout check
-([runs/release_1_1.rst](runs/release_1_1.rst)), and `signoff run
---release` then passed on the same build at both levels. `bash .ci/run`
-on a clean clone of commit 21fe365 passed its 12 steps in 18 minutes.
-Releases 1.0.1 and 1.0 and their landing checks are in
+([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff run --release`
+passed for the partition on the same build; the top's was not run. `bash
+.ci/run` passed its 12 steps on a clean clone of commit 07856ab in 23 minutes
+and is run again on the final commit. Earlier releases and their landing
+checks are in [runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0_1.rst](runs/release_1_0_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst) and
 [runs/landing_check.rst](runs/landing_check.rst).
 
 Open, each with its cause in the named record:
 
-- Cells of release 1.1. The partition holds 34,646 cells against the target
-  of 34,300 and the top 32,580 against 30,500. Both stand in `tb/pending`
-  ([runs/partition_hold.rst](runs/partition_hold.rst),
-  [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst),
-  [runs/ahs_top_mesh_input_hold.rst](runs/ahs_top_mesh_input_hold.rst)).
+- Cells of release 1.2. The partition holds 35,357 cells against the target
+  of 34,300 and the top 33,116 against 30,500. Both stand in `tb/pending`
+  ([runs/partition_port_shares.rst](runs/partition_port_shares.rst),
+  [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst)).
+- The crossbar's deliveries into the owner keep 208 ps of the partition
+  (input delay 870 ps) against their share of 198 ps; at 880 ps the layout of
+  the release misses setup by 1.5 ps
+  ([runs/partition_port_shares.rst](runs/partition_port_shares.rst)).
+- The flow's timer reads the partition's outputs 26.9 to 37.3 ps worse than
+  sign-off on the same layout; the flow counts them 26 ps shorter, and the
+  cause inside the two timers was not traced.
+- The top's `signoff run --release` was not run on the release 1.2 build.
+- The crossbar cases of the full run use engines 6 and 2 and home 1 at seed 1
+  only, and the reset counts of the interface come from resets that fall just
+  after a rising edge ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)).
 - The partition's routed hold repair runs in the routing session, where the
   flow's list of cells kept out is not applied, so the 706 hold buffers that it adds are
   the kit's HB delay cells (HB1xp67 to HB4xp67), which the flow's list
   (`*xp*_ASAP7*`) keeps out elsewhere. Sign-off's routing, LVS, electrical
   and timing checks passed with them and the drc windows drawn found
   nothing; the list is not yet applied there ([runs/release_1_1.rst](runs/release_1_1.rst)).
-- Flat setup at SS is +6.9 ps, on the mesh inputs into `u_mesh_receive0`,
-  against +26.4 ps in release 1.0.1, and the core port registers lie up to
-  49.6 ps from their mean at SS against a bound of 55.6 ps: the mesh input
-  registers' clock now leads, and the partitions' new views moved the
-  reference of the mesh inputs ([runs/release_1_1.rst](runs/release_1_1.rst)).
-- DRC coverage of the release 1.1 layouts. The drc check draws 274 of the
+- DRC coverage. On the release 1.2 layouts each level's drc drew its first
+  seed's windows only. For release 1.1 the drc check drew 274 of the
   top's 1,368 windows and 36 of the partition's 126 in each run. Two draws
   of the top have drawn 417, 243 of the spine's 342 and 23 of the engine
   strips' 114, and one seed the partition's 36, all passing; the other 951
@@ -255,9 +313,9 @@ Open, each with its cause in the named record:
   power and drop through the SRAMs are estimates.
 - The port shares of the specification's timing budgets leave the
   inter-level OCV, about 40 ps, to the top's sign-off and to flat timing,
-  which both pass; the shares themselves were not cut (DR-22,
-  [doc/design_review.rst](doc/design_review.rst)). The partition's routed
-  hold repair counts its inputs 15 ps earlier for the same reason.
+  which both pass (DR-22, [doc/design_review.rst](doc/design_review.rst)).
+- Mutant numbers moved with the RTL: the partition's survivors are now 27,
+  30, 90 and 108, at the three places of the former 23, 27 and 90.
 - The sign-off command reads one list of open items, `tb/pending`, which
   stands beside the testbench that the lock compares and holds the two cell
   targets.
@@ -266,9 +324,12 @@ Open, each with its cause in the named record:
 
 The RTL is frozen at commit b233ca0. A later change to `rtl/` needs a
 reason from a report, a review or a failing test, written in its commit and in
-`runs/`. The one change since is the wait queue's clock gates of release 1.1
+`runs/`. The changes since are the wait queue's clock gates of release 1.1
 (commit 792f625), whose reason is the power breakdown
-([runs/queue_clock_gates.rst](runs/queue_clock_gates.rst)).
+([runs/queue_clock_gates.rst](runs/queue_clock_gates.rst)), and the two
+fault repairs of release 1.2, the home's request choice (commit a96ad90) and
+the reset synchronizer (commit 5b1c3f0), whose reasons are the failing cases
+and the RTL ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)).
 
 ## Building and testing
 
