@@ -1147,9 +1147,9 @@ kept as that figure counts them. With 2.0 mW for each SRAM a partition draws
 figures that include the SRAMs rest on a typical-only model and are
 estimates.
 
-In release 1.1 the virus run draws 19.98 mW in each partition and 178.0 mW
-in the block as the sign-off power counts them, against 24.49 and 214.7 mW in
-release 1.0.1. Nearly half of a partition's power was its clock network, and
+In release 1.2 the virus run draws 20.27 mW in each partition and 180.4 mW
+in the block as the sign-off power counts them, against 19.98 and 178.0 mW in
+release 1.1 and 24.49 and 214.7 mW in release 1.0.1. Nearly half of a partition's power was its clock network, and
 the queue's per-line chains were clocked in every cycle, so the queue now
 gates them by groups of eight entries (``runs/queue_clock_gates.rst``).
 
