@@ -138,3 +138,43 @@ The clean ``make signoff`` of commit 158d4b7 (``runs/release_1_2.rst``)
 repeated run 10: sign-off setup +8.5 ps on ``mig_in_msg[8]``, hold +8.3 ps,
 1,276 SLVT cells of 35,357 (3.6%) and 20.27 mW of virus power against
 19.98 mW in release 1.1.
+
+The outputs' offset
+-------------------
+
+The layout of run 10 was timed once more at SS in the func mode with the
+libraries, parasitics and effective constraints of its sign-off run (the
+``effective.sdc`` that the run's timing check wrote), read by the flow's timer
+and by OpenROAD 26Q2. OpenROAD gave the sign-off run's worst setup slack to
+the femtosecond (+8.521 ps on ``mig_in_msg[8]``); the flow's timer gave
+-17.0 ps on ``mig_out_msg[79]``. Every figure below is from those two
+sessions, in ps.
+
+The reference register of every port at SS is
+``u_queue.rel_out_entry[0]$_DFFE_PP_``. Its clock pin is reached 252.0 ps
+after the clock edge on the early path and 290.4 to 290.5 ps after it on the late
+path; 8.6 ps of that spread lie on the clock path that it shares with the
+port registers (clock reconvergence). The path to ``mig_out_msg[66]``, whose
+launch and data parts are equal in both timers to 0.1 ps (arrival 403.1 ps):
+
+=====================================  ==================  ==================
+check of ``mig_out_msg[66]``           flow's timer        sign-off's timer
+=====================================  ==================  ==================
+setup: reference taken at              early, 251.9        late, 290.5
+setup: reconvergence credit            +8.6                0
+setup: slack                           -12.6               +17.3
+hold: reference taken at               late, 290.4         early, 252.0
+hold: reconvergence credit             -8.6                0
+hold: slack                            +51.6               +81.5
+=====================================  ==================  ==================
+
+The flow's timer times an output against the reference register as against
+a capturing register, early for setup and late for hold with the
+reconvergence credit; sign-off's takes the register's late arrival for setup
+and its early one for hold, without credit. On this register the flow reads
+every output 30.0 ps worse for setup and 29.8 ps worse for hold. The inputs
+are counted alike by both (``mig_in_msg[8]`` to ``u_queue.in_msg[8]``: the
+late 290.4 ps for setup, the early 252.0 ps for hold, slack +8.5 ps and
++66.4 ps in both). The 26.9 to 37.3 ps of run 7 are this spread, less the
+credit, at its own reference register. The flow still counts a fixed 26 ps,
+not the spread that each step could read at its reference register.

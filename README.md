@@ -278,9 +278,14 @@ Open, each with its cause in the named record:
   (input delay 870 ps) against their share of 198 ps; at 880 ps the layout of
   the release misses setup by 1.5 ps
   ([runs/partition_port_shares.rst](runs/partition_port_shares.rst)).
-- The flow's timer reads the partition's outputs 26.9 to 37.3 ps worse than
-  sign-off on the same layout; the flow counts them 26 ps shorter, and the
-  cause inside the two timers was not traced.
+- The flow's timer reads the partition's outputs about 30 ps worse than
+  sign-off on the same layout, for setup and for hold: it takes the reference
+  register's early clock arrival for an output's setup check and its late one
+  for hold, with the reconvergence credit, where sign-off takes the late one
+  for setup and the early one for hold (`scripts/port_offset.tcl`,
+  [runs/partition_port_shares.rst](runs/partition_port_shares.rst)). The
+  flow counts outputs a fixed 26 ps shorter, not that spread as each step
+  could read it at its reference register.
 - The top's `signoff run --release` was not run on the release 1.2 build.
 - The crossbar cases of the full run use engines 6 and 2 and home 1 at seed 1
   only, and the reset counts of the interface come from resets that fall just
