@@ -113,20 +113,21 @@ sign-off, and flat, from the final netlists and parasitics of both levels, in
 =====  ======  ============  ===========
 mode   corner  setup (ps)    hold (ps)
 =====  ======  ============  ===========
-func   SS      +26.4         +40.3
-func   FF      +209.0        +13.4
-shift  SS      +5,238.3      +40.3
-shift  FF      +6,064.4      +10.5
+func   SS      +8.0          +27.3
+func   FF      +202.9        +10.1
+shift  SS      +4,991.8      +27.3
+shift  FF      +5,981.8      +10.1
 =====  ======  ============  ===========
 
-These are the figures of the release 1.0 run (``runs/release_1_0.rst``). The
-top's sign-off with the partitions by their views gave +42.7 ps setup at SS,
-on ``mesh1_msg[51]`` into its input register, and +8.8 ps hold at FF, in the
-shift mode from a fabric register to a core register. A chip that times the block
+These are the figures of the release 1.2 run (``runs/release_1_2.rst``). The
+top's sign-off with the partitions by their views gave +25.0 ps setup at SS,
+on ``mesh1_msg[57]`` into its input register, and +13.6 ps hold at FF, in the
+shift mode from a core register to the first stage of the AHB-Lite side's
+synchronizer. A chip that times the block
 by the top's Liberty views sees the paths from and to the block's ports, with
 the partitions by their own views. The inner paths are covered by flat timing
-and by the two levels' sign-off runs (the partition's gave +22.3 ps setup and
-+13.8 ps hold, ``runs/ahs_part_signoff.rst``).
+and by the two levels' sign-off runs (the partition's gave +8.5 ps setup and
++8.3 ps hold in the same run).
 
 
 Placement and pins
@@ -367,17 +368,17 @@ belongs to the chip's own budget.
 ============  ==========  ================  ================  ========================
 level         power       VDD               VSS               worst rail, 1.25 times
 ============  ==========  ================  ================  ========================
-``ahs_part``  19.98 mW    0.131%, 0.92 mV   0.135%, 0.94 mV   0.169%
-``ahs_top``   178.0 mW    1.325%, 9.28 mV   1.267%, 8.87 mV   1.657%
+``ahs_part``  20.27 mW    0.131%, 0.92 mV   0.135%, 0.94 mV   0.169%
+``ahs_top``   180.4 mW    1.345%, 9.41 mV   1.286%, 9.00 mV   1.681%
 ============  ==========  ================  ================  ========================
 
-Both levels' figures come from the release 1.1 run (``runs/release_1_1.rst``),
+Both levels' figures come from the release 1.2 run (``runs/release_1_2.rst``),
 over the virus run's window from 158 to 726 ns at the typical corner, on the
 second grid with its straps over the virus run's hot spots
-(``runs/ir_hot_spots.rst``). The top's power counts each partition at 19.98 mW,
+(``runs/ir_hot_spots.rst``). The top's power counts each partition at 20.27 mW,
 its own run's figure, which ``make signoff`` takes from the partition's run on
 the same build, and its drop runs to the partitions' pins. Added, the two
-levels' worst rails come to 1.83% at 1.25 times the virus power, against the
+levels' worst rails come to 1.85% at 1.25 times the virus power, against the
 3% of the specification. The hand-off carries the maps of the first grid
 (``_before``) beside those of the signed-off grid (``_after``).
 
@@ -518,3 +519,5 @@ specification's spine shares. For integration it changes:
   port delays (``runs/partition_port_shares.rst``). Its timing views,
   netlist, SPEF and GDS are new, and its outputs have no port buffers, except
   the scan outputs.
+* Virus power, drop and timing figures are those of the release 1.2 run
+  (``runs/release_1_2.rst``).

@@ -722,13 +722,14 @@ repeaters, which drive the dispatch, lookup, result, release and crossbar
 lanes over 185 to 480 um of spine, and the hold buffers on the 192 mesh
 inputs, whose registers sit late on their branch of the tree.
 
-Release 1.1 takes back cells that the first closure spent on hold. The
-partition has 30,786 cells at synthesis, 198 more for the wait queue's 32
-clock gates and their enables, and 34,646 in the layout, 714 of them hold
-buffers, 601 in the clock tree and 1,664 from placement's setup repair. The
-top has 18,022 at synthesis and 32,580 in the layout, with 10,689 spine
-repeaters and 1,152 hold buffers. The targets of release 1.1, 34,300 and
-30,500 cells, are not met (``runs/release_1_1.rst``).
+In release 1.2 the partition has 30,914 cells at synthesis and 35,357 in
+the layout, 915 of them hold buffers, 647 clock buffers and 2,752 other
+buffers and inverters of setup, slew, port and control-tree repair. The top
+has 17,846 at synthesis and 33,116 in the layout, with 9,965 spine repeaters
+and 2,386 hold buffers: 1,016 on the mesh inputs and 984 between the
+partitions' pins and the engine ports, where 735 of the 780 ends would meet
+hold without them. The targets of release 1.1, 34,300 and 30,500 cells, are
+not met (``runs/release_1_2.rst``).
 
 Floorplan
 =========
