@@ -220,3 +220,47 @@ all                                    1,368    417
 
 The other 951 windows of the top and 90 of the partition's 126 are not drawn
 on the release 1.1 layouts and are unchecked.
+
+Release 1.2
+-----------
+
+The layouts of release 1.2 (``runs/release_1_2.rst``) are new again. On the
+build of its second run (clean checkout of commit 58e41e1), the partition was
+drawn by its sign-off run and its release run (both seed 1) and by
+``signoff run signoff/ahs_part.toml --only drc --seed N`` for N = 2 to 8,
+each with its own ``--out``: seed 2 on two cores (1,669 s), seeds 3 to 8 on
+one core each, side by side and beside the top's release run (2,565 to
+3,031 s). Every draw passed, with 24,301 to 26,671 markers in 10 to 12 of the
+rules that stock blocks break too and none outside them.
+``scripts/drc_coverage.py`` on the build's GDS and the drc folders prints:
+
+=======  ================
+seeds    windows drawn
+=======  ================
+1-2      59 of 126
+1-4      89
+1-8      107
+=======  ================
+
+The other 19 windows of the partition are not drawn on the release 1.2
+layout and are unchecked.
+
+The top was drawn by its sign-off run and its release run (both seed 1) and
+by ``signoff run signoff/ahs_top.toml --only drc --seed 2 -j 4`` with its own
+``--out``, beside the other draws (5,093 s). Both draws passed, seed 2 with
+352,467 markers in 14 rules that stock blocks break too and none outside
+them. ``scripts/drc_coverage.py`` on the top's GDS and the two folders prints
+``drawn 409 of 1368 windows``:
+
+=====================================  =======  ===============
+rows                                   windows  seeds 1 and 2
+=====================================  =======  ===============
+0 and 23, engine strips                114      24
+1 to 8, south partitions               456      71
+9 to 14, spine                         342      245
+15 to 22, north partitions             456      69
+all                                    1,368    409
+=====================================  =======  ===============
+
+The other 959 windows of the top are not drawn on the release 1.2 layout and
+are unchecked.

@@ -28,9 +28,11 @@ checkout of that commit, with an empty `HOME`, a fresh build folder and the
 locked limits beside the checkout, ended after 133 minutes with SIGNOFF PASS
 at both levels and all 11 of its steps passing
 ([runs/release_1_2.rst](runs/release_1_2.rst)). The figures below come from
-that run. `signoff run --release` then passed for the partition on the same build,
-with 29 checks passing; the top's `--release` run was not made for this
-release.
+that run. The same command on a clean checkout of commit 58e41e1, which
+changes only documents, records and the reasons of the open list, passed
+again in 134 minutes and wrote every recorded figure unchanged, and
+`signoff run --release` passed at both levels on its build, with 29 checks
+at the partition and 30 at the top.
 
 What changed since release 1.1:
 
@@ -174,29 +176,31 @@ on its own clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Targets
 
-The figures of this table come from the release 1.2 run of commit 158d4b7
-([runs/release_1_2.rst](runs/release_1_2.rst)); the flat-timing and layout
-rows come from its own steps.
+The figures of this table come from the second release 1.2 run, a clean
+`make signoff` of commit 58e41e1 whose recorded figures equal those of the
+first ([runs/release_1_2.rst](runs/release_1_2.rst)); the flat-timing and
+layout rows come from its own steps, the buffer counts from `make
+repair-classes` on its build.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | partition sign-off, bench |
 | acceptance to the owner's queue | 9 cycles or fewer | 8 | partition sign-off, bench |
-| setup at SS, flat across both levels | met in both modes | +6.9 ps (func) | `make flat-timing` in the run |
-| hold at FF, flat across both levels | met in both modes | +10.1 ps (func), +9.9 ps (shift) | `make flat-timing` in the run |
-| partition setup and hold, sign-off | met | +17.6 ps and +7.5 ps | [runs/release_1_1.rst](runs/release_1_1.rst) |
-| top setup and hold, sign-off (partitions by their views) | met | +21.2 ps and +15.1 ps | [runs/release_1_1.rst](runs/release_1_1.rst) |
-| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 49.6 ps at SS, 13.8 ps at FF | `make flat-timing` in the run |
-| static IR drop at the virus power, partition share | 0.3% per rail | 0.131% VDD, 0.135% VSS at 19.98 mW | [runs/release_1_1.rst](runs/release_1_1.rst) |
-| static IR drop at the virus power, top share | 2.1% per rail | 1.325% VDD, 1.267% VSS at 178.0 mW, at the partitions' sink nodes of the analysis | [runs/release_1_1.rst](runs/release_1_1.rst) |
-| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.169% + 1.657% = 1.83% | sign-off goals of both levels |
-| SLVT share | 35% of instances or less | 1.2% partition, 5.1% top, 1.6% block | `make layout-targets` in the run |
-| partition utilization | 54% placed | 55.3% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
+| setup at SS, flat across both levels | met in both modes | +8.0 ps (func) | `make flat-timing` in the run |
+| hold at FF, flat across both levels | met in both modes | +10.1 ps (func), +10.1 ps (shift) | `make flat-timing` in the run |
+| partition setup and hold, sign-off | met | +8.5 ps and +8.3 ps | partition sign-off |
+| top setup and hold, sign-off (partitions by their views) | met | +25.0 ps and +13.6 ps | top sign-off |
+| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 33.3 ps at SS, 23.2 ps at FF | `make flat-timing` in the run |
+| static IR drop at the virus power, partition share | 0.3% per rail | 0.131% VDD, 0.135% VSS at 20.27 mW | partition sign-off |
+| static IR drop at the virus power, top share | 2.1% per rail | 1.345% VDD, 1.286% VSS at 180.4 mW, at the partitions' sink nodes of the analysis | top sign-off |
+| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.169% + 1.681% = 1.85% | sign-off goals of both levels |
+| SLVT share | 35% of instances or less | 3.6% partition, 1.6% top, 3.4% block | `make layout-targets` in the run |
+| partition utilization | 54% placed | 56.2% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
 | channels between partitions | 12 um or less | 8.100 um | `make layout-targets` in the run |
 | die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,779 um2 (562.14 x 239.76 um) | sign-off goals |
-| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 30,786 cells at synthesis, 34,646 in the layout and 2 SRAMs, 714 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
-| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 18,022 cells at synthesis, 32,580 in the layout, 10,689 of them spine repeaters and 1,152 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.1 layouts: the partition on 36 of its 126, the top on 417 of 1,368 over two draws; LVS with no open and no short at either level | sign-off runs and one further draw on the release build, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 30,914 cells at synthesis, 35,357 in the layout and 2 SRAMs, 915 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
+| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 17,846 cells at synthesis, 33,116 in the layout, 9,965 of them spine repeaters and 2,386 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
+| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.2 layouts: the partition on 107 of its 126 over eight draws, the top on 409 of 1,368 over two; LVS with no open and no short at either level | sign-off runs and further draws on the build, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
@@ -235,8 +239,9 @@ no drop and red at the level's share, first grid left:
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (DR-1 to DR-26, D-1
-to D-7, the rows from DR-22 and D-7 on from the independent review of the
-spine stage and clock trunk, [runs/review_spine_trunk.rst](runs/review_spine_trunk.rst));
+to D-9; DR-22 to DR-26 and D-7 from the independent review of the spine stage
+and clock trunk, [runs/review_spine_trunk.rst](runs/review_spine_trunk.rst),
+and D-8 and D-9 from the crossbar cases and the reset synchronizer of release 1.2);
 the specification's corrected size plan ([runs/plan_sizes.rst](runs/plan_sizes.rst));
 the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
 the testbench with twelve runs, among them a run that fills one queue to 128
@@ -260,8 +265,8 @@ Both levels are signed off: the release 1.2 run above ended with SIGNOFF
 PASS at each level and every one of the project's own checks passing, with
 the two missed cell targets reported as open by the layout check
 ([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff run --release`
-passed for the partition on the same build; the top's was not run. `bash
-.ci/run` passed its 12 steps on a clean clone of commit 07856ab in 23 minutes
+passed at both levels on the build of the second release 1.2 run. `bash
+.ci/run` passed its 12 steps on a clean clone of commit c724bd8 in 23 minutes
 and is run again on the final commit. Earlier releases and their landing
 checks are in [runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0_1.rst](runs/release_1_0_1.rst),
@@ -274,6 +279,10 @@ Open, each with its cause in the named record:
   of 34,300 and the top 33,116 against 30,500. Both stand in `tb/pending`
   ([runs/partition_port_shares.rst](runs/partition_port_shares.rst),
   [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst)).
+  Of the top's 2,386 hold buffers, 984 pad the 780 ends between the
+  partitions' pins and the engine ports, where 735 of those ends keep hold
+  without them; the cause was not traced
+  ([runs/release_1_2.rst](runs/release_1_2.rst)).
 - The crossbar's deliveries into the owner keep 208 ps of the partition
   (input delay 870 ps) against their share of 198 ps; at 880 ps the layout of
   the release misses setup by 1.5 ps
@@ -286,7 +295,6 @@ Open, each with its cause in the named record:
   [runs/partition_port_shares.rst](runs/partition_port_shares.rst)). The
   flow counts outputs a fixed 26 ps shorter, not that spread as each step
   could read it at its reference register.
-- The top's `signoff run --release` was not run on the release 1.2 build.
 - The crossbar cases of the full run use engines 6 and 2 and home 1 at seed 1
   only, and the reset counts of the interface come from resets that fall just
   after a rising edge ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)).
@@ -296,19 +304,19 @@ Open, each with its cause in the named record:
   (`*xp*_ASAP7*`) keeps out elsewhere. Sign-off's routing, LVS, electrical
   and timing checks passed with them and the drc windows drawn found
   nothing; the list is not yet applied there ([runs/release_1_1.rst](runs/release_1_1.rst)).
-- DRC coverage. On the release 1.2 layouts each level's drc drew its first
-  seed's windows only. For release 1.1 the drc check drew 274 of the
-  top's 1,368 windows and 36 of the partition's 126 in each run. Two draws
-  of the top have drawn 417, 243 of the spine's 342 and 23 of the engine
-  strips' 114, and one seed the partition's 36, all passing; the other 951
-  and 90 windows are unchecked, at about 40 minutes of four cores a draw at
-  the top ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
+- DRC coverage. The drc check draws 274 of the top's 1,368 windows and 36
+  of the partition's 126 in each run. On the release 1.2 layouts, seeds 1 to
+  8 have drawn 107 of the partition's windows and seeds 1 and 2 409 of the
+  top's, all passing; the other 19 and 959 windows are unchecked
+  ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - `power_mw` counts each SRAM at its Liberty power and again at the 2.0 mW of
   the limits, where the specification takes 2.0 mW in all
   ([runs/power_breakdown.rst](runs/power_breakdown.rst)). The figures and
   targets are kept as the command counts them.
-- Mutant survivors. Top 99 and partition 23, 27 and 90 are argued to change
-  no port, but their sequential equivalence proofs gave no answer, top 99 in
+- Mutant survivors. The top's 102 and the partition's 27, 30, 90 and 108
+  (the places of the top's 99 and the partition's 23, 27 and 90 in that
+  record, numbered again with the RTL) are argued to change no port, but the
+  sequential equivalence proofs of those places gave no answer, the top's in
   5,396 s and the partition's three in 8,176 to 9,264 s with a budget of
   10,800 s, so they stay listed
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top mutant 8 is
@@ -319,8 +327,6 @@ Open, each with its cause in the named record:
 - The port shares of the specification's timing budgets leave the
   inter-level OCV, about 40 ps, to the top's sign-off and to flat timing,
   which both pass (DR-22, [doc/design_review.rst](doc/design_review.rst)).
-- Mutant numbers moved with the RTL: the partition's survivors are now 27,
-  30, 90 and 108, at the three places of the former 23, 27 and 90.
 - The sign-off command reads one list of open items, `tb/pending`, which
   stands beside the testbench that the lock compares and holds the two cell
   targets.
