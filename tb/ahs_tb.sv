@@ -2287,6 +2287,379 @@ module ahs_tb;
     check_counters("refill offer");
   endtask
 
+  // engine 2's held lines, of which the stream on both channels carries the first sixteen
+  localparam int FOLLOW_LINES = 25;
+  localparam int STREAM_LINES = 16;
+  // two rounds of eight grants at the owner
+  localparam int OFFER_GAP_LIMIT = 16;
+  int stream_watch [$];
+
+  function automatic int bank_channel(logic [39:0] line);
+    return bank_of(line, gen_seed) < ENGINES / 2 ? 0 : 1;
+  endfunction
+
+  // Both channels carry messages on the busy engine's stream lines as fast as
+  // their credits allow, from every home but one in turn. Each channel keeps to
+  // the lines of its own four banks, so that no two lookups meet in a bank FIFO
+  // and every lookup is at its credit edge plus 3. The busy engine completes a
+  // line's held message one cycle after the line's next lookup, for the
+  // stream's messages and for any other message put on stream_watch.
+  task automatic spread_stream(int busy, int skipped);
+    int homes [$];
+    int lanes [CHANNELS][$];
+    int count [CHANNELS];
+    longint tokens [FOLLOW_LINES][$];
+    int kept [$];
+    int left;
+    bit waiting;
+    for (int h = 0; h < ENGINES; h++) begin
+      if (h != skipped) begin
+        homes.push_back(h);
+      end
+    end
+    for (int k = 0; k < STREAM_LINES; k++) begin
+      lanes[bank_channel(busy_lines[k])].push_back(k);
+    end
+    count = '{default: 0};
+    stream_running = 1;
+    left = 200;
+    waiting = 0;
+    while (stream_on || (waiting && left > 0)) begin
+      @(posedge core_clk);
+      #0.2;
+      if (!stream_on) begin
+        left--;
+      end
+
+      // next message of each channel
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (stream_on && mesh_ids[c].size() < 2) begin
+          stream_watch.push_back(new_message(busy_lines[lanes[c][count[c] % lanes[c].size()]], homes[count[c] % homes.size()]));
+          send(c, stream_watch[$], 0);
+          count[c]++;
+        end
+      end
+
+      // a dispatch at edge E is looked up at E + 3
+      kept.delete();
+      foreach (stream_watch[k]) begin
+        ahs_tb_message m;
+        m = model.messages[stream_watch[k]];
+        if (m.dispatched) begin
+          foreach (busy_lines[j]) begin
+            if (busy_lines[j] == line_of(m.msg)) begin
+              tokens[j].push_back(m.credit_edge + 4);
+            end
+          end
+        end else begin
+          kept.push_back(stream_watch[k]);
+        end
+      end
+      stream_watch = kept;
+
+      // each token completes the message of its line that the engine holds
+      waiting = stream_watch.size() > 0;
+      foreach (busy_lines[j]) begin
+        if (tokens[j].size() > 0) begin
+          for (int k = 0; k < due_id[busy].size(); k++) begin
+            if (due_edge[busy][k] == NEVER && line_of(model.body(due_id[busy][k])) == busy_lines[j]) begin
+              longint edge_number;
+              edge_number = tokens[j][0];
+              if (edge_number <= model.messages[due_id[busy][k]].issue_edge) begin
+                edge_number = model.messages[due_id[busy][k]].issue_edge + 1;
+              end
+              if (edge_number <= cycle) begin
+                edge_number = cycle + 1;
+              end
+              complete_at(due_id[busy][k], edge_number);
+              void'(tokens[j].pop_front());
+              break;
+            end
+          end
+        end
+        waiting |= tokens[j].size() > 0;
+      end
+    end
+    stream_running = 0;
+  endtask
+
+  // Every home but home 1 requests engine 2 in every cycle, while engine 6 is
+  // full and frees an entry every 7 cycles. Home 1 always holds a message for
+  // engine 6, on lines that no completion ends, so it takes each freed entry.
+  // Its eight messages for engine 2, which has space throughout, must still be
+  // offered one after another within OFFER_GAP_LIMIT cycles, and all of them
+  // while engine 6 is completing.
+  task automatic passed_over();
+    localparam int FULL = 6;
+    localparam int BUSY = 2;
+    localparam int HOME = 1;
+    localparam int WAITING = 7;
+    localparam int FREED = 60;
+    localparam int PERIOD = 7;
+    int lone;
+    int ids [$];
+    int order [$];
+    int count;
+    int late;
+    longint start;
+    longint last_completion;
+    string delays;
+    string gaps;
+    watchdog_cycles = cycle + 20000;
+    full_setup(FULL, BUSY);
+
+    // seventeen more held lines at the busy engine
+    for (int k = ENGINES; k < FOLLOW_LINES; k++) begin
+      busy_lines.push_back(new_line(k % ENGINES));
+      send(k % 2, new_message(busy_lines[$], BUSY), 0);
+    end
+    wait_issued(2000, "passed over");
+    wait_cycles(20);
+    if (due_id[BUSY].size() != FOLLOW_LINES) begin
+      fail($sformatf("passed over: engine %0d holds %0d messages, expected one on each of %0d lines", BUSY, due_id[BUSY].size(), FOLLOW_LINES));
+    end
+
+    stream_watch.delete();
+    stream_on = 1;
+    fork
+      spread_stream(BUSY, HOME);
+    join_none
+    wait_cycles(400);
+
+    // a lone message of home 1 for the busy engine
+    lone = new_message(busy_lines[STREAM_LINES], HOME);
+    stream_watch.push_back(lone);
+    send(bank_channel(busy_lines[STREAM_LINES]), lone, 0);
+    wait_issue_of(lone, 200);
+    if (model.messages[lone].offered) begin
+      $display("passed over: a lone message of home %0d for engine %0d was offered %0d cycles after its lookup",
+               HOME, BUSY, model.messages[lone].offer_edge - model.messages[lone].credit_edge - 3);
+    end
+
+    // seven messages for the full engine, then eight for the busy one
+    for (int k = 0; k < WAITING; k++) begin
+      send(bank_channel(full_lines[k]), new_message(full_lines[k], HOME), 0);
+    end
+    for (int k = 0; k < ENGINES; k++) begin
+      ids.push_back(new_message(busy_lines[STREAM_LINES + 1 + k], HOME));
+      stream_watch.push_back(ids[$]);
+      send(bank_channel(busy_lines[STREAM_LINES + 1 + k]), ids[$], 0);
+    end
+    count = 0;
+    while (!model.messages[ids[$]].dispatched && count < 400) begin
+      @(negedge core_clk);
+      count++;
+    end
+    if (!model.messages[ids[$]].dispatched) begin
+      fail($sformatf("passed over: id %0d of home %0d not dispatched", ids[$], HOME));
+    end
+
+    // one more message of home 1 for the full engine after each of its completions
+    start = cycle + 2;
+    for (int g = 0; g < FREED; g++) begin
+      complete_at(full_ids[WAITING + FREED + g], start + g * PERIOD);
+    end
+    last_completion = start + (FREED - 1) * PERIOD;
+    for (int g = 0; g < FREED; g++) begin
+      while (cycle < start + g * PERIOD) begin
+        @(negedge core_clk);
+      end
+      send(bank_channel(full_lines[WAITING + g]), new_message(full_lines[WAITING + g], HOME), 0);
+    end
+
+    count = 0;
+    late = 0;
+    foreach (ids[k]) begin
+      while (!model.messages[ids[k]].offered && count < 600) begin
+        @(negedge core_clk);
+        count++;
+      end
+      if (!model.messages[ids[k]].offered) begin
+        fail($sformatf("passed over: id %0d of home %0d for engine %0d not offered %0d cycles after engine %0d's last completion",
+                       ids[k], HOME, BUSY, cycle - last_completion, FULL));
+      end else if (model.messages[ids[k]].offer_edge > last_completion) begin
+        late++;
+      end
+    end
+    stream_stop("passed over");
+    wait_cycles(100);
+    release_held(1, 4);
+    wait_done(6000, "passed over drain");
+
+    delays = "";
+    ids.sort() with (model.messages[item].credit_edge * 2 + model.messages[item].channel);
+    foreach (ids[k]) begin
+      if (model.messages[ids[k]].offered) begin
+        order.push_back(ids[k]);
+        delays = {delays, $sformatf(" %0d", model.messages[ids[k]].offer_edge - model.messages[ids[k]].credit_edge - 3)};
+      end else begin
+        delays = {delays, " -"};
+      end
+    end
+    order.sort() with (model.messages[item].offer_edge);
+    gaps = "";
+    for (int k = 1; k < order.size(); k++) begin
+      longint gap;
+      gap = model.messages[order[k]].offer_edge - model.messages[order[k - 1]].offer_edge;
+      gaps = {gaps, $sformatf(" %0d", gap)};
+      if (gap > OFFER_GAP_LIMIT) begin
+        fail($sformatf("passed over: home %0d's messages for engine %0d were offered at edges %0d and %0d, %0d cycles apart, the bound is %0d",
+                       HOME, BUSY, model.messages[order[k - 1]].offer_edge, model.messages[order[k]].offer_edge, gap, OFFER_GAP_LIMIT));
+      end
+    end
+    $display("passed over: home %0d's messages for engine %0d were offered%s cycles after their lookups, with gaps of%s cycles",
+             HOME, BUSY, delays, gaps);
+    $display("passed over: %0d of them were offered after engine %0d's last completion at edge %0d", late, FULL, last_completion);
+    if (late > 0) begin
+      fail($sformatf("passed over: %0d of home %0d's messages for engine %0d were offered after engine %0d's last completion at edge %0d",
+                     late, HOME, BUSY, FULL, last_completion));
+    end
+    check_counters("passed over");
+  endtask
+
+  // Engines 6 and 5 are full, each with 64 lines of two messages, one held at
+  // the engine and one in its queue. Homes 3, 4 and 1 wait for engine 6 and
+  // homes 0, 2, 5, 6 and 7 for engine 5, six messages each, and home 1 then
+  // sends one message for engine 5. Both engines complete a held message at
+  // the same edge every 8 cycles. Each completion that engine 5's port takes
+  // after the message's lookup frees the tag it carries, and a waiting message
+  // keeps the tag of the entry it took, which the issue port shows once the
+  // held lines are released. The tag of home 1's message thus numbers its entry
+  // among those freed, and it must be one of the first eight.
+  task automatic paired_refill();
+    localparam int FIRST = 6;
+    localparam int SECOND = 5;
+    localparam int HOME = 1;
+    localparam int LINES = QUEUE / 2;
+    localparam int WAITING = 6;
+    localparam int FREED = 30;
+    localparam int PERIOD = 8;
+    int engine [2];
+    int first_homes [3];
+    int second_homes [5];
+    logic [39:0] lines [2][LINES];
+    int held [2][LINES];
+    int spare [2];
+    int waiting_ids [$];
+    int lone;
+    int entry;
+    longint start;
+    longint lookup;
+    int freed_tags [$];
+    int taker [FREED];
+    string order;
+    engine = '{FIRST, SECOND};
+    first_homes = '{3, 4, HOME};
+    second_homes = '{0, 2, 5, 6, 7};
+    watchdog_cycles = cycle + 20000;
+    engines_set(100, 1, 3);
+    hold_completions[FIRST] = 1;
+    hold_completions[SECOND] = 1;
+
+    // two messages on each of 64 lines per engine
+    for (int k = 0; k < LINES; k++) begin
+      for (int e = 0; e < 2; e++) begin
+        lines[e][k] = new_line(k % ENGINES);
+        held[e][k] = new_message(lines[e][k], engine[e]);
+        send(e, held[e][k], 0);
+        send(e, new_message(lines[e][k], engine[e]), 0);
+      end
+    end
+    wait_dispatched(2000, "paired refill");
+    wait_cycles(40);
+    if (due_id[FIRST].size() != LINES || due_id[SECOND].size() != LINES) begin
+      fail($sformatf("paired refill: engines %0d and %0d hold %0d and %0d messages, expected %0d each",
+                     FIRST, SECOND, due_id[FIRST].size(), due_id[SECOND].size(), LINES));
+    end
+
+    // waiting messages on lines that no completion below ends
+    spare = '{default: FREED};
+    for (int k = 0; k < WAITING; k++) begin
+      foreach (first_homes[j]) begin
+        waiting_ids.push_back(new_message(lines[0][spare[0]], first_homes[j]));
+        send((j + k) % 2, waiting_ids[$], 0);
+        spare[0]++;
+      end
+      foreach (second_homes[j]) begin
+        waiting_ids.push_back(new_message(lines[1][spare[1]], second_homes[j]));
+        send((j + k + 1) % 2, waiting_ids[$], 0);
+        spare[1]++;
+      end
+    end
+    wait_dispatched(400, "paired refill");
+    lone = new_message(lines[1][spare[1]], HOME);
+    waiting_ids.push_back(lone);
+    send(0, lone, 0);
+    wait_dispatched(400, "paired refill");
+    wait_cycles(20);
+    lookup = model.messages[lone].credit_edge + 3;
+
+    start = cycle + 2;
+    for (int g = 0; g < FREED; g++) begin
+      complete_at(held[0][g], start + g * PERIOD);
+      complete_at(held[1][g], start + g * PERIOD);
+    end
+    wait_cycles(FREED * PERIOD + 20);
+    for (int g = 0; g < FREED; g++) begin
+      for (int e = 0; e < 2; e++) begin
+        if (!model.messages[held[e][g]].completed || model.line_state(lines[e][g]).last_complete != start + g * PERIOD) begin
+          fail($sformatf("paired refill: engine %0d did not complete id %0d at edge %0d", engine[e], held[e][g], start + g * PERIOD));
+        end
+      end
+    end
+    release_held(1, 4);
+    wait_done(6000, "paired refill drain");
+
+    for (int g = 0; g < FREED; g++) begin
+      if (start + g * PERIOD > lookup) begin
+        freed_tags.push_back(model.messages[held[1][g]].tag);
+      end
+    end
+    taker = '{default: -1};
+    entry = -1;
+    foreach (waiting_ids[k]) begin
+      ahs_tb_message m;
+      m = model.messages[waiting_ids[k]];
+      if (m.engine == SECOND) begin
+        foreach (freed_tags[j]) begin
+          if (freed_tags[j] == m.tag) begin
+            taker[j] = home_of(m.msg, gen_seed, gen_mask);
+            if (m.id == lone) begin
+              entry = j;
+            end
+          end
+        end
+      end
+    end
+    order = "";
+    foreach (freed_tags[j]) begin
+      if (taker[j] < 0) begin
+        order = {order, " -"};
+      end else begin
+        order = {order, $sformatf(" %0d", taker[j])};
+      end
+    end
+    $display("paired refill: entries of engine %0d freed after the lookup at edge %0d went to homes%s", SECOND, lookup, order);
+    if (entry < 0) begin
+      fail($sformatf("paired refill: home %0d's message for engine %0d took none of the %0d entries freed after its lookup",
+                     HOME, SECOND, freed_tags.size()));
+    end else begin
+      order = "";
+      for (int j = 0; j < entry; j++) begin
+        order = {order, $sformatf(" %0d", taker[j])};
+      end
+      if (entry == 0) begin
+        order = " none";
+      end
+      $display("paired refill: home %0d's message for engine %0d took freed entry %0d (homes ahead:%s)", HOME, SECOND, entry + 1, order);
+      if (entry >= ENGINES) begin
+        fail($sformatf("paired refill: home %0d's message for engine %0d took freed entry %0d, after %0d grants to other homes, the bound is entry %0d",
+                       HOME, SECOND, entry + 1, entry, ENGINES));
+      end
+    end
+    check_counters("paired refill");
+  endtask
+
   // One engine takes every message and completes none, so that its queue ends
   // with 128 messages in service. The next message for it must wait in its
   // home until a completion frees an entry, and then takes that entry's tag.
@@ -2526,6 +2899,8 @@ module ahs_tb;
     full_rotation(9);
     full_rotation(10);
     refill_offer();
+    passed_over();
+    paired_refill();
   endtask
 
   task automatic test_bad_completion();
