@@ -48,6 +48,8 @@ module ahs_part #(
   output logic [95:0]                     mig_out_msg,
   input  logic                            mig_out_grant,
   input  logic [7:0]                      mig_out_space,
+  output logic [7:0]                      mig_out_wait,
+  input  logic [7:0]                      mig_out_turn,
 
   // migration crossbar delivery to the queue
   input  logic                            mig_in_valid,
@@ -137,7 +139,9 @@ module ahs_part #(
     .mig_out_entry   (mig_out_entry),
     .mig_out_msg     (mig_out_msg),
     .mig_out_grant   (mig_out_grant),
-    .mig_out_space   (mig_out_space)
+    .mig_out_space   (mig_out_space),
+    .mig_out_wait    (mig_out_wait),
+    .mig_out_turn    (mig_out_turn)
   );
 
   // queue memories, behind the memory test

@@ -22,7 +22,9 @@ module ahs_staging #(
   output logic [$clog2(ENTRIES)-1:0]      mig_out_entry,
   output logic [95:0]                     mig_out_msg,
   input  logic                            mig_out_grant,
-  input  logic [7:0]                      mig_out_space
+  input  logic [7:0]                      mig_out_space,
+  output logic [7:0]                      mig_out_wait,
+  input  logic [7:0]                      mig_out_turn
 );
 
   localparam int EW = $clog2(ENTRIES);
@@ -161,8 +163,8 @@ module ahs_staging #(
     end
   end
 
-  // oldest ready slot whose owner's space came back, else the oldest whose owner
-  // has space, else the first new response by bank
+  // oldest ready slot at an owner that gives this home its turn, else the
+  // oldest whose owner has space, else the first new response by bank
   logic [SLOTS-1:0]     stored_candidate;
   logic [SLOTS-1:0]     stored_pick;
   logic [7:0]           lane_candidate;
@@ -175,37 +177,25 @@ module ahs_staging #(
   meta_t                pick_meta;
   logic [95:0]          pick_msg;
 
-  // owners whose space came back in this cycle
-  logic [7:0]           space_last;
-  logic [7:0]           space_returned;
   logic [SLOTS-1:0]     spaced;
-  logic [SLOTS-1:0]     returned;
-  logic                 returned_any;
+  logic [SLOTS-1:0]     turned;
+  logic                 turned_any;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      space_last <= '1;
-    end else begin
-      space_last <= mig_out_space;
-    end
-  end
-
-  assign space_returned = mig_out_space & ~space_last;
-
-  // A slot whose owner's space came back goes ahead of every other slot and of
-  // a held request, so that each home waiting for a full owner is in that
-  // owner's round-robin when an entry frees, whatever else it requests.
+  // The owner of the request in hand is left out of the turn search. Its turn
+  // register still names this home in the cycle of the grant, and another
+  // slot of that owner picked then would go without the turn.
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       spaced[i] = slot_ready[i] & mig_out_space[slot_meta[i][MW-1 -: 3]]
                 & ~(mig_out_valid & request_slot == 4'(i));
-      returned[i] = slot_ready[i] & space_returned[slot_meta[i][MW-1 -: 3]]
-                  & ~(mig_out_valid & request_slot == 4'(i));
+      turned[i] = slot_ready[i] & mig_out_space[slot_meta[i][MW-1 -: 3]]
+                & mig_out_turn[slot_meta[i][MW-1 -: 3]]
+                & ~(mig_out_valid & slot_meta[i][MW-1 -: 3] == mig_out_owner);
     end
   end
 
-  assign returned_any = |returned;
-  assign stored_candidate = returned_any ? returned : spaced;
+  assign turned_any = |turned;
+  assign stored_candidate = turned_any ? turned : spaced;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -262,8 +252,8 @@ module ahs_staging #(
   end
 
   // a request is held until granted, or dropped when its owner runs out of space
-  // or another owner's space comes back for a ready slot
-  assign request_load = ~mig_out_valid | mig_out_grant | ~mig_out_space[mig_out_owner] | returned_any;
+  // or another owner gives this home its turn
+  assign request_load = ~mig_out_valid | mig_out_grant | ~mig_out_space[mig_out_owner] | turned_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -287,6 +277,29 @@ module ahs_staging #(
     request_slot <= pick_slot;
     {mig_out_owner, mig_out_bank, mig_out_entry} <= pick_meta;
     mig_out_msg <= pick_msg;
+  end
+
+  // owners with a message ready here after this edge
+  logic [7:0]           wait_next;
+
+  always_comb begin
+    wait_next = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (new_ready[i]) begin
+        wait_next[resp_owner[ready_lane[i]]] = 1'b1;
+      end else if (slot_ready[i] && !(mig_out_valid && request_slot == 4'(i))) begin
+        wait_next[slot_meta[i][MW-1 -: 3]] = 1'b1;
+      end
+    end
+    wait_next[mig_out_owner] = wait_next[mig_out_owner] | (mig_out_valid & ~mig_out_grant);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mig_out_wait <= '0;
+    end else begin
+      mig_out_wait <= wait_next;
+    end
   end
 
   // The checks start once the reset has been held for seven edges in a row.

@@ -13,6 +13,8 @@ module ahs_migration_xbar #(
   input  logic [7:0][95:0]      mig_out_msg,
   output logic [7:0]            mig_out_grant,
   output logic [7:0]            mig_out_space,
+  input  logic [7:0][7:0]       mig_out_wait,
+  output logic [7:0][7:0]       mig_out_turn,
 
   // deliveries to the owners' queues
   output logic [7:0]            mig_in_valid,
@@ -29,25 +31,40 @@ module ahs_migration_xbar #(
   localparam int CW = $clog2(QUEUE + 1);
 
   logic [7:0][CW-1:0]   credit;
+  logic [7:0]           spare;
   logic [7:0][7:0]      above;
+  logic [7:0][7:0]      above_next;
   logic [7:0][7:0]      request;
   logic [7:0][7:0]      grant;
   logic [7:0]           granted;
   logic [7:0][2:0]      granted_home;
+
+  // turns
+  logic [7:0][7:0]      waiting;
+  logic [7:0][7:0]      turn;
+  logic [7:0][7:0]      turn_next;
+  logic [7:0]           turn_any;
+  logic [7:0]           turn_taken;
+  logic [7:0]           turn_kept;
 
   // requests by output, only against a queue credit
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 8; h++) begin
         request[o][h] = mig_out_valid[h] & (mig_out_owner[h] == 3'(o)) & mig_out_space[o];
+        waiting[o][h] = mig_out_wait[h][o];
       end
+      turn_any[o] = |turn[o];
+      turn_taken[o] = |(turn[o] & request[o]);
+      turn_kept[o] = |(turn[o] & waiting[o]) & ~turn_taken[o];
     end
   end
 
-  // round robin as a priority matrix
+  // round robin as a priority matrix, behind the turn
   // The homes above the last grant come first, in order, then the rest in order. Which
   // of two homes goes first depends only on the registered mask, so every grant is the
-  // request ANDed with a flat OR of the requests that beat it.
+  // request ANDed with a flat OR of the requests that beat it. The home that holds the
+  // turn beats every other, and without it the last free entry is kept for the turn.
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 8; h++) begin
@@ -55,17 +72,60 @@ module ahs_migration_xbar #(
         beaten = 1'b0;
         for (int j = 0; j < 8; j++) begin
           if (j < h) begin
-            beaten = beaten | (request[o][j] & (above[o][j] | ~above[o][h]));
+            beaten = beaten | (request[o][j] & (turn[o][j] | (~turn[o][h] & (above[o][j] | ~above[o][h]))));
           end else if (j > h) begin
-            beaten = beaten | (request[o][j] & above[o][j] & ~above[o][h]);
+            beaten = beaten | (request[o][j] & (turn[o][j] | (~turn[o][h] & above[o][j] & ~above[o][h])));
           end
         end
-        grant[o][h] = request[o][h] & ~beaten;
+        grant[o][h] = request[o][h] & ~beaten & (turn[o][h] | spare[o] | ~turn_any[o]);
       end
-      granted[o] = |request[o];
+      granted[o] = |grant[o];
       granted_home[o] = '0;
       for (int h = 0; h < 8; h++) begin
         granted_home[o] = granted_home[o] | (3'(h) & {3{grant[o][h]}});
+      end
+    end
+  end
+
+  // The pointer moves past a home when it takes the turn, or at any grant while
+  // no home holds one, so a grant in the turn's absence leaves the order alone.
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      for (int h = 0; h < 8; h++) begin
+        above_next[o][h] = |(grant[o] & 8'((9'd1 << h) - 9'd1));
+      end
+      if (!(granted[o] && (turn_taken[o] || !turn_any[o]))) begin
+        above_next[o] = above[o];
+      end
+    end
+  end
+
+  // The turn goes to the first waiting home from the pointer and stays until
+  // that home is granted, whatever it requests meanwhile.
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      for (int h = 0; h < 8; h++) begin
+        logic ahead;
+        ahead = 1'b0;
+        for (int j = 0; j < 8; j++) begin
+          if (j < h) begin
+            ahead = ahead | (waiting[o][j] & (above_next[o][j] | ~above_next[o][h]));
+          end else if (j > h) begin
+            ahead = ahead | (waiting[o][j] & above_next[o][j] & ~above_next[o][h]);
+          end
+        end
+        turn_next[o][h] = waiting[o][h] & ~ahead;
+      end
+      if (turn_kept[o]) begin
+        turn_next[o] = turn[o];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int h = 0; h < 8; h++) begin
+      for (int o = 0; o < 8; o++) begin
+        mig_out_turn[h][o] = turn[o][h];
       end
     end
   end
@@ -105,15 +165,16 @@ module ahs_migration_xbar #(
       if (!rst_n) begin
         credit[o] <= CW'(QUEUE);
         above[o] <= '0;
+        turn[o] <= '0;
         mig_out_space[o] <= 1'b1;
+        spare[o] <= 1'b1;
       end else begin
         credit[o] <= credit[o] - CW'(granted[o]) + CW'(mig_in_credit[o]);
         mig_out_space[o] <= (credit[o] > CW'(1)) | mig_in_credit[o] | ((credit[o] == CW'(1)) & ~granted[o]);
-        if (granted[o]) begin
-          for (int h = 0; h < 8; h++) begin
-            above[o][h] <= |(grant[o] & 8'((9'd1 << h) - 9'd1));
-          end
-        end
+        spare[o] <= (credit[o] > CW'(2)) | ((credit[o] == CW'(2)) & (~granted[o] | mig_in_credit[o]))
+                  | ((credit[o] == CW'(1)) & ~granted[o] & mig_in_credit[o]);
+        above[o] <= above_next[o];
+        turn[o] <= turn_next[o];
       end
     end
   end
@@ -139,10 +200,16 @@ module ahs_migration_xbar #(
   always_ff @(posedge clk) begin
     if (rst_n && reset_edges == 3'd7) begin
       for (int o = 0; o < 8; o++) begin
-        assert ($onehot0(grant[o]) & ((|grant[o]) == (|request[o])))
+        assert ($onehot0(grant[o]) & ((|grant[o]) == (|request[o] & (turn_taken[o] | spare[o] | ~turn_any[o]))))
           else $error("output %0d granted other than one request", o);
         assert (mig_out_space[o] == (credit[o] != '0))
           else $error("output %0d space bit disagrees with its credits", o);
+        assert (spare[o] == (credit[o] > CW'(1)))
+          else $error("output %0d spare bit disagrees with its credits", o);
+        assert ($onehot0(turn[o]))
+          else $error("output %0d gave more than one turn", o);
+        assert (!turn_taken[o] || (grant[o] == turn[o]))
+          else $error("output %0d passed over the home that holds its turn", o);
         assert (credit[o] <= CW'(QUEUE))
           else $error("output %0d credits above the queue size", o);
         assert (!(granted[o] & (credit[o] == '0)))

@@ -227,6 +227,8 @@ module ahs_top (
   logic [7:0][95:0]          mig_out_msg;
   logic [7:0]                mig_out_grant;
   logic [7:0]                mig_out_space;
+  logic [7:0][7:0]           mig_out_wait;
+  logic [7:0][7:0]           mig_out_turn;
   logic [7:0]                mig_in_valid;
   logic [7:0][2:0]           mig_in_home;
   logic [7:0][2:0]           mig_in_bank;
@@ -372,6 +374,8 @@ module ahs_top (
     .mig_out_msg   (mig_out_msg),
     .mig_out_grant (mig_out_grant),
     .mig_out_space (mig_out_space),
+    .mig_out_wait  (mig_out_wait),
+    .mig_out_turn  (mig_out_turn),
     .mig_in_valid  (mig_in_valid),
     .mig_in_home   (mig_in_home),
     .mig_in_bank   (mig_in_bank),
@@ -494,6 +498,8 @@ module ahs_top (
     .mig_out_msg      (mig_out_msg[0]),
     .mig_out_grant    (mig_out_grant[0]),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait[0]),
+    .mig_out_turn     (mig_out_turn[0]),
     .mig_in_valid     (mig_in_valid[0]),
     .mig_in_home      (mig_in_home[0]),
     .mig_in_bank      (mig_in_bank[0]),
@@ -554,6 +560,8 @@ module ahs_top (
     .mig_out_msg      (mig_out_msg[1]),
     .mig_out_grant    (mig_out_grant[1]),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait[1]),
+    .mig_out_turn     (mig_out_turn[1]),
     .mig_in_valid     (mig_in_valid[1]),
     .mig_in_home      (mig_in_home[1]),
     .mig_in_bank      (mig_in_bank[1]),
@@ -614,6 +622,8 @@ module ahs_top (
     .mig_out_msg      (mig_out_msg[2]),
     .mig_out_grant    (mig_out_grant[2]),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait[2]),
+    .mig_out_turn     (mig_out_turn[2]),
     .mig_in_valid     (mig_in_valid[2]),
     .mig_in_home      (mig_in_home[2]),
     .mig_in_bank      (mig_in_bank[2]),
@@ -674,6 +684,8 @@ module ahs_top (
     .mig_out_msg      (mig_out_msg[3]),
     .mig_out_grant    (mig_out_grant[3]),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait[3]),
+    .mig_out_turn     (mig_out_turn[3]),
     .mig_in_valid     (mig_in_valid[3]),
     .mig_in_home      (mig_in_home[3]),
     .mig_in_bank      (mig_in_bank[3]),
@@ -734,6 +746,8 @@ module ahs_top (
     .mig_out_msg      (mig_out_msg[4]),
     .mig_out_grant    (mig_out_grant[4]),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait[4]),
+    .mig_out_turn     (mig_out_turn[4]),
     .mig_in_valid     (mig_in_valid[4]),
     .mig_in_home      (mig_in_home[4]),
     .mig_in_bank      (mig_in_bank[4]),
@@ -794,6 +808,8 @@ module ahs_top (
     .mig_out_msg      (mig_out_msg[5]),
     .mig_out_grant    (mig_out_grant[5]),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait[5]),
+    .mig_out_turn     (mig_out_turn[5]),
     .mig_in_valid     (mig_in_valid[5]),
     .mig_in_home      (mig_in_home[5]),
     .mig_in_bank      (mig_in_bank[5]),
@@ -854,6 +870,8 @@ module ahs_top (
     .mig_out_msg      (mig_out_msg[6]),
     .mig_out_grant    (mig_out_grant[6]),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait[6]),
+    .mig_out_turn     (mig_out_turn[6]),
     .mig_in_valid     (mig_in_valid[6]),
     .mig_in_home      (mig_in_home[6]),
     .mig_in_bank      (mig_in_bank[6]),
@@ -914,6 +932,8 @@ module ahs_top (
     .mig_out_msg      (mig_out_msg[7]),
     .mig_out_grant    (mig_out_grant[7]),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait[7]),
+    .mig_out_turn     (mig_out_turn[7]),
     .mig_in_valid     (mig_in_valid[7]),
     .mig_in_home      (mig_in_home[7]),
     .mig_in_bank      (mig_in_bank[7]),

@@ -45,6 +45,8 @@ module ahs_part_credit_rules #(
   output logic [95:0]                     mig_out_msg,
   input  logic                            mig_out_grant,
   input  logic [7:0]                      mig_out_space,
+  output logic [7:0]                      mig_out_wait,
+  input  logic [7:0]                      mig_out_turn,
 
   input  logic                            mig_in_valid,
   input  logic [2:0]                      mig_in_home,
@@ -144,6 +146,8 @@ module ahs_part_credit_rules #(
     .mig_out_msg      (mig_out_msg),
     .mig_out_grant    (mig_out_grant),
     .mig_out_space    (mig_out_space),
+    .mig_out_wait     (mig_out_wait),
+    .mig_out_turn     (mig_out_turn),
     .mig_in_valid     (queue_pass),
     .mig_in_home      (mig_in_home),
     .mig_in_bank      (mig_in_bank),
