@@ -77,9 +77,14 @@ ahs_input_delay 870 [get_ports {mig_in_valid mig_in_home* mig_in_bank* mig_in_en
 # request register and free the slot.
 ahs_input_delay 660 [get_ports mig_out_grant]
 
-# The space bits leave the top's credit registers beside the crossbar and reach every home
-# within 300 um in the top's 400 ps. The home keeps 678 ps to choose its next request.
-ahs_input_delay 400 [get_ports mig_out_space*]
+# The space and turn bits leave the top's credit and turn registers beside the crossbar and
+# reach every home within 300 um in the top's 400 ps. The home keeps 678 ps to choose its
+# next request.
+ahs_input_delay 400 [get_ports {mig_out_space* mig_out_turn*}]
+
+# The waiting owners leave a register of the home, which keeps 130 ps, and the top's 948 ps
+# carry them up to 300 um to the crossbar's turn registers.
+ahs_output_delay 948 [get_ports mig_out_wait*]
 
 # credit returns, queue credit, events and BIST status
 # Each leaves a register of the partition, which keeps 130 ps, and the top's 948 ps carry

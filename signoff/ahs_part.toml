@@ -61,7 +61,7 @@ input_ns = [0.0, 0.87]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["mig_out_space*"]
+name = ["mig_out_space*", "mig_out_turn*"]
 input_ns = [0.0, 0.4]
 driver = "BUFx4_ASAP7_75t_R"
 
@@ -100,7 +100,7 @@ output_ns = [0.0, 0.948]
 load_ff = 2.5
 
 [[timing.port]]
-name = ["disp_free_*", "lkq_pop", "lkq_entry_credit*", "mig_in_credit", "bist_busy", "bist_done", "bist_fail", "evt_cpl_error"]
+name = ["disp_free_*", "lkq_pop", "lkq_entry_credit*", "mig_in_credit", "mig_out_wait*", "bist_busy", "bist_done", "bist_fail", "evt_cpl_error"]
 output_ns = [0.0, 0.948]
 load_ff = 2.5
 

@@ -14,7 +14,7 @@ set track [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $pin_layer] getPit
 
 set home {disp_valid disp_slot disp_msg lkh_valid lkh_slot lkh_owner lkh_entry
   disp_free_valid disp_free_slot mig_out_valid mig_out_owner mig_out_bank mig_out_entry
-  mig_out_msg mig_out_grant mig_out_space}
+  mig_out_msg mig_out_grant mig_out_space mig_out_wait mig_out_turn}
 set bank {lkq_valid lkq_line lkq_home lkq_slot lkq_pop lkq_entry_credit rel_in_valid
   rel_in_entry lkr_valid lkr_home lkr_slot lkr_owner lkr_entry lkr_conflict}
 set control {core_rst_n test_mode scan_en scan_in core_clk scan_out}

@@ -29,7 +29,7 @@ proc plan_count {pattern} {
 # The dispatch and lookup lanes are shared by all partitions and run the whole spine. Every bank's result
 # and every queue's release is broadcast to all partitions. The migration crossbar sits at the middle, so
 # the cut carries the requests of the four homes beyond it and the deliveries to the four owners beyond it.
-# Credits, grants, space bits, BIST and events of the four far partitions make up the rest.
+# Credits, grants, space, waiting and turn bits, BIST and events of the four far partitions make up the rest.
 set plan_lanes [expr {[plan_count disp_valid*] + [plan_count disp_slot*] + [plan_count disp_msg*] \
   + [plan_count lkq_valid*] + [plan_count lkq_line*] + [plan_count lkq_home*] + [plan_count lkq_slot*]}]
 set plan_broadcast [expr {8 * ([plan_count lkr_*] + [plan_count rel_out_*])}]
@@ -37,7 +37,8 @@ set plan_crossbar [expr {4 * ([plan_count mig_out_valid] + [plan_count mig_out_o
   + [plan_count mig_out_entry*] + [plan_count mig_out_msg*] + [plan_count mig_in_valid] + [plan_count mig_in_home*] \
   + [plan_count mig_in_bank*] + [plan_count mig_in_entry*] + [plan_count mig_in_msg*])}]
 set plan_control [expr {4 * ([plan_count disp_free_*] + [plan_count lkq_pop] + [plan_count lkq_entry_credit*] \
-  + [plan_count mig_out_grant] + [plan_count mig_out_space*] + [plan_count mig_in_credit] + [plan_count bist_*] \
+  + [plan_count mig_out_grant] + [plan_count mig_out_space*] + [plan_count mig_out_wait*] \
+  + [plan_count mig_out_turn*] + [plan_count mig_in_credit] + [plan_count bist_*] \
   + [plan_count evt_*])}]
 set plan_spine_wires [expr {$plan_lanes + $plan_broadcast + $plan_crossbar + $plan_control}]
 
