@@ -172,11 +172,15 @@ robustness.
        absent each time the owner's round-robin pointer reaches it, so its
        message waits without bound.
      - serious
-     - one request per home per cycle, held while its owner has space (a
-       wait of seven cycles at most). Only an owner without space, or the
-       returned space of another owner (D-8), makes the home pick another
-       slot.
-     - full, hotbank
+     - each owner passes a turn round-robin over the homes that report a
+       message for it, whatever they request, and the turn's home wins. At
+       most seven other homes take the turn before a waiting home, and a home
+       with the turn at an owner with space is granted there in the next
+       cycle, plus one cycle for each of its older messages that holds a turn
+       elsewhere. A losing request is held while its owner has space and no
+       other owner gives the home its turn.
+     - full (offers of a home whose messages wait at an owner with space
+       while it follows another owner's freed entries), hotbank
    * - D-3
      - With the ready order taken from arrival, a ready message waits behind
        an earlier one whose line's predecessor is still at the engine, so
@@ -342,21 +346,24 @@ robustness.
      - virus (engines serve within 64 cycles, inside both bounds). No run
        sits at a bound.
    * - D-8
-     - A home held its losing request at one owner until it was granted, and
-       each owner ranked only the homes requesting it. Engine 6 full, five
-       messages for it waiting in every home, and a stream for engine 2 from
-       homes 7 and 0 to 5: each time engine 6 freed an entry, homes 1 and 2
-       held losing requests for engine 2, so the 30 entries freed during the
-       stream went to the other six homes. A message alone for engine 6 was
-       offered 8 cycles after the completion's edge, not 7, whenever its home
-       held a losing request in that cycle.
+     - A home presents one request per cycle, and an owner that ranks only
+       the homes requesting it passes over every home whose request is
+       elsewhere when its pointer reaches it. A home that held a losing
+       request for engine 2 lost each entry that a full engine 6 freed. A
+       home that left its request for engine 2 at each entry freed by engine
+       6 was absent each time engine 2's pointer reached it, for as long as
+       engine 6 kept freeing entries. Of two full owners that free an entry in
+       the same cycle, the one whose message was younger passed the home
+       over.
      - serious
-     - a home gives up its held request for its oldest ready slot whose
-       owner's space has just risen, so every home that waits for a full
-       owner is in that owner's round-robin at each freed entry
-       (*Donnerel-AHS specification*, section Partition)
+     - the turn of D-2. An entry that frees while none is free is kept for
+       the turn's home, so when entries free one at a time at most seven
+       other homes take one before a waiting home, at either of two owners
+       that free together, and a home requests its oldest slot whose owner
+       gives it a turn (*Donnerel-AHS specification*, section Partition)
      - full (rounds of eight grants at a full owner under a stream elsewhere,
-       and the 7-cycle offer for 40 completions)
+       the 7-cycle offer for 40 completions, two full owners freeing
+       together)
    * - D-9
      - The reset synchronizer's second stage took the raw reset on
        assertion (``second <= first & raw``), so a reset that fell inside

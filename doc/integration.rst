@@ -4,7 +4,7 @@ Donnerel-AHS integration notes
 
 Each DDR5 channel of the processor has one Donnerel-AHS block, placed as one
 hard macro, ``ahs_top``, between the channel's mesh stop and its eight
-protocol engines. The block is 562.14 x 239.76 um (``runs/ahs_top_signoff.rst``).
+protocol engines. The block is 562.14 x 242.19 um (``runs/ahs_top_signoff.rst``).
 It routes signals on M1 to M7 and carries its own power grid on M8 and M9.
 Its abstract obstructs M1 to M9 over the whole block (``runs/handoff.rst``), so
 the chip must not route over it.
@@ -101,8 +101,8 @@ places are given in *Donnerel-AHS specification*, section Floorplan.
 Each partition is 131.868 x 88.56 um (``runs/ahs_top_floorplan.rst``). Its
 abstract has the signal pins on M5, the supply pins on M6 and obstructions on
 M1 to M6 (``runs/ahs_part_views.rst``), so the top routes over a partition only
-on M7 and runs every east-west wire in the 52.38 um spine
-(``runs/ahs_top_routing.rst``, run 25). The top's own cells sit mostly in the
+on M7 and runs every east-west wire in the 54.81 um spine
+(*Donnerel-AHS specification*, section Spine width). The top's own cells sit mostly in the
 spine, and the engine ports' buffers in the strips along the north and south
 edges.
 
@@ -332,7 +332,7 @@ The block has one supply, ``VDD`` and ``VSS``, at the kit's nominal voltage,
 with no power domains and no switches. The chip places bumps on a 50 um
 pitch over the whole block, VDD and VSS alternating, 28 VDD and 27 VSS bumps
 with 16 um pads (``runs/ahs_top_ir.rst``). The sign-off run's feed points lie
-under pads centred at x = 31.07 + 50i and y = 19.88 + 50j um in the block's
+under pads centred at x = 31.07 + 50i and y = 21.095 + 50j um in the block's
 frame, with VDD where i + j is even (``runs/handoff.rst``). Each pad must land
 on the block's M9 straps over its whole footprint.
 
@@ -428,7 +428,7 @@ Changes since the freeze
 ========================
 
 The RTL is frozen at commit b233ca0, and ``rtl/`` changed since only in
-releases 1.1 and 1.2, listed below. What
+releases 1.1, 1.2 and 1.3, listed below. What
 changed from then to release 1.0 is the layout, its constraints, the bench and
 the hand-off:
 
@@ -521,3 +521,21 @@ specification's spine shares. For integration it changes:
   the scan outputs.
 * Virus power, drop and timing figures are those of the release 1.2 run
   (``runs/release_1_2.rst``).
+
+Release 1.3 mends the crossbar's arbitration across owners. For integration
+it changes:
+
+* RTL: each home reports the owners for which it holds a ready message, and
+  each owner passes a turn round-robin over those homes and keeps an entry
+  that frees alone for the turn's home. A home's wait at one owner no longer
+  depends on its requests or on completions at other owners (D-2 and D-8 of
+  *Donnerel-AHS design review*, ``runs/crossbar_turns.rst``). The top's ports
+  and registers and the rate and latency figures are unchanged.
+* The partition has two more 8-bit ports on its spine edge,
+  ``mig_out_wait`` (output) and ``mig_out_turn`` (input). Its LEF, timing
+  views, netlist, SPEF and GDS are new.
+* The spine is 54.81 um and the die 562.14 x 242.19 um, 2.43 um higher, so
+  the north row of partitions and the bump grid move with it
+  (*Donnerel-AHS specification*, section Floorplan).
+* Virus power, drop and timing figures are those of the release 1.3 run
+  (``runs/release_1_3.rst``).

@@ -187,7 +187,10 @@ latency bound, the SRAM contents and scan. The mesh credit loop has one place
 per channel, and the bank FIFO one place. The message model does not change
 the seed and the pipeline model does not change the enable mask. The
 pipeline model does not stall the issue ports and sends stale completions
-only on engine 0, which stands for either engine by symmetry.
+only on engine 0, which stands for either engine by symmetry. Its crossbar
+is a round-robin over the homes' requests, without the turns, the waiting
+reports and the entry kept for the turn, so it checks the queue credits and
+not the wait bounds of the arbitration.
 
 Starvation is checked only as the conflict rule. A channel whose head needs
 two resources that the other channel takes in turn, never both free in one

@@ -251,8 +251,9 @@ Top level
        home, eight release lanes to every bank
    * - migration crossbar
      - middle of the spine
-     - per owner a round-robin arbiter over the eight homes, a queue-credit
-       counter and a one-hot AND-OR multiplexer of 108 bits
+     - per owner a round-robin arbiter over the eight homes, a turn
+       register, a queue-credit counter and a one-hot AND-OR multiplexer of
+       108 bits
    * - counters
      - east end
      - per-bank conflicts, per-home migrations, per-engine dropped
@@ -295,13 +296,25 @@ Every message passes the crossbar, including one whose owner is its home, so a
 queue never takes two writes in one cycle. The output's credit state (not
 zero) is registered and broadcast to every home as a hint.
 
-Each arbiter grants round-robin, and the search starts at the granted home
-plus one. It is built as a priority matrix over a registered mask of the homes
-above the last grant. A requesting home in the mask beats every home outside
-it, and within each group the lower home wins. The queue credit is folded into
-the request, and the grant, which is one-hot, selects the message in an AND-OR
-multiplexer. Every grant is then a request gated by a flat OR of the requests
-that beat it. A search that starts from a pointer was built as a chain of ten
+Each home reports, from a register, the owners for which it holds a ready
+message (``mig_out_wait``). Each owner keeps a turn, which names one of those
+homes and is registered and sent to it (``mig_out_turn``). The turn goes to the
+first waiting home after the home that took it last, and stays with that home
+until the home is granted at that owner, whatever it requests meanwhile. A
+home that holds the turn wins at that owner. When it does not request, the
+other requests are granted round-robin from the same pointer, which then stays
+where it is, as long as the owner has two or more free entries. The last free
+entry is kept for the turn. Without a turn, which happens only while no home
+reports a message for the owner, the arbiter is a plain round-robin, and the
+search starts at the granted home plus one.
+
+The arbiter is built as a priority matrix over a registered mask of the homes
+above the last turn. The turn's home beats every other. Of the rest, a
+requesting home in the mask beats every home outside it, and within each group
+the lower home wins. The queue credit is folded into the request, and the
+grant, which is one-hot, selects the message in an AND-OR multiplexer. Every
+grant is then a request gated by a flat OR of the requests that beat it. The
+next turn is the same matrix over the waiting homes. A search that starts from a pointer was built as a chain of ten
 gates, about 730 ps, and with it the first placed top missed cycle 7 by about
 360 ps (``runs/ahs_top_floorplan.rst``, run 3).
 
@@ -330,27 +343,35 @@ Partition
    * - BIST
      - March C- sequencer over both SRAMs
 
-A home offers one crossbar request per cycle. It picks the oldest ready slot
-whose owner has queue space, older meaning earlier ready and, within a cycle,
-lower bank. A request that loses arbitration is held unchanged while its owner
-has space, which bounds its wait to seven cycles under the round-robin
-(decision D-2). A home that withdrew a losing request could be absent each time
-the pointer reached it and wait without bound. Same-line messages reach a home
-from one bank, one per cycle, so the age order keeps their lookup order
-through the home.
+A home offers one crossbar request per cycle. It picks its oldest ready slot
+whose owner has queue space and gives the home its turn, and otherwise the
+oldest ready slot whose owner has queue space, older meaning earlier ready
+and, within a cycle, lower bank. A request that loses arbitration is held
+unchanged while its owner has space, unless another owner with space gives
+the home its turn. The owner of the request in hand is left out of that
+search, because its turn register still names the home in the cycle of the
+grant. Same-line messages reach a home from one bank, one per cycle, so the
+age order keeps their lookup order through the home.
 
-The home gives up a held request in two cases only: its owner has no space, or
-the space bit of another owner rises while the home holds a ready slot for
-that owner. In the second case the home requests the oldest such slot, so
-every home that waits for a full owner is in that owner's round-robin in the
-cycle after each of its entries frees, and at most seven other homes take an
-entry of that owner before it does. A message alone at a full owner is
-offered 7 cycles after the completion's edge. When the space of two owners
-that a home waits for rises in the same cycle, the home requests the older
-slot. A held request that gives way loses the cycles that its home spends on
-the returned owner, on top of its seven (decision D-8). A home that kept
-its request whatever happened elsewhere would be absent from every full
-owner's round-robin for as long as that request lost.
+A home takes part in the arbitration of every owner for which it holds a
+message through the turn, not through its request, so no pattern of requests
+or completions at other owners can keep it from a turn (decisions D-2 and
+D-8). Its wait at one owner has two bounds:
+
+* At most seven other homes take that owner's turn before the home does.
+* A home that holds a turn at an owner with space is granted there in the
+  cycle after the turn reaches it, or in the same cycle when it already
+  requests that owner. Each older message of the home that holds a turn at
+  another owner with space goes first and adds one cycle.
+
+At a full owner the turn waits for space. An entry that frees while none is
+free goes to the turn's home, so when entries free one at a time at most
+seven other homes take one before a waiting home does. When several are free,
+the turn's home still takes one and the others go round-robin to the homes
+that request. A message alone at a full owner is offered 7 cycles after the
+completion's edge. A home that waits for two owners whose entries free in the
+same cycle takes the older message's entry first and the other one cycle
+later, because the other owner keeps its last entry for the turn.
 
 The queue appends a new entry behind the tail of its line, found by comparing
 the table tag of every valid tail. Ready entries join a ready list of 128
@@ -752,7 +773,7 @@ are derived in the section Spine width.
      - y (um)
    * - die
      - 0 to 562.140
-     - 0 to 239.760
+     - 0 to 242.190
    * - south engine strip
      - 0 to 562.140
      - 0 to 5.130
@@ -761,13 +782,13 @@ are derived in the section Spine width.
      - 5.130 to 93.690
    * - spine
      - 0 to 562.140
-     - 93.690 to 146.070
+     - 93.690 to 148.500
    * - north row (``u_part4`` to ``u_part7``)
      - as the south row
-     - 146.070 to 234.630
+     - 148.500 to 237.060
    * - north engine strip
      - 0 to 562.140
-     - 234.630 to 239.760
+     - 237.060 to 242.190
    * - channels between partitions
      - 137.052 to 145.152, 277.020 to 285.120, 416.988 to 425.088
      - in each row
@@ -803,20 +824,21 @@ floorplan script counts them from the pins of the partition's abstract.
      - requests of the four far homes and deliveries to the four far
        owners, 4 x 108 + 4 x 108
      - 864
-   * - credits, grants, space hints, BIST and events
-     - 4 x 25 for the four far partitions
-     - 100
+   * - credits, grants, space hints, waiting and turn bits, BIST and events
+     - 4 x 41 for the four far partitions
+     - 164
    * - total
      -
-     - 1,470
+     - 1,534
 
 M2 has 7 tracks per 0.27 um row, and M4 and M6 have 20.8 and 15.6 tracks per
 um, about 62 tracks per um in all. About 48% of them are left for long wires
 once the spine's own cells, the top's power straps and detours have theirs,
-which is about 30 tracks per um, and 1,470 wires then need 49.1 um. With a
-spine of 49.14 um the global route overflowed by 74 to 102 tracks across the
-crossbar west of the middle, so only 45% of the tracks are counted, and the
-spine is 52.38 um, rounded up to whole rows (``runs/ahs_top_routing.rst``).
+which is about 30 tracks per um. A spine sized at 48% (49.14 um for the 1,470
+wires that crossed it before the turns were added) overflowed in the global
+route by 74 to 102 tracks across the crossbar west of the middle, so only 45%
+of the tracks are counted (``runs/ahs_top_routing.rst``). The 1,534 wires
+then need 54.6 um, and the spine is 54.81 um, rounded up to whole rows.
 The top's own cells take less than a fifth of the spine's area, so the spine
 is set by routing, not by cells.
 
@@ -826,7 +848,7 @@ of the site and the M3, M5 and M7 pitches. The strips are 5.13 um (19 rows),
 and the partition rows start 5.184 um from the west and east edges. The die
 is then
 2 x 5.184 + 4 x 131.868 + 3 x 8.100 = 562.14 um wide and
-2 x 5.130 + 2 x 88.560 + 52.380 = 239.76 um high.
+2 x 5.130 + 2 x 88.560 + 54.810 = 242.19 um high.
 
 Top placement
 -------------
@@ -1063,11 +1085,16 @@ ports get the top's 450 ps plus 40 ps for the strip buffer and the wire.
      - 130
      - 750
      - 198 (208 met)
-   * - space hint
-     - ``mig_out_space``
+   * - space hint and turn
+     - ``mig_out_space``, ``mig_out_turn``
      - top register
      - 400
      - 678
+   * - waiting owners
+     - ``mig_out_wait``
+     - 130
+     - 948
+     - top register
    * - release to bank
      - ``rel_out_*``, ``rel_in_*``
      - 130
