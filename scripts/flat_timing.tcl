@@ -317,6 +317,34 @@ foreach instance $partitions {
     [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 
+# crossbar turns
+# The owners' turn registers take the homes' waiting bits and send the turns back, so their paths
+# cross half the spine each way.
+proc worst_of {delay args} {
+  set path [lindex [find_timing_paths -path_delay $delay {*}$args -group_path_count 1] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  get_property $path slack
+}
+set turn_registers [get_cells -quiet u_migration_xbar.turn*]
+set turn_routes [list "into the turn registers" [list -to $turn_registers] \
+  "from the turn registers" [list -from $turn_registers] \
+  "through mig_out_wait" [list -through [get_pins -quiet u_part*/mig_out_wait*]] \
+  "through mig_out_turn" [list -through [get_pins -quiet u_part*/mig_out_turn*]]]
+foreach {side name} {max setup min hold} {
+  set figures {}
+  foreach {route selection} $turn_routes {
+    set worst [worst_of $side {*}$selection]
+    if {![string is double -strict $worst]} {
+      fail "no $name path $route"
+      continue
+    }
+    lappend figures [format "%s %.1f ps" $route $worst]
+  }
+  puts "FLAT $label crossbar turn $name: [join $figures {, }]"
+}
+
 # worst paths
 report_checks -path_delay max -group_path_count $paths_shown -format end
 report_checks -path_delay min -group_path_count $paths_shown -format end
