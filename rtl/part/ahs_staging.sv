@@ -180,17 +180,23 @@ module ahs_staging #(
   logic [SLOTS-1:0]     spaced;
   logic [SLOTS-1:0]     turned;
   logic                 turned_any;
+  logic [7:0]           offered;
 
-  // The owner of the request in hand is left out of the turn search. Its turn
-  // register still names this home in the cycle of the grant, and another
-  // slot of that owner picked then would go without the turn.
+  // Owners that give this home the turn, with space. The owner of the request
+  // in hand is left out, because its turn still names this home in the cycle
+  // of the grant, and another slot of that owner picked then would go without
+  // the turn.
+  always_comb begin
+    for (int o = 0; o < 8; o++) begin
+      offered[o] = mig_out_space[o] & mig_out_turn[o] & ~(mig_out_valid & mig_out_owner == 3'(o));
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       spaced[i] = slot_ready[i] & mig_out_space[slot_meta[i][MW-1 -: 3]]
                 & ~(mig_out_valid & request_slot == 4'(i));
-      turned[i] = slot_ready[i] & mig_out_space[slot_meta[i][MW-1 -: 3]]
-                & mig_out_turn[slot_meta[i][MW-1 -: 3]]
-                & ~(mig_out_valid & slot_meta[i][MW-1 -: 3] == mig_out_owner);
+      turned[i] = slot_ready[i] & offered[slot_meta[i][MW-1 -: 3]];
     end
   end
 
@@ -279,26 +285,17 @@ module ahs_staging #(
     mig_out_msg <= pick_msg;
   end
 
-  // owners with a message ready here after this edge
-  logic [7:0]           wait_next;
-
-  always_comb begin
-    wait_next = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (new_ready[i]) begin
-        wait_next[resp_owner[ready_lane[i]]] = 1'b1;
-      end else if (slot_ready[i] && !(mig_out_valid && request_slot == 4'(i))) begin
-        wait_next[slot_meta[i][MW-1 -: 3]] = 1'b1;
-      end
-    end
-    wait_next[mig_out_owner] = wait_next[mig_out_owner] | (mig_out_valid & ~mig_out_grant);
-  end
-
+  // owners with a ready message, a cycle late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mig_out_wait <= '0;
     end else begin
-      mig_out_wait <= wait_next;
+      mig_out_wait <= '0;
+      for (int i = 0; i < SLOTS; i++) begin
+        if (slot_ready[i]) begin
+          mig_out_wait[slot_meta[i][MW-1 -: 3]] <= 1'b1;
+        end
+      end
     end
   end
 

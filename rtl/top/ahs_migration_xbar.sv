@@ -32,20 +32,16 @@ module ahs_migration_xbar #(
 
   logic [7:0][CW-1:0]   credit;
   logic [7:0]           spare;
+  logic [7:0][2:0]      pointer;
+  logic [7:0][7:0]      due;
   logic [7:0][7:0]      above;
-  logic [7:0][7:0]      above_next;
+  logic [7:0][7:0]      waiting;
   logic [7:0][7:0]      request;
   logic [7:0][7:0]      grant;
   logic [7:0]           granted;
   logic [7:0][2:0]      granted_home;
-
-  // turns
-  logic [7:0][7:0]      waiting;
-  logic [7:0][7:0]      turn;
-  logic [7:0][7:0]      turn_next;
-  logic [7:0]           turn_any;
-  logic [7:0]           turn_taken;
-  logic [7:0]           turn_kept;
+  logic [7:0]           turn_waits;
+  logic [7:0]           turn_moves;
 
   // requests by output, only against a queue credit
   always_comb begin
@@ -53,18 +49,18 @@ module ahs_migration_xbar #(
       for (int h = 0; h < 8; h++) begin
         request[o][h] = mig_out_valid[h] & (mig_out_owner[h] == 3'(o)) & mig_out_space[o];
         waiting[o][h] = mig_out_wait[h][o];
+        due[o][h] = pointer[o] == 3'(h);
+        above[o][h] = 3'(h) >= pointer[o];
       end
-      turn_any[o] = |turn[o];
-      turn_taken[o] = |(turn[o] & request[o]);
-      turn_kept[o] = |(turn[o] & waiting[o]) & ~turn_taken[o];
+      turn_waits[o] = |(due[o] & waiting[o]);
     end
   end
 
-  // round robin as a priority matrix, behind the turn
-  // The homes above the last grant come first, in order, then the rest in order. Which
-  // of two homes goes first depends only on the registered mask, so every grant is the
-  // request ANDed with a flat OR of the requests that beat it. The home that holds the
-  // turn beats every other, and without it the last free entry is kept for the turn.
+  // round robin from the turn as a priority matrix
+  // The pointer's home comes first, then the homes above it in order, then the rest in
+  // order. Which of two homes goes first depends only on the registered pointer, so every
+  // grant is the request ANDed with a flat OR of the requests that beat it. The last free
+  // entry goes only to the pointer's home while that home has a message for the owner.
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 8; h++) begin
@@ -72,12 +68,12 @@ module ahs_migration_xbar #(
         beaten = 1'b0;
         for (int j = 0; j < 8; j++) begin
           if (j < h) begin
-            beaten = beaten | (request[o][j] & (turn[o][j] | (~turn[o][h] & (above[o][j] | ~above[o][h]))));
+            beaten = beaten | (request[o][j] & (above[o][j] | ~above[o][h]));
           end else if (j > h) begin
-            beaten = beaten | (request[o][j] & (turn[o][j] | (~turn[o][h] & above[o][j] & ~above[o][h])));
+            beaten = beaten | (request[o][j] & above[o][j] & ~above[o][h]);
           end
         end
-        grant[o][h] = request[o][h] & ~beaten & (turn[o][h] | spare[o] | ~turn_any[o]);
+        grant[o][h] = request[o][h] & ~beaten & (due[o][h] | spare[o] | ~turn_waits[o]);
       end
       granted[o] = |grant[o];
       granted_home[o] = '0;
@@ -87,45 +83,18 @@ module ahs_migration_xbar #(
     end
   end
 
-  // The pointer moves past a home when it takes the turn, or at any grant while
-  // no home holds one, so a grant in the turn's absence leaves the order alone.
+  // The turn passes to the next home when its home is granted or has no message for
+  // the owner, and stays while no home has one.
   always_comb begin
     for (int o = 0; o < 8; o++) begin
-      for (int h = 0; h < 8; h++) begin
-        above_next[o][h] = |(grant[o] & 8'((9'd1 << h) - 9'd1));
-      end
-      if (!(granted[o] && (turn_taken[o] || !turn_any[o]))) begin
-        above_next[o] = above[o];
-      end
-    end
-  end
-
-  // The turn goes to the first waiting home from the pointer and stays until
-  // that home is granted, whatever it requests meanwhile.
-  always_comb begin
-    for (int o = 0; o < 8; o++) begin
-      for (int h = 0; h < 8; h++) begin
-        logic ahead;
-        ahead = 1'b0;
-        for (int j = 0; j < 8; j++) begin
-          if (j < h) begin
-            ahead = ahead | (waiting[o][j] & (above_next[o][j] | ~above_next[o][h]));
-          end else if (j > h) begin
-            ahead = ahead | (waiting[o][j] & above_next[o][j] & ~above_next[o][h]);
-          end
-        end
-        turn_next[o][h] = waiting[o][h] & ~ahead;
-      end
-      if (turn_kept[o]) begin
-        turn_next[o] = turn[o];
-      end
+      turn_moves[o] = (|waiting[o]) & ~(turn_waits[o] & ~(|(due[o] & request[o])));
     end
   end
 
   always_comb begin
     for (int h = 0; h < 8; h++) begin
       for (int o = 0; o < 8; o++) begin
-        mig_out_turn[h][o] = turn[o][h];
+        mig_out_turn[h][o] = due[o][h];
       end
     end
   end
@@ -157,15 +126,12 @@ module ahs_migration_xbar #(
   assign mig_in_valid = granted;
   assign mig_in_home = granted_home;
 
-  // queue credits and the round-robin masks
-  // A mask holds the homes above the last grant, so a grant to home 7 leaves it empty
-  // and the next search starts at home 0, as after reset.
+  // queue credits and the turn pointers
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       if (!rst_n) begin
         credit[o] <= CW'(QUEUE);
-        above[o] <= '0;
-        turn[o] <= '0;
+        pointer[o] <= '0;
         mig_out_space[o] <= 1'b1;
         spare[o] <= 1'b1;
       end else begin
@@ -173,8 +139,9 @@ module ahs_migration_xbar #(
         mig_out_space[o] <= (credit[o] > CW'(1)) | mig_in_credit[o] | ((credit[o] == CW'(1)) & ~granted[o]);
         spare[o] <= (credit[o] > CW'(2)) | ((credit[o] == CW'(2)) & (~granted[o] | mig_in_credit[o]))
                   | ((credit[o] == CW'(1)) & ~granted[o] & mig_in_credit[o]);
-        above[o] <= above_next[o];
-        turn[o] <= turn_next[o];
+        if (turn_moves[o]) begin
+          pointer[o] <= pointer[o] + 3'd1;
+        end
       end
     end
   end
@@ -200,15 +167,13 @@ module ahs_migration_xbar #(
   always_ff @(posedge clk) begin
     if (rst_n && reset_edges == 3'd7) begin
       for (int o = 0; o < 8; o++) begin
-        assert ($onehot0(grant[o]) & ((|grant[o]) == (|request[o] & (turn_taken[o] | spare[o] | ~turn_any[o]))))
+        assert ($onehot0(grant[o]) & ((|grant[o]) == (|(request[o] & (due[o] | {8{spare[o] | ~turn_waits[o]}})))))
           else $error("output %0d granted other than one request", o);
         assert (mig_out_space[o] == (credit[o] != '0))
           else $error("output %0d space bit disagrees with its credits", o);
         assert (spare[o] == (credit[o] > CW'(1)))
           else $error("output %0d spare bit disagrees with its credits", o);
-        assert ($onehot0(turn[o]))
-          else $error("output %0d gave more than one turn", o);
-        assert (!turn_taken[o] || (grant[o] == turn[o]))
+        assert (!(|(due[o] & request[o])) || (grant[o] == due[o]))
           else $error("output %0d passed over the home that holds its turn", o);
         assert (credit[o] <= CW'(QUEUE))
           else $error("output %0d credits above the queue size", o);
