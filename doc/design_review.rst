@@ -172,11 +172,12 @@ robustness.
        absent each time the owner's round-robin pointer reaches it, so its
        message waits without bound.
      - serious
-     - each owner passes a turn round-robin over the homes that report a
-       message for it, whatever they request, and the turn's home wins. At
-       most seven other homes take the turn before a waiting home, and a home
-       with the turn at an owner with space is granted there in the next
-       cycle, plus one cycle for each of its older messages that holds a turn
+     - each owner's turn pointer rests on each home that reports a message
+       for it until that home is granted, whatever it requests, and one
+       cycle on each other home, and the turn's home wins. The pointer
+       reaches a waiting home after at most seven others, and a home with
+       the turn at an owner with space is granted there in the next cycle,
+       plus one cycle for each of its older messages that holds a turn
        elsewhere. A losing request is held while its owner has space and no
        other owner gives the home its turn.
      - full (offers of a home whose messages wait at an owner with space
@@ -356,11 +357,12 @@ robustness.
        the same cycle, the one whose message was younger passed the home
        over.
      - serious
-     - the turn of D-2. An entry that frees while none is free is kept for
-       the turn's home, so when entries free one at a time at most seven
-       other homes take one before a waiting home, at either of two owners
-       that free together, and a home requests its oldest slot whose owner
-       gives it a turn (*Donnerel-AHS specification*, section Partition)
+     - the turn of D-2. An owner's last free entry is kept for the turn's
+       home while that home has a message for it, so when entries free one at
+       a time at most seven entries go to other homes before a waiting home's
+       turn, at either of two owners that free together, and a home requests
+       its oldest slot whose owner gives it a turn (*Donnerel-AHS
+       specification*, section Partition)
      - full (rounds of eight grants at a full owner under a stream elsewhere,
        the 7-cycle offer for 40 completions, two full owners freeing
        together)

@@ -526,9 +526,9 @@ Release 1.3 mends the crossbar's arbitration across owners. For integration
 it changes:
 
 * RTL: each home reports the owners for which it holds a ready message, and
-  each owner passes a turn round-robin over those homes and keeps an entry
-  that frees alone for the turn's home. A home's wait at one owner no longer
-  depends on its requests or on completions at other owners (D-2 and D-8 of
+  each owner's turn rests on each of those homes in round-robin order until
+  it is granted, with the last free entry kept for it. A home's wait at one
+  owner no longer depends on its requests or on completions at other owners (D-2 and D-8 of
   *Donnerel-AHS design review*, ``runs/crossbar_turns.rst``). The top's ports
   and registers and the rate and latency figures are unchanged.
 * The partition has two more 8-bit ports on its spine edge,

@@ -674,14 +674,15 @@ Shared addresses and resources
        wins the first after a core reset. The loser waits and keeps its
        order.
    * - several homes want the last free entry of one owner's queue
-     - each owner passes a turn round-robin over the homes with a message
-       waiting for it, whatever their other messages wait for, and keeps an
-       entry that frees alone for the home that holds the turn. When entries
-       free one at a time, at most seven other homes are granted before a
-       waiting home. When several are free at once, the turn's home takes one
-       and the others go to the homes that request, in round-robin order. A
-       home that waits for two owners whose entries free in the same cycle
-       offers its older message first and the other one cycle later.
+     - each owner passes a turn round-robin over the homes, resting on each
+       home with a message waiting for it until that home is granted,
+       whatever its other messages wait for, and keeps its last free entry
+       for the turn's home. When entries free one at a time, at most seven
+       entries go to other homes before a waiting home's turn. When several
+       are free at once, the others go to the homes that request, in
+       round-robin order from the turn. A home that waits for two owners
+       whose entries free in the same cycle offers its older message first
+       and the other one cycle later.
    * - a message for an engine that holds 128 messages, counting those in
        its queue and those issued and not yet completed
      - the message waits in its home's staging slot, and messages for other

@@ -252,7 +252,7 @@ Top level
    * - migration crossbar
      - middle of the spine
      - per owner a round-robin arbiter over the eight homes, a turn
-       register, a queue-credit counter and a one-hot AND-OR multiplexer of
+       pointer, a queue-credit counter and a one-hot AND-OR multiplexer of
        108 bits
    * - counters
      - east end
@@ -296,27 +296,27 @@ Every message passes the crossbar, including one whose owner is its home, so a
 queue never takes two writes in one cycle. The output's credit state (not
 zero) is registered and broadcast to every home as a hint.
 
-Each home reports, from a register, the owners for which it holds a ready
-message (``mig_out_wait``). Each owner keeps a turn, which names one of those
-homes and is registered and sent to it (``mig_out_turn``). The turn goes to the
-first waiting home after the home that took it last, and stays with that home
-until the home is granted at that owner, whatever it requests meanwhile. A
-home that holds the turn wins at that owner. When it does not request, the
-other requests are granted round-robin from the same pointer, which then stays
-where it is, as long as the owner has two or more free entries. The last free
-entry is kept for the turn. Without a turn, which happens only while no home
-reports a message for the owner, the arbiter is a plain round-robin, and the
-search starts at the granted home plus one.
+Each home reports the owners for which it holds a ready message
+(``mig_out_wait``), from a register loaded with its slots' state, so a
+message counts from the cycle after its slot became ready. Each owner keeps a
+turn pointer, a registered home number that is decoded and sent to that home
+(``mig_out_turn``). The pointer rests on a home with a message for the owner
+until that home is granted there, whatever it requests meanwhile, and moves
+to the next home after the grant or after one cycle on a home without such a
+message. It stays where it is while no home has a message for the owner. The
+arbiter grants round-robin from the pointer, so the turn's home wins when it
+requests. The last free entry goes only to the turn's home while that home
+has a message for the owner.
 
-The arbiter is built as a priority matrix over a registered mask of the homes
-above the last turn. The turn's home beats every other. Of the rest, a
-requesting home in the mask beats every home outside it, and within each group
-the lower home wins. The queue credit is folded into the request, and the
-grant, which is one-hot, selects the message in an AND-OR multiplexer. Every
-grant is then a request gated by a flat OR of the requests that beat it. The
-next turn is the same matrix over the waiting homes. A search that starts from a pointer was built as a chain of ten
-gates, about 730 ps, and with it the first placed top missed cycle 7 by about
-360 ps (``runs/ahs_top_floorplan.rst``, run 3).
+The arbiter is built as a priority matrix over the homes at and above the
+pointer, which are decoded from the pointer register. A requesting home in
+that mask beats every home outside it, and within each group the lower home
+wins. The queue credit is folded into the request, and the grant, which is
+one-hot, selects the message in an AND-OR multiplexer. Every grant is then a
+request gated by a flat OR of the requests that beat it. A search that
+steps from the pointer home by home was built as a chain of ten gates, about
+730 ps, and with it the first placed top missed cycle 7 by about 360 ps
+(``runs/ahs_top_floorplan.rst``, run 3).
 
 Partition
 ---------
@@ -358,20 +358,24 @@ message through the turn, not through its request, so no pattern of requests
 or completions at other owners can keep it from a turn (decisions D-2 and
 D-8). Its wait at one owner has two bounds:
 
-* At most seven other homes take that owner's turn before the home does.
+* The pointer reaches the home after at most seven other homes. It rests one
+  cycle on each of them that has no message for the owner, and on each that
+  has one until that home is granted.
 * A home that holds a turn at an owner with space is granted there in the
   cycle after the turn reaches it, or in the same cycle when it already
   requests that owner. Each older message of the home that holds a turn at
   another owner with space goes first and adds one cycle.
 
-At a full owner the turn waits for space. An entry that frees while none is
-free goes to the turn's home, so when entries free one at a time at most
-seven other homes take one before a waiting home does. When several are free,
-the turn's home still takes one and the others go round-robin to the homes
-that request. A message alone at a full owner is offered 7 cycles after the
-completion's edge. A home that waits for two owners whose entries free in the
-same cycle takes the older message's entry first and the other one cycle
-later, because the other owner keeps its last entry for the turn.
+At a full owner the turn waits for space. While only one entry is free, it
+goes to the turn's home if that home has a message for the owner, and
+otherwise round-robin from the pointer, which then moves on. Each home that
+the pointer passes takes at most one entry, so when entries free one at a
+time at most seven entries go to other homes before a waiting home's turn.
+When several are free, the others go round-robin to the homes that request.
+A message alone at a full owner is offered 7 cycles after the completion's
+edge. A home that waits for two owners whose entries free in the same cycle
+takes the older message's entry first and the other one cycle later, because
+the other owner keeps its last entry for the turn.
 
 The queue appends a new entry behind the tail of its line, found by comparing
 the table tag of every valid tail. Ready entries join a ready list of 128
