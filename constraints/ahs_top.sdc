@@ -69,6 +69,15 @@ set_input_delay {*}$core_outside -min 0 $engine_inputs
 set_output_delay {*}$core_outside -max 450 $engine_outputs
 set_output_delay {*}$core_outside -min 0 $engine_outputs
 
+# Once the tree is built, the layout's timer reads an output's hold against the late clock arrival
+# of its reference register, less the reconvergence credit, where sign-off takes the early one. On a
+# routed top that read the engine outputs 35.7 ps worse than sign-off at FF and 58.2 ps at SS
+# (scripts/port_offset.tcl), so the core clock's outputs count 30 ps of outside delay for hold
+# there, and hold repair pads about what sign-off would find short.
+if {[info exists ::clock_tree_built]} {
+  set_output_delay {*}$core_outside -min 30 [concat $mesh_outputs $engine_outputs]
+}
+
 # AHB-Lite
 set fabric_outside [at_mean_arrival fabric_clk]
 set_input_delay {*}$fabric_outside -max 1000 $ahb_inputs
