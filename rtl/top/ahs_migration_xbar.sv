@@ -32,7 +32,6 @@ module ahs_migration_xbar #(
 
   logic [7:0][CW-1:0]   credit;
   logic [7:0]           spare;
-  logic [7:0][2:0]      pointer;
   logic [7:0][7:0]      due;
   logic [7:0][7:0]      above;
   logic [7:0][7:0]      waiting;
@@ -49,18 +48,18 @@ module ahs_migration_xbar #(
       for (int h = 0; h < 8; h++) begin
         request[o][h] = mig_out_valid[h] & (mig_out_owner[h] == 3'(o)) & mig_out_space[o];
         waiting[o][h] = mig_out_wait[h][o];
-        due[o][h] = pointer[o] == 3'(h);
-        above[o][h] = 3'(h) >= pointer[o];
       end
+      due[o] = above[o] & ~(above[o] << 1);
       turn_waits[o] = |(due[o] & waiting[o]);
     end
   end
 
   // round robin from the turn as a priority matrix
-  // The pointer's home comes first, then the homes above it in order, then the rest in
-  // order. Which of two homes goes first depends only on the registered pointer, so every
+  // A registered mask holds the turn's home and the homes above it, so its lowest home is
+  // the turn. That home comes first, then the homes above it in order, then the rest in
+  // order. Which of two homes goes first depends only on the registered mask, so every
   // grant is the request ANDed with a flat OR of the requests that beat it. The last free
-  // entry goes only to the pointer's home while that home has a message for the owner.
+  // entry goes only to the turn's home while that home has a message for the owner.
   always_comb begin
     for (int o = 0; o < 8; o++) begin
       for (int h = 0; h < 8; h++) begin
@@ -126,12 +125,14 @@ module ahs_migration_xbar #(
   assign mig_in_valid = granted;
   assign mig_in_home = granted_home;
 
-  // queue credits and the turn pointers
+  // queue credits and the turn masks
+  // The turn steps to the next home by dropping the lowest home of the mask, and from
+  // home 7 back to the full mask.
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       if (!rst_n) begin
         credit[o] <= CW'(QUEUE);
-        pointer[o] <= '0;
+        above[o] <= '1;
         mig_out_space[o] <= 1'b1;
         spare[o] <= 1'b1;
       end else begin
@@ -140,7 +141,7 @@ module ahs_migration_xbar #(
         spare[o] <= (credit[o] > CW'(2)) | ((credit[o] == CW'(2)) & (~granted[o] | mig_in_credit[o]))
                   | ((credit[o] == CW'(1)) & ~granted[o] & mig_in_credit[o]);
         if (turn_moves[o]) begin
-          pointer[o] <= pointer[o] + 3'd1;
+          above[o] <= above[o] == 8'h80 ? '1 : above[o] << 1;
         end
       end
     end
@@ -173,6 +174,8 @@ module ahs_migration_xbar #(
           else $error("output %0d space bit disagrees with its credits", o);
         assert (spare[o] == (credit[o] > CW'(1)))
           else $error("output %0d spare bit disagrees with its credits", o);
+        assert ($onehot(due[o]))
+          else $error("output %0d holds no turn or more than one", o);
         assert (!(|(due[o] & request[o])) || (grant[o] == due[o]))
           else $error("output %0d passed over the home that holds its turn", o);
         assert (credit[o] <= CW'(QUEUE))
