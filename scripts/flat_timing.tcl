@@ -318,7 +318,7 @@ foreach instance $partitions {
 }
 
 # crossbar turns
-# The owners' turn pointers take the homes' waiting bits and send the turns back, so their paths
+# The owners' turn masks take the homes' waiting bits and send the turns back, so their paths
 # cross half the spine each way.
 proc worst_of {delay args} {
   if {[catch {find_timing_paths -path_delay $delay {*}$args -group_path_count 1} paths] || ![llength $paths]} {
@@ -326,9 +326,9 @@ proc worst_of {delay args} {
   }
   get_property [lindex $paths 0] slack
 }
-set turn_registers [get_cells -quiet u_migration_xbar.pointer*]
-set turn_routes [list "into the turn pointers" [list -to $turn_registers] \
-  "from the turn pointers" [list -from $turn_registers] \
+set turn_registers [get_cells -quiet u_migration_xbar.above*]
+set turn_routes [list "into the turn masks" [list -to $turn_registers] \
+  "from the turn masks" [list -from $turn_registers] \
   "through mig_out_wait" [list -through [get_pins -quiet u_part*/mig_out_wait*]] \
   "through mig_out_turn" [list -through [get_pins -quiet u_part*/mig_out_turn*]]]
 foreach {side name} {max setup min hold} {
