@@ -51,15 +51,20 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_
 # their views and counts from the top's registers, so the AHB-Lite and scan inputs, whose shift
 # budget leaves room for any delay, come 20 ps earlier here for hold (flat timing of commit 1ae0cad
 # read +0.2 ps on them after the layout had kept 10 ps). The mesh and engine inputs are bound by
-# setup at SS too and keep no offset: trial layouts with 3 to 12 ps put them at +10 to +20 ps of
-# hold at FF and -3 to -16 ps of setup at SS in flat timing.
+# setup at SS too: trial layouts with offsets of 3 to 12 ps put them at +10 to +20 ps of hold at FF
+# and -3 to -16 ps of setup at SS in flat timing.
 set scan_hold_offset -20
+
+# A routed top with no offset on the mesh inputs read mesh0_msg[77] at -0.2 ps of hold at FF in
+# flat timing, most mesh ends at 3 to 5 ps, and their setup at SS at 6.7 ps and more, so once the
+# tree is built the mesh inputs come 4 ps earlier for hold.
+set mesh_hold_offset [expr {[info exists ::clock_tree_built] ? -4 : 0}]
 
 # mesh channels
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set_input_delay {*}$core_outside -max 720 $mesh_inputs
-set_input_delay {*}$core_outside -min 0 $mesh_inputs
+set_input_delay {*}$core_outside -min $mesh_hold_offset $mesh_inputs
 set_output_delay {*}$core_outside -max 720 $mesh_outputs
 set_output_delay {*}$core_outside -min 0 $mesh_outputs
 
@@ -101,7 +106,8 @@ set_output_delay {*}$core_outside -max 200 -add_delay $scan_outputs
 set_output_delay {*}$core_outside -min 0 -add_delay $scan_outputs
 set functional_inputs [concat $mesh_inputs $engine_inputs $ahb_inputs]
 set_input_delay {*}$scan_outside -max 3000 -add_delay $functional_inputs
-set_input_delay {*}$scan_outside -min 0 -add_delay [concat $mesh_inputs $engine_inputs]
+set_input_delay {*}$scan_outside -min $mesh_hold_offset -add_delay $mesh_inputs
+set_input_delay {*}$scan_outside -min 0 -add_delay $engine_inputs
 set_input_delay {*}$scan_outside -min $scan_hold_offset -add_delay $ahb_inputs
 
 # resets
