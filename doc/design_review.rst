@@ -172,10 +172,10 @@ robustness.
        absent each time the owner's round-robin pointer reaches it, so its
        message waits without bound.
      - serious
-     - each owner's turn pointer rests on each home that reports a message
-       for it until that home is granted, whatever it requests, and one
-       cycle on each other home, and the turn's home wins. The pointer
-       reaches a waiting home after at most seven others, and a home with
+     - each owner's turn rests on each home that reports a message for it
+       until that home is granted, whatever it requests, and one cycle on
+       each other home, and the turn's home wins. The turn reaches a
+       waiting home after at most seven others, and a home with
        the turn at an owner with space is granted there in the next cycle,
        plus one cycle for each of its older messages that holds a turn
        elsewhere. A losing request is held while its owner has space and no

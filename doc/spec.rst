@@ -252,7 +252,7 @@ Top level
    * - migration crossbar
      - middle of the spine
      - per owner a round-robin arbiter over the eight homes, a turn
-       pointer, a queue-credit counter and a one-hot AND-OR multiplexer of
+       mask, a queue-credit counter and a one-hot AND-OR multiplexer of
        108 bits
    * - counters
      - east end
@@ -299,23 +299,23 @@ zero) is registered and broadcast to every home as a hint.
 Each home reports the owners for which it holds a ready message
 (``mig_out_wait``), from a register loaded with its slots' state, so a
 message counts from the cycle after its slot became ready. Each owner keeps a
-turn pointer, a registered home number that is decoded and sent to that home
-(``mig_out_turn``). The pointer rests on a home with a message for the owner
-until that home is granted there, whatever it requests meanwhile, and moves
-to the next home after the grant or after one cycle on a home without such a
-message. It stays where it is while no home has a message for the owner. The
-arbiter grants round-robin from the pointer, so the turn's home wins when it
-requests. The last free entry goes only to the turn's home while that home
-has a message for the owner.
+turn, a registered mask of the turn's home and the homes above it, whose
+lowest home is decoded and sent to that home (``mig_out_turn``). The turn
+rests on a home with a message for the owner until that home is granted
+there, whatever it requests meanwhile, and moves to the next home after the
+grant or after one cycle on a home without such a message. It stays where it
+is while no home has a message for the owner. The arbiter grants round-robin
+from the turn, so the turn's home wins when it requests. The last free entry
+goes only to the turn's home while that home has a message for the owner.
 
-The arbiter is built as a priority matrix over the homes at and above the
-pointer, which are decoded from the pointer register. A requesting home in
-that mask beats every home outside it, and within each group the lower home
-wins. The queue credit is folded into the request, and the grant, which is
-one-hot, selects the message in an AND-OR multiplexer. Every grant is then a
-request gated by a flat OR of the requests that beat it. A search that
-steps from the pointer home by home was built as a chain of ten gates, about
-730 ps, and with it the first placed top missed cycle 7 by about 360 ps
+The arbiter is built as a priority matrix over the registered mask. A
+requesting home in the mask beats every home outside it, and within each
+group the lower home wins. The turn moves by a shift of the mask. The queue
+credit is folded into the request, and the grant, which is one-hot, selects
+the message in an AND-OR multiplexer. Every grant is then a request gated by
+a flat OR of the requests that beat it. A search that steps from the turn
+home by home was built as a chain of ten gates, about 730 ps, and with it
+the first placed top missed cycle 7 by about 360 ps
 (``runs/ahs_top_floorplan.rst``, run 3).
 
 Partition
@@ -358,7 +358,7 @@ message through the turn, not through its request, so no pattern of requests
 or completions at other owners can keep it from a turn (decisions D-2 and
 D-8). Its wait at one owner has two bounds:
 
-* The pointer reaches the home after at most seven other homes. It rests one
+* The turn reaches the home after at most seven other homes. It rests one
   cycle on each of them that has no message for the owner, and on each that
   has one until that home is granted.
 * A home that holds a turn at an owner with space is granted there in the
@@ -368,8 +368,8 @@ D-8). Its wait at one owner has two bounds:
 
 At a full owner the turn waits for space. While only one entry is free, it
 goes to the turn's home if that home has a message for the owner, and
-otherwise round-robin from the pointer, which then moves on. Each home that
-the pointer passes takes at most one entry, so when entries free one at a
+otherwise round-robin from the turn, which then moves on. Each home that
+the turn passes takes at most one entry, so when entries free one at a
 time at most seven entries go to other homes before a waiting home's turn.
 When several are free, the others go round-robin to the homes that request.
 A message alone at a full owner is offered 7 cycles after the completion's
