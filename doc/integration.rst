@@ -537,5 +537,6 @@ it changes:
 * The spine is 54.81 um and the die 562.14 x 242.19 um, 2.43 um higher, so
   the north row of partitions and the bump grid move with it
   (*Donnerel-AHS specification*, section Floorplan).
-* Virus power, drop and timing figures are those of the release 1.3 run
-  (``runs/release_1_3.rst``).
+* Release 1.3 is not signed off: its partition missed the 5 ps setup goal
+  of its limits by 0.45 ps (``runs/release_1_3.rst``). The virus power, drop
+  and timing figures of these notes are release 1.2's.

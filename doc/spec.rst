@@ -754,7 +754,9 @@ has 17,846 at synthesis and 33,116 in the layout, with 9,965 spine repeaters
 and 2,386 hold buffers: 1,016 on the mesh inputs and 984 between the
 partitions' pins and the engine ports, where 735 of the 780 ends would meet
 hold without them. The targets of release 1.1, 34,300 and 30,500 cells, are
-not met (``runs/release_1_2.rst``).
+not met (``runs/release_1_2.rst``). In release 1.3 the partition has 31,090 cells
+at synthesis and 35,325 in the layout, and the top 18,494 and 33,811, with
+the crossbar's turns and 64 more spine wires (``runs/release_1_3.rst``).
 
 Floorplan
 =========

@@ -14,9 +14,61 @@ one per engine, each with a 24-entry table bank, 16 staging slots and a
 
 ![routed top](runs/ahs_top_layout.png)
 
-The picture is the routed top of release 1.2: eight partitions in two rows of
+The picture is the routed top of release 1.3: eight partitions in two rows of
 four along the spine, which holds the top's own cells and wires
-([runs/release_1_2.rst](runs/release_1_2.rst)).
+([runs/release_1_3.rst](runs/release_1_3.rst)).
+
+## Release 1.3
+
+Release 1.3 is the design of commit 3206280. It mends the crossbar's
+arbitration across owners, and both levels are laid out again with two more
+ports on the partition and a spine 2.43 um taller.
+`SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part ahs_top" make signoff` on a clean
+checkout of that commit, with an empty `HOME`, a fresh build folder and the
+locked limits beside the checkout, did not sign the partition off: it
+passed every check but one goal of the partition's limits, setup slack at SS
+of +4.5 ps against 5 ps, on a crossbar delivery into the queue
+([runs/release_1_3.rst](runs/release_1_3.rst)). The top passed every check
+but the one that needs the partition's own run to pass, and flat timing, the
+hand-off views, the layout targets and the reset and scan runs of the final
+netlists passed; the run took 112 minutes. Release 1.2 (below) stays the
+signed-off design.
+
+What changed since release 1.2:
+
+- Each home reports the owners for which it holds a ready message, and each
+  owner keeps a turn, a registered round-robin mask, that rests on each such
+  home until it is granted there, whatever the home requests meanwhile, and
+  keeps the owner's last free entry for it. A home's wait at one owner no
+  longer depends on its requests or on completions at other owners (D-2,
+  D-8). Before, a home that followed a full engine's freed entries was
+  passed over at an engine with space for as long as those completions went
+  on (388 cycles between two offers in the full run), and of two full
+  engines freeing together the one with the younger message passed the home
+  over (the 19th freed entry). The full run holds both cases, and both fail
+  on the RTL of release 1.2 ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+- The partition has two more 8-bit ports on its spine edge, `mig_out_wait`
+  and `mig_out_turn`, so the spine is 54.81 um and the die 562.14 x
+  242.19 um.
+- The top's layout counts 30 ps of outside delay for the hold of its core
+  clock outputs, since its timer reads those outputs 35.7 ps worse than
+  sign-off at FF, and asks 4 ps more hold of the mesh inputs, which flat
+  timing counts from another mean arrival.
+
+| figure | release 1.2 | release 1.3 |
+|---|---|---|
+| virus power, partition and top (`power_mw`) | 20.27 mW, 180.4 mW | 20.19 mW, 179.85 mW |
+| setup and hold, partition sign-off | +8.5 ps, +8.3 ps | +4.5 ps, +8.6 ps (goal +5 ps, missed) |
+| setup and hold, top sign-off | +25.0 ps, +13.6 ps | +7.3 ps, +9.3 ps |
+| flat setup at SS, flat hold at FF (func, shift) | +8.0 ps, +10.1 ps, +10.1 ps | +1.7 ps, +3.9 ps, +3.9 ps |
+| static drop at 1.25 times the virus power, partition and top | 0.169%, 1.681% | 0.200%, 1.648% |
+| cells in the layout, partition and top | 35,357, 33,116 | 35,325, 33,811 |
+| sustained rate, queue latency | 200 per 100 cycles, 8 cycles | the same |
+| die area, partition and top | 11,678 um2, 134,779 um2 | 11,678 um2, 136,145 um2 |
+
+Against the requirement that no figure get worse, the partition's setup
+slack, the top's slacks, flat timing, the partition's drop and the top's
+cells are worse than in release 1.2; these stay open below.
 
 ## Release 1.2
 
@@ -176,7 +228,8 @@ on its own clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Targets
 
-The figures of this table come from the second release 1.2 run, a clean
+The figures of this table are release 1.2's, the signed-off design; those of
+release 1.3 are in its section above. They come from the second release 1.2 run, a clean
 `make signoff` of commit 58e41e1 whose recorded figures equal those of the
 first ([runs/release_1_2.rst](runs/release_1_2.rst)); the flat-timing and
 layout rows come from its own steps, the buffer counts from `make
@@ -241,7 +294,8 @@ no drop and red at the level's share, first grid left:
 Closed: the specification, interface and review table (DR-1 to DR-26, D-1
 to D-9; DR-22 to DR-26 and D-7 from the independent review of the spine stage
 and clock trunk, [runs/review_spine_trunk.rst](runs/review_spine_trunk.rst),
-and D-8 and D-9 from the crossbar cases and the reset synchronizer of release 1.2);
+and D-8 and D-9 from the crossbar cases and the reset synchronizer of release 1.2,
+D-2 and D-8 restated with the crossbar's turns of release 1.3);
 the specification's corrected size plan ([runs/plan_sizes.rst](runs/plan_sizes.rst));
 the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
 the testbench with twelve runs, among them a run that fills one queue to 128
@@ -261,28 +315,44 @@ both levels' whole sign-off runs; the hand-off views (`make handoff`,
 core_reset order check, fixed at its cause and passing seeds 1 to 400 in both
 simulators ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)).
 
-Both levels are signed off: the release 1.2 run above ended with SIGNOFF
-PASS at each level and every one of the project's own checks passing, with
-the two missed cell targets reported as open by the layout check
-([runs/release_1_2.rst](runs/release_1_2.rst)). `signoff run --release`
-passed at both levels on the build of the second release 1.2 run. `bash
-.ci/run` passed its 12 steps on a clean clone of commit c724bd8 in 23 minutes
-and is run again on the final commit. Earlier releases and their landing
-checks are in [runs/release_1_1.rst](runs/release_1_1.rst),
+Release 1.2 is signed off at both levels: its run ended with SIGNOFF PASS
+at each level and every one of the project's own checks passing, with the
+two missed cell targets reported as open by the layout check, and `signoff
+run --release` passed at both levels on the build of its second run
+([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.3 is not: its
+partition missed one goal by 0.45 ps ([runs/release_1_3.rst](runs/release_1_3.rst)). `bash .ci/run` passed its 12 steps on a clean clone of commit 3c8d6b4 in 21 minutes; the commits after it change only documents and records. Earlier releases and their landing
+checks are in [runs/release_1_2.rst](runs/release_1_2.rst), [runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0_1.rst](runs/release_1_0_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst) and
 [runs/landing_check.rst](runs/landing_check.rst).
 
 Open, each with its cause in the named record:
 
-- Cells of release 1.2. The partition holds 35,357 cells against the target
-  of 34,300 and the top 33,116 against 30,500. Both stand in `tb/pending`
+- Release 1.3's partition misses the setup goal of its limits, +5 ps at
+  SS, by 0.45 ps on the crossbar's delivery `mig_in_msg[83]`, which passes a
+  53.6 ps hold buffer on its way to an RVT input register; the partition and
+  so release 1.3 are not signed off, and `--release` was not run to its end
+  ([runs/release_1_3.rst](runs/release_1_3.rst)). Its drop at 1.25 times the
+  virus power is 0.200% against release 1.2's 0.169%, within the 0.375% of
+  the goal, and the top's sign-off slacks (+7.3 and +9.3 ps) and flat timing
+  (+1.7 ps of setup at SS, +3.9 ps of hold at FF) keep less than release
+  1.2's.
+- Cells of release 1.3. The partition holds 35,325 cells against the target
+  of 34,300 and the top 33,811 against 30,500. Both stand in `tb/pending`
   ([runs/partition_port_shares.rst](runs/partition_port_shares.rst),
   [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst)).
-  Of the top's 2,386 hold buffers, 984 pad the 780 ends between the
-  partitions' pins and the engine ports, where 735 of those ends keep hold
-  without them; the cause was not traced
-  ([runs/release_1_2.rst](runs/release_1_2.rst)).
+  The top holds 695 cells more than release 1.2's 33,116, which the
+  crossbar's repair was to keep from getting worse
+  ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+- The crossbar's turn rests on a home whose message has just been granted
+  for a cycle when that was its last message for the owner, since a home
+  reports its waiting owners a cycle late, and the random runs take about 3%
+  and 4% more cycles for the same messages than in release 1.2, not traced
+  ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+- The reset check of the final netlists lists registers by name from the
+  locked list, which names none of the registers that release 1.3 adds (the
+  homes' waiting register and the crossbar's spare bits); the crossbar's turn
+  masks keep the listed name `u_migration_xbar.above`.
 - The crossbar's deliveries into the owner keep 208 ps of the partition
   (input delay 870 ps) against their share of 198 ps; at 880 ps the layout of
   the release misses setup by 1.5 ps
@@ -294,9 +364,11 @@ Open, each with its cause in the named record:
   for setup and the early one for hold (`scripts/port_offset.tcl`,
   [runs/partition_port_shares.rst](runs/partition_port_shares.rst)). The
   flow counts outputs a fixed 26 ps shorter, not that spread as each step
-  could read it at its reference register.
-- The crossbar cases of the full run use engines 6 and 2 and home 1 at seed 1
-  only, and the reset counts of the interface come from resets that fall just
+  could read it at its reference register. The top's layout reads its core
+  clock outputs' hold the same way, 35.7 ps worse than sign-off at FF, and
+  counts a fixed 30 ps for it ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+- The crossbar cases of the full run use engines 6, 5 and 2 and home 1 at one
+  seed each, and the reset counts of the interface come from resets that fall just
   after a rising edge ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)).
 - The partition's routed hold repair runs in the routing session, where the
   flow's list of cells kept out is not applied, so the 706 hold buffers that it adds are
@@ -340,7 +412,10 @@ reason from a report, a review or a failing test, written in its commit and in
 ([runs/queue_clock_gates.rst](runs/queue_clock_gates.rst)), and the two
 fault repairs of release 1.2, the home's request choice (commit a96ad90) and
 the reset synchronizer (commit 5b1c3f0), whose reasons are the failing cases
-and the RTL ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)).
+and the RTL ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)),
+and the crossbar's turns of release 1.3 (commits 1a46592, 53d5df6 and
+a0e501f), whose reason is the two failing cases of the full run
+([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
 
 ## Building and testing
 
