@@ -87,4 +87,4 @@ mutant survivor is 102, the drain condition of release 1.2.
 Since neither level was signed off, ``runs/signoff.csv`` keeps release 1.2's
 rows, and the ``--release`` runs were not made. A partition ``--release`` run
 on the same build was stopped once the partition's sign-off had failed. The
-run's build was not kept.
+picture ``runs/ahs_top_layout.png`` is this run's routed top.
