@@ -2660,6 +2660,93 @@ module ahs_tb;
     check_counters("paired refill");
   endtask
 
+  // One message of home 1 waits alone for the full engine while the stream
+  // runs, as in refill_offer, but the completion of its line's held message
+  // comes 3 to 12 cycles after its lookup and the next trial starts 20 to 30
+  // cycles after the offer, both at random, so the owner's turn can rest at
+  // any home when the message starts to count. The offer must still come 7
+  // cycles after the completion.
+  task automatic lone_refill();
+    localparam int FULL = 6;
+    localparam int BUSY = 2;
+    localparam int HOME = 1;
+    localparam int TRIALS = 60;
+    int offers [int];
+    int delays [int];
+    int exact;
+    longint start;
+    string text;
+    watchdog_cycles = cycle + 20000;
+    full_setup(FULL, BUSY);
+    stream_start(FULL, BUSY);
+    exact = 0;
+    start = cycle + 2;
+    for (int k = 0; k < TRIALS; k++) begin
+      int waiting;
+      int delay;
+      int count;
+      longint lookup;
+      longint completion;
+      ahs_tb_message m;
+      waiting = new_message(full_lines[k], HOME);
+      send(0, waiting, start);
+      count = 0;
+      while (!model.messages[waiting].dispatched && count < 100) begin
+        @(negedge core_clk);
+        count++;
+      end
+      m = model.messages[waiting];
+      if (!m.dispatched) begin
+        fail($sformatf("lone refill %0d: id %0d of home %0d not dispatched", k, waiting, HOME));
+        break;
+      end
+
+      // delays of 3 to 6 in about seven trials of ten, because an early completion leaves the turn furthest to walk
+      delay = $urandom_range(1) ? 3 + $urandom_range(3) : 3 + $urandom_range(9);
+      delays[delay]++;
+      lookup = m.credit_edge + 3;
+      completion = lookup + delay;
+      complete_at(full_ids[k], completion);
+
+      wait_issue_of(waiting, 60);
+      if (model.messages[full_ids[k]].completed && model.line_state(full_lines[k]).last_complete == completion && m.offered) begin
+        int refill;
+        refill = int'(m.offer_edge - completion);
+        offers[refill]++;
+        if (refill == QUEUE_REFILL) begin
+          exact++;
+        end else begin
+          fail($sformatf("lone refill %0d: completion at edge %0d, lookup + %0d, and the message waiting alone at home %0d loaded engine %0d's issue register %0d cycles after it (first sampled %0d edges after), expected %0d",
+                         k, completion, delay, HOME, FULL, refill, refill + 1, QUEUE_REFILL));
+        end
+        if (m.tag != model.messages[full_ids[k]].tag) begin
+          fail($sformatf("lone refill %0d: the waiting message took tag %0d, the only free one is %0d", k, m.tag, model.messages[full_ids[k]].tag));
+        end
+        start = m.offer_edge + 20 + $urandom_range(10);
+      end else begin
+        fail($sformatf("lone refill %0d: the completion of id %0d at edge %0d, lookup + %0d, or the offer of id %0d did not happen",
+                       k, full_ids[k], completion, delay, waiting));
+        start = cycle + 20 + $urandom_range(10);
+      end
+    end
+
+    text = "";
+    foreach (offers[n]) begin
+      text = {text, $sformatf(" %0d (%0d)", n, offers[n])};
+    end
+    $display("lone refill: %0d of %0d waiting messages were offered %0d cycles after the completion, cycles (trials):%s",
+             exact, TRIALS, QUEUE_REFILL, text);
+    text = "";
+    foreach (delays[n]) begin
+      text = {text, $sformatf(" %0d (%0d)", n, delays[n])};
+    end
+    $display("lone refill: completions after the lookup, cycles (trials):%s", text);
+    stream_stop("lone refill");
+    release_held(1, 4);
+    wait_done(6000, "lone refill drain");
+    check_counters("lone refill");
+  endtask
+
   // One engine takes every message and completes none, so that its queue ends
   // with 128 messages in service. The next message for it must wait in its
   // home until a completion frees an entry, and then takes that entry's tag.
@@ -2901,6 +2988,7 @@ module ahs_tb;
     refill_offer();
     passed_over();
     paired_refill();
+    lone_refill();
   endtask
 
   task automatic test_bad_completion();
