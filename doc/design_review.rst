@@ -173,9 +173,10 @@ robustness.
        message waits without bound.
      - serious
      - each owner's turn rests on each home that reports a message for it
-       until that home is granted, whatever it requests, and one cycle on
-       each other home, and the turn's home wins. The turn reaches a
-       waiting home after at most seven others, and a home with
+       until that home is granted, whatever it requests, and skips the
+       other homes, and the turn's home wins. The turn reaches a waiting
+       home in the cycle after its message counts or after at most seven
+       others with a message, and a home with
        the turn at an owner with space is granted there in the next cycle,
        plus one cycle for each of its older messages that holds a turn
        elsewhere. A losing request is held while its owner has space and no
@@ -361,11 +362,15 @@ robustness.
        home while that home has a message for it, so when entries free one at
        a time at most seven entries go to other homes before a waiting home's
        turn, at either of two owners that free together, and a home requests
-       its oldest slot whose owner gives it a turn (*Donnerel-AHS
+       its oldest slot whose owner gives it a turn. The turn skips homes with
+       no message for the owner, so a home alone with one holds it from the
+       cycle after its message counts, and its message keeps the 7-cycle
+       offer whatever else the home requests (*Donnerel-AHS
        specification*, section Partition)
      - full (rounds of eight grants at a full owner under a stream elsewhere,
        the 7-cycle offer for 40 completions, two full owners freeing
-       together)
+       together, the 7-cycle offer of a home that also streams to another
+       engine)
    * - D-9
      - The reset synchronizer's second stage took the raw reset on
        assertion (``second <= first & raw``), so a reset that fell inside

@@ -674,10 +674,10 @@ Shared addresses and resources
        wins the first after a core reset. The loser waits and keeps its
        order.
    * - several homes want the last free entry of one owner's queue
-     - each owner passes a turn round-robin over the homes, resting on each
-       home with a message waiting for it until that home is granted,
-       whatever its other messages wait for, and keeps its last free entry
-       for the turn's home. When entries free one at a time, at most seven
+     - each owner passes a turn round-robin over the homes with a message
+       waiting for it, resting on each until that home is granted, whatever
+       its other messages wait for, and skipping the homes with none. It
+       keeps its last free entry for the turn's home. When entries free one at a time, at most seven
        entries go to other homes before a waiting home's turn. When several
        are free at once, the others go to the homes that request, in
        round-robin order from the turn. A home that waits for two owners
@@ -690,7 +690,9 @@ Shared addresses and resources
        completion taken from that engine frees one entry, and the message is
        then offered with the freed tag, 7 cycles after the completion's edge
        (the issue register loads then, as in section Latency and throughput)
-       when no other message waits for that engine.
+       when no other message waits for that engine and the message is ready
+       in its home's staging slot at that edge, whatever else its home
+       holds.
    * - completion whose tag is not in service (never issued, issued but not
        yet taken, taken at the same edge, or already completed)
      - dropped with no release and no credit. STATUS[16 + e] is set and

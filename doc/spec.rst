@@ -302,15 +302,18 @@ message counts from the cycle after its slot became ready. Each owner keeps a
 turn, a registered mask of the turn's home and the homes above it, whose
 lowest home is decoded and sent to that home (``mig_out_turn``). The turn
 rests on a home with a message for the owner until that home is granted
-there, whatever it requests meanwhile, and moves to the next home after the
-grant or after one cycle on a home without such a message. It stays where it
-is while no home has a message for the owner. The arbiter grants round-robin
-from the turn, so the turn's home wins when it requests. The last free entry
-goes only to the turn's home while that home has a message for the owner.
+there, whatever it requests meanwhile. After that grant, or in any cycle in
+which its home has no such message, it goes straight to the next home above
+it that has one, or from home 7 on to the lowest such home, so it skips the
+homes without one. It stays where it is while no home has a message for the
+owner. The arbiter grants round-robin from the turn, so the turn's home wins
+when it requests. The last free entry goes only to the turn's home while that
+home has a message for the owner.
 
 The arbiter is built as a priority matrix over the registered mask. A
 requesting home in the mask beats every home outside it, and within each
-group the lower home wins. The turn moves by a shift of the mask. The queue
+group the lower home wins. The next mask is the prefix OR of the waiting
+homes above the turn, or of all waiting homes when none is above it. The queue
 credit is folded into the request, and the grant, which is one-hot, selects
 the message in an AND-OR multiplexer. Every grant is then a request gated by
 a flat OR of the requests that beat it. A search that steps from the turn
@@ -358,9 +361,11 @@ message through the turn, not through its request, so no pattern of requests
 or completions at other owners can keep it from a turn (decisions D-2 and
 D-8). Its wait at one owner has two bounds:
 
-* The turn reaches the home after at most seven other homes. It rests one
-  cycle on each of them that has no message for the owner, and on each that
-  has one until that home is granted.
+* The turn reaches the home in the cycle after its message counts, or after
+  at most seven other homes with a message for the owner, each of which holds
+  it until granted there. Homes without one are skipped. Because the homes
+  report a cycle late, the turn can also rest one cycle on a home whose last
+  message for the owner was granted in the cycle before.
 * A home that holds a turn at an owner with space is granted there in the
   cycle after the turn reaches it, or in the same cycle when it already
   requests that owner. Each older message of the home that holds a turn at
@@ -372,10 +377,14 @@ otherwise round-robin from the turn, which then moves on. Each home that
 the turn passes takes at most one entry, so when entries free one at a
 time at most seven entries go to other homes before a waiting home's turn.
 When several are free, the others go round-robin to the homes that request.
-A message alone at a full owner is offered 7 cycles after the completion's
-edge. A home that waits for two owners whose entries free in the same cycle
-takes the older message's entry first and the other one cycle later, because
-the other owner keeps its last entry for the turn.
+A message alone at a full owner holds the turn from the cycle after it
+counts, so once its slot is ready at a completion's edge its home requests
+the owner in the cycle that the owner's space bit rises, whatever else it
+requests, and the message keeps the offer of *Donnerel-AHS interface*,
+section Shared addresses and resources. A home that waits for two owners
+whose entries free in the same cycle takes the older message's entry first
+and the other one cycle later, because the other owner keeps its last entry
+for the turn.
 
 The queue appends a new entry behind the tail of its line, found by comparing
 the table tag of every valid tail. Ready entries join a ready list of 128

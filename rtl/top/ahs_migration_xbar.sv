@@ -41,6 +41,7 @@ module ahs_migration_xbar #(
   logic [7:0][2:0]      granted_home;
   logic [7:0]           turn_waits;
   logic [7:0]           turn_moves;
+  logic [7:0][7:0]      turn_next;
 
   // requests by output, only against a queue credit
   always_comb begin
@@ -82,10 +83,18 @@ module ahs_migration_xbar #(
     end
   end
 
-  // The turn passes to the next home when its home is granted or has no message for
-  // the owner, and stays while no home has one.
+  // The turn leaves its home when that home is granted or has no message for the owner,
+  // and goes straight to the next home above it with one, else to the lowest such home.
+  // It stays while no home has one.
   always_comb begin
     for (int o = 0; o < 8; o++) begin
+      logic [7:0] beyond;
+      logic [7:0] first;
+      beyond = waiting[o] & (above[o] << 1);
+      first = |beyond ? beyond : waiting[o];
+      for (int h = 0; h < 8; h++) begin
+        turn_next[o][h] = |(first & 8'((9'd2 << h) - 9'd1));
+      end
       turn_moves[o] = (|waiting[o]) & ~(turn_waits[o] & ~(|(due[o] & request[o])));
     end
   end
@@ -126,8 +135,6 @@ module ahs_migration_xbar #(
   assign mig_in_home = granted_home;
 
   // queue credits and the turn masks
-  // The turn steps to the next home by dropping the lowest home of the mask, and from
-  // home 7 back to the full mask.
   always_ff @(posedge clk) begin
     for (int o = 0; o < 8; o++) begin
       if (!rst_n) begin
@@ -141,7 +148,7 @@ module ahs_migration_xbar #(
         spare[o] <= (credit[o] > CW'(2)) | ((credit[o] == CW'(2)) & (~granted[o] | mig_in_credit[o]))
                   | ((credit[o] == CW'(1)) & ~granted[o] & mig_in_credit[o]);
         if (turn_moves[o]) begin
-          above[o] <= above[o] == 8'h80 ? '1 : above[o] << 1;
+          above[o] <= turn_next[o];
         end
       end
     end
