@@ -78,7 +78,7 @@ $(PART_CTS): $(call stamp,part_cts,$(PART_PLACED) $(PART_SDC) $(PART_STAGE) $(ad
 
 part-route: $(PART_ROUTED)
 
-$(PART_ROUTED): $(call stamp,part_route,$(PART_CTS) $(PART_STAGE) flow/ahs_part/hold_after_route.tcl flow/common/vt_swap.tcl flow/common/port_reference.tcl,$(PART_FLOW_ARGS))
+$(PART_ROUTED): $(call stamp,part_route,$(PART_CTS) $(PART_STAGE) flow/ahs_part/hold_after_route.tcl flow/ahs_part/setup_goal.tcl flow/common/vt_swap.tcl flow/common/port_reference.tcl,$(PART_FLOW_ARGS))
 	@echo routing of ahs_part in $(PART_RESULTS)
 	@$(PART_FLOW) do-route > $(PART_BUILD)/route.log 2>&1 || (tail -30 $(PART_BUILD)/route.log; exit 1)
 

@@ -110,8 +110,13 @@ export ROUTED_HOLD_MARGIN = 10
 # 15.3 ps worse than the partition alone, against the 1.2 ps that the margin
 # allows inside a partition, so inputs count 15 ps earlier in that repair.
 export PORT_HOLD_ALLOWANCE = 15
-# Hold buffers keep sign-off's 5 ps of setup.
+# Hold buffers aim to keep sign-off's 5 ps of setup.
 export ROUTED_HOLD_SETUP_MARGIN = 5
+# Ends that the hold repair leaves under 7 ps of setup get faster hold cells
+# (setup_goal.tcl): sign-off's 5 ps, and 2 ps for the flow's timer, which
+# read a crossbar delivery 0.45 ps better than sign-off, and for the routes of
+# changed cells.
+export ROUTED_SETUP_GOAL = 7
 # The flow's timer reads the outputs' setup 26.9 to 37.3 ps worse than sign-off
 # on the same layout, so its steps after the tree count the outputs' delays
 # 26 ps shorter, the least of those (flow/common/port_reference.tcl).

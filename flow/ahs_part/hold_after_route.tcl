@@ -186,3 +186,8 @@ routed_change hold_again {
   repair_timing -hold -hold_margin $::env(ROUTED_HOLD_MARGIN) -setup_margin $::env(ROUTED_HOLD_SETUP_MARGIN) \
     {*}$::env(ROUTER_HOLD_OPTIONS) -verbose
 }
+
+# the ends that the hold repair left under sign-off's setup goal
+routed_change setup_goal {
+  source [file join [file dirname [info script]] setup_goal.tcl]
+}
