@@ -135,7 +135,7 @@ TOP_FINAL = $(TOP_RESULTS)/6_final.def
 
 top-cts: $(TOP_CTS)
 
-$(TOP_CTS): $(call stamp,top_cts,$(TOP_PLACED) $(TOP_STAGE) $(addprefix flow/ahs_top/,cts_before.tcl cts_after.tcl clock_report.tcl) flow/common/scan_restitch.tcl,$(TOP_FLOW_ARGS))
+$(TOP_CTS): $(call stamp,top_cts,$(TOP_PLACED) $(TOP_STAGE) $(addprefix flow/ahs_top/,cts_before.tcl cts_after.tcl output_buffers.tcl clock_report.tcl) flow/common/scan_restitch.tcl,$(TOP_FLOW_ARGS))
 	@echo clock tree of ahs_top in $(TOP_RESULTS)
 	@$(TOP_FLOW) do-cts > $(TOP_BUILD)/cts.log 2>&1 || (tail -30 $(TOP_BUILD)/cts.log; exit 1)
 	@grep "^slack at" $(TOP_BUILD)/cts.log || true

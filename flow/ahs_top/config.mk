@@ -50,6 +50,10 @@ export MIN_CLK_ROUTING_LAYER = M4
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 
 # placement and scan chains
+# Only the inputs get a port buffer ahead of placement. The outputs' nets are repaired like any other,
+# and after the tree an output left without a repeater gets a buffer at its port (output_buffers.tcl).
+export BUFFER_PORTS_ARGS = -inputs
+export TOP_OUTPUT_BUFFER = BUFx2_ASAP7_75t_R
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/resize_before.tcl

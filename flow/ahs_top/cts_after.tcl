@@ -243,6 +243,7 @@ foreach port {core_clk fabric_clk scan_clk} {
     utl::info FLW 964 "buffer at the $port port"
   }
 }
+source $::env(TOP_FLOW_DIR)/output_buffers.tcl
 detailed_placement
 estimate_parasitics -placement
 
@@ -258,7 +259,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set global_route_margin $::env(HOLD_SLACK_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(CTS_HOLD_SLACK_MARGIN)
-repair_timing_helper
+repair_timing_helper -setup
+# Hold is padded with the kit's hold cells, which the list of barred cells leaves out elsewhere: the
+# mesh inputs need about 78 ps each, which took six buffers per input, and one or two hold cells give it.
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing_helper -hold
+set_dont_use $::env(DONT_USE_CELLS)
 set ::env(HOLD_SLACK_MARGIN) $global_route_margin
 detailed_placement
 estimate_parasitics -placement
