@@ -147,3 +147,107 @@ with 289 more at synthesis for the turn logic and masks than the pointer
 form and 64 more wires across the spine; the rest of the difference was not
 classed. This breaks the requirement that no figure get worse, and stays
 open.
+
+The turn's walk
+---------------
+
+The turns above move one home per cycle from where they rest, past the
+homes without a message for the owner. A home keeps a losing request unless
+another owner gives it the turn, so a message alone at a full owner was
+requested only once that owner's turn had walked to its home. When the
+completion came soon after the message counted and the turn had far to
+walk, the freed entry's space bit rose before the turn arrived, and the
+offer came late. The full run's ``lone_refill`` case (home 1 sends one
+message for a full engine 6 while it also holds messages of a stream for
+engine 2; engine 6 completes the line's held message 3 to 12 cycles after
+the lookup, 60 trials, delays drawn from the bench's seed) failed on that
+RTL at seeds 1 and 3 to 12 of the four-state simulator, with 1 to 8 trials
+at 8 cycles and one at 11, each with the completion 3 to 6 cycles after the
+lookup::
+
+    lone refill 31: completion at edge 45705, lookup + 4, and the message waiting alone at home 1 loaded engine 6's issue register 8 cycles after it (first sampled 9 edges after), expected 7
+
+The turn now goes straight to the next home above it that reports a
+message for the owner, or from home 7 on to the lowest such home, when its
+home is granted or has no such message. The next mask is the prefix OR of
+the waiting homes above the turn, or of all waiting homes when none is above
+it. A home alone with a message holds the turn from the cycle after its
+message counts: its slot is marked ready at E6 of a message captured at E0
+(*Donnerel-AHS specification*, section Operation), the waiting register
+loads at E7 and the turn at E8. The issue register loads four edges after
+the request register, so an offer 7 cycles after a completion at edge C
+needs the request loaded at C + 3, from the cycle that ends there; with the
+turn at the home from cycle 9, a completion at E6 or later is offered in
+time. The committed case draws completions at E7 to E16 (3 to 12 cycles
+after the lookup). A copy of it with every completion 2 cycles after the
+lookup (E6), and one with 1 cycle (E5), each gave 60 of 60 offers at 7
+cycles at seed 1. Those copies are not part of the bench, and the E5
+result, earlier than the turn's reasoning covers, was not traced.
+
+==========================================  ====================  ====================
+figure (four-state simulator)               walking turn          turn to next waiter
+==========================================  ====================  ====================
+``lone_refill``, seeds 1 to 12              fails at 11 seeds     60 of 60 at 7 cycles,
+                                                                  every seed
+``passed_over``, gaps between offers        7 to 9 cycles         6 to 10 cycles
+(limit 16)
+``paired_refill``, engine 5 entry taken     5th                   2nd
+``refill_offer``                            40 of 40 at 7 cycles  40 of 40 at 7 cycles
+``full_rotation``, periods 7, 9 and 10      rounds of eight       rounds of eight
+random seed 1, seed 2 (cycles)              3,540, 3,546          3,499, 3,366
+virus rate, queue latency                   200, 8                200, 8
+top at synthesis (cells)                    18,494                18,495
+==========================================  ====================  ====================
+
+The random runs took 3,438 and 3,402 cycles on the RTL of release 1.2. The
+turn logic is the same size as the walk's: the shift gives way to two
+8-bit prefix ORs and a select per owner.
+
+Layout
+------
+
+The partition's RTL is that of the walking turn. Its routed hold repair had
+left the crossbar delivery ``mig_in_msg[83]`` at +4.5 ps of setup, under
+the 5 ps goal, through a hold buffer and an input buffer sized to a hold
+cell; the repair's setup margin is an aim, not a bound. A step after the
+hold repair (``flow/ahs_part/setup_goal.tcl``) now takes each end under
+7 ps of setup and moves the hold cells on its worst path to a faster cell,
+a lower threshold voltage first, while the worst hold keeps the 10 ps
+margin. It moved four cells to LVT: ``mig_in_msg[83]`` went from 4.5 to
+18.0 ps in the flow's timer, ``lkq_line[42]`` from 6.1 to 36.9 ps,
+``mig_in_msg[82]`` from 6.9 to 30.5 ps and ``mig_in_msg[25]`` from 7.0 to
+27.9 ps, with hold at 10.1 ps before and after. Three outputs under 7 ps in
+the flow's timer carry no hold cell and were left; sign-off reads the
+outputs better than the flow (``runs/partition_port_shares.rst``).
+
+The top's cells came down in two steps, each laid out from placement:
+
+- Placement buffers only the inputs. Of the 840 engine output buffers, most
+  sat behind a spine repeater that the repair of placement had put on the
+  same net. With no output buffers the top held 33,274 cells, but sign-off's
+  electrical check found 237 ports that met logic with no buffer or pad
+  between (``port_buffers``). After the tree, an output that a partition pin
+  or a register drives directly now gets a ``BUFx2`` at its port, held as
+  placed (``flow/ahs_top/output_buffers.tcl``): 352 outputs.
+- The top's hold repair after the tree uses the kit's HB hold cells, which
+  the list of barred cells keeps out elsewhere; setup is repaired first with
+  the list as it stands. The 192 mesh inputs had taken 1,102 buffers for
+  78 ps of padding each.
+
+======================================  ================  =================  ==============
+top layout                              walking turn      no output buffers  both steps
+                                        (release 1.3 run) (trial)
+======================================  ================  =================  ==============
+cells                                   33,811            33,274             32,617
+hold buffers                            1,584             1,736              930
+buffers added by the repair after the   661 (432          1,650 (1,744       1,506 (1,915
+tree (removed)                          removed)          removed)           removed)
+======================================  ================  =================  ==============
+
+On the layout of both steps, sign-off's parasitics, electrical, slack and
+corners checks passed at the top with +22.4 ps of setup at SS and +12.6 ps
+of hold at FF, and flat timing passed every mode and corner with +2.6 ps of
+setup at SS and +4.7 ps of hold at FF (shift mode; +4.9 ps in the
+functional one). Flat timing's turn paths at SS: 40.4 ps from the turn
+masks, 40.9 ps through ``mig_out_wait``.
+
