@@ -113,21 +113,21 @@ sign-off, and flat, from the final netlists and parasitics of both levels, in
 =====  ======  ============  ===========
 mode   corner  setup (ps)    hold (ps)
 =====  ======  ============  ===========
-func   SS      +8.0          +27.3
-func   FF      +202.9        +10.1
-shift  SS      +4,991.8      +27.3
-shift  FF      +5,981.8      +10.1
+func   SS      +2.6          +17.1
+func   FF      +200.0        +4.9
+shift  SS      +5,082.2      +17.1
+shift  FF      +6,010.5      +4.7
 =====  ======  ============  ===========
 
-These are the figures of the release 1.2 run (``runs/release_1_2.rst``). The
-top's sign-off with the partitions by their views gave +25.0 ps setup at SS,
-on ``mesh1_msg[57]`` into its input register, and +13.6 ps hold at FF, in the
+These are the figures of the release 1.4 run (``runs/release_1_4.rst``). The
+top's sign-off with the partitions by their views gave +22.4 ps setup at SS,
+on ``mesh1_msg[29]`` into its input register, and +12.6 ps hold at FF, in the
 shift mode from a core register to the first stage of the AHB-Lite side's
 synchronizer. A chip that times the block
 by the top's Liberty views sees the paths from and to the block's ports, with
 the partitions by their own views. The inner paths are covered by flat timing
-and by the two levels' sign-off runs (the partition's gave +8.5 ps setup and
-+8.3 ps hold in the same run).
+and by the two levels' sign-off runs (the partition's gave +7.3 ps setup and
++8.6 ps hold in the same run).
 
 
 Placement and pins
@@ -368,14 +368,14 @@ belongs to the chip's own budget.
 ============  ==========  ================  ================  ========================
 level         power       VDD               VSS               worst rail, 1.25 times
 ============  ==========  ================  ================  ========================
-``ahs_part``  20.27 mW    0.131%, 0.92 mV   0.135%, 0.94 mV   0.169%
-``ahs_top``   180.4 mW    1.345%, 9.41 mV   1.286%, 9.00 mV   1.681%
+``ahs_part``  20.19 mW    0.160%, 1.12 mV   0.135%, 0.94 mV   0.200%
+``ahs_top``   179.16 mW   1.319%, 9.23 mV   1.231%, 8.62 mV   1.648%
 ============  ==========  ================  ================  ========================
 
-Both levels' figures come from the release 1.2 run (``runs/release_1_2.rst``),
+Both levels' figures come from the release 1.4 run (``runs/release_1_4.rst``),
 over the virus run's window from 158 to 726 ns at the typical corner, on the
 second grid with its straps over the virus run's hot spots
-(``runs/ir_hot_spots.rst``). The top's power counts each partition at 20.27 mW,
+(``runs/ir_hot_spots.rst``). The top's power counts each partition at 20.19 mW,
 its own run's figure, which ``make signoff`` takes from the partition's run on
 the same build, and its drop runs to the partitions' pins. Added, the two
 levels' worst rails come to 1.85% at 1.25 times the virus power, against the
@@ -428,7 +428,7 @@ Changes since the freeze
 ========================
 
 The RTL is frozen at commit b233ca0, and ``rtl/`` changed since only in
-releases 1.1, 1.2 and 1.3, listed below. What
+releases 1.1, 1.2, 1.3 and 1.4, listed below. What
 changed from then to release 1.0 is the layout, its constraints, the bench and
 the hand-off:
 
@@ -522,21 +522,27 @@ specification's spine shares. For integration it changes:
 * Virus power, drop and timing figures are those of the release 1.2 run
   (``runs/release_1_2.rst``).
 
-Release 1.3 mends the crossbar's arbitration across owners. For integration
+Release 1.4 mends the crossbar's arbitration across owners. Release 1.3
+(commit 3206280) made the same repair with a turn that walked one home per
+cycle; it was not signed off, and release 1.4 replaces it. For integration
 it changes:
 
 * RTL: each home reports the owners for which it holds a ready message, and
-  each owner's turn rests on each of those homes in round-robin order until
-  it is granted, with the last free entry kept for it. A home's wait at one
-  owner no longer depends on its requests or on completions at other owners (D-2 and D-8 of
-  *Donnerel-AHS design review*, ``runs/crossbar_turns.rst``). The top's ports
-  and registers and the rate and latency figures are unchanged.
+  each owner's turn goes round-robin over those homes, skipping the others,
+  and rests on each until it is granted there, with the last free entry kept
+  for it. A home's wait at one owner no longer depends on its requests or on
+  completions at other owners, and a message alone at a full engine keeps
+  its 7-cycle offer whatever else its home holds (D-2 and D-8 of
+  *Donnerel-AHS design review*, ``runs/crossbar_turns.rst``). The top's
+  ports and registers and the rate and latency figures are unchanged.
 * The partition has two more 8-bit ports on its spine edge,
   ``mig_out_wait`` (output) and ``mig_out_turn`` (input). Its LEF, timing
   views, netlist, SPEF and GDS are new.
 * The spine is 54.81 um and the die 562.14 x 242.19 um, 2.43 um higher, so
   the north row of partitions and the bump grid move with it
   (*Donnerel-AHS specification*, section Floorplan).
-* Release 1.3 is not signed off: its partition missed the 5 ps setup goal
-  of its limits by 0.45 ps (``runs/release_1_3.rst``). The virus power, drop
-  and timing figures of these notes are release 1.2's.
+* The top's outputs have a buffer at the port only where no repeater of
+  the spine drives them, and its hold is padded with the kit's HB hold
+  cells, as the partition's routed hold repair already was.
+* Virus power, drop and timing figures are those of the release 1.4 run
+  (``runs/release_1_4.rst``).

@@ -763,9 +763,12 @@ has 17,846 at synthesis and 33,116 in the layout, with 9,965 spine repeaters
 and 2,386 hold buffers: 1,016 on the mesh inputs and 984 between the
 partitions' pins and the engine ports, where 735 of the 780 ends would meet
 hold without them. The targets of release 1.1, 34,300 and 30,500 cells, are
-not met (``runs/release_1_2.rst``). In release 1.3 the partition has 31,090 cells
-at synthesis and 35,325 in the layout, and the top 18,494 and 33,811, with
-the crossbar's turns and 64 more spine wires (``runs/release_1_3.rst``).
+not met (``runs/release_1_2.rst``). In release 1.4 the partition has 31,090
+cells at synthesis and 35,325 in the layout, 803 of them hold buffers, and
+the top 18,366 and 32,617, with 10,347 spine repeaters and 927 hold buffers,
+598 of them on the mesh inputs; the crossbar's turns add their logic and 64
+spine wires, and the top pads hold with the kit's hold cells and buffers at
+the port only the outputs that no repeater drives (``runs/release_1_4.rst``).
 
 Floorplan
 =========
@@ -1190,9 +1193,10 @@ kept as that figure counts them. With 2.0 mW for each SRAM a partition draws
 figures that include the SRAMs rest on a typical-only model and are
 estimates.
 
-In release 1.2 the virus run draws 20.27 mW in each partition and 180.4 mW
-in the block as the sign-off power counts them, against 19.98 and 178.0 mW in
-release 1.1 and 24.49 and 214.7 mW in release 1.0.1. Nearly half of a partition's power was its clock network, and
+In release 1.4 the virus run draws 20.19 mW in each partition and 179.16 mW
+in the block as the sign-off power counts them, against 20.27 and 180.4 mW in
+release 1.2, 19.98 and 178.0 mW in release 1.1 and 24.49 and 214.7 mW in
+release 1.0.1. Nearly half of a partition's power was its clock network, and
 the queue's per-line chains were clocked in every cycle, so the queue now
 gates them by groups of eight entries (``runs/queue_clock_gates.rst``).
 

@@ -14,61 +14,63 @@ one per engine, each with a 24-entry table bank, 16 staging slots and a
 
 ![routed top](runs/ahs_top_layout.png)
 
-The picture is the routed top of release 1.3: eight partitions in two rows of
+The picture is the routed top of release 1.4: eight partitions in two rows of
 four along the spine, which holds the top's own cells and wires
-([runs/release_1_3.rst](runs/release_1_3.rst)).
+([runs/release_1_4.rst](runs/release_1_4.rst)).
 
-## Release 1.3
+## Release 1.4
 
-Release 1.3 is the design of commit 3206280. It mends the crossbar's
-arbitration across owners, and both levels are laid out again with two more
-ports on the partition and a spine 2.43 um taller.
-`SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part ahs_top" make signoff` on a clean
-checkout of that commit, with an empty `HOME`, a fresh build folder and the
-locked limits beside the checkout, did not sign the partition off: it
-passed every check but one goal of the partition's limits, setup slack at SS
-of +4.5 ps against 5 ps, on a crossbar delivery into the queue
-([runs/release_1_3.rst](runs/release_1_3.rst)). The top passed every check
-but the one that needs the partition's own run to pass, and flat timing, the
-hand-off views, the layout targets and the reset and scan runs of the final
-netlists passed; the run took 112 minutes. Release 1.2 (below) stays the
-signed-off design.
+Release 1.4 is the design of commit 47a78e9, and it is signed off at both
+levels. `SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part ahs_top" make signoff` on a
+clean checkout of that commit, with an empty `HOME`, a fresh build folder and
+the locked limits beside the checkout, ended with SIGNOFF PASS at both levels
+and every one of the project's own checks passing (11 of 11, 125 minutes),
+with the two missed cell targets reported as open by the layout check.
+`signoff run --release` passed for the partition on the same build
+([runs/release_1_4.rst](runs/release_1_4.rst)); the top's `--release` run is
+given below.
 
 What changed since release 1.2:
 
 - Each home reports the owners for which it holds a ready message, and each
-  owner keeps a turn, a registered round-robin mask, that rests on each such
-  home until it is granted there, whatever the home requests meanwhile, and
-  keeps the owner's last free entry for it. A home's wait at one owner no
-  longer depends on its requests or on completions at other owners (D-2,
-  D-8). Before, a home that followed a full engine's freed entries was
-  passed over at an engine with space for as long as those completions went
-  on (388 cycles between two offers in the full run), and of two full
-  engines freeing together the one with the younger message passed the home
-  over (the 19th freed entry). The full run holds both cases, and both fail
-  on the RTL of release 1.2 ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+  owner keeps a turn, a registered round-robin mask over those homes: the
+  turn goes straight to the next home that has a message for the owner,
+  rests there until that home is granted, whatever it requests meanwhile,
+  and keeps the owner's last free entry for it. A home's wait at one owner
+  no longer depends on its requests or on completions at other owners
+  (D-2, D-8), and a message alone at a full engine keeps its 7-cycle offer
+  whatever else its home holds. The full run holds three cases of this:
+  offers passed over for 388 cycles and the 19th freed entry on the RTL of
+  release 1.2, and an offer 8 to 11 cycles after the completion on the turn
+  of release 1.3, which walked one home per cycle; each case fails on the
+  RTL before its repair ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
 - The partition has two more 8-bit ports on its spine edge, `mig_out_wait`
   and `mig_out_turn`, so the spine is 54.81 um and the die 562.14 x
   242.19 um.
-- The top's layout counts 30 ps of outside delay for the hold of its core
-  clock outputs, since its timer reads those outputs 35.7 ps worse than
-  sign-off at FF, and asks 4 ps more hold of the mesh inputs, which flat
-  timing counts from another mean arrival.
+- The partition's flow mends the ends that its routed hold repair leaves
+  under 7 ps of setup by moving their hold cells to a faster flavour
+  (`flow/ahs_part/setup_goal.tcl`).
+- The top pads hold with the kit's HB hold cells after the tree, buffers at
+  the port only the outputs that no repeater drives, counts 30 ps of outside
+  delay for the hold of its core clock outputs, since its timer reads those
+  outputs 35.7 ps worse than sign-off at FF, and asks 4 ps more hold of the
+  mesh inputs, which flat timing counts from another mean arrival.
 
-| figure | release 1.2 | release 1.3 |
+| figure | release 1.2 | release 1.4 |
 |---|---|---|
-| virus power, partition and top (`power_mw`) | 20.27 mW, 180.4 mW | 20.19 mW, 179.85 mW |
-| setup and hold, partition sign-off | +8.5 ps, +8.3 ps | +4.5 ps, +8.6 ps (goal +5 ps, missed) |
-| setup and hold, top sign-off | +25.0 ps, +13.6 ps | +7.3 ps, +9.3 ps |
-| flat setup at SS, flat hold at FF (func, shift) | +8.0 ps, +10.1 ps, +10.1 ps | +1.7 ps, +3.9 ps, +3.9 ps |
+| virus power, partition and top (`power_mw`) | 20.27 mW, 180.4 mW | 20.19 mW, 179.16 mW |
+| setup and hold, partition sign-off | +8.5 ps, +8.3 ps | +7.3 ps, +8.6 ps |
+| setup and hold, top sign-off | +25.0 ps, +13.6 ps | +22.4 ps, +12.6 ps |
+| flat setup at SS, flat hold at FF (func, shift) | +8.0 ps, +10.1 ps, +10.1 ps | +2.6 ps, +4.9 ps, +4.7 ps |
 | static drop at 1.25 times the virus power, partition and top | 0.169%, 1.681% | 0.200%, 1.648% |
-| cells in the layout, partition and top | 35,357, 33,116 | 35,325, 33,811 |
+| cells in the layout, partition and top | 35,357, 33,116 | 35,325, 32,617 |
+| cells at synthesis, partition and top (sign-off's count) | 30,914, 17,846 | 31,090, 18,366 |
 | sustained rate, queue latency | 200 per 100 cycles, 8 cycles | the same |
 | die area, partition and top | 11,678 um2, 134,779 um2 | 11,678 um2, 136,145 um2 |
 
-Against the requirement that no figure get worse, the partition's setup
-slack, the top's slacks, flat timing, the partition's drop and the top's
-cells are worse than in release 1.2; these stay open below.
+Every limit and goal is met. Against release 1.2, the partition's setup
+slack and drop, the top's slacks, flat timing's margins, the cells at
+synthesis and the top's die are worse; they are listed open below.
 
 ## Release 1.2
 
@@ -228,32 +230,30 @@ on its own clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Targets
 
-The figures of this table are release 1.2's, the signed-off design; those of
-release 1.3 are in its section above. They come from the second release 1.2 run, a clean
-`make signoff` of commit 58e41e1 whose recorded figures equal those of the
-first ([runs/release_1_2.rst](runs/release_1_2.rst)); the flat-timing and
-layout rows come from its own steps, the buffer counts from `make
-repair-classes` on its build.
+The figures of this table are release 1.4's, from its `make signoff` run on
+a clean checkout of commit 47a78e9 ([runs/release_1_4.rst](runs/release_1_4.rst));
+the flat-timing and layout rows come from that run's own steps, the buffer
+counts from `make repair-classes` on its build.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | partition sign-off, bench |
 | acceptance to the owner's queue | 9 cycles or fewer | 8 | partition sign-off, bench |
-| setup at SS, flat across both levels | met in both modes | +8.0 ps (func) | `make flat-timing` in the run |
-| hold at FF, flat across both levels | met in both modes | +10.1 ps (func), +10.1 ps (shift) | `make flat-timing` in the run |
-| partition setup and hold, sign-off | met | +8.5 ps and +8.3 ps | partition sign-off |
-| top setup and hold, sign-off (partitions by their views) | met | +25.0 ps and +13.6 ps | top sign-off |
-| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 33.3 ps at SS, 23.2 ps at FF | `make flat-timing` in the run |
-| static IR drop at the virus power, partition share | 0.3% per rail | 0.131% VDD, 0.135% VSS at 20.27 mW | partition sign-off |
-| static IR drop at the virus power, top share | 2.1% per rail | 1.345% VDD, 1.286% VSS at 180.4 mW, at the partitions' sink nodes of the analysis | top sign-off |
-| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.169% + 1.681% = 1.85% | sign-off goals of both levels |
-| SLVT share | 35% of instances or less | 3.6% partition, 1.6% top, 3.4% block | `make layout-targets` in the run |
-| partition utilization | 54% placed | 56.2% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
+| setup at SS, flat across both levels | met in both modes | +2.6 ps (func) | `make flat-timing` in the run |
+| hold at FF, flat across both levels | met in both modes | +4.9 ps (func), +4.7 ps (shift) | `make flat-timing` in the run |
+| partition setup and hold, sign-off | met | +7.3 ps and +8.6 ps | partition sign-off |
+| top setup and hold, sign-off (partitions by their views) | met | +22.4 ps and +12.6 ps | top sign-off |
+| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 18.0 ps at SS, 24.9 ps at FF | `make flat-timing` in the run |
+| static IR drop at the virus power, partition share | 0.3% per rail | 0.160% VDD, 0.135% VSS at 20.19 mW | partition sign-off |
+| static IR drop at the virus power, top share | 2.1% per rail | 1.319% VDD, 1.231% VSS at 179.16 mW, at the partitions' sink nodes of the analysis | top sign-off |
+| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.200% + 1.648% = 1.85% | sign-off goals of both levels |
+| SLVT share | 35% of instances or less | 4.1% partition, 3.0% top, 4.0% block | `make layout-targets` in the run |
+| partition utilization | 54% placed | 56.0% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
 | channels between partitions | 12 um or less | 8.100 um | `make layout-targets` in the run |
-| die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 134,779 um2 (562.14 x 239.76 um) | sign-off goals |
-| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 30,914 cells at synthesis, 35,357 in the layout and 2 SRAMs, 915 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
-| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 17,846 cells at synthesis, 33,116 in the layout, 9,965 of them spine repeaters and 2,386 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.2 layouts: the partition on 107 of its 126 over eight draws, the top on 409 of 1,368 over two; LVS with no open and no short at either level | sign-off runs and further draws on the build, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 136,145 um2 (562.14 x 242.19 um) | sign-off goals |
+| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 31,090 cells at synthesis, 35,325 in the layout and 2 SRAMs, 803 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
+| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 18,366 cells at synthesis, 32,617 in the layout, 10,347 of them spine repeaters and 927 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
+| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.4 layouts, one draw each: the partition on 36 of its 126 windows, the top on 285 of 1,425; LVS passing at both levels | sign-off runs and further draws on the build, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
@@ -295,7 +295,7 @@ Closed: the specification, interface and review table (DR-1 to DR-26, D-1
 to D-9; DR-22 to DR-26 and D-7 from the independent review of the spine stage
 and clock trunk, [runs/review_spine_trunk.rst](runs/review_spine_trunk.rst),
 and D-8 and D-9 from the crossbar cases and the reset synchronizer of release 1.2,
-D-2 and D-8 restated with the crossbar's turns of release 1.3);
+D-2 and D-8 restated with the crossbar's turns of release 1.4);
 the specification's corrected size plan ([runs/plan_sizes.rst](runs/plan_sizes.rst));
 the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
 the testbench with twelve runs, among them a run that fills one queue to 128
@@ -315,44 +315,41 @@ both levels' whole sign-off runs; the hand-off views (`make handoff`,
 core_reset order check, fixed at its cause and passing seeds 1 to 400 in both
 simulators ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)).
 
-Release 1.2 is signed off at both levels: its run ended with SIGNOFF PASS
+Release 1.4 is signed off at both levels: its run ended with SIGNOFF PASS
 at each level and every one of the project's own checks passing, with the
 two missed cell targets reported as open by the layout check, and `signoff
-run --release` passed at both levels on the build of its second run
-([runs/release_1_2.rst](runs/release_1_2.rst)). Release 1.3 is not: its
-partition missed one goal by 0.45 ps ([runs/release_1_3.rst](runs/release_1_3.rst)). `bash .ci/run` passed its 12 steps on a clean clone of commit 3c8d6b4 in 21 minutes; the commits after it change only documents and records. Earlier releases and their landing
-checks are in [runs/release_1_2.rst](runs/release_1_2.rst), [runs/release_1_1.rst](runs/release_1_1.rst),
+run --release` passed for the partition on the same build
+([runs/release_1_4.rst](runs/release_1_4.rst)). Release 1.2 was the
+signed-off design before it ([runs/release_1_2.rst](runs/release_1_2.rst));
+release 1.3 was not signed off ([runs/release_1_3.rst](runs/release_1_3.rst)).
+Earlier releases and their landing checks are in
+[runs/release_1_1.rst](runs/release_1_1.rst),
 [runs/release_1_0_1.rst](runs/release_1_0_1.rst),
 [runs/release_1_0.rst](runs/release_1_0.rst) and
 [runs/landing_check.rst](runs/landing_check.rst).
 
 Open, each with its cause in the named record:
 
-- Release 1.3's partition misses the setup goal of its limits, +5 ps at
-  SS, by 0.45 ps on the crossbar's delivery `mig_in_msg[83]`, which passes a
-  53.6 ps hold buffer on its way to an RVT input register; the partition and
-  so release 1.3 are not signed off, and `--release` was not run to its end
-  ([runs/release_1_3.rst](runs/release_1_3.rst)). Its drop at 1.25 times the
-  virus power is 0.200% against release 1.2's 0.169%, within the 0.375% of
-  the goal, and the top's sign-off slacks (+7.3 and +9.3 ps) and flat timing
-  (+1.7 ps of setup at SS, +3.9 ps of hold at FF) keep less than release
-  1.2's.
-- Cells of release 1.3. The partition holds 35,325 cells against the target
-  of 34,300 and the top 33,811 against 30,500. Both stand in `tb/pending`
+- Figures of release 1.4 that are worse than release 1.2's, each within its
+  limit or goal: the partition's setup slack (+7.3 ps against +8.5 ps) and
+  its drop at 1.25 times the virus power (0.200% against 0.169%, goal
+  0.375%), the top's sign-off slacks (+22.4 and +12.6 ps against +25.0 and
+  +13.6 ps), flat timing (+2.6 ps of setup at SS against +8.0 ps, +4.7 ps of
+  hold at FF against +10.1 ps), the cells at synthesis (31,090 and 18,366
+  against 30,914 and 17,846) and the top's die, 2.43 um higher for the
+  turns' spine wires ([runs/release_1_4.rst](runs/release_1_4.rst)).
+- Cells. The partition holds 35,325 cells against the target of 34,300 and
+  the top 32,617 against 30,500. Both stand in `tb/pending`
   ([runs/partition_port_shares.rst](runs/partition_port_shares.rst),
-  [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst)).
-  The top holds 695 cells more than release 1.2's 33,116, which the
-  crossbar's repair was to keep from getting worse
+  [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst),
+  [runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+- The crossbar's turn can rest for a cycle on a home whose last message for
+  the owner has just been granted, since a home reports its waiting owners a
+  cycle late. The random runs take 3,499 and 3,366 cycles for the messages
+  that took 3,438 and 3,402 in release 1.2; the difference was not traced
   ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
-- The crossbar's turn rests on a home whose message has just been granted
-  for a cycle when that was its last message for the owner, since a home
-  reports its waiting owners a cycle late, and the random runs take about 3%
-  and 4% more cycles for the same messages than in release 1.2, not traced
-  ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
-- The reset check of the final netlists lists registers by name from the
-  locked list, which names none of the registers that release 1.3 adds (the
-  homes' waiting register and the crossbar's spare bits); the crossbar's turn
-  masks keep the listed name `u_migration_xbar.above`.
+- The pipeline model (`model/ahs_pipeline.m`) does not model the crossbar's
+  turns; the bench's crossbar cases are their only check.
 - The crossbar's deliveries into the owner keep 208 ps of the partition
   (input delay 870 ps) against their share of 198 ps; at 880 ps the layout of
   the release misses setup by 1.5 ps
@@ -368,18 +365,21 @@ Open, each with its cause in the named record:
   clock outputs' hold the same way, 35.7 ps worse than sign-off at FF, and
   counts a fixed 30 ps for it ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
 - The crossbar cases of the full run use engines 6, 5 and 2 and home 1 at one
-  seed each, and the reset counts of the interface come from resets that fall just
+  seed each (the lone message's case draws its delays from the bench's seed,
+  and sign-off runs one), and the reset counts of the interface come from resets that fall just
   after a rising edge ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)).
-- The partition's routed hold repair runs in the routing session, where the
-  flow's list of cells kept out is not applied, so the 706 hold buffers that it adds are
-  the kit's HB delay cells (HB1xp67 to HB4xp67), which the flow's list
-  (`*xp*_ASAP7*`) keeps out elsewhere. Sign-off's routing, LVS, electrical
-  and timing checks passed with them and the drc windows drawn found
-  nothing; the list is not yet applied there ([runs/release_1_1.rst](runs/release_1_1.rst)).
-- DRC coverage. The drc check draws 274 of the top's 1,368 windows and 36
-  of the partition's 126 in each run. On the release 1.2 layouts, seeds 1 to
-  8 have drawn 107 of the partition's windows and seeds 1 and 2 409 of the
-  top's, all passing; the other 19 and 959 windows are unchecked
+- Both levels pad hold with the kit's HB hold cells (HB1xp67 to HB4xp67),
+  which the flow's list of barred cells (`*xp*_ASAP7*`) keeps out of every
+  other step: the partition's routed hold repair, where that list is not
+  applied, and the top's repair after the tree, which lifts it for hold
+  alone. Sign-off's routing, LVS, electrical and timing checks passed with
+  them and the drc windows drawn found nothing; why the flow bars those
+  cells was not established ([runs/release_1_1.rst](runs/release_1_1.rst),
+  [runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+- DRC coverage. The drc check draws 285 of the top's 1,425 windows and 36
+  of the partition's 126 in each run; only the first seed was drawn on the
+  release 1.4 layouts. On the release 1.2 layouts, seeds 1 to 8 drew 107 of
+  the partition's windows and seeds 1 and 2 409 of the top's, all passing
   ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - `power_mw` counts each SRAM at its Liberty power and again at the 2.0 mW of
   the limits, where the specification takes 2.0 mW in all
@@ -413,9 +413,11 @@ reason from a report, a review or a failing test, written in its commit and in
 fault repairs of release 1.2, the home's request choice (commit a96ad90) and
 the reset synchronizer (commit 5b1c3f0), whose reasons are the failing cases
 and the RTL ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)),
-and the crossbar's turns of release 1.3 (commits 1a46592, 53d5df6 and
-a0e501f), whose reason is the two failing cases of the full run
-([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+the crossbar's turns of release 1.3 (commits 1a46592, 53d5df6 and
+a0e501f), whose reason is the two failing cases of the full run, and the
+turn's move straight to the next waiting home of release 1.4 (commit
+7b9fe44), whose reason is the full run's failing case of a lone message at a
+full engine ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
 
 ## Building and testing
 
