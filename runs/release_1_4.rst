@@ -42,6 +42,17 @@ comparing the figures with the rows that the run had just written::
     PASS  record       19 of 19 items passed, 0 s
     SIGNOFF PASS ahs_part: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+and ``signoff run signoff/ahs_top.toml -D build=build -j 4 --release --out
+build/signoff/release_ahs_top`` ran from 06:40, once the top's layout was
+done, to 08:41, beside the rest of the run, its record check reading the
+rows that the run's top sign-off had written by then::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS ahs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``bash .ci/run`` on a clean clone of commit 47a78e9, with the locked limits
+beside it and an empty ``HOME``, passed its 12 steps from 07:48 to 08:10.
+
 Figures
 -------
 

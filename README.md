@@ -26,9 +26,10 @@ clean checkout of that commit, with an empty `HOME`, a fresh build folder and
 the locked limits beside the checkout, ended with SIGNOFF PASS at both levels
 and every one of the project's own checks passing (11 of 11, 125 minutes),
 with the two missed cell targets reported as open by the layout check.
-`signoff run --release` passed for the partition on the same build
-([runs/release_1_4.rst](runs/release_1_4.rst)); the top's `--release` run is
-given below.
+`signoff run --release` passed at both levels on the same build
+([runs/release_1_4.rst](runs/release_1_4.rst)). `bash .ci/run` passed its 12
+steps on a clean clone of that commit in 22 minutes; the commits after it
+change only documents, records and the reasons of the open rows.
 
 What changed since release 1.2:
 
@@ -318,7 +319,7 @@ simulators ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)).
 Release 1.4 is signed off at both levels: its run ended with SIGNOFF PASS
 at each level and every one of the project's own checks passing, with the
 two missed cell targets reported as open by the layout check, and `signoff
-run --release` passed for the partition on the same build
+run --release` passed at both levels on the same build
 ([runs/release_1_4.rst](runs/release_1_4.rst)). Release 1.2 was the
 signed-off design before it ([runs/release_1_2.rst](runs/release_1_2.rst));
 release 1.3 was not signed off ([runs/release_1_3.rst](runs/release_1_3.rst)).
