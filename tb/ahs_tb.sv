@@ -453,6 +453,181 @@ module ahs_tb;
     end
   end
 
+  // AHB data phase timing
+  localparam int PHASE_ZERO_WAIT = 0;
+  localparam int PHASE_ENABLE = 1;
+  localparam int PHASE_ENABLE_ZERO = 2;
+  localparam int PHASE_ADDRESS_ERROR = 3;
+  localparam int PHASE_CORE = 4;
+  localparam int PHASE_KINDS = 5;
+  localparam int CORE_WAIT_LIMIT = 32;
+  localparam int PHASE_WAIT_LIMIT = 100;
+
+  // the release reaches the fabric registers at the second edge that samples
+  // it, and the reload then takes at most 32 cycles while the core is ready
+  localparam int RELOAD_EDGES = 34;
+
+  bit core_ready = 1'b0;
+  bit reload_open = 1'b1;
+  int reload_edges = 0;
+  bit phase_open = 1'b0;
+  int phase_kind = 0;
+  logic [11:0] phase_address = '0;
+  bit phase_write = 1'b0;
+  logic [2:0] phase_size = '0;
+  bit phase_reload = 1'b0;
+  bit phase_bounded = 1'b0;
+  int phase_waits = 0;
+  string phase_trace = "";
+  int phase_timed [PHASE_KINDS] = '{default: 0};
+  int phase_left [PHASE_KINDS] = '{default: 0};
+  int left_reload = 0;
+  int left_reset = 0;
+  int left_core = 0;
+
+  // the core returns its credits only once it has left reset and loaded its image
+  always @(posedge core_clk) begin
+    if (core_rst_n !== 1'b1) begin
+      core_ready = 1'b0;
+    end else if ((|mesh_credit) === 1'b1) begin
+      core_ready = 1'b1;
+    end
+  end
+
+  // sampled at the rising edge, where the driver's outputs are stable and the
+  // slave's outputs still hold the cycle that the edge ends
+  always @(posedge fabric_clk) begin
+    if (started) begin
+      ahb_tick();
+    end
+  end
+
+  function automatic void ahb_tick();
+    bit ready;
+    if (fabric_rst_n !== 1'b1) begin
+      if (phase_open) begin
+        phase_left[phase_kind]++;
+        left_reset++;
+        phase_open = 0;
+      end
+      reload_open = 1;
+      reload_edges = 0;
+      return;
+    end
+    ready = core_ready && core_rst_n === 1'b1;
+
+    // reload window, restarted while the core is not ready
+    if (reload_open) begin
+      reload_edges = ready ? reload_edges + 1 : 0;
+      reload_open = reload_edges <= RELOAD_EDGES;
+    end
+
+    if (phase_open) begin
+      phase_step(ready);
+    end
+    if (ahb_hsel === 1'b1 && ahb_hready === 1'b1 && ahb_htrans[1] === 1'b1) begin
+      phase_start(ready);
+    end
+  endfunction
+
+  function automatic void phase_start(bit ready);
+    logic [11:0] word;
+    bit mapped;
+    bit core;
+    word = ahb_haddr & 12'hFFC;
+    mapped = word < 12'h010 || (word >= REG_CONFLICT && word < REG_CPL_ERROR + 12'h020);
+    core = word >= REG_STATUS;
+    phase_open = 1;
+    phase_address = ahb_haddr;
+    phase_write = ahb_hwrite === 1'b1;
+    phase_size = ahb_hsize;
+    phase_reload = reload_open;
+    phase_bounded = ready && !reload_open;
+    phase_waits = 0;
+    phase_trace = "";
+    if (ahb_hsize !== 3'd2 || ahb_haddr[1:0] !== 2'b00 || !mapped || (phase_write && core && word != REG_CONTROL)) begin
+      phase_kind = PHASE_ADDRESS_ERROR;
+    end else if (core) begin
+      phase_kind = PHASE_CORE;
+    end else if (phase_write && word == REG_ENABLE) begin
+      phase_kind = PHASE_ENABLE;
+    end else begin
+      phase_kind = PHASE_ZERO_WAIT;
+    end
+  endfunction
+
+  function automatic void phase_step(bit ready);
+    if ($isunknown({ahb_hreadyout, ahb_hresp})) begin
+      fail($sformatf("AHB %s at %h: hreadyout %b and hresp %b in the data phase", kind(phase_write), phase_address, ahb_hreadyout, ahb_hresp));
+    end
+
+    // the write data is on the bus from the first cycle of the data phase
+    if (phase_kind == PHASE_ENABLE && phase_waits == 0 && ahb_hwdata[7:0] === 8'h00) begin
+      phase_kind = PHASE_ENABLE_ZERO;
+    end
+    phase_bounded &= ready;
+
+    if (ahb_hreadyout === 1'b1) begin
+      phase_end();
+      return;
+    end
+    phase_waits++;
+    phase_trace = {phase_trace, $sformatf("%b", ahb_hresp)};
+    if (phase_waits > PHASE_WAIT_LIMIT && !phase_reload && (phase_kind != PHASE_CORE || phase_bounded)) begin
+      fail($sformatf("AHB %s at %h size %0d: data phase still waiting after %0d wait states", kind(phase_write), phase_address, phase_size, phase_waits));
+      phase_open = 0;
+    end
+  endfunction
+
+  function automatic string trace_text(string trace);
+    return trace.len() == 0 ? "none" : trace;
+  endfunction
+
+  function automatic void phase_end();
+    string expected_trace;
+    bit expected_error;
+    phase_open = 0;
+
+    // a read of SEED or ENABLE returns the reloaded values, so the reload is done once one has ended
+    if (phase_reload) begin
+      phase_left[phase_kind]++;
+      left_reload++;
+      if (phase_kind == PHASE_ZERO_WAIT && !phase_write && ahb_hresp === 1'b0) begin
+        reload_open = 0;
+      end
+      return;
+    end
+
+    if (phase_kind == PHASE_CORE) begin
+      if (!phase_bounded) begin
+        phase_left[phase_kind]++;
+        left_core++;
+      end else begin
+        phase_timed[phase_kind]++;
+        if (phase_waits > CORE_WAIT_LIMIT) begin
+          fail($sformatf("AHB %s at %h size %0d: answer after %0d wait states with the core ready, expected at most %0d",
+                         kind(phase_write), phase_address, phase_size, phase_waits, CORE_WAIT_LIMIT));
+        end
+      end
+      return;
+    end
+
+    // hresp in each wait state, and the response
+    phase_timed[phase_kind]++;
+    case (phase_kind)
+      PHASE_ENABLE: expected_trace = "0";
+      PHASE_ENABLE_ZERO: expected_trace = "01";
+      PHASE_ADDRESS_ERROR: expected_trace = "1";
+      default: expected_trace = "";
+    endcase
+    expected_error = phase_kind == PHASE_ENABLE_ZERO || phase_kind == PHASE_ADDRESS_ERROR;
+    if (phase_trace != expected_trace || ahb_hresp !== expected_error) begin
+      fail($sformatf("AHB %s at %h size %0d: %s after %0d wait states (hresp %s), expected %s after %0d (hresp %s)",
+                     kind(phase_write), phase_address, phase_size, response(ahb_hresp === 1'b1), phase_waits, trace_text(phase_trace),
+                     response(expected_error), expected_trace.len(), trace_text(expected_trace)));
+    end
+  endfunction
+
   // engine controls
 
   function automatic void engines_set(int percent, int low, int high);
@@ -789,6 +964,15 @@ module ahs_tb;
              model.accepted_count, model.issued_count, model.completed_count, model.lost_count, model.bad_completions, cycle);
     $display("checks: %0d idle-line allocations, %0d held-line issues, %0d engine runs, %0d order scans",
              model.fresh_checked, model.held_checked, model.runs_checked, model.order_checked);
+    $display("ahb timing: zero wait %0d timed %0d left out, ENABLE write %0d timed %0d left out, ENABLE zero data %0d timed %0d left out, address error %0d timed %0d left out, core register %0d bounded %0d left out",
+             phase_timed[PHASE_ZERO_WAIT], phase_left[PHASE_ZERO_WAIT], phase_timed[PHASE_ENABLE], phase_left[PHASE_ENABLE],
+             phase_timed[PHASE_ENABLE_ZERO], phase_left[PHASE_ENABLE_ZERO], phase_timed[PHASE_ADDRESS_ERROR], phase_left[PHASE_ADDRESS_ERROR],
+             phase_timed[PHASE_CORE], phase_left[PHASE_CORE]);
+    $display("ahb left out: %0d in the reload after a fabric reset, %0d cut by a fabric reset, %0d core-register accesses without a ready core",
+             left_reload, left_reset, left_core);
+    if (test_name == "registers" && phase_timed[PHASE_ENABLE] == 0) begin
+      fail("AHB timing: no ENABLE write with accepted data was timed");
+    end
     if (model.failures == 0 && bench_failures == 0 && model.issued_count > 0) begin
       $display("BENCH PASS");
     end else begin
