@@ -1273,6 +1273,14 @@ against the model. Its runs are listed below.
      - every register and ERROR case, seed and enable changes in traffic,
        BIST
 
+Every run also times each AHB data phase at the rising edge of
+``fabric_clk`` and checks its wait states and response against the
+data-phase table of *Donnerel-AHS interface*, section AHB-Lite port, and a
+core register's answer against its bound of 32 wait states. Transfers in the
+reload after a fabric reset, data phases cut by a fabric reset and
+core-register accesses while the core is not ready are counted apart, since
+the interface gives them no exact figure.
+
 SRAM faults
 -----------
 

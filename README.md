@@ -28,8 +28,10 @@ and every one of the project's own checks passing (11 of 11, 125 minutes),
 with the two missed cell targets reported as open by the layout check.
 `signoff run --release` passed at both levels on the same build
 ([runs/release_1_4.rst](runs/release_1_4.rst)). `bash .ci/run` passed its 12
-steps on a clean clone of that commit in 22 minutes; the commits after it
-change only documents, records and the reasons of the open rows.
+steps on a clean clone of that commit in 22 minutes. The commits after it
+change the testbench, which now times every AHB data phase (commit
+e98ef82), and documents, records and the reasons of the open rows, so the
+design and its figures are still those of commit 47a78e9.
 
 What changed since release 1.2:
 
@@ -302,8 +304,10 @@ the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
 the testbench with twelve runs, among them a run that fills one queue to 128
 messages and one in which BIST must fail on a faulty SRAM in every partition
 ([runs/bench_bist_fault_full_queue.rst](runs/bench_bist_fault_full_queue.rst)),
-and a case of the registers run that holds a drain's end against register
-reads ([runs/mutant_survivors.rst](runs/mutant_survivors.rst));
+a case of the registers run that holds a drain's end against register
+reads ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)), and the
+timing of every AHB data phase against the interface's wait states in
+every run ([runs/ahb_wait_states.rst](runs/ahb_wait_states.rst));
 both levels laid out to GDS on the designed floorplan, with the scan chains
 stitched again by clock leaf after the tree, a planned scan_en tree at the top
 and hold mended where it fails ([runs/ahs_top_repair.rst](runs/ahs_top_repair.rst)),
@@ -395,6 +399,10 @@ Open, each with its cause in the named record:
   ([runs/mutant_survivors.rst](runs/mutant_survivors.rst)). Top mutant 8 is
   now caught by the registers run, and the sign-off command proves top
   mutant 107 equal when its own proof is not killed.
+- The testbench does not time an AHB write held through the reload after a
+  fabric reset, whose wait the interface does not fix, and it takes the
+  core as ready from its first credit pulse after the release, since no port
+  shows it ([runs/ahb_wait_states.rst](runs/ahb_wait_states.rst)).
 - The SRAM `fakeregfile_128x64` has a typical-only Liberty view, so timing,
   power and drop through the SRAMs are estimates.
 - The port shares of the specification's timing budgets leave the
