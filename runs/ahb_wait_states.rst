@@ -80,6 +80,24 @@ The sign-off command's two-state runs of the bench passed on the change
 runs: registers bounds 360 core-register answers against 358, and
 fabric_reset bounds 100 and leaves out 4 against 101 and 3.
 
+Sign-off with the check
+-----------------------
+
+``SIGNOFF_JOBS=8 make signoff`` with an empty ``HOME`` on a clone of commit
+b2f3862, with the locked limits beside it, passed 11 of 11 steps in 62
+minutes, with SIGNOFF PASS ahs_part (29 passed) and SIGNOFF PASS ahs_top (30
+passed). The build was made in a clean clone of commit ae39245 by the same
+command, stopped during the top's sign-off run and continued on b2f3862; the
+two commits differ only in the testbench and documents, so the layouts were
+kept and both sign-off runs were made again. Both runs' record checks
+matched every figure of release 1.4 (19 of 19 and 20 of 20), and flat timing
+gave +2.6 ps of setup at SS and +4.9 and +4.7 ps of hold at FF, as in that
+release. The sign-off command's gate-level runs of the registers run on the
+top's final netlist time the same 8 ENABLE writes, 4 zero-data ENABLE writes
+and 16 address ERRORs at each of their four start states, all passing.
+``bash .ci/run`` on a clean clone of b2f3862 passed its 12 steps in 17
+minutes; its mutant checks left the survivors of release 1.4 (top 102).
+
 Open
 ----
 

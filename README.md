@@ -31,7 +31,10 @@ with the two missed cell targets reported as open by the layout check.
 steps on a clean clone of that commit in 22 minutes. The commits after it
 change the testbench, which now times every AHB data phase (commit
 e98ef82), and documents, records and the reasons of the open rows, so the
-design and its figures are still those of commit 47a78e9.
+design and its figures are still those of commit 47a78e9. `make signoff`
+on commit b2f3862, with the check, again ended with SIGNOFF PASS at both
+levels and 11 of 11 steps, its record checks matching every figure of
+release 1.4 ([runs/ahb_wait_states.rst](runs/ahb_wait_states.rst)).
 
 What changed since release 1.2:
 
