@@ -96,7 +96,8 @@ release. The sign-off command's gate-level runs of the registers run on the
 top's final netlist time the same 8 ENABLE writes, 4 zero-data ENABLE writes
 and 16 address ERRORs at each of their four start states, all passing.
 ``bash .ci/run`` on a clean clone of b2f3862 passed its 12 steps in 17
-minutes; its mutant checks left the survivors of release 1.4 (top 102).
+minutes; its mutant checks left the survivors of release 1.4 (top 102,
+partition 27, 30, 90 and 108).
 
 Open
 ----
