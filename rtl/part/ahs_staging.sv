@@ -163,8 +163,9 @@ module ahs_staging #(
     end
   end
 
-  // oldest ready slot at an owner that gives this home its turn, else the
-  // oldest whose owner has space, else the first new response by bank
+  // oldest ready slot at an owner that owes this home a freed entry, else the
+  // oldest at an owner that gives this home its turn, else the oldest whose
+  // owner has space, else the first new response by bank
   logic [SLOTS-1:0]     stored_candidate;
   logic [SLOTS-1:0]     stored_pick;
   logic [7:0]           lane_candidate;
@@ -181,6 +182,16 @@ module ahs_staging #(
   logic [SLOTS-1:0]     turned;
   logic                 turned_any;
   logic [7:0]           offered;
+  logic [SLOTS-1:0]     called;
+  logic                 called_any;
+  logic [7:0]           ready_owner;
+  logic [7:0]           space_last;
+  logic [7:0]           space_rose;
+  logic [7:0]           owed;
+  logic [7:0]           owed_now;
+  logic [7:0]           served;
+  logic [7:0]           calling;
+  logic [7:0]           pick_owner_bit;
 
   // Owners that give this home the turn, with space. The owner of the request
   // in hand is left out, because its turn still names this home in the cycle
@@ -192,16 +203,56 @@ module ahs_staging #(
     end
   end
 
+  // owners for which this home holds a ready message
+  always_comb begin
+    ready_owner = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (slot_ready[i]) begin
+        ready_owner[slot_meta[i][MW-1 -: 3]] = 1'b1;
+      end
+    end
+  end
+
+  // An owner owes this home a freed entry from the cycle in which its space
+  // rises while it gives the home its turn, until the home requests it or the
+  // turn or the space goes. Owed owners are requested before every turn, one
+  // per cycle, oldest slot first, so a message alone at a full owner is
+  // requested in the cycle in which that owner's space rises. Each owner is
+  // called at most once between two of the home's other requests (served),
+  // so ahead of each of those the owed requests take at most one cycle per
+  // other owner.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_last <= '1;
+    end else begin
+      space_last <= mig_out_space;
+    end
+  end
+
+  assign space_rose = mig_out_space & ~space_last;
+  assign owed_now = offered & (space_rose | owed);
+  assign calling = owed_now & ~served;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owed <= '0;
+    end else begin
+      owed <= owed_now & ready_owner;
+    end
+  end
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
       spaced[i] = slot_ready[i] & mig_out_space[slot_meta[i][MW-1 -: 3]]
                 & ~(mig_out_valid & request_slot == 4'(i));
       turned[i] = slot_ready[i] & offered[slot_meta[i][MW-1 -: 3]];
+      called[i] = slot_ready[i] & calling[slot_meta[i][MW-1 -: 3]];
     end
   end
 
   assign turned_any = |turned;
-  assign stored_candidate = turned_any ? turned : spaced;
+  assign called_any = |called;
+  assign stored_candidate = called_any ? called : turned_any ? turned : spaced;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -279,6 +330,20 @@ module ahs_staging #(
     .gated_clk   (request_clk)
   );
 
+  // owners called since the home's last other request
+  always_comb begin
+    pick_owner_bit = '0;
+    pick_owner_bit[pick_meta[MW-1 -: 3]] = 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      served <= '0;
+    end else if (request_load) begin
+      served <= called_any ? (served | pick_owner_bit) : '0;
+    end
+  end
+
   always_ff @(posedge request_clk) begin
     request_slot <= pick_slot;
     {mig_out_owner, mig_out_bank, mig_out_entry} <= pick_meta;
@@ -290,12 +355,7 @@ module ahs_staging #(
     if (!rst_n) begin
       mig_out_wait <= '0;
     end else begin
-      mig_out_wait <= '0;
-      for (int i = 0; i < SLOTS; i++) begin
-        if (slot_ready[i]) begin
-          mig_out_wait[slot_meta[i][MW-1 -: 3]] <= 1'b1;
-        end
-      end
+      mig_out_wait <= ready_owner;
     end
   end
 
@@ -321,6 +381,8 @@ module ahs_staging #(
         else $error("staging: response for a slot that does not wait");
       assert ((pick & (pick - 1'b1)) == '0)
         else $error("staging: more than one slot picked");
+      assert ((called & ~turned) == '0)
+        else $error("staging: a slot called at an owner that gives no turn");
       for (int b = 0; b < 8; b++) begin
         for (int c = b + 1; c < 8; c++) begin
           assert (!(resp_valid[b] && resp_valid[c] && resp_slot[b] == resp_slot[c]))
