@@ -2477,6 +2477,7 @@ module ahs_tb;
   // two rounds of eight grants at the owner
   localparam int OFFER_GAP_LIMIT = 16;
   int stream_watch [$];
+  bit stream_pause [CHANNELS];
 
   function automatic int bank_channel(logic [39:0] line);
     return bank_of(line, gen_seed) < ENGINES / 2 ? 0 : 1;
@@ -2517,7 +2518,7 @@ module ahs_tb;
 
       // next message of each channel
       for (int c = 0; c < CHANNELS; c++) begin
-        if (stream_on && mesh_ids[c].size() < 2) begin
+        if (stream_on && !stream_pause[c] && mesh_ids[c].size() < 2) begin
           stream_watch.push_back(new_message(busy_lines[lanes[c][count[c] % lanes[c].size()]], homes[count[c] % homes.size()]));
           send(c, stream_watch[$], 0);
           count[c]++;
@@ -2931,6 +2932,344 @@ module ahs_tb;
     check_counters("lone refill");
   endtask
 
+  task automatic wait_dispatch_of(int id, int limit);
+    int count;
+    count = 0;
+    while (!model.messages[id].dispatched && count < limit) begin
+      @(negedge core_clk);
+      count++;
+    end
+  endtask
+
+  // the message of a line that an engine holds without a completion due, or -1
+  function automatic int held_on(int e, logic [39:0] line);
+    foreach (due_id[e][k]) begin
+      if (due_edge[e][k] == NEVER && line_of(model.body(due_id[e][k])) == line) begin
+        return due_id[e][k];
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int open_count(ref int ids [$], input bit unissued);
+    int count;
+    count = 0;
+    foreach (ids[k]) begin
+      ahs_tb_message m;
+      m = model.messages[ids[k]];
+      if (m.accepted && !m.lost && !m.completed && (!unissued || !m.issued)) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Engines 6 and 3 are full, and the stream keeps engine 2 wanted by every
+  // home but home 1. In each trial home 1 takes three messages for engine 2,
+  // one for engine 3 that waits behind one of home 5, and last one that waits
+  // alone for engine 6. Engine 3 frees two entries at edges Eq and Eq + 1, so
+  // that its turn passes from home 5 to home 1 about when the space of engine
+  // 6 returns after its completion at Eo, 1 to 3 cycles after Eq. The message
+  // for engine 6 must still be offered with the freed tag 7 cycles after Eo.
+  // Home 1's channel carries no stream while its messages are sent, so that
+  // they are dispatched back to back behind no message of a full home.
+  task automatic turned_refill();
+    localparam int FULL = 6;
+    localparam int TURNED = 3;
+    localparam int BUSY = 2;
+    localparam int HOME = 1;
+    localparam int AHEAD = 5;
+    localparam int SINGLE = 96;
+    localparam int DOUBLE = 16;
+    localparam int TURNED_LINES = 32;
+    localparam int TURNED_DEPTH = 4;
+    localparam int BUSY_SENT = 3;
+    localparam int TRIALS = 60;
+    logic [39:0] single_lines [CHANNELS][$];
+    logic [39:0] turned_lines [CHANNELS][$];
+    int lanes [CHANNELS][$];
+    int turned_next [CHANNELS];
+    int full_set [$];
+    int turned_set [$];
+    int setup_last;
+    int busy_ids [TRIALS][BUSY_SENT];
+    int pair_ids [TRIALS][2];
+    int pair_tags [TRIALS][2];
+    longint refill_edge [TRIALS];
+    int offset [TRIALS];
+    int measured [int];
+    int exact [4];
+    int busy_held;
+    int pair_held;
+    int ran;
+    int busy_count;
+    longint busy_from;
+    longint busy_cycles;
+    longint busy_taken;
+    longint start;
+    string text;
+    watchdog_cycles = cycle + 20000;
+    if (gen_seed !== 32'h0 || gen_mask !== 8'hFF) begin
+      fail($sformatf("turned refill: SEED %h and ENABLE %h, expected the reset values", gen_seed, gen_mask));
+    end
+    engines_set(100, 1, 3);
+    hold_completions[FULL] = 1;
+    hold_completions[TURNED] = 1;
+    hold_completions[BUSY] = 1;
+
+    // engine 6: 96 lines of one message and 16 of two
+    for (int k = 0; k < SINGLE + DOUBLE; k++) begin
+      logic [39:0] line;
+      line = new_line(k % ENGINES);
+      if (k < SINGLE) begin
+        single_lines[bank_channel(line)].push_back(line);
+      end
+      for (int j = 0; j < (k < SINGLE ? 1 : 2); j++) begin
+        full_set.push_back(new_message(line, FULL));
+        send(k % 2, full_set[$], 0);
+      end
+    end
+
+    // engine 3: four messages on each of 32 lines
+    for (int k = 0; k < TURNED_LINES; k++) begin
+      logic [39:0] line;
+      line = new_line(k % ENGINES);
+      turned_lines[bank_channel(line)].push_back(line);
+      for (int j = 0; j < TURNED_DEPTH; j++) begin
+        turned_set.push_back(new_message(line, TURNED));
+        send(k % 2, turned_set[$], 0);
+      end
+    end
+
+    // engine 2: one message on each stream line
+    busy_lines.delete();
+    for (int k = 0; k < STREAM_LINES; k++) begin
+      busy_lines.push_back(new_line(k % ENGINES));
+      lanes[bank_channel(busy_lines[$])].push_back(k);
+      send(k % 2, new_message(busy_lines[$], BUSY), 0);
+    end
+    wait_dispatched(2000, "turned refill");
+    wait_cycles(40);
+    if (due_id[FULL].size() != SINGLE + DOUBLE || due_id[TURNED].size() != TURNED_LINES || due_id[BUSY].size() != STREAM_LINES
+        || open_count(full_set, 0) != QUEUE || open_count(turned_set, 0) != QUEUE) begin
+      fail($sformatf("turned refill: engines %0d, %0d and %0d have %0d, %0d and %0d messages in service, and engines %0d and %0d hold %0d and %0d, expected %0d, %0d, %0d, %0d and %0d",
+                     FULL, TURNED, BUSY, due_id[FULL].size(), due_id[TURNED].size(), due_id[BUSY].size(), FULL, TURNED,
+                     open_count(full_set, 0), open_count(turned_set, 0), SINGLE + DOUBLE, TURNED_LINES, STREAM_LINES, QUEUE, QUEUE));
+    end
+    setup_last = model.messages.size() - 1;
+
+    stream_watch.delete();
+    stream_on = 1;
+    fork
+      spread_stream(BUSY, HOME);
+    join_none
+    wait_cycles(200);
+
+    exact = '{default: 0};
+    turned_next = '{default: 0};
+    start = cycle + 2;
+    ran = 0;
+    busy_cycles = 0;
+    busy_taken = 0;
+    for (int k = 0; k < TRIALS; k++) begin
+      logic [39:0] pair_lines [2];
+      logic [39:0] alone_line;
+      int channel;
+      int ahead_channel;
+      int count;
+      int waiting;
+      int full_held;
+      int turned_held [2];
+      int freed;
+      int refill;
+      longint turned_edge;
+      ahs_tb_message m;
+      channel = k % 2;
+      ahead_channel = 1 - channel;
+      while (cycle < start - 1) begin
+        @(negedge core_clk);
+      end
+
+      // home 5's message for engine 3, while home 1's channel drains
+      pair_lines[0] = turned_lines[ahead_channel][turned_next[ahead_channel] % turned_lines[ahead_channel].size()];
+      pair_lines[1] = turned_lines[channel][turned_next[channel] % turned_lines[channel].size()];
+      turned_next[ahead_channel]++;
+      turned_next[channel]++;
+      stream_pause[channel] = 1;
+      pair_ids[k][0] = new_message(pair_lines[0], AHEAD);
+      turned_set.push_back(pair_ids[k][0]);
+      send(ahead_channel, pair_ids[k][0], start);
+      wait_dispatch_of(pair_ids[k][0], 200);
+      count = 0;
+      while ((mesh_ids[channel].size() > 0 || model.undispatched[channel].size() > 0) && count < 200) begin
+        @(negedge core_clk);
+        count++;
+      end
+      if (!model.messages[pair_ids[k][0]].dispatched || mesh_ids[channel].size() > 0 || model.undispatched[channel].size() > 0) begin
+        fail($sformatf("turned refill %0d: id %0d of home %0d for engine %0d not dispatched, or channel %0d not drained", k, pair_ids[k][0], AHEAD, TURNED, channel));
+        break;
+      end
+
+      // Home 5's message waits for a slot that a grant at engine 2 frees, which
+      // locks each trial to the same point of engine 2's turn. Home 1's messages
+      // therefore follow 0 to 4 cycles later, at random.
+      wait_cycles($urandom_range(4));
+
+      // home 1: three for engine 2, one for engine 3, then one alone for engine 6
+      for (int j = 0; j < BUSY_SENT; j++) begin
+        logic [39:0] line;
+        line = busy_lines[lanes[channel][(BUSY_SENT * k + j) % lanes[channel].size()]];
+        busy_ids[k][j] = new_message(line, HOME);
+        stream_watch.push_back(busy_ids[k][j]);
+        send(channel, busy_ids[k][j], 0);
+      end
+      pair_ids[k][1] = new_message(pair_lines[1], HOME);
+      turned_set.push_back(pair_ids[k][1]);
+      send(channel, pair_ids[k][1], model.messages[pair_ids[k][0]].credit_edge + 2);
+      alone_line = single_lines[channel][k / 2];
+      waiting = new_message(alone_line, HOME);
+      full_set.push_back(waiting);
+      send(channel, waiting, 0);
+      wait_dispatch_of(waiting, 200);
+      stream_pause[channel] = 0;
+      m = model.messages[waiting];
+      if (!m.dispatched || !m.dispatch_exact) begin
+        fail($sformatf("turned refill %0d: id %0d of home %0d for engine %0d not dispatched, or its credit pulse does not give its lookup", k, waiting, HOME, FULL));
+        break;
+      end
+      if (model.messages[pair_ids[k][1]].credit_edge < model.messages[pair_ids[k][0]].credit_edge + 3) begin
+        fail($sformatf("turned refill %0d: homes %0d and %0d were dispatched for engine %0d at edges %0d and %0d, less than 3 cycles apart",
+                       k, AHEAD, HOME, TURNED, model.messages[pair_ids[k][0]].credit_edge, model.messages[pair_ids[k][1]].credit_edge));
+      end
+
+      // completions at Eq, Eq + 1 and Eo
+      refill_edge[k] = m.credit_edge + 3 + 8;
+      offset[k] = 1 + k % 3;
+      turned_edge = refill_edge[k] - offset[k];
+      full_held = held_on(FULL, alone_line);
+      turned_held[0] = held_on(TURNED, pair_lines[0]);
+      turned_held[1] = held_on(TURNED, pair_lines[1]);
+      if (full_held < 0 || turned_held[0] < 0 || turned_held[1] < 0 || turned_edge <= cycle + 1) begin
+        fail($sformatf("turned refill %0d: no held message to complete on the lines of engines %0d and %0d, or edge %0d already passed", k, FULL, TURNED, turned_edge));
+        break;
+      end
+
+      // both engines full, and the message alone for engine 6
+      if (due_id[FULL].size() != SINGLE + DOUBLE || open_count(full_set, 0) != QUEUE + 1 || open_count(full_set, 1) != DOUBLE + 1
+          || due_id[TURNED].size() != TURNED_LINES || open_count(turned_set, 0) != QUEUE + 2) begin
+        fail($sformatf("turned refill %0d: before the completions engine %0d holds %0d messages (%0d in service) and %0d more wait for it, engine %0d holds %0d (%0d in service), expected %0d (%0d), 1 and %0d (%0d)",
+                       k, FULL, open_count(full_set, 0) - 1, due_id[FULL].size(), open_count(full_set, 1) - DOUBLE,
+                       TURNED, open_count(turned_set, 0) - 2, due_id[TURNED].size(), QUEUE, SINGLE + DOUBLE, QUEUE, TURNED_LINES));
+      end
+      foreach (full_set[j]) begin
+        if (full_set[j] > setup_last && full_set[j] != waiting && !model.messages[full_set[j]].issued) begin
+          fail($sformatf("turned refill %0d: id %0d of an earlier trial still waits for engine %0d", k, full_set[j], FULL));
+        end
+      end
+      freed = model.messages[full_held].tag;
+      pair_tags[k][0] = model.messages[turned_held[0]].tag;
+      pair_tags[k][1] = model.messages[turned_held[1]].tag;
+      complete_at(turned_held[0], turned_edge);
+      complete_at(turned_held[1], turned_edge + 1);
+      complete_at(full_held, refill_edge[k]);
+      ran++;
+      busy_count = issue_count[BUSY];
+      busy_from = cycle;
+
+      wait_issue_of(waiting, 60);
+      if (!model.messages[full_held].completed || model.line_state(alone_line).last_complete != refill_edge[k]
+          || !model.messages[turned_held[0]].completed || model.line_state(pair_lines[0]).last_complete != turned_edge
+          || !model.messages[turned_held[1]].completed || model.line_state(pair_lines[1]).last_complete != turned_edge + 1
+          || !m.offered) begin
+        fail($sformatf("turned refill %0d: the completions of ids %0d, %0d and %0d at edges %0d, %0d and %0d, or the offer of id %0d, did not happen",
+                       k, turned_held[0], turned_held[1], full_held, turned_edge, turned_edge + 1, refill_edge[k], waiting));
+        start = cycle + 20 + $urandom_range(10);
+        continue;
+      end
+
+      // engine 2 takes a message in nearly every cycle while its input is wanted by several homes
+      busy_count = issue_count[BUSY] - busy_count;
+      busy_cycles += cycle - busy_from;
+      busy_taken += busy_count;
+      if (10 * busy_count < 9 * (cycle - busy_from)) begin
+        fail($sformatf("turned refill %0d: engine %0d took only %0d messages in the %0d cycles up to the offer", k, BUSY, busy_count, cycle - busy_from));
+      end
+
+      refill = int'(m.offer_edge - refill_edge[k]);
+      measured[100 * offset[k] + refill]++;
+      if (refill == QUEUE_REFILL) begin
+        exact[offset[k]]++;
+      end else begin
+        fail($sformatf("turned refill %0d: Eo %0d, Eq = Eo - %0d, and the message waiting alone at home %0d loaded engine %0d's issue register %0d cycles after Eo (first sampled %0d edges after), expected %0d",
+                       k, refill_edge[k], offset[k], HOME, FULL, refill, refill + 1, QUEUE_REFILL));
+      end
+      if (m.tag != freed) begin
+        fail($sformatf("turned refill %0d: the waiting message took tag %0d, the only free one is %0d", k, m.tag, freed));
+      end
+      start = m.offer_edge + 20 + $urandom_range(10);
+    end
+    stream_stop("turned refill");
+    wait_cycles(100);
+    release_held(1, 4);
+    wait_done(6000, "turned refill drain");
+
+    // An entry freed at Eq is granted in cycle Eq + 3 at the earliest, so the
+    // two messages that take the entries freed at Eq and Eq + 1 were in their slots at Eo.
+    pair_held = 0;
+    for (int k = 0; k < ran; k++) begin
+      int tags [2];
+      tags[0] = model.messages[pair_ids[k][0]].tag;
+      tags[1] = model.messages[pair_ids[k][1]].tag;
+      if ((tags[0] == pair_tags[k][0] && tags[1] == pair_tags[k][1]) || (tags[0] == pair_tags[k][1] && tags[1] == pair_tags[k][0])) begin
+        pair_held++;
+      end else begin
+        fail($sformatf("turned refill %0d: the messages of homes %0d and %0d for engine %0d took tags %0d and %0d, and the entries freed at Eq and Eq + 1 had tags %0d and %0d",
+                       k, AHEAD, HOME, TURNED, tags[0], tags[1], pair_tags[k][0], pair_tags[k][1]));
+      end
+    end
+
+    // A message granted in cycle g is offered at edge g + 3 at the earliest,
+    // so one that was still in home 1's slots after Eo is offered at Eo + 4 or later.
+    busy_held = 0;
+    for (int k = 0; k < ran; k++) begin
+      bit held;
+      held = 0;
+      text = "";
+      for (int j = 0; j < BUSY_SENT; j++) begin
+        longint offer;
+        offer = model.messages[busy_ids[k][j]].offer_edge;
+        held |= offer >= refill_edge[k] + 4;
+        text = {text, $sformatf(" %0d", offer - refill_edge[k])};
+      end
+      if (held) begin
+        busy_held++;
+      end else begin
+        fail($sformatf("turned refill %0d: home %0d's messages for engine %0d were offered at Eo +%s, so none of them was still in its slots at Eo",
+                       k, HOME, BUSY, text));
+      end
+    end
+
+    text = "";
+    for (int d = 1; d <= 3; d++) begin
+      text = {text, $sformatf(" %0d (%0d)", d, exact[d])};
+    end
+    $display("turned refill: %0d of %0d waiting messages were offered %0d cycles after the completion, by Eo - Eq:%s",
+             exact[1] + exact[2] + exact[3], TRIALS, QUEUE_REFILL, text);
+    text = "";
+    for (int d = 1; d <= 3; d++) begin
+      text = {text, $sformatf("%s Eo - Eq = %0d:", d > 1 ? "," : "", d)};
+      foreach (measured[n]) begin
+        if (n / 100 == d) begin
+          text = {text, $sformatf(" %0d (%0d)", n % 100, measured[n])};
+        end
+      end
+    end
+    $display("turned refill: cycles from Eo to the offer (trials), %s", text.substr(1, text.len() - 1));
+    $display("turned refill: home %0d still held its message for engine %0d at Eo in %0d trials and one for engine %0d in %0d, of %0d, and engine %0d took %0d messages in %0d cycles of the trials",
+             HOME, TURNED, pair_held, BUSY, busy_held, TRIALS, BUSY, busy_taken, busy_cycles);
+    check_counters("turned refill");
+  endtask
+
   // One engine takes every message and completes none, so that its queue ends
   // with 128 messages in service. The next message for it must wait in its
   // home until a completion frees an entry, and then takes that entry's tag.
@@ -3173,6 +3512,7 @@ module ahs_tb;
     passed_over();
     paired_refill();
     lone_refill();
+    turned_refill();
   endtask
 
   task automatic test_bad_completion();
