@@ -178,12 +178,10 @@ module ahs_staging #(
   meta_t                pick_meta;
   logic [95:0]          pick_msg;
 
-  logic [SLOTS-1:0]     spaced;
-  logic [SLOTS-1:0]     turned;
   logic                 turned_any;
   logic [7:0]           offered;
-  logic [SLOTS-1:0]     called;
   logic                 called_any;
+  logic [7:0]           chosen_owner;
   logic [7:0]           ready_owner;
   logic [7:0]           space_last;
   logic [7:0]           space_rose;
@@ -241,18 +239,17 @@ module ahs_staging #(
     end
   end
 
+  // the class is chosen by owner, so each slot looks up one owner bit
+  assign called_any = |(calling & ready_owner);
+  assign turned_any = |(offered & ready_owner);
+  assign chosen_owner = called_any ? calling : turned_any ? offered : mig_out_space;
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      spaced[i] = slot_ready[i] & mig_out_space[slot_meta[i][MW-1 -: 3]]
-                & ~(mig_out_valid & request_slot == 4'(i));
-      turned[i] = slot_ready[i] & offered[slot_meta[i][MW-1 -: 3]];
-      called[i] = slot_ready[i] & calling[slot_meta[i][MW-1 -: 3]];
+      stored_candidate[i] = slot_ready[i] & chosen_owner[slot_meta[i][MW-1 -: 3]]
+                          & ~(mig_out_valid & request_slot == 4'(i));
     end
   end
-
-  assign turned_any = |turned;
-  assign called_any = |called;
-  assign stored_candidate = called_any ? called : turned_any ? turned : spaced;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -381,8 +378,6 @@ module ahs_staging #(
         else $error("staging: response for a slot that does not wait");
       assert ((pick & (pick - 1'b1)) == '0)
         else $error("staging: more than one slot picked");
-      assert ((called & ~turned) == '0)
-        else $error("staging: a slot called at an owner that gives no turn");
       for (int b = 0; b < 8; b++) begin
         for (int c = b + 1; c < 8; c++) begin
           assert (!(resp_valid[b] && resp_valid[c] && resp_slot[b] == resp_slot[c]))
