@@ -64,6 +64,7 @@ module ahs_staging #(
   logic [SLOTS-1:0]     disp_write [2];
   logic [SLOTS-1:0]     new_ready;
   logic [2:0]           ready_lane [SLOTS];
+  meta_t                ready_meta [SLOTS];
   meta_t                resp_meta [8];
   logic [SLOTS-1:0]     granted_slot;
   logic                 granted;
@@ -74,10 +75,12 @@ module ahs_staging #(
       disp_write[1][i] = disp_valid[1] & (disp_slot[7:4] == 4'(i));
       new_ready[i] = 1'b0;
       ready_lane[i] = '0;
+      ready_meta[i] = '0;
       for (int b = 0; b < 8; b++) begin
         if (resp_valid[b] && resp_slot[b] == 4'(i)) begin
           new_ready[i] = 1'b1;
           ready_lane[i] = ready_lane[i] | 3'(b);
+          ready_meta[i] = ready_meta[i] | resp_meta[b];
         end
       end
     end
@@ -138,7 +141,7 @@ module ahs_staging #(
 
     always_ff @(posedge clk) begin
       if (new_ready[i]) begin
-        meta <= resp_meta[ready_lane[i]];
+        meta <= ready_meta[i];
       end
     end
 
