@@ -9,9 +9,10 @@ DR-17 to DR-21 from a second reading of the plan against the requirements. D-1
 to D-6 are faults that the project found itself, recorded in the same form: D-1
 to D-4 while fixing the microarchitecture, D-5 in the placed timing of the
 first layout, D-6 in the pipeline model, D-7 while checking an open
-question of the review below against the RTL, and D-8 and D-9 after release
+question of the review below against the RTL, D-8 and D-9 after release
 1.1, in directed cases of the migration crossbar and in the reset
-synchronizer's RTL. DR-22 to DR-26 come from an
+synchronizer's RTL, and D-10 after release 1.4, in a directed case of the
+crossbar. DR-22 to DR-26 come from an
 independent review of the two changes made after the first layout, the spine
 register stage of D-5 and the partitions' clock trunk. It read the
 requirements and the specification's sections on the operation, the pipeline,
@@ -179,8 +180,9 @@ robustness.
        others with a message, and a home with
        the turn at an owner with space is granted there in the next cycle,
        plus one cycle for each of its older messages that holds a turn
-       elsewhere. A losing request is held while its owner has space and no
-       other owner gives the home its turn.
+       elsewhere and at most one per other owner ahead of each of these for
+       the freed entries owed to it (D-10). A losing request is held while
+       its owner has space and no other owner gives the home its turn.
      - full (offers of a home whose messages wait at an owner with space
        while it follows another owner's freed entries), hotbank
    * - D-3
@@ -362,10 +364,10 @@ robustness.
        home while that home has a message for it, so when entries free one at
        a time at most seven entries go to other homes before a waiting home's
        turn, at either of two owners that free together, and a home requests
-       its oldest slot whose owner gives it a turn. The turn skips homes with
-       no message for the owner, so a home alone with one holds it from the
-       cycle after its message counts, and its message keeps the 7-cycle
-       offer whatever else the home requests (*Donnerel-AHS
+       a slot whose owner gives it a turn before any other. The turn skips
+       homes with no message for the owner, so a home alone with one holds
+       it from the cycle after its message counts, and its message keeps the
+       7-cycle offer whatever else the home requests (D-10, *Donnerel-AHS
        specification*, section Partition)
      - full (rounds of eight grants at a full owner under a stream elsewhere,
        the 7-cycle offer for 40 completions, two full owners freeing
@@ -385,3 +387,19 @@ robustness.
        assertion takes one more edge (*Donnerel-AHS interface*, section
        Resets).
      - crossings (the reset entries' reasons), core_reset and fabric_reset
+   * - D-10
+     - A home requested its oldest slot among those whose owners gave it
+       the turn. A message alone at a full engine 6 waited behind an older
+       message of its home for engine 3, whose turn reached the home in the
+       cycle in which engine 6's space rose, and behind one for engine 2
+       whose turn came a cycle later. It was offered 8 or 9 cycles after
+       the completion in 21 to 26 of 60 trials, where the interface gives 7.
+     - serious
+     - an owner whose space rises while its turn names a home owes that
+       home the freed entry, and the home requests owed entries before
+       every turn, oldest slot first, one per cycle, and each owner at most
+       once between two of its other requests. When two full owners
+       complete at the same edge, the younger message is offered one cycle
+       later (*Donnerel-AHS specification*, section Partition)
+     - full (the 7-cycle offer of a home whose older messages hold turns at
+       two other owners)

@@ -680,9 +680,10 @@ Shared addresses and resources
        keeps its last free entry for the turn's home. When entries free one at a time, at most seven
        entries go to other homes before a waiting home's turn. When several
        are free at once, the others go to the homes that request, in
-       round-robin order from the turn. A home that waits for two owners
-       whose entries free in the same cycle offers its older message first
-       and the other one cycle later.
+       round-robin order from the turn. A home that holds the turns of
+       several owners with space offers its older message first, except
+       that a message at a full engine whose entry has just freed goes
+       ahead of the others (next row).
    * - a message for an engine that holds 128 messages, counting those in
        its queue and those issued and not yet completed
      - the message waits in its home's staging slot, and messages for other
@@ -692,7 +693,13 @@ Shared addresses and resources
        (the issue register loads then, as in section Latency and throughput)
        when no other message waits for that engine and the message is ready
        in its home's staging slot at that edge, whatever else its home
-       holds.
+       holds and whichever turns its other messages hold. A home sends one
+       such offer per cycle, oldest message first, so the one exception is
+       a home whose messages wait alone at two full engines that complete
+       at the same edge. Its younger message for them is then offered at
+       8 cycles. An offer delayed in this way goes in age order with the
+       home's offers for later completions (*Donnerel-AHS specification*,
+       section Partition).
    * - completion whose tag is not in service (never issued, issued but not
        yet taken, taken at the same edge, or already completed)
      - dropped with no release and no credit. STATUS[16 + e] is set and

@@ -336,7 +336,8 @@ Partition
        per-entry count update, result register
    * - staging
      - ``SLOTS`` slots of state (free, waiting, ready), message, owner and
-       table tag, an age matrix, the crossbar request register
+       table tag, an age matrix, the crossbar request register, the
+       owners' owed and served masks
    * - wait queue
      - input register, per-entry flops (valid, table tag, next index,
        has-next, is-tail, in-service, issuing), ready list of 128 places,
@@ -346,15 +347,24 @@ Partition
    * - BIST
      - March C- sequencer over both SRAMs
 
-A home offers one crossbar request per cycle. It picks its oldest ready slot
-whose owner has queue space and gives the home its turn, and otherwise the
-oldest ready slot whose owner has queue space, older meaning earlier ready
-and, within a cycle, lower bank. A request that loses arbitration is held
-unchanged while its owner has space, unless another owner with space gives
-the home its turn. The owner of the request in hand is left out of that
-search, because its turn register still names the home in the cycle of the
-grant. Same-line messages reach a home from one bank, one per cycle, so the
-age order keeps their lookup order through the home.
+A home offers one crossbar request per cycle. It picks from its ready slots
+in three classes, in this order, and the oldest slot of a class first, older
+meaning earlier ready and, within a cycle, lower bank:
+
+1. a slot whose owner owes the home a freed entry. An owner owes it from the
+   cycle in which the owner's space bit rises while its turn names the home,
+   until the home requests it or the turn or the space goes.
+2. a slot whose owner has queue space and gives the home its turn.
+3. a slot whose owner has queue space.
+
+An owner is requested from the first class at most once between two of the
+home's requests from the other classes, and its slot otherwise waits in the
+second. A request that loses arbitration is held unchanged while its owner
+has space, unless another owner with space gives the home its turn. The
+owner of the request in hand is left out of the first two classes, because
+its turn register still names the home in the cycle of the grant. Same-line
+messages reach a home from one bank, one per cycle, so the age order keeps
+their lookup order through the home.
 
 A home takes part in the arbitration of every owner for which it holds a
 message through the turn, not through its request, so no pattern of requests
@@ -369,7 +379,9 @@ D-8). Its wait at one owner has two bounds:
 * A home that holds a turn at an owner with space is granted there in the
   cycle after the turn reaches it, or in the same cycle when it already
   requests that owner. Each older message of the home that holds a turn at
-  another owner with space goes first and adds one cycle.
+  another owner with space goes first and adds one cycle, and ahead of each
+  of these requests and of its own the home's owed requests add at most one
+  cycle per other owner.
 
 At a full owner the turn waits for space. While only one entry is free, it
 goes to the turn's home if that home has a message for the owner, and
@@ -378,13 +390,17 @@ the turn passes takes at most one entry, so when entries free one at a
 time at most seven entries go to other homes before a waiting home's turn.
 When several are free, the others go round-robin to the homes that request.
 A message alone at a full owner holds the turn from the cycle after it
-counts, so once its slot is ready at a completion's edge its home requests
-the owner in the cycle that the owner's space bit rises, whatever else it
-requests, and the message keeps the offer of *Donnerel-AHS interface*,
-section Shared addresses and resources. A home that waits for two owners
-whose entries free in the same cycle takes the older message's entry first
-and the other one cycle later, because the other owner keeps its last entry
-for the turn.
+counts. Once its slot is ready at a completion's edge, the owner owes its
+home the freed entry from the cycle in which the owner's space bit rises,
+and the home requests it in that cycle, whatever else it requests and
+whichever turns its other messages hold. The message keeps the offer of
+*Donnerel-AHS interface*, section Shared addresses and resources. The one
+exception comes from the single request per cycle. When the space bits of
+two owners at which a home's messages wait alone rise in the same cycle,
+because the two completions came at the same edge, the younger message is
+requested one cycle later, and the other owner keeps its last entry for the
+turn meanwhile. Requests owed in this way go in age order with those owed
+in later cycles.
 
 The queue appends a new entry behind the tail of its line, found by comparing
 the table tag of every valid tail. Ready entries join a ready list of 128
