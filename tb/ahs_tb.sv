@@ -2972,19 +2972,25 @@ module ahs_tb;
   // 6 returns after its completion at Eo, 1 to 3 cycles after Eq. The message
   // for engine 6 must still be offered with the freed tag 7 cycles after Eo.
   // Home 1's channel carries no stream while its messages are sent, so that
-  // they are dispatched back to back behind no message of a full home.
+  // they are dispatched back to back behind no message of a full home. The
+  // seven rotations of these roles follow with 12 trials each, so that every
+  // engine is once the full engine and once the turned one, and every home
+  // once takes the part of home 1.
   task automatic turned_refill();
-    localparam int FULL = 6;
-    localparam int TURNED = 3;
-    localparam int BUSY = 2;
-    localparam int HOME = 1;
-    localparam int AHEAD = 5;
+    turned_refill_roles(6, 3, 2, 1, 5, 60, 1);
+    for (int r = 1; r < ENGINES; r++) begin
+      turned_refill_roles((6 + r) % ENGINES, (3 + r) % ENGINES, (2 + r) % ENGINES, (1 + r) % ENGINES, (5 + r) % ENGINES, 12, 0);
+    end
+  endtask
+
+  // one configuration of turned_refill, named by its roles unless it is the first
+  task automatic turned_refill_roles(int full, int turned, int busy, int home, int ahead, int trials, bit first);
     localparam int SINGLE = 96;
     localparam int DOUBLE = 16;
     localparam int TURNED_LINES = 32;
     localparam int TURNED_DEPTH = 4;
     localparam int BUSY_SENT = 3;
-    localparam int TRIALS = 60;
+    localparam int MOST_TRIALS = 60;
     logic [39:0] single_lines [CHANNELS][$];
     logic [39:0] turned_lines [CHANNELS][$];
     int lanes [CHANNELS][$];
@@ -2992,12 +2998,13 @@ module ahs_tb;
     int full_set [$];
     int turned_set [$];
     int setup_last;
-    int busy_ids [TRIALS][BUSY_SENT];
-    int pair_ids [TRIALS][2];
-    int pair_tags [TRIALS][2];
-    longint refill_edge [TRIALS];
-    int offset [TRIALS];
+    int busy_ids [MOST_TRIALS][BUSY_SENT];
+    int pair_ids [MOST_TRIALS][2];
+    int pair_tags [MOST_TRIALS][2];
+    longint refill_edge [MOST_TRIALS];
+    int offset [MOST_TRIALS];
     int measured [int];
+    int totals [int];
     int exact [4];
     int busy_held;
     int pair_held;
@@ -3008,16 +3015,21 @@ module ahs_tb;
     longint busy_taken;
     longint start;
     string text;
+    string roles;
+    string name;
+    string trial;
+    roles = first ? "" : $sformatf(", full %0d turned %0d busy %0d home %0d ahead %0d", full, turned, busy, home, ahead);
+    name = {"turned refill", roles};
     watchdog_cycles = cycle + 20000;
     if (gen_seed !== 32'h0 || gen_mask !== 8'hFF) begin
-      fail($sformatf("turned refill: SEED %h and ENABLE %h, expected the reset values", gen_seed, gen_mask));
+      fail($sformatf("%s: SEED %h and ENABLE %h, expected the reset values", name, gen_seed, gen_mask));
     end
     engines_set(100, 1, 3);
-    hold_completions[FULL] = 1;
-    hold_completions[TURNED] = 1;
-    hold_completions[BUSY] = 1;
+    hold_completions[full] = 1;
+    hold_completions[turned] = 1;
+    hold_completions[busy] = 1;
 
-    // engine 6: 96 lines of one message and 16 of two
+    // full engine: 96 lines of one message and 16 of two
     for (int k = 0; k < SINGLE + DOUBLE; k++) begin
       logic [39:0] line;
       line = new_line(k % ENGINES);
@@ -3025,43 +3037,44 @@ module ahs_tb;
         single_lines[bank_channel(line)].push_back(line);
       end
       for (int j = 0; j < (k < SINGLE ? 1 : 2); j++) begin
-        full_set.push_back(new_message(line, FULL));
+        full_set.push_back(new_message(line, full));
         send(k % 2, full_set[$], 0);
       end
     end
 
-    // engine 3: four messages on each of 32 lines
+    // turned engine: four messages on each of 32 lines
     for (int k = 0; k < TURNED_LINES; k++) begin
       logic [39:0] line;
       line = new_line(k % ENGINES);
       turned_lines[bank_channel(line)].push_back(line);
       for (int j = 0; j < TURNED_DEPTH; j++) begin
-        turned_set.push_back(new_message(line, TURNED));
+        turned_set.push_back(new_message(line, turned));
         send(k % 2, turned_set[$], 0);
       end
     end
 
-    // engine 2: one message on each stream line
+    // busy engine: one message on each stream line
     busy_lines.delete();
     for (int k = 0; k < STREAM_LINES; k++) begin
       busy_lines.push_back(new_line(k % ENGINES));
       lanes[bank_channel(busy_lines[$])].push_back(k);
-      send(k % 2, new_message(busy_lines[$], BUSY), 0);
+      send(k % 2, new_message(busy_lines[$], busy), 0);
     end
-    wait_dispatched(2000, "turned refill");
+    wait_dispatched(2000, name);
     wait_cycles(40);
-    if (due_id[FULL].size() != SINGLE + DOUBLE || due_id[TURNED].size() != TURNED_LINES || due_id[BUSY].size() != STREAM_LINES
+    if (due_id[full].size() != SINGLE + DOUBLE || due_id[turned].size() != TURNED_LINES || due_id[busy].size() != STREAM_LINES
         || open_count(full_set, 0) != QUEUE || open_count(turned_set, 0) != QUEUE) begin
-      fail($sformatf("turned refill: engines %0d, %0d and %0d have %0d, %0d and %0d messages in service, and engines %0d and %0d hold %0d and %0d, expected %0d, %0d, %0d, %0d and %0d",
-                     FULL, TURNED, BUSY, due_id[FULL].size(), due_id[TURNED].size(), due_id[BUSY].size(), FULL, TURNED,
+      fail($sformatf("%s: engines %0d, %0d and %0d have %0d, %0d and %0d messages in service, and engines %0d and %0d hold %0d and %0d, expected %0d, %0d, %0d, %0d and %0d",
+                     name, full, turned, busy, due_id[full].size(), due_id[turned].size(), due_id[busy].size(), full, turned,
                      open_count(full_set, 0), open_count(turned_set, 0), SINGLE + DOUBLE, TURNED_LINES, STREAM_LINES, QUEUE, QUEUE));
     end
     setup_last = model.messages.size() - 1;
 
     stream_watch.delete();
+    stream_pause = '{default: 0};
     stream_on = 1;
     fork
-      spread_stream(BUSY, HOME);
+      spread_stream(busy, home);
     join_none
     wait_cycles(200);
 
@@ -3071,7 +3084,7 @@ module ahs_tb;
     ran = 0;
     busy_cycles = 0;
     busy_taken = 0;
-    for (int k = 0; k < TRIALS; k++) begin
+    for (int k = 0; k < trials; k++) begin
       logic [39:0] pair_lines [2];
       logic [39:0] alone_line;
       int channel;
@@ -3084,19 +3097,20 @@ module ahs_tb;
       int refill;
       longint turned_edge;
       ahs_tb_message m;
+      trial = $sformatf("turned refill %0d%s", k, roles);
       channel = k % 2;
       ahead_channel = 1 - channel;
       while (cycle < start - 1) begin
         @(negedge core_clk);
       end
 
-      // home 5's message for engine 3, while home 1's channel drains
+      // the ahead home's message for the turned engine, while the home's channel drains
       pair_lines[0] = turned_lines[ahead_channel][turned_next[ahead_channel] % turned_lines[ahead_channel].size()];
       pair_lines[1] = turned_lines[channel][turned_next[channel] % turned_lines[channel].size()];
       turned_next[ahead_channel]++;
       turned_next[channel]++;
       stream_pause[channel] = 1;
-      pair_ids[k][0] = new_message(pair_lines[0], AHEAD);
+      pair_ids[k][0] = new_message(pair_lines[0], ahead);
       turned_set.push_back(pair_ids[k][0]);
       send(ahead_channel, pair_ids[k][0], start);
       wait_dispatch_of(pair_ids[k][0], 200);
@@ -3106,64 +3120,64 @@ module ahs_tb;
         count++;
       end
       if (!model.messages[pair_ids[k][0]].dispatched || mesh_ids[channel].size() > 0 || model.undispatched[channel].size() > 0) begin
-        fail($sformatf("turned refill %0d: id %0d of home %0d for engine %0d not dispatched, or channel %0d not drained", k, pair_ids[k][0], AHEAD, TURNED, channel));
+        fail($sformatf("%s: id %0d of home %0d for engine %0d not dispatched, or channel %0d not drained", trial, pair_ids[k][0], ahead, turned, channel));
         break;
       end
 
-      // Home 5's message waits for a slot that a grant at engine 2 frees, which
-      // locks each trial to the same point of engine 2's turn. Home 1's messages
-      // therefore follow 0 to 4 cycles later, at random.
+      // The ahead home's message waits for a slot that a grant at the busy
+      // engine frees, which locks each trial to the same point of that engine's
+      // turn. The home's messages therefore follow 0 to 4 cycles later, at random.
       wait_cycles($urandom_range(4));
 
-      // home 1: three for engine 2, one for engine 3, then one alone for engine 6
+      // the home: three for the busy engine, one for the turned one, then one alone for the full one
       for (int j = 0; j < BUSY_SENT; j++) begin
         logic [39:0] line;
         line = busy_lines[lanes[channel][(BUSY_SENT * k + j) % lanes[channel].size()]];
-        busy_ids[k][j] = new_message(line, HOME);
+        busy_ids[k][j] = new_message(line, home);
         stream_watch.push_back(busy_ids[k][j]);
         send(channel, busy_ids[k][j], 0);
       end
-      pair_ids[k][1] = new_message(pair_lines[1], HOME);
+      pair_ids[k][1] = new_message(pair_lines[1], home);
       turned_set.push_back(pair_ids[k][1]);
       send(channel, pair_ids[k][1], model.messages[pair_ids[k][0]].credit_edge + 2);
       alone_line = single_lines[channel][k / 2];
-      waiting = new_message(alone_line, HOME);
+      waiting = new_message(alone_line, home);
       full_set.push_back(waiting);
       send(channel, waiting, 0);
       wait_dispatch_of(waiting, 200);
       stream_pause[channel] = 0;
       m = model.messages[waiting];
       if (!m.dispatched || !m.dispatch_exact) begin
-        fail($sformatf("turned refill %0d: id %0d of home %0d for engine %0d not dispatched, or its credit pulse does not give its lookup", k, waiting, HOME, FULL));
+        fail($sformatf("%s: id %0d of home %0d for engine %0d not dispatched, or its credit pulse does not give its lookup", trial, waiting, home, full));
         break;
       end
       if (model.messages[pair_ids[k][1]].credit_edge < model.messages[pair_ids[k][0]].credit_edge + 3) begin
-        fail($sformatf("turned refill %0d: homes %0d and %0d were dispatched for engine %0d at edges %0d and %0d, less than 3 cycles apart",
-                       k, AHEAD, HOME, TURNED, model.messages[pair_ids[k][0]].credit_edge, model.messages[pair_ids[k][1]].credit_edge));
+        fail($sformatf("%s: homes %0d and %0d were dispatched for engine %0d at edges %0d and %0d, less than 3 cycles apart",
+                       trial, ahead, home, turned, model.messages[pair_ids[k][0]].credit_edge, model.messages[pair_ids[k][1]].credit_edge));
       end
 
       // completions at Eq, Eq + 1 and Eo
       refill_edge[k] = m.credit_edge + 3 + 8;
       offset[k] = 1 + k % 3;
       turned_edge = refill_edge[k] - offset[k];
-      full_held = held_on(FULL, alone_line);
-      turned_held[0] = held_on(TURNED, pair_lines[0]);
-      turned_held[1] = held_on(TURNED, pair_lines[1]);
+      full_held = held_on(full, alone_line);
+      turned_held[0] = held_on(turned, pair_lines[0]);
+      turned_held[1] = held_on(turned, pair_lines[1]);
       if (full_held < 0 || turned_held[0] < 0 || turned_held[1] < 0 || turned_edge <= cycle + 1) begin
-        fail($sformatf("turned refill %0d: no held message to complete on the lines of engines %0d and %0d, or edge %0d already passed", k, FULL, TURNED, turned_edge));
+        fail($sformatf("%s: no held message to complete on the lines of engines %0d and %0d, or edge %0d already passed", trial, full, turned, turned_edge));
         break;
       end
 
-      // both engines full, and the message alone for engine 6
-      if (due_id[FULL].size() != SINGLE + DOUBLE || open_count(full_set, 0) != QUEUE + 1 || open_count(full_set, 1) != DOUBLE + 1
-          || due_id[TURNED].size() != TURNED_LINES || open_count(turned_set, 0) != QUEUE + 2) begin
-        fail($sformatf("turned refill %0d: before the completions engine %0d holds %0d messages (%0d in service) and %0d more wait for it, engine %0d holds %0d (%0d in service), expected %0d (%0d), 1 and %0d (%0d)",
-                       k, FULL, open_count(full_set, 0) - 1, due_id[FULL].size(), open_count(full_set, 1) - DOUBLE,
-                       TURNED, open_count(turned_set, 0) - 2, due_id[TURNED].size(), QUEUE, SINGLE + DOUBLE, QUEUE, TURNED_LINES));
+      // both engines full, and the message alone for the full one
+      if (due_id[full].size() != SINGLE + DOUBLE || open_count(full_set, 0) != QUEUE + 1 || open_count(full_set, 1) != DOUBLE + 1
+          || due_id[turned].size() != TURNED_LINES || open_count(turned_set, 0) != QUEUE + 2) begin
+        fail($sformatf("%s: before the completions engine %0d holds %0d messages (%0d in service) and %0d more wait for it, engine %0d holds %0d (%0d in service), expected %0d (%0d), 1 and %0d (%0d)",
+                       trial, full, open_count(full_set, 0) - 1, due_id[full].size(), open_count(full_set, 1) - DOUBLE,
+                       turned, open_count(turned_set, 0) - 2, due_id[turned].size(), QUEUE, SINGLE + DOUBLE, QUEUE, TURNED_LINES));
       end
       foreach (full_set[j]) begin
         if (full_set[j] > setup_last && full_set[j] != waiting && !model.messages[full_set[j]].issued) begin
-          fail($sformatf("turned refill %0d: id %0d of an earlier trial still waits for engine %0d", k, full_set[j], FULL));
+          fail($sformatf("%s: id %0d of an earlier trial still waits for engine %0d", trial, full_set[j], full));
         end
       end
       freed = model.messages[full_held].tag;
@@ -3173,7 +3187,7 @@ module ahs_tb;
       complete_at(turned_held[1], turned_edge + 1);
       complete_at(full_held, refill_edge[k]);
       ran++;
-      busy_count = issue_count[BUSY];
+      busy_count = issue_count[busy];
       busy_from = cycle;
 
       wait_issue_of(waiting, 60);
@@ -3181,18 +3195,18 @@ module ahs_tb;
           || !model.messages[turned_held[0]].completed || model.line_state(pair_lines[0]).last_complete != turned_edge
           || !model.messages[turned_held[1]].completed || model.line_state(pair_lines[1]).last_complete != turned_edge + 1
           || !m.offered) begin
-        fail($sformatf("turned refill %0d: the completions of ids %0d, %0d and %0d at edges %0d, %0d and %0d, or the offer of id %0d, did not happen",
-                       k, turned_held[0], turned_held[1], full_held, turned_edge, turned_edge + 1, refill_edge[k], waiting));
+        fail($sformatf("%s: the completions of ids %0d, %0d and %0d at edges %0d, %0d and %0d, or the offer of id %0d, did not happen",
+                       trial, turned_held[0], turned_held[1], full_held, turned_edge, turned_edge + 1, refill_edge[k], waiting));
         start = cycle + 20 + $urandom_range(10);
         continue;
       end
 
-      // engine 2 takes a message in nearly every cycle while its input is wanted by several homes
-      busy_count = issue_count[BUSY] - busy_count;
+      // the busy engine takes a message in nearly every cycle while its input is wanted by several homes
+      busy_count = issue_count[busy] - busy_count;
       busy_cycles += cycle - busy_from;
       busy_taken += busy_count;
       if (10 * busy_count < 9 * (cycle - busy_from)) begin
-        fail($sformatf("turned refill %0d: engine %0d took only %0d messages in the %0d cycles up to the offer", k, BUSY, busy_count, cycle - busy_from));
+        fail($sformatf("%s: engine %0d took only %0d messages in the %0d cycles up to the offer", trial, busy, busy_count, cycle - busy_from));
       end
 
       refill = int'(m.offer_edge - refill_edge[k]);
@@ -3200,39 +3214,41 @@ module ahs_tb;
       if (refill == QUEUE_REFILL) begin
         exact[offset[k]]++;
       end else begin
-        fail($sformatf("turned refill %0d: Eo %0d, Eq = Eo - %0d, and the message waiting alone at home %0d loaded engine %0d's issue register %0d cycles after Eo (first sampled %0d edges after), expected %0d",
-                       k, refill_edge[k], offset[k], HOME, FULL, refill, refill + 1, QUEUE_REFILL));
+        fail($sformatf("%s: Eo %0d, Eq = Eo - %0d, and the message waiting alone at home %0d loaded engine %0d's issue register %0d cycles after Eo (first sampled %0d edges after), expected %0d",
+                       trial, refill_edge[k], offset[k], home, full, refill, refill + 1, QUEUE_REFILL));
       end
       if (m.tag != freed) begin
-        fail($sformatf("turned refill %0d: the waiting message took tag %0d, the only free one is %0d", k, m.tag, freed));
+        fail($sformatf("%s: the waiting message took tag %0d, the only free one is %0d", trial, m.tag, freed));
       end
       start = m.offer_edge + 20 + $urandom_range(10);
     end
-    stream_stop("turned refill");
+    stream_stop(name);
     wait_cycles(100);
     release_held(1, 4);
-    wait_done(6000, "turned refill drain");
+    wait_done(6000, {name, " drain"});
 
     // An entry freed at Eq is granted in cycle Eq + 3 at the earliest, so the
     // two messages that take the entries freed at Eq and Eq + 1 were in their slots at Eo.
     pair_held = 0;
     for (int k = 0; k < ran; k++) begin
       int tags [2];
+      trial = $sformatf("turned refill %0d%s", k, roles);
       tags[0] = model.messages[pair_ids[k][0]].tag;
       tags[1] = model.messages[pair_ids[k][1]].tag;
       if ((tags[0] == pair_tags[k][0] && tags[1] == pair_tags[k][1]) || (tags[0] == pair_tags[k][1] && tags[1] == pair_tags[k][0])) begin
         pair_held++;
       end else begin
-        fail($sformatf("turned refill %0d: the messages of homes %0d and %0d for engine %0d took tags %0d and %0d, and the entries freed at Eq and Eq + 1 had tags %0d and %0d",
-                       k, AHEAD, HOME, TURNED, tags[0], tags[1], pair_tags[k][0], pair_tags[k][1]));
+        fail($sformatf("%s: the messages of homes %0d and %0d for engine %0d took tags %0d and %0d, and the entries freed at Eq and Eq + 1 had tags %0d and %0d",
+                       trial, ahead, home, turned, tags[0], tags[1], pair_tags[k][0], pair_tags[k][1]));
       end
     end
 
     // A message granted in cycle g is offered at edge g + 3 at the earliest,
-    // so one that was still in home 1's slots after Eo is offered at Eo + 4 or later.
+    // so one that was still in the home's slots after Eo is offered at Eo + 4 or later.
     busy_held = 0;
     for (int k = 0; k < ran; k++) begin
       bit held;
+      trial = $sformatf("turned refill %0d%s", k, roles);
       held = 0;
       text = "";
       for (int j = 0; j < BUSY_SENT; j++) begin
@@ -3244,8 +3260,8 @@ module ahs_tb;
       if (held) begin
         busy_held++;
       end else begin
-        fail($sformatf("turned refill %0d: home %0d's messages for engine %0d were offered at Eo +%s, so none of them was still in its slots at Eo",
-                       k, HOME, BUSY, text));
+        fail($sformatf("%s: home %0d's messages for engine %0d were offered at Eo +%s, so none of them was still in its slots at Eo",
+                       trial, home, busy, text));
       end
     end
 
@@ -3253,21 +3269,33 @@ module ahs_tb;
     for (int d = 1; d <= 3; d++) begin
       text = {text, $sformatf(" %0d (%0d)", d, exact[d])};
     end
-    $display("turned refill: %0d of %0d waiting messages were offered %0d cycles after the completion, by Eo - Eq:%s",
-             exact[1] + exact[2] + exact[3], TRIALS, QUEUE_REFILL, text);
-    text = "";
-    for (int d = 1; d <= 3; d++) begin
-      text = {text, $sformatf("%s Eo - Eq = %0d:", d > 1 ? "," : "", d)};
-      foreach (measured[n]) begin
-        if (n / 100 == d) begin
-          text = {text, $sformatf(" %0d (%0d)", n % 100, measured[n])};
+    if (first) begin
+      $display("turned refill: %0d of %0d waiting messages were offered %0d cycles after the completion, by Eo - Eq:%s",
+               exact[1] + exact[2] + exact[3], trials, QUEUE_REFILL, text);
+      text = "";
+      for (int d = 1; d <= 3; d++) begin
+        text = {text, $sformatf("%s Eo - Eq = %0d:", d > 1 ? "," : "", d)};
+        foreach (measured[n]) begin
+          if (n / 100 == d) begin
+            text = {text, $sformatf(" %0d (%0d)", n % 100, measured[n])};
+          end
         end
       end
+      $display("turned refill: cycles from Eo to the offer (trials), %s", text.substr(1, text.len() - 1));
+      $display("turned refill: home %0d still held its message for engine %0d at Eo in %0d trials and one for engine %0d in %0d, of %0d, and engine %0d took %0d messages in %0d cycles of the trials",
+               home, turned, pair_held, busy, busy_held, trials, busy, busy_taken, busy_cycles);
+    end else begin
+      foreach (measured[n]) begin
+        totals[n % 100] += measured[n];
+      end
+      text = {text, ", cycles (trials):"};
+      foreach (totals[n]) begin
+        text = {text, $sformatf(" %0d (%0d)", n, totals[n])};
+      end
+      $display("%s: %0d of %0d waiting messages were offered %0d cycles after the completion, by Eo - Eq:%s, and home %0d still held its messages for engines %0d and %0d at Eo in %0d and %0d trials",
+               name, exact[1] + exact[2] + exact[3], trials, QUEUE_REFILL, text, home, turned, busy, pair_held, busy_held);
     end
-    $display("turned refill: cycles from Eo to the offer (trials), %s", text.substr(1, text.len() - 1));
-    $display("turned refill: home %0d still held its message for engine %0d at Eo in %0d trials and one for engine %0d in %0d, of %0d, and engine %0d took %0d messages in %0d cycles of the trials",
-             HOME, TURNED, pair_held, BUSY, busy_held, TRIALS, BUSY, busy_taken, busy_cycles);
-    check_counters("turned refill");
+    check_counters(name);
   endtask
 
   // One engine takes every message and completes none, so that its queue ends
