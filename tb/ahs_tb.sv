@@ -3463,6 +3463,470 @@ module ahs_tb;
     check_counters("queue refill");
   endtask
 
+  // single lines of the engines that full_fill makes full, and every message sent to each engine
+  logic [39:0] lone_lines [ENGINES][$];
+  int sent_to [ENGINES][$];
+
+  // Engine e takes one message on each of singles lines in banks 0 to 3 and
+  // the rest of its 128 entries as lines of depth messages, and completes
+  // none. A completion on a single line then frees one entry and leaves that
+  // line with nothing in the queue.
+  function automatic void full_fill(int e, int singles, int depth);
+    lone_lines[e].delete();
+    sent_to[e].delete();
+    hold_completions[e] = 1;
+    for (int k = 0; k < singles; k++) begin
+      lone_lines[e].push_back(new_line(k % (ENGINES / 2)));
+      sent_to[e].push_back(new_message(lone_lines[e][$], e));
+      send(0, sent_to[e][$], 0);
+    end
+    for (int k = 0; k < (QUEUE - singles) / depth; k++) begin
+      logic [39:0] line;
+      line = new_line(k % ENGINES);
+      for (int j = 0; j < depth; j++) begin
+        sent_to[e].push_back(new_message(line, e));
+        send(k % 2, sent_to[e][$], 0);
+      end
+    end
+  endfunction
+
+  // 128 held by the engine, one in service on every line, and waiting more in the homes
+  function automatic bit full_check(string what, int e, int singles, int depth, int waiting);
+    int ids [$];
+    int lines;
+    ids = sent_to[e];
+    lines = singles + (QUEUE - singles) / depth;
+    if (due_id[e].size() != lines || open_count(ids, 0) != QUEUE + waiting
+        || open_count(ids, 1) != (lines - singles) * (depth - 1) + waiting) begin
+      fail($sformatf("%s: engine %0d has %0d messages in service, %0d open and %0d not issued, expected %0d, %0d and %0d",
+                     what, e, due_id[e].size(), open_count(ids, 0), open_count(ids, 1),
+                     lines, QUEUE + waiting, (lines - singles) * (depth - 1) + waiting));
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  // Engines 6 and 5 are full, and home 1 holds one message alone for each.
+  // When both engines complete the held message of those lines at the same
+  // edge E, the older message must be offered 7 cycles after E and the
+  // younger 8. With the completions at E and E + 1, in either order, both are
+  // offered 7 cycles after their own.
+  task automatic paired_exception();
+    localparam int HOME = 1;
+    localparam int SINGLE = 8;
+    localparam int DEPTH = 8;
+    localparam int TRIALS = 40;
+    int engine [2];
+    int setup_last;
+    int exact [2];
+    int kinds [2];
+    int older_count [2];
+    int measured [int];
+    longint start;
+    string text;
+    engine = '{6, 5};
+    watchdog_cycles = cycle + 20000;
+    if (gen_seed !== 32'h0 || gen_mask !== 8'hFF) begin
+      fail($sformatf("paired exception: SEED %h and ENABLE %h, expected the reset values", gen_seed, gen_mask));
+    end
+    engines_set(100, 1, 3);
+    foreach (engine[j]) begin
+      full_fill(engine[j], SINGLE, DEPTH);
+    end
+    wait_dispatched(3000, "paired exception");
+    wait_cycles(40);
+    foreach (engine[j]) begin
+      void'(full_check("paired exception", engine[j], SINGLE, DEPTH, 0));
+    end
+    setup_last = model.messages.size() - 1;
+
+    exact = '{default: 0};
+    kinds = '{default: 0};
+    older_count = '{default: 0};
+    start = cycle + 2;
+    for (int k = 0; k < TRIALS; k++) begin
+      bit together;
+      bit alone;
+      int older;
+      int first;
+      int ids [2];
+      int held [2];
+      int freed [2];
+      int refill [2];
+      int expected [2];
+      logic [39:0] lines [2];
+      longint completion [2];
+      longint edge_number;
+      bit good;
+      together = k % 2 == 0;
+      older = (k / 2) % 2;
+      first = together || (k / 4) % 2 == 0 ? older : 1 - older;
+      while (cycle < start - 1) begin
+        @(negedge core_clk);
+      end
+
+      // the older message first, on one channel
+      for (int j = 0; j < 2; j++) begin
+        lines[j] = lone_lines[engine[j]][k % SINGLE];
+        ids[j] = new_message(lines[j], HOME);
+        sent_to[engine[j]].push_back(ids[j]);
+      end
+      send(0, ids[older], start);
+      send(0, ids[1 - older], start + 1 + $urandom_range(2));
+      wait_dispatch_of(ids[1 - older], 200);
+      if (!model.messages[ids[0]].dispatched || !model.messages[ids[1]].dispatched
+          || !model.messages[ids[0]].dispatch_exact || !model.messages[ids[1]].dispatch_exact
+          || model.messages[ids[older]].credit_edge >= model.messages[ids[1 - older]].credit_edge) begin
+        fail($sformatf("paired exception %0d: ids %0d and %0d of home %0d not dispatched one after the other with exact credit pulses", k, ids[older], ids[1 - older], HOME));
+        break;
+      end
+      edge_number = model.messages[ids[1 - older]].credit_edge + 3 + 3 + $urandom_range(4);
+      for (int j = 0; j < 2; j++) begin
+        held[j] = held_on(engine[j], lines[j]);
+      end
+      if (held[0] < 0 || held[1] < 0 || edge_number <= cycle + 1) begin
+        fail($sformatf("paired exception %0d: no held message on the lines of engines %0d and %0d, or edge %0d already passed", k, engine[0], engine[1], edge_number));
+        break;
+      end
+
+      // both engines full, and each message the only one waiting for its engine
+      alone = 1;
+      for (int j = 0; j < 2; j++) begin
+        alone &= full_check($sformatf("paired exception %0d", k), engine[j], SINGLE, DEPTH, 1);
+        foreach (sent_to[engine[j]][n]) begin
+          int id;
+          id = sent_to[engine[j]][n];
+          if (id > setup_last && id != ids[j] && !model.messages[id].issued) begin
+            fail($sformatf("paired exception %0d: id %0d of an earlier trial still waits for engine %0d", k, id, engine[j]));
+            alone = 0;
+          end
+        end
+      end
+
+      completion[first] = edge_number;
+      completion[1 - first] = edge_number + (together ? 0 : 1);
+      for (int j = 0; j < 2; j++) begin
+        freed[j] = model.messages[held[j]].tag;
+        complete_at(held[j], completion[j]);
+      end
+      wait_issue_of(ids[0], 60);
+      wait_issue_of(ids[1], 60);
+      good = alone;
+      for (int j = 0; j < 2; j++) begin
+        if (!model.messages[held[j]].completed || model.line_state(lines[j]).last_complete != completion[j] || !model.messages[ids[j]].offered) begin
+          fail($sformatf("paired exception %0d: the completion of id %0d at edge %0d or the offer of id %0d at engine %0d did not happen",
+                         k, held[j], completion[j], ids[j], engine[j]));
+          good = 0;
+        end
+      end
+      if (!good) begin
+        start = cycle + 20 + $urandom_range(10);
+        continue;
+      end
+
+      // home 1 sends one request per cycle, so the younger of two owed at once goes one cycle later
+      for (int j = 0; j < 2; j++) begin
+        refill[j] = int'(model.messages[ids[j]].offer_edge - completion[j]);
+        expected[j] = together && j != older ? QUEUE_REFILL + 1 : QUEUE_REFILL;
+        if (refill[j] != expected[j]) begin
+          good = 0;
+          fail($sformatf("paired exception %0d: completions at edges %0d (engine %0d) and %0d (engine %0d), and home %0d's %s message loaded engine %0d's issue register %0d cycles after its completion (first sampled %0d edges after), expected %0d",
+                         k, completion[0], engine[0], completion[1], engine[1], HOME, j == older ? "older" : "younger",
+                         engine[j], refill[j], refill[j] + 1, expected[j]));
+        end
+        if (model.messages[ids[j]].tag != freed[j]) begin
+          good = 0;
+          fail($sformatf("paired exception %0d: the message for engine %0d took tag %0d, the only free one is %0d", k, engine[j], model.messages[ids[j]].tag, freed[j]));
+        end
+      end
+      kinds[together]++;
+      older_count[older]++;
+      measured[10000 * together + 100 * refill[older] + refill[1 - older]]++;
+      if (good) begin
+        exact[together]++;
+      end
+      start = (model.messages[ids[0]].offer_edge > model.messages[ids[1]].offer_edge ? model.messages[ids[0]].offer_edge : model.messages[ids[1]].offer_edge)
+              + 10 + $urandom_range(10);
+    end
+
+    $display("paired exception: completions at one edge, older offered at %0d and younger at %0d cycles in %0d of %0d trials; completions one cycle apart, both at %0d in %0d of %0d",
+             QUEUE_REFILL, QUEUE_REFILL + 1, exact[1], kinds[1], QUEUE_REFILL, exact[0], kinds[0]);
+    text = "";
+    foreach (measured[n]) begin
+      text = {text, $sformatf("%s %s %0d/%0d (%0d)", text.len() > 0 ? "," : "", n / 10000 == 1 ? "at one edge" : "one cycle apart",
+                              (n % 10000) / 100, n % 100, measured[n])};
+    end
+    $display("paired exception: cycles from completion to offer, older/younger (trials):%s, and the older was for engine %0d in %0d trials and for engine %0d in %0d",
+             text, engine[0], older_count[0], engine[1], older_count[1]);
+    release_held(1, 4);
+    wait_done(6000, "paired exception drain");
+    check_counters("paired exception");
+  endtask
+
+  // Engines 6, 5 and 3 are full and home 1 is the only home with messages for
+  // them. They complete held messages one per cycle in rotation, each freeing
+  // one entry that home 1's next message for that engine takes, so home 1 has
+  // an owed request in every cycle. Meanwhile home 1 gets a message M for
+  // engine 2, which has space and no other message waiting. Owed requests
+  // alone would hold M until the chain ends. Because each owner is requested
+  // from the owed class at most once between two of the home's other
+  // requests, M must go after at most one owed request per other owner.
+  //
+  // The bound on M's offer, from its lookup result at edge L: the slot is
+  // ready at L + 2, and M counts from cycle L + 4, after the registered
+  // wait report. No other home has a message for engine 2, so its turn
+  // reaches home 1 in cycle L + 5, and home 1, holding a turn at an owner
+  // with space, is granted in the cycle after, so the request is registered
+  // at L + 5. Each older message of home 1 still waiting then goes first and
+  // adds one cycle, and ahead of each of these requests and of M's own the
+  // owed requests add at most one cycle per other owner (3). A request
+  // registered at edge R loads the issue register at R + 4 (E6 to E10), the
+  // same 4 cycles that give the offer at 7 cycles after a completion whose
+  // freed entry is requested in the cycle its space rises. The offer is then
+  // at most at L + 9 + 3 + 4 * older. The older messages counted are the
+  // chain messages looked up before M, or in its cycle from a lower bank,
+  // whose requests are registered at L + 5 or later.
+  task automatic owed_chain();
+    localparam int HOME = 1;
+    localparam int SPACE = 2;
+    localparam int OWNERS = 3;
+    localparam int SINGLE = 16;
+    localparam int DEPTH = 8;
+    localparam int SPACE_LINES = 16;
+    localparam int CHAIN = OWNERS * SINGLE;
+    localparam int TRIALS = 10;
+    localparam int AFTER_BOUND = 12;
+    int engine [OWNERS];
+    int offsets [int];
+    int waits [int];
+    int olders [int];
+    int passed;
+    int shortest_after;
+    longint start;
+    string text;
+    engine = '{6, 5, 3};
+    watchdog_cycles = cycle + 20000;
+    if (gen_seed !== 32'h0 || gen_mask !== 8'hFF) begin
+      fail($sformatf("owed chain: SEED %h and ENABLE %h, expected the reset values", gen_seed, gen_mask));
+    end
+    engines_set(100, 1, 3);
+    foreach (engine[j]) begin
+      full_fill(engine[j], SINGLE, DEPTH);
+    end
+
+    // engine 2: one held message on each of 16 lines in banks 4 to 7
+    lone_lines[SPACE].delete();
+    sent_to[SPACE].delete();
+    hold_completions[SPACE] = 1;
+    for (int k = 0; k < SPACE_LINES; k++) begin
+      lone_lines[SPACE].push_back(new_line(ENGINES / 2 + k % (ENGINES / 2)));
+      sent_to[SPACE].push_back(new_message(lone_lines[SPACE][$], SPACE));
+      send(1, sent_to[SPACE][$], 0);
+    end
+    wait_dispatched(4000, "owed chain");
+    wait_cycles(40);
+
+    passed = 0;
+    shortest_after = CHAIN;
+    start = cycle + 2;
+    for (int k = 0; k < TRIALS; k++) begin
+      int chain [CHAIN];
+      int held [CHAIN];
+      int freed [CHAIN];
+      longint completion [CHAIN];
+      longint first_edge;
+      int scheduled;
+      int lone;
+      int space_held;
+      longint lookup;
+      longint bound;
+      longint last_offer;
+      int older;
+      int after_count;
+      int after_bound;
+      int count;
+      int space_ids [$];
+      bit good;
+      while (cycle < start - 1) begin
+        @(negedge core_clk);
+      end
+
+      // the owners full, with nothing waiting for them, and engine 2 with space
+      good = 1;
+      foreach (engine[j]) begin
+        good &= full_check($sformatf("owed chain %0d", k), engine[j], SINGLE, DEPTH, 0);
+      end
+      space_ids = sent_to[SPACE];
+      if (due_id[SPACE].size() != SPACE_LINES || open_count(space_ids, 0) != SPACE_LINES) begin
+        fail($sformatf("owed chain %0d: engine %0d holds %0d messages with %0d open, expected %0d", k, SPACE, due_id[SPACE].size(),
+                       open_count(space_ids, 0), SPACE_LINES));
+        good = 0;
+      end
+
+      // one chain message per cycle on channel 0, and M on channel 1 at a point of the chain
+      for (int g = 0; g < CHAIN; g++) begin
+        int e;
+        e = engine[g % OWNERS];
+        chain[g] = new_message(lone_lines[e][g / OWNERS], HOME);
+        sent_to[e].push_back(chain[g]);
+        send(0, chain[g], start + g);
+      end
+      lone = new_message(lone_lines[SPACE][k % SPACE_LINES], HOME);
+      sent_to[SPACE].push_back(lone);
+      send(1, lone, start + 5 + k);
+
+      // A chain message's completion is 3 cycles after its lookup, so its slot
+      // is ready at that edge. M's line stays owned by engine 2 because its
+      // held message completes one cycle after M's lookup.
+      scheduled = 0;
+      space_held = -1;
+      count = 0;
+      while ((scheduled < CHAIN || space_held < 0) && count < 400) begin
+        while (scheduled < CHAIN && model.messages[chain[scheduled]].dispatched) begin
+          int e;
+          e = engine[scheduled % OWNERS];
+          if (scheduled == 0) begin
+            first_edge = model.messages[chain[0]].credit_edge + 6;
+          end
+          completion[scheduled] = first_edge + scheduled;
+          held[scheduled] = held_on(e, lone_lines[e][scheduled / OWNERS]);
+          if (held[scheduled] < 0 || completion[scheduled] <= cycle + 1) begin
+            fail($sformatf("owed chain %0d: no held message on chain line %0d of engine %0d, or edge %0d already passed", k, scheduled / OWNERS, e, completion[scheduled]));
+            good = 0;
+            freed[scheduled] = -1;
+          end else begin
+            freed[scheduled] = model.messages[held[scheduled]].tag;
+            complete_at(held[scheduled], completion[scheduled]);
+          end
+          scheduled++;
+        end
+        if (space_held < 0 && model.messages[lone].dispatched) begin
+          lookup = model.messages[lone].credit_edge + 3;
+          space_held = held_on(SPACE, lone_lines[SPACE][k % SPACE_LINES]);
+          if (space_held < 0) begin
+            fail($sformatf("owed chain %0d: engine %0d holds no message on M's line", k, SPACE));
+            break;
+          end
+          complete_at(space_held, lookup + 1);
+        end
+        @(negedge core_clk);
+        count++;
+      end
+      if (scheduled < CHAIN || space_held < 0) begin
+        fail($sformatf("owed chain %0d: %0d of %0d chain messages dispatched, and M %s", k, scheduled, CHAIN, space_held < 0 ? "not dispatched" : "dispatched"));
+        break;
+      end
+      wait_issue_of(lone, 200);
+      foreach (chain[g]) begin
+        wait_issue_of(chain[g], 200);
+      end
+
+      // every chain message ready at its completion's edge, and every completion at its edge
+      last_offer = 0;
+      foreach (chain[g]) begin
+        ahs_tb_message m;
+        m = model.messages[chain[g]];
+        if (!m.offered || !m.dispatch_exact || m.credit_edge + 3 > completion[g] - 3 || !model.messages[held[g]].completed
+            || model.line_state(line_of(m.msg)).last_complete != completion[g]) begin
+          fail($sformatf("owed chain %0d: chain message %0d (id %0d) was looked up at edge %0d, %0d cycles before its line's completion at edge %0d, or the completion or the offer did not happen",
+                         k, g, chain[g], m.credit_edge + 3, completion[g] - m.credit_edge - 3, completion[g]));
+          good = 0;
+          continue;
+        end
+        if (m.offer_edge > last_offer) begin
+          last_offer = m.offer_edge;
+        end
+      end
+      if (!model.messages[lone].offered || !model.messages[lone].dispatch_exact || !model.messages[space_held].completed) begin
+        fail($sformatf("owed chain %0d: M (id %0d) not dispatched with an exact credit pulse or not offered, or its line's held message not completed", k, lone));
+        good = 0;
+      end
+      if (!good) begin
+        start = cycle + 20 + $urandom_range(10);
+        continue;
+      end
+
+      // a chain offer comes 7 cycles after its completion at the earliest, with the only free tag of its engine
+      foreach (chain[g]) begin
+        int refill;
+        refill = int'(model.messages[chain[g]].offer_edge - completion[g]);
+        offsets[refill]++;
+        if (refill < QUEUE_REFILL) begin
+          fail($sformatf("owed chain %0d: chain message %0d was offered %0d cycles after its line's completion at edge %0d, less than %0d",
+                         k, g, refill, completion[g], QUEUE_REFILL));
+        end
+        if (model.messages[chain[g]].tag != freed[g]) begin
+          fail($sformatf("owed chain %0d: chain message %0d for engine %0d took tag %0d, the only free one is %0d",
+                         k, g, engine[g % OWNERS], model.messages[chain[g]].tag, freed[g]));
+        end
+      end
+
+      // chain messages older than M that were requested once the turn reached home 1
+      older = 0;
+      after_count = 0;
+      after_bound = 0;
+      foreach (chain[g]) begin
+        ahs_tb_message m;
+        longint chain_lookup;
+        m = model.messages[chain[g]];
+        chain_lookup = m.credit_edge + 3;
+        if ((chain_lookup < lookup || (chain_lookup == lookup && bank_of(line_of(m.msg), gen_seed) < bank_of(lone_lines[SPACE][k % SPACE_LINES], gen_seed)))
+            && m.offer_edge - 4 >= lookup + 5) begin
+          older++;
+        end
+        if (m.offer_edge - 4 >= lookup + 4) begin
+          after_count++;
+        end
+      end
+      bound = lookup + 9 + OWNERS + (1 + OWNERS) * older;
+      foreach (chain[g]) begin
+        if (model.messages[chain[g]].offer_edge > bound) begin
+          after_bound++;
+        end
+      end
+      if (after_bound < shortest_after) begin
+        shortest_after = after_bound;
+      end
+      olders[older]++;
+      waits[int'(model.messages[lone].offer_edge - lookup)]++;
+      $display("owed chain %0d: M looked up %0d cycles after the chain's first completion, offered %0d cycles after its lookup (bound %0d, %0d older), %0d chain grants after M counted and %0d chain offers after the bound, the last %0d cycles after M's offer",
+               k, lookup - first_edge, model.messages[lone].offer_edge - lookup, bound - lookup, older, after_count, after_bound,
+               last_offer - model.messages[lone].offer_edge);
+      if (after_bound < AFTER_BOUND) begin
+        fail($sformatf("owed chain %0d: only %0d chain offers came after M's bound at edge %0d, so a message held until the chain ended could pass it", k, after_bound, bound));
+      end
+      if (model.messages[lone].offer_edge > bound) begin
+        fail($sformatf("owed chain %0d: M, looked up at edge %0d, loaded engine %0d's issue register at edge %0d, %0d cycles after its lookup, the bound with %0d older messages is %0d",
+                       k, lookup, SPACE, model.messages[lone].offer_edge, model.messages[lone].offer_edge - lookup, older, bound - lookup));
+      end else if (model.messages[lone].offer_edge >= last_offer) begin
+        fail($sformatf("owed chain %0d: M was offered at edge %0d, after the chain's last offer at edge %0d", k, model.messages[lone].offer_edge, last_offer));
+      end else begin
+        passed++;
+      end
+      start = cycle + 10 + $urandom_range(10);
+    end
+
+    text = "";
+    foreach (waits[n]) begin
+      text = {text, $sformatf(" %0d (%0d)", n, waits[n])};
+    end
+    $display("owed chain: M offered within its bound in %0d of %0d trials, cycles from its lookup (trials):%s, at least %0d chain offers after the bound",
+             passed, TRIALS, text, shortest_after);
+    text = "";
+    foreach (olders[n]) begin
+      text = {text, $sformatf(" %0d (%0d)", n, olders[n])};
+    end
+    $display("owed chain: older chain messages still waiting when engine %0d's turn reached home %0d (trials):%s", SPACE, HOME, text);
+    text = "";
+    foreach (offsets[n]) begin
+      text = {text, $sformatf(" %0d (%0d)", n, offsets[n])};
+    end
+    $display("owed chain: chain offers, cycles after their completion (offers):%s", text);
+    release_held(1, 4);
+    wait_done(6000, "owed chain drain");
+    check_counters("owed chain");
+  endtask
+
   task automatic test_full();
     localparam int F = 2;
     logic [39:0] held [$];
@@ -3541,6 +4005,8 @@ module ahs_tb;
     paired_refill();
     lone_refill();
     turned_refill();
+    paired_exception();
+    owed_chain();
   endtask
 
   task automatic test_bad_completion();
