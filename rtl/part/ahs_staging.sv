@@ -184,7 +184,6 @@ module ahs_staging #(
   logic                 turned_any;
   logic [7:0]           offered;
   logic                 called_any;
-  logic [7:0]           chosen_owner;
   logic [7:0]           ready_owner;
   logic [7:0]           space_last;
   logic [7:0]           space_rose;
@@ -242,15 +241,18 @@ module ahs_staging #(
     end
   end
 
-  // the class is chosen by owner, so each slot looks up one owner bit
+  // Each slot looks up its owner's bit of every class, and the class is
+  // chosen last, so that the late space and turn bits pass one lookup and the
+  // class decision runs beside it on the owner bits.
   assign called_any = |(calling & ready_owner);
   assign turned_any = |(offered & ready_owner);
-  assign chosen_owner = called_any ? calling : turned_any ? offered : mig_out_space;
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      stored_candidate[i] = slot_ready[i] & chosen_owner[slot_meta[i][MW-1 -: 3]]
-                          & ~(mig_out_valid & request_slot == 4'(i));
+      logic [2:0] owner;
+      owner = slot_meta[i][MW-1 -: 3];
+      stored_candidate[i] = slot_ready[i] & ~(mig_out_valid & request_slot == 4'(i))
+                          & (called_any ? calling[owner] : turned_any ? offered[owner] : mig_out_space[owner]);
     end
   end
 
