@@ -55,10 +55,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {core_clk fabric_
 # and -3 to -16 ps of setup at SS in flat timing.
 set scan_hold_offset -20
 
-# A routed top with no offset on the mesh inputs read mesh0_msg[77] at -0.2 ps of hold at FF in
-# flat timing, most mesh ends at 3 to 5 ps, and their setup at SS at 6.7 ps and more, so once the
-# tree is built the mesh inputs come 4 ps earlier for hold.
-set mesh_hold_offset [expr {[info exists ::clock_tree_built] ? -4 : 0}]
+# Flat timing counts the mesh inputs from the partitions' registers, which reach their clock about
+# 50 ps before the mesh registers at FF, and reads their hold worse than the layout's timer, which
+# sees the partitions by their views. Once the tree is built the mesh inputs therefore come 18 ps
+# earlier for hold (runs/crossbar_owed_entries.rst).
+set mesh_hold_offset [expr {[info exists ::clock_tree_built] ? -18 : 0}]
 
 # mesh channels
 source /opt/signoff/sdc.tcl
