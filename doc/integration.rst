@@ -113,21 +113,20 @@ sign-off, and flat, from the final netlists and parasitics of both levels, in
 =====  ======  ============  ===========
 mode   corner  setup (ps)    hold (ps)
 =====  ======  ============  ===========
-func   SS      +2.6          +17.1
-func   FF      +200.0        +4.9
-shift  SS      +5,082.2      +17.1
-shift  FF      +6,010.5      +4.7
+func   SS      +9.4          +26.8
+func   FF      +208.8        +3.2
+shift  SS      +5,048.3      +26.8
+shift  FF      +6,006.7      +1.6
 =====  ======  ============  ===========
 
-These are the figures of the release 1.4 run (``runs/release_1_4.rst``). The
-top's sign-off with the partitions by their views gave +22.4 ps setup at SS,
-on ``mesh1_msg[29]`` into its input register, and +12.6 ps hold at FF, in the
-shift mode from a core register to the first stage of the AHB-Lite side's
-synchronizer. A chip that times the block
+These are the figures of the release 1.5 run (``runs/release_1_5.rst``). The
+top's sign-off with the partitions by their views gave +31.6 ps setup at SS,
+from ``eng5_issue_ready`` into ``u_part5``, and +16.2 ps hold at FF, on a
+scan path of the spine stage. A chip that times the block
 by the top's Liberty views sees the paths from and to the block's ports, with
 the partitions by their own views. The inner paths are covered by flat timing
-and by the two levels' sign-off runs (the partition's gave +7.3 ps setup and
-+8.6 ps hold in the same run).
+and by the two levels' sign-off runs (the partition's gave +5.2 ps setup and
++8.0 ps hold in the same run).
 
 
 Placement and pins
@@ -368,17 +367,17 @@ belongs to the chip's own budget.
 ============  ==========  ================  ================  ========================
 level         power       VDD               VSS               worst rail, 1.25 times
 ============  ==========  ================  ================  ========================
-``ahs_part``  20.19 mW    0.160%, 1.12 mV   0.135%, 0.94 mV   0.200%
-``ahs_top``   179.16 mW   1.319%, 9.23 mV   1.231%, 8.62 mV   1.648%
+``ahs_part``  20.29 mW    0.131%, 0.92 mV   0.135%, 0.94 mV   0.169%
+``ahs_top``   180.22 mW   1.324%, 9.27 mV   1.238%, 8.66 mV   1.655%
 ============  ==========  ================  ================  ========================
 
-Both levels' figures come from the release 1.4 run (``runs/release_1_4.rst``),
+Both levels' figures come from the release 1.5 run (``runs/release_1_5.rst``),
 over the virus run's window from 158 to 726 ns at the typical corner, on the
 second grid with its straps over the virus run's hot spots
-(``runs/ir_hot_spots.rst``). The top's power counts each partition at 20.19 mW,
+(``runs/ir_hot_spots.rst``). The top's power counts each partition at 20.29 mW,
 its own run's figure, which ``make signoff`` takes from the partition's run on
 the same build, and its drop runs to the partitions' pins. Added, the two
-levels' worst rails come to 1.85% at 1.25 times the virus power, against the
+levels' worst rails come to 1.82% at 1.25 times the virus power, against the
 3% of the specification. The hand-off carries the maps of the first grid
 (``_before``) beside those of the signed-off grid (``_after``).
 
@@ -428,7 +427,7 @@ Changes since the freeze
 ========================
 
 The RTL is frozen at commit b233ca0, and ``rtl/`` changed since only in
-releases 1.1, 1.2, 1.3 and 1.4, listed below. What
+releases 1.1, 1.2, 1.3, 1.4 and 1.5, listed below. What
 changed from then to release 1.0 is the layout, its constraints, the bench and
 the hand-off:
 
@@ -546,3 +545,21 @@ it changes:
   cells, as the partition's routed hold repair already was.
 * Virus power, drop and timing figures are those of the release 1.4 run
   (``runs/release_1_4.rst``).
+
+Release 1.5 mends the order of a home's crossbar requests, so that a
+message alone at a full engine keeps its 7-cycle offer whatever turns its
+home's other messages hold. For integration it changes:
+
+* RTL: an owner whose space rises while its turn names a home owes that home
+  the freed entry, and the home requests owed owners before every turn,
+  oldest first and one per cycle. When two full engines that a home waits
+  for complete at the same edge, the younger message is offered a cycle
+  later; a turn's bound at an owner with space grows by at most one cycle
+  per other owner (D-10 of *Donnerel-AHS design review*,
+  ``runs/crossbar_owed_entries.rst``). Ports, registers, the partition's LEF
+  and pins, and the rate and latency figures are unchanged.
+* The partition's timing views, netlist, SPEF and GDS are new, and so are
+  the top's. The top's layout counts the mesh inputs 18 ps earlier for hold,
+  which adds hold buffers on them.
+* Virus power, drop and timing figures are those of the release 1.5 run
+  (``runs/release_1_5.rst``).

@@ -785,6 +785,11 @@ the top 18,366 and 32,617, with 10,347 spine repeaters and 927 hold buffers,
 598 of them on the mesh inputs; the crossbar's turns add their logic and 64
 spine wires, and the top pads hold with the kit's hold cells and buffers at
 the port only the outputs that no repeater drives (``runs/release_1_4.rst``).
+In release 1.5 the partition has 31,156 cells at synthesis and 35,485 in
+the layout, 840 of them hold buffers, and the top 18,393 and 33,176, with
+10,288 spine repeaters and 1,595 hold buffers, 952 of them on the mesh
+inputs; the owed crossbar entries add 24 registers and their logic
+(``runs/release_1_5.rst``).
 
 Floorplan
 =========
@@ -1209,9 +1214,9 @@ kept as that figure counts them. With 2.0 mW for each SRAM a partition draws
 figures that include the SRAMs rest on a typical-only model and are
 estimates.
 
-In release 1.4 the virus run draws 20.19 mW in each partition and 179.16 mW
-in the block as the sign-off power counts them, against 20.27 and 180.4 mW in
-release 1.2, 19.98 and 178.0 mW in release 1.1 and 24.49 and 214.7 mW in
+In release 1.5 the virus run draws 20.29 mW in each partition and 180.22 mW
+in the block as the sign-off power counts them, against 20.19 and 179.16 mW
+in release 1.4, 20.27 and 180.4 mW in release 1.2, 19.98 and 178.0 mW in release 1.1 and 24.49 and 214.7 mW in
 release 1.0.1. Nearly half of a partition's power was its clock network, and
 the queue's per-line chains were clocked in every cycle, so the queue now
 gates them by groups of eight entries (``runs/queue_clock_gates.rst``).

@@ -14,9 +14,57 @@ one per engine, each with a 24-entry table bank, 16 staging slots and a
 
 ![routed top](runs/ahs_top_layout.png)
 
-The picture is the routed top of release 1.4: eight partitions in two rows of
+The picture is the routed top of release 1.5: eight partitions in two rows of
 four along the spine, which holds the top's own cells and wires
-([runs/release_1_4.rst](runs/release_1_4.rst)).
+([runs/release_1_5.rst](runs/release_1_5.rst)).
+
+## Release 1.5
+
+Release 1.5 is the design of commit 03b28cf, and it is signed off at both
+levels. `SIGNOFF_JOBS=8 SIGNOFF_RECORD="ahs_part ahs_top" make signoff` on a
+clean checkout of that commit, with an empty `HOME`, a fresh build folder and
+the locked limits beside the checkout, ended with SIGNOFF PASS at both levels
+and every one of the project's own checks passing (11 of 11, 72 minutes),
+with the two missed cell targets reported as open by the layout check.
+`signoff run --release` passed at both levels on the same build
+([runs/release_1_5.rst](runs/release_1_5.rst)). `bash .ci/run` passed its
+12 steps on a clean clone of that commit in 20 minutes. The commits after it
+change records, documents and the reasons of the two open rows in
+`tb/pending`.
+
+What changed since release 1.4:
+
+- A message alone at a full engine is offered 7 cycles after the completion
+  that frees its entry whatever turns its home's other messages hold, as in
+  release 1.2. An owner whose space rises while its turn names a home owes
+  that home the freed entry, and the home requests owed owners before every
+  turn, oldest first and one per cycle; only when two full engines that a home
+  waits for complete at the same edge does the younger message go a cycle
+  later. Each owner is requested from that class at most once between two of
+  the home's other requests, so the turn's bound at an owner with space
+  grows by at most one cycle per other owner (D-10). The full run holds three
+  new cases: `turned_refill`, which fails on the RTL of release 1.4 with 24
+  of its 60 trials at 8 or 9 cycles, `paired_exception` and `owed_chain`
+  ([runs/crossbar_owed_entries.rst](runs/crossbar_owed_entries.rst)).
+- The top's layout counts the mesh inputs 18 ps earlier for hold, where 4 ps
+  left flat timing 10.6 ps short on the mesh registers with the new partition.
+
+| figure | release 1.4 | release 1.5 |
+|---|---|---|
+| virus power, partition and top (`power_mw`) | 20.19 mW, 179.16 mW | 20.29 mW, 180.22 mW |
+| setup and hold, partition sign-off | +7.3 ps, +8.6 ps | +5.2 ps, +8.0 ps |
+| setup and hold, top sign-off | +22.4 ps, +12.6 ps | +31.6 ps, +16.2 ps |
+| flat setup at SS, flat hold at FF (func, shift) | +2.6 ps, +4.9 ps, +4.7 ps | +9.4 ps, +3.2 ps, +1.6 ps |
+| static drop at 1.25 times the virus power, partition and top | 0.200%, 1.648% | 0.169%, 1.655% |
+| cells in the layout, partition and top | 35,325, 32,617 | 35,485, 33,176 |
+| cells at synthesis, partition and top (sign-off's count) | 31,090, 18,366 | 31,156, 18,393 |
+| sustained rate, queue latency | 200 per 100 cycles, 8 cycles | the same |
+| die area, partition and top | 11,678 um2, 136,145 um2 | the same |
+
+Every limit and goal is met but the two cell targets, which stay listed.
+Against release 1.4, the partition's setup slack, the top's virus power and
+drop, flat timing's hold, the cells at synthesis and the cells in the
+layout at both levels are worse; they are listed open below.
 
 ## Release 1.4
 
@@ -29,9 +77,9 @@ with the two missed cell targets reported as open by the layout check.
 `signoff run --release` passed at both levels on the same build
 ([runs/release_1_4.rst](runs/release_1_4.rst)). `bash .ci/run` passed its 12
 steps on a clean clone of that commit in 22 minutes. The commits after it
-change the testbench, which now times every AHB data phase (commit
-e98ef82), and documents, records and the reasons of the open rows, so the
-design and its figures are still those of commit 47a78e9. `make signoff`
+up to release 1.5 change the testbench, which times every AHB data phase
+from commit e98ef82, and documents, records and the reasons of the open
+rows. `make signoff`
 on commit b2f3862, with the check, again ended with SIGNOFF PASS at both
 levels and 11 of 11 steps, its record checks matching every figure of
 release 1.4 ([runs/ahb_wait_states.rst](runs/ahb_wait_states.rst)).
@@ -236,8 +284,8 @@ on its own clean checkout ([runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Targets
 
-The figures of this table are release 1.4's, from its `make signoff` run on
-a clean checkout of commit 47a78e9 ([runs/release_1_4.rst](runs/release_1_4.rst));
+The figures of this table are release 1.5's, from its `make signoff` run on
+a clean checkout of commit 03b28cf ([runs/release_1_5.rst](runs/release_1_5.rst));
 the flat-timing and layout rows come from that run's own steps, the buffer
 counts from `make repair-classes` on its build.
 
@@ -245,21 +293,21 @@ counts from `make repair-classes` on its build.
 |---|---|---|---|
 | sustained rate, lines spread over banks | 200 messages per 100 cycles or more | 200 | partition sign-off, bench |
 | acceptance to the owner's queue | 9 cycles or fewer | 8 | partition sign-off, bench |
-| setup at SS, flat across both levels | met in both modes | +2.6 ps (func) | `make flat-timing` in the run |
-| hold at FF, flat across both levels | met in both modes | +4.9 ps (func), +4.7 ps (shift) | `make flat-timing` in the run |
-| partition setup and hold, sign-off | met | +7.3 ps and +8.6 ps | partition sign-off |
-| top setup and hold, sign-off (partitions by their views) | met | +22.4 ps and +12.6 ps | top sign-off |
-| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 18.0 ps at SS, 24.9 ps at FF | `make flat-timing` in the run |
-| static IR drop at the virus power, partition share | 0.3% per rail | 0.160% VDD, 0.135% VSS at 20.19 mW | partition sign-off |
-| static IR drop at the virus power, top share | 2.1% per rail | 1.319% VDD, 1.231% VSS at 179.16 mW, at the partitions' sink nodes of the analysis | top sign-off |
-| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.200% + 1.648% = 1.85% | sign-off goals of both levels |
-| SLVT share | 35% of instances or less | 4.1% partition, 3.0% top, 4.0% block | `make layout-targets` in the run |
-| partition utilization | 54% placed | 56.0% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
+| setup at SS, flat across both levels | met in both modes | +9.4 ps (func) | `make flat-timing` in the run |
+| hold at FF, flat across both levels | met in both modes | +3.2 ps (func), +1.6 ps (shift) | `make flat-timing` in the run |
+| partition setup and hold, sign-off | met | +5.2 ps and +8.0 ps | partition sign-off |
+| top setup and hold, sign-off (partitions by their views) | met | +31.6 ps and +16.2 ps | top sign-off |
+| clock arrival at the top's core port registers, flat | within 55.6 ps of their mean | 42.0 ps at SS, 30.9 ps at FF | `make flat-timing` in the run |
+| static IR drop at the virus power, partition share | 0.3% per rail | 0.131% VDD, 0.135% VSS at 20.29 mW | partition sign-off |
+| static IR drop at the virus power, top share | 2.1% per rail | 1.324% VDD, 1.238% VSS at 180.22 mW, at the partitions' sink nodes of the analysis | top sign-off |
+| static IR drop at 1.25 times the virus power | 3% per rail, both levels together | 0.169% + 1.655% = 1.82% | sign-off goals of both levels |
+| SLVT share | 35% of instances or less | 5.6% partition, 5.4% top, 5.6% block | `make layout-targets` in the run |
+| partition utilization | 54% placed | 56.3% routed (53.5% to 64.8% allowed) | `make layout-targets` in the run |
 | channels between partitions | 12 um or less | 8.100 um | `make layout-targets` in the run |
 | die area | 11,700 um2 partition, 137,600 um2 top | 11,678 um2 (131.868 x 88.560 um), 136,145 um2 (562.14 x 242.19 um) | sign-off goals |
-| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 31,090 cells at synthesis, 35,325 in the layout and 2 SRAMs, 803 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
-| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 18,366 cells at synthesis, 32,617 in the layout, 10,347 of them spine repeaters and 927 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
-| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.4 layouts, one draw each: the partition on 36 of its 126 windows, the top on 285 of 1,425; LVS passing at both levels | sign-off runs and further draws on the build, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
+| instances, partition | 22,000 estimated; corrected plan about 30,600 at synthesis and 35,300 in the layout | 31,156 cells at synthesis, 35,485 in the layout and 2 SRAMs, 840 of them hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [doc/spec.rst](doc/spec.rst) (Instance counts) |
+| instances, top | 16,000 estimated; corrected plan about 18,000 at synthesis and 32,900 in the layout | 18,393 cells at synthesis, 33,176 in the layout, 10,288 of them spine repeaters and 1,595 hold buffers | [runs/plan_sizes.rst](runs/plan_sizes.rst), [runs/repair_buffers.rst](runs/repair_buffers.rst) |
+| DRC and LVS | clean | 0 violations on the windows drawn of the release 1.5 layouts, one draw each: the partition on 36 of its 126 windows, the top on 285 of 1,425; LVS passing at both levels | sign-off runs and further draws on the build, [runs/drc_coverage.rst](runs/drc_coverage.rst) |
 | BIST | passes on the final netlists | passes in all eight partitions in `final/test=registers`, and fails on the faulty SRAMs in all eight in `final/test=latency,sram_fault=coupling,stuck1,decoder,stuck0`, at both levels | sign-off gatesim |
 
 Timing and drop rest on the SRAM's typical-only Liberty and on 2.0 mW per
@@ -298,10 +346,11 @@ no drop and red at the level's share, first grid left:
 ## What is closed and what is open
 
 Closed: the specification, interface and review table (DR-1 to DR-26, D-1
-to D-9; DR-22 to DR-26 and D-7 from the independent review of the spine stage
+to D-10; DR-22 to DR-26 and D-7 from the independent review of the spine stage
 and clock trunk, [runs/review_spine_trunk.rst](runs/review_spine_trunk.rst),
 and D-8 and D-9 from the crossbar cases and the reset synchronizer of release 1.2,
-D-2 and D-8 restated with the crossbar's turns of release 1.4);
+D-2 and D-8 restated with the crossbar's turns of release 1.4, and D-10
+from the owed entries of release 1.5);
 the specification's corrected size plan ([runs/plan_sizes.rst](runs/plan_sizes.rst));
 the protocol models; the RTL at full size (`ENTRIES` = 24), frozen;
 the testbench with twelve runs, among them a run that fills one queue to 128
@@ -323,12 +372,13 @@ both levels' whole sign-off runs; the hand-off views (`make handoff`,
 core_reset order check, fixed at its cause and passing seeds 1 to 400 in both
 simulators ([runs/core_reset_order_check.rst](runs/core_reset_order_check.rst)).
 
-Release 1.4 is signed off at both levels: its run ended with SIGNOFF PASS
+Release 1.5 is signed off at both levels: its run ended with SIGNOFF PASS
 at each level and every one of the project's own checks passing, with the
 two missed cell targets reported as open by the layout check, and `signoff
 run --release` passed at both levels on the same build
-([runs/release_1_4.rst](runs/release_1_4.rst)). Release 1.2 was the
-signed-off design before it ([runs/release_1_2.rst](runs/release_1_2.rst));
+([runs/release_1_5.rst](runs/release_1_5.rst)). Release 1.4
+([runs/release_1_4.rst](runs/release_1_4.rst)) and release 1.2 were the
+signed-off designs before it ([runs/release_1_2.rst](runs/release_1_2.rst));
 release 1.3 was not signed off ([runs/release_1_3.rst](runs/release_1_3.rst)).
 Earlier releases and their landing checks are in
 [runs/release_1_1.rst](runs/release_1_1.rst),
@@ -338,16 +388,36 @@ Earlier releases and their landing checks are in
 
 Open, each with its cause in the named record:
 
-- Figures of release 1.4 that are worse than release 1.2's, each within its
-  limit or goal: the partition's setup slack (+7.3 ps against +8.5 ps) and
-  its drop at 1.25 times the virus power (0.200% against 0.169%, goal
-  0.375%), the top's sign-off slacks (+22.4 and +12.6 ps against +25.0 and
-  +13.6 ps), flat timing (+2.6 ps of setup at SS against +8.0 ps, +4.7 ps of
-  hold at FF against +10.1 ps), the cells at synthesis (31,090 and 18,366
-  against 30,914 and 17,846) and the top's die, 2.43 um higher for the
-  turns' spine wires ([runs/release_1_4.rst](runs/release_1_4.rst)).
-- Cells. The partition holds 35,325 cells against the target of 34,300 and
-  the top 32,617 against 30,500. Both stand in `tb/pending`
+- Figures of release 1.5 that are worse than release 1.4's, each within its
+  limit or goal: the partition's setup slack (+5.2 ps against +7.3 ps), the
+  top's virus power and drop at 1.25 times it (180.22 mW and 1.655% against
+  179.16 mW and 1.648%), flat timing's hold at FF (+3.2 and +1.6 ps against
+  +4.9 and +4.7 ps), the spread of the core port registers' clock in flat
+  timing (42.0 ps at SS against 18.0 ps, bound 55.6 ps), the SLVT shares
+  (5.6%, 5.4% and 5.6% against 4.1%, 3.0% and 4.0%, limit 35%) and the cells
+  at synthesis (31,156 and 18,393 against 31,090 and 18,366; the top's RTL
+  did not change and the cause of its 27 more was not traced)
+  ([runs/release_1_5.rst](runs/release_1_5.rst)). Against release 1.2, the
+  partition's setup slack, flat timing's hold, the cells at synthesis and
+  the top's die, 2.43 um higher for the turns' spine wires, are worse too.
+- The cells in the layout are worse than release 1.4's, 35,485 against
+  35,325 in the partition and 33,176 against 32,617 at the top, where the
+  repair of release 1.5 was to keep every figure of the listed misses. The
+  owed entries add 24 registers and their logic, layouts of functionally
+  equal forms of the partition differ by up to 450 cells, and the best form
+  found was kept
+  ([runs/crossbar_owed_entries.rst](runs/crossbar_owed_entries.rst), section
+  Cells). At the top, the mesh inputs' hold buffers went from 598 to 952:
+  the repair after global routing, which may use only buffers, added 562 of
+  them ([runs/release_1_5.rst](runs/release_1_5.rst)).
+- Flat timing reads the mesh inputs' hold worse than the top's layout does,
+  since it counts them from the partitions' registers and the layout sees
+  the partitions by their views; the layout counts them 18 ps earlier for
+  hold, and its repair does not follow that offset one for one (24 ps gave
+  less margin than 18 ps). The spread between the two readings was not
+  traced ([runs/crossbar_owed_entries.rst](runs/crossbar_owed_entries.rst)).
+- Cells. The partition holds 35,485 cells against the target of 34,300 and
+  the top 33,176 against 30,500. Both stand in `tb/pending`
   ([runs/partition_port_shares.rst](runs/partition_port_shares.rst),
   [runs/ahs_top_spine_repeaters.rst](runs/ahs_top_spine_repeaters.rst),
   [runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
@@ -373,9 +443,18 @@ Open, each with its cause in the named record:
   clock outputs' hold the same way, 35.7 ps worse than sign-off at FF, and
   counts a fixed 30 ps for it ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
 - The crossbar cases of the full run use engines 6, 5 and 2 and home 1 at one
-  seed each (the lone message's case draws its delays from the bench's seed,
+  seed each, but for `turned_refill`, which runs in all eight rotations of
+  its roles, and `owed_chain`, which uses engines 6, 5, 3 and 2 (the lone message's case draws its delays from the bench's seed,
   and sign-off runs one), and the reset counts of the interface come from resets that fall just
   after a rising edge ([runs/full_owner_rotation.rst](runs/full_owner_rotation.rst)).
+- `turned_refill` takes its input as the issue states only in part: the
+  busy engine's input is to be wanted by several homes in every cycle, which
+  no port shows, so the case checks that the busy engine took a message in
+  90% or more of the cycles of all trials of a configuration. A single trial
+  with less demand is not caught by itself; under the two-state simulator 28
+  of the 144 trials have 1 to 3 cycles without a message taken, which a
+  trace of one trial put down to the engine's queue, not to the crossbar
+  ([runs/crossbar_owed_entries.rst](runs/crossbar_owed_entries.rst)).
 - Both levels pad hold with the kit's HB hold cells (HB1xp67 to HB4xp67),
   which the flow's list of barred cells (`*xp*_ASAP7*`) keeps out of every
   other step: the partition's routed hold repair, where that list is not
@@ -386,14 +465,14 @@ Open, each with its cause in the named record:
   [runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
 - DRC coverage. The drc check draws 285 of the top's 1,425 windows and 36
   of the partition's 126 in each run; only the first seed was drawn on the
-  release 1.4 layouts. On the release 1.2 layouts, seeds 1 to 8 drew 107 of
+  release 1.5 layouts. On the release 1.2 layouts, seeds 1 to 8 drew 107 of
   the partition's windows and seeds 1 and 2 409 of the top's, all passing
   ([runs/drc_coverage.rst](runs/drc_coverage.rst)).
 - `power_mw` counts each SRAM at its Liberty power and again at the 2.0 mW of
   the limits, where the specification takes 2.0 mW in all
   ([runs/power_breakdown.rst](runs/power_breakdown.rst)). The figures and
   targets are kept as the command counts them.
-- Mutant survivors. The top's 102 and the partition's 27, 30, 90 and 108
+- Mutant survivors. The top's 102 and the partition's 28, 31, 90 and 107
   (the places of the top's 99 and the partition's 23, 27 and 90 in that
   record, numbered again with the RTL) are argued to change no port, but the
   sequential equivalence proofs of those places gave no answer, the top's in
@@ -429,7 +508,10 @@ the crossbar's turns of release 1.3 (commits 1a46592, 53d5df6 and
 a0e501f), whose reason is the two failing cases of the full run, and the
 turn's move straight to the next waiting home of release 1.4 (commit
 7b9fe44), whose reason is the full run's failing case of a lone message at a
-full engine ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)).
+full engine ([runs/crossbar_turns.rst](runs/crossbar_turns.rst)), and the
+owed entries of release 1.5 (commits 264c880, 7774788, ae91d11 and b356ffd),
+whose reason is the full run's failing case `turned_refill` and D-10
+([runs/crossbar_owed_entries.rst](runs/crossbar_owed_entries.rst)).
 
 ## Building and testing
 
